@@ -1,0 +1,60 @@
+// Cameron-RPT package
+
+package rpt_pkg;
+
+  // sizing
+  localparam int LANE_FIFO_DEPTH = 4;
+  localparam int WINDOW_DEPTH = 4;
+  localparam int CREDIT_POOL = 12;
+
+  // structure
+  localparam int LANES = 4;
+  localparam int SLOTS_PER_LANE = 2;
+  localparam int SLOTS = LANES * SLOTS_PER_LANE;
+  localparam int PORTS = 4;
+  localparam int BUCKETS = 256;
+
+  // widths
+  localparam int KEY_BITS = 64;
+  localparam int PAIR_BITS = 128;
+  localparam int INDEX_BITS = 32;
+  localparam int ENTRY_BITS = PAIR_BITS + INDEX_BITS;
+  localparam int RESPONSE_BITS = 64;
+
+  // scan chains per level
+  localparam int LANE_SCAN_CHAINS = 4;
+  localparam int SCATTER_SCAN_CHAINS = 8;
+  localparam int TOP_SCAN_CHAINS = 8;
+  localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + SCATTER_SCAN_CHAINS + TOP_SCAN_CHAINS;
+
+  // record opcodes
+  localparam logic [3:0] OP_NOP = 4'h0;
+  localparam logic [3:0] OP_PREFIX_WRITE = 4'h1;
+  localparam logic [3:0] OP_PREFIX_READ = 4'h2;
+  localparam logic [3:0] OP_SPLITTER_WRITE = 4'h3;
+  localparam logic [3:0] OP_SPLITTER_READ = 4'h4;
+  localparam logic [3:0] OP_COUNTER_WRITE = 4'h5;
+  localparam logic [3:0] OP_COUNTER_READ = 4'h6;
+  localparam logic [3:0] OP_SET_MODE = 4'h8;
+  localparam logic [3:0] OP_PREFIX_SUM = 4'h9;
+  localparam logic [3:0] OP_STATUS_READ = 4'hA;
+
+  // key formats
+  localparam logic [1:0] FORMAT_UNSIGNED = 2'd0;
+  localparam logic [1:0] FORMAT_SIGNED = 2'd1;
+  localparam logic [1:0] FORMAT_DOUBLE = 2'd2;
+
+  // pass modes
+  localparam logic PASS_COUNT = 1'b0;
+  localparam logic PASS_SCATTER = 1'b1;
+
+  // status word bits
+  localparam int STATUS_BAD_RECORD = 0;
+  localparam int STATUS_NEAR_WRAP = 1;
+  localparam int STATUS_IDLE = 2;
+  localparam int STATUS_CREDIT_ERROR = 4;
+  localparam int STATUS_PASS = 8;
+  localparam int STATUS_FORMAT = 9;
+  localparam int STATUS_DESCENDING = 11;
+
+endpackage
