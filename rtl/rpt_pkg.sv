@@ -57,4 +57,56 @@ package rpt_pkg;
   localparam int STATUS_FORMAT = 9;
   localparam int STATUS_DESCENDING = 11;
 
+  // lane pipeline beats
+  typedef struct packed {
+    logic pair;
+    logic prefix_write;
+    logic prefix_read;
+    logic splitter_write;
+    logic splitter_read;
+    logic counter_write;
+    logic counter_read;
+  } beat_kind_t;
+
+  typedef struct packed {
+    logic       pass;
+    logic [1:0] format;
+    logic       descending;
+  } beat_mode_t;
+
+  // record header fields
+  localparam int HEADER_OPCODE = 0;
+  localparam int HEADER_ADDRESS = 8;
+  localparam int HEADER_ARGUMENT = 16;
+  localparam int RECORD_DATA = 64;
+
+  // prefix entry fields
+  localparam int ENTRY_BASE = 0;
+  localparam int ENTRY_GROUP = 8;
+  localparam int ENTRY_COUNT = 16;
+
+  // response queue of beat entries
+  localparam int RESPONSE_QUEUE_DEPTH = 4;
+
+  // order-preserving key transform and its inverse
+  function automatic logic [KEY_BITS-1:0] transform_key(logic [KEY_BITS-1:0] key, beat_mode_t mode);
+    logic [KEY_BITS-1:0] ascending;
+    case (mode.format)
+      FORMAT_SIGNED: ascending = key ^ {1'b1, {(KEY_BITS-1){1'b0}}};
+      FORMAT_DOUBLE: ascending = key[KEY_BITS-1] ? ~key : key ^ {1'b1, {(KEY_BITS-1){1'b0}}};
+      default:       ascending = key;
+    endcase
+    return mode.descending ? ~ascending : ascending;
+  endfunction
+
+  function automatic logic [KEY_BITS-1:0] restore_key(logic [KEY_BITS-1:0] transformed, beat_mode_t mode);
+    logic [KEY_BITS-1:0] ascending;
+    ascending = mode.descending ? ~transformed : transformed;
+    case (mode.format)
+      FORMAT_SIGNED: return ascending ^ {1'b1, {(KEY_BITS-1){1'b0}}};
+      FORMAT_DOUBLE: return ascending[KEY_BITS-1] ? ascending ^ {1'b1, {(KEY_BITS-1){1'b0}}} : ~ascending;
+      default:       return ascending;
+    endcase
+  endfunction
+
 endpackage
