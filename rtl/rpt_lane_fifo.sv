@@ -1,0 +1,125 @@
+// Lane FIFO and output register
+
+module rpt_lane_fifo
+  import rpt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  hold,
+  input  logic [3:0]            on_way,
+  input  logic                  push,
+  input  logic [ENTRY_BITS-1:0] push_entry,
+  output logic                  full_soon,
+  output logic                  empty,
+  output logic                  out_valid,
+  output logic [ENTRY_BITS-1:0] out_entry,
+  input  logic                  out_credit
+);
+
+  localparam int POINTER_BITS = $clog2(LANE_FIFO_DEPTH);
+  localparam int COUNT_BITS = $clog2(LANE_FIFO_DEPTH + 1);
+  localparam int CREDIT_BITS = $clog2(WINDOW_DEPTH + 1);
+
+  logic [ENTRY_BITS-1:0]   entries [LANE_FIFO_DEPTH];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [CREDIT_BITS-1:0]  credits;
+  logic                    credit_available;
+  logic                    pop;
+  logic                    full_soon_next;
+
+  // spend a window credit per entry sent
+  assign credit_available = (credits != '0) || out_credit;
+  assign pop = (count != '0) && credit_available;
+
+  // store pushed entries
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(LANE_FIFO_DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(LANE_FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    end
+  end
+
+  // count window credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= CREDIT_BITS'(WINDOW_DEPTH);
+    end else begin
+      credits <= credits + CREDIT_BITS'(out_credit) - CREDIT_BITS'(pop);
+    end
+  end
+
+  // drive the output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      out_entry <= entries[read_pointer];
+    end
+  end
+
+  // A request made now first blocks the third edge from now, so the
+  // occupancy is stepped through those three edges with every pair that can
+  // still arrive and only the pops that credits held now guarantee. Edge one
+  // is blocked by the hold of this cycle, edge two by this FIFO's own
+  // registered request, because the global hold follows it.
+  always_comb begin
+    int occupancy;
+    int credits_left;
+    int stage;
+    logic blocked;
+    logic arrives;
+    logic leaves;
+
+    occupancy = int'(count);
+    credits_left = int'(credits) + int'(out_credit);
+    stage = 0;
+    for (int edge_index = 0; edge_index < 3; edge_index++) begin
+      blocked = (edge_index == 0) ? hold : (edge_index == 1) ? full_soon : 1'b0;
+      leaves = (occupancy > 0) && (credits_left > 0);
+      arrives = 1'b0;
+      if (!blocked) begin
+        arrives = on_way[stage];
+        stage = stage + 1;
+      end
+      if (leaves) begin
+        credits_left = credits_left - 1;
+      end
+      occupancy = occupancy + int'(arrives) - int'(leaves);
+    end
+    full_soon_next = occupancy > LANE_FIFO_DEPTH;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_soon <= 1'b0;
+    end else begin
+      full_soon <= full_soon_next;
+    end
+  end
+
+  assign empty = (count == '0) && !out_valid;
+
+endmodule
