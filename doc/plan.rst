@@ -1,0 +1,1019 @@
+Cameron-RPT specification
+=========================
+
+Cameron-RPT is the range partitioner of the distributed-sort offload chip. It
+takes up to eight 16-byte pairs per cycle from a 1,024-bit input stream, sorts
+them into 256 buckets in a counting pass and a scatter pass, and writes every
+pair of the scatter pass to one of four credit-based write ports with its
+position in the output array. It runs at 1.06 GHz in ASAP7. What is seen at
+the ports and in the status word is given in the Interface specification. This
+document gives the structure, the sizes and margins behind it, the floorplan,
+the clocking, the power grid, test and revision B.
+
+The data flows from west to east. Four lanes, one hardened partition placed
+four times, each take two pairs per cycle (one per slot). A lane transforms the
+key, reads its prefix and splitter tables, compares the key with up to four
+splitters and counts or indexes the pair in its counter table. The scatter
+partition takes the eight indexed pairs from the lanes and sends them to the
+write ports, which interleave by 64-byte line. The top holds the command
+decoder, the pipeline hold, the prefix-sum engine, the response queue, the clock
+mux and the reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Layers
+     - Utilization
+     - Planned cells
+     - Macros
+   * - top
+     - ``rpt``
+     - one
+     - M1-M7 signal, M8-M9 supply
+     - not set
+     - 10,000 own
+     - none of its own
+   * - lane
+     - ``rpt_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - M1-M5
+     - 54 %
+     - 20,000
+     - 6
+   * - scatter
+     - ``rpt_scatter``
+     - ``u_scatter``
+     - M1-M6
+     - 50 %
+     - 21,000
+     - none
+
+Utilization is the standard-cell area (placed cells and taps, without fill and
+decap) over the area where cells may be placed, which is the core less the
+macros, their halos and the pin channels between them. The sign-off command's
+``utilisation_pct`` counts the macros as well, so it is a different figure.
+
+Memories
+--------
+
+Every slot owns one table of each kind, so a lane holds six macros and the
+design 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macro
+     - Wrapper
+     - Size (um)
+     - Per lane
+     - Power for IR (mW)
+   * - prefix
+     - ``fakeram_256x64``
+     - ``rpt_sram_256x64``
+     - 16.72 x 42.0
+     - 2
+     - 3.0
+   * - splitter
+     - ``fakeram7_64x256``
+     - ``rpt_sram_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3.0
+   * - counter
+     - ``fakeregfile_128x64``
+     - ``rpt_regfile_128x64``
+     - 8.36 x 33.6
+     - 2
+     - 2.0
+
+The macros have typical-only Liberty, no GDS and no simulation models in the
+kit that match their pins, so the project writes the models. Every figure in
+this document that rests on their timing or power is marked as an estimate.
+They are black boxes in DRC and LVS.
+
+Pipeline and latency
+--------------------
+
+A pair passes 12 registers from the input pins to the write-port pins when no
+other pair contends for its port. The requirement allows 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Stage
+     - Contents
+   * - 1
+     - S1
+     - lane input register at the lane's west edge
+   * - 2
+     - S2
+     - transformed key, prefix table address
+   * - 3
+     - S3
+     - prefix table read
+   * - 4
+     - S4
+     - prefix entry, splitter address
+   * - 5
+     - S5
+     - splitter read
+   * - 6
+     - S6
+     - splitter data, 2 x 256 bits
+   * - 7
+     - S7
+     - compare result and bucket, counter read address
+   * - 8
+     - S8
+     - counter read, bypass, increment and write
+   * - 9
+     - FIFO
+     - pair with index pushed into the lane FIFO
+   * - 10
+     - S10
+     - lane output register at the lane's east edge
+   * - 11
+     - S11
+     - scatter window
+   * - 12
+     - S12
+     - write-port register at the east edge
+
+The edge that accepts a beat loads register 1, and the edge that loads
+register 12 puts the pair on the ``wr_`` pins, so a lone pair leaves 11 cycles
+after the edge that accepted it. Registers 13 to 17 are spare, for repeater
+stages on the lane-to-scatter buses if the floorplan needs them. The testbench
+reports the measured figure as ``idle_latency_cycles``.
+
+Every top input and output goes straight to or from a flop in the partition or
+top unit behind it, and every partition port is registered on its side of the
+boundary.
+
+Pipeline hold
+~~~~~~~~~~~~~
+
+All pairs of a beat advance together. Two registered controls in ``rpt_hold``
+stop the input:
+
+- The pipeline hold stops S1 to S8 of every lane and the input together. Each
+  lane FIFO raises a registered ``full_soon`` request, and ``rpt_hold`` ORs the
+  eight requests with the response queue's request into the registered
+  ``hold``. A request computed from the state after edge *t* can first block
+  edge *t* + 3, so pushes at edges *t* + 1 and *t* + 2 must still fit.
+- The input stop lowers ``in_ready`` alone while the pipelines drain ahead of a
+  global command.
+
+``in_ready`` is a register beside the west edge and is 0 in every cycle in
+which either control is up. The lane FIFO pops into S10, and S10 sends to the
+window by credits, whether or not the hold is up.
+
+A held SRAM is still clocked and reads again on every held edge. While the hold
+is up, the address of each table read (prefix, splitter and counter read port)
+comes from a copy of the address of the beat in its read stage, so the repeated
+read returns the held beat's own entry. The counter table writes once, when its
+stage advances.
+
+Scatter throughput
+------------------
+
+The scatter pass is limited by the write ports and by the window in front of
+them, not by the lane FIFO. Each slot has a window of ``WINDOW_DEPTH`` = 4
+entries in the scatter partition. The lane output register sends an entry only
+when it holds a window credit, and the window returns one credit per entry
+freed. Arbitration sees the oldest two entries of every slot (16 candidates),
+and every port takes up to two of them per cycle in rotating priority while it
+holds a credit. The lane FIFO only carries pairs from the counter stage to the
+lane output register, so its depth changes the rate by little.
+
+Window credit loop
+~~~~~~~~~~~~~~~~~~
+
+An entry that the lane output register takes at edge *e* is in the window after
+edge *e* + 1 and can be granted in the next cycle. The window returns its credit
+as a registered pulse one cycle after the grant, and the lane may spend that
+credit in the cycle that it arrives. The loop is therefore 3 cycles with no wait
+at the ports, so 4 credits cover it with one entry to spare for port
+contention. The window returns at most one credit per slot and cycle and keeps
+a count of the credits that it still owes, because two entries of one slot can
+leave in one cycle.
+
+Hold rule
+~~~~~~~~~
+
+The lane FIFO raises ``full_soon`` from the state after edge *t*, and that
+request can first block edge *t* + 3. The FIFO therefore steps its own
+occupancy through edges *t* + 1 to *t* + 3 at the worst case and raises the
+request when the result would exceed ``LANE_FIFO_DEPTH``:
+
+- A pair is pushed at each of those edges that is not already blocked, taken in
+  order from the counter stage and the two stages before it (``on_way[2:0]``).
+  Edge *t* + 1 is blocked when ``hold`` is 1 in this cycle, and edge *t* + 2 is
+  blocked when the FIFO's own ``full_soon`` is 1, because the hold register
+  follows it.
+- An entry is popped at each edge where the FIFO is not empty and a credit is
+  left. Only the credits held now (the credit counter and the credit pulse of
+  this cycle) are counted, because later returns are not guaranteed.
+
+Fewer pushes or more credits can only lower the occupancy, so the rule is safe
+for any pattern of gaps, other slots' requests and response-queue holds. A rule
+that counts the pairs on their way but not the guaranteed pops holds the lanes
+in every cycle at a depth of 2. A rule that counts the FIFO entries alone
+overflows a depth-2 FIFO in the 13th cycle of the scatter pass.
+
+Cycle model
+~~~~~~~~~~~
+
+The cycle model (``model/throughput/rpt_throughput.py``) steps every register
+of the loop: the lane pipeline from the counter stage back, the lane FIFO with
+the hold rule, the registered global hold, the lane output register, the
+windows, the arbiters, the port registers with their credit counters (pool of
+12), and a fabric that returns each credit either in the cycle after its beat
+(fast) or 10 cycles after it (slow, the limit in Interface, Credits). The input
+offers a full beat in every cycle, ``in_ready`` follows the hold, and the write
+port of every pair is drawn uniformly at random, which is what uniformly random
+keys give to index bits [3:2]. Every run starts from reset, skips 400 cycles
+and counts the pairs that leave the ports in the next 3,600. The model stops
+with an error when a lane FIFO, a window or a credit counter goes out of range.
+
+Scatter pairs per cycle from ``rpt_throughput.py --seed 20260 --cycles 4000
+--window 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window depth
+     - Fabric, revision
+     - FIFO 2
+     - FIFO 3
+     - FIFO 4
+     - FIFO 5
+     - FIFO 6
+   * - 3
+     - fast or slow, A
+     - 4.90
+     - 5.71
+     - 6.03
+     - 6.11
+     - 6.13
+   * - 3
+     - slow, B
+     - 4.87
+     - 5.54
+     - 5.75
+     - 5.83
+     - 5.85
+   * - 4
+     - fast or slow, A
+     - 5.75
+     - 6.28
+     - 6.45
+     - 6.56
+     - 6.67
+   * - 4
+     - slow, B
+     - 5.58
+     - 5.98
+     - 6.07
+     - 6.15
+     - 6.18
+   * - 5
+     - fast or slow, A
+     - 6.26
+     - 6.55
+     - 6.68
+     - 6.79
+     - 6.81
+   * - 5
+     - slow, B
+     - 5.95
+     - 6.14
+     - 6.20
+     - 6.29
+     - 6.28
+
+Revision B with the fast fabric gives the same figures as revision A, because
+a port then never falls below two credits. With the slow fabric, revision B
+keeps one credit of the 12 back, so a port can send at most 11 beats in 12
+cycles.
+
+A window depth of 4 is the smallest that keeps every case at 5.5 pairs per
+cycle or more (10 % above the required 5.0), and it is used. A depth of 3 falls
+to 4.9 at a lane FIFO depth of 2. The lane FIFO depth is planned at 4, where the
+model gives 6.45 pairs per cycle, and any depth from 2 to 6 keeps the required
+rate. The same model run also drives every FIFO depth with 20 % input gaps,
+10 % outside holds and the slow fabric over four seeds, with no overflow. With
+``--rule occupancy`` it stops with ``lane FIFO overflow in slot 7 at cycle 13:
+3 entries, depth 2``.
+
+The model leaves out the bubbles that a registered ``in_ready`` may put into
+the lane pipeline after a hold, and the counting pass, in which no pair reaches
+the lane FIFO. Bubbles can only lower the FIFO occupancy, so they do not affect
+the hold rule, but they can lower the rate slightly at a FIFO depth of 2.
+
+Both depths are set in ``rpt_pkg`` (``LANE_FIFO_DEPTH``, ``WINDOW_DEPTH``) and
+never by a parameter override at an instance, because a hardened block is
+instantiated without overrides.
+
+Write-port credits
+------------------
+
+Each write port has a pool of 12 credits, held in a 4-bit counter. The pool
+covers the longest credit round trip that Interface, Credits allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - beat on the ``wr_`` pins (loaded at edge *t*)
+     - 1
+   * - fabric returns the credit at the latest in cycle *t* + 10
+     - 10
+   * - ``wr_credit`` input register (edge *t* + 11), seen by the grant that loads edge *t* + 12
+     - 1
+   * - credits out at the worst case
+     - 12
+
+A port that sends in every cycle therefore spends its twelfth credit at edge
+*t* + 11 and gets the first one back for edge *t* + 12. This holds only if the
+registered credit pulse is counted by the grant in the same cycle, which is the
+rule in Interface, Credits that a credit returned in the cycle of a beat keeps
+the counter level. The counter resets to the pool. A credit on a full pool is
+dropped and pulses ``credit_error`` to the top, which keeps the sticky
+``CREDIT_ERROR`` bit.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - ``func``
+     - every register and SRAM
+   * - ``test_clk``
+     - ``test_clk``
+     - 5,000 ps (200 MHz)
+     - ``shift``
+     - scan shift
+
+The two clocks meet in one mux at the clock root (``rpt_clock_mux``), which
+``test_mode`` selects. ASAP7 has no mux cell, so the wrapper builds the mux from
+named kit cells that the flow marks dont_touch. A partition sees only its
+``clk`` port, which its constraints name ``clk`` in ``func`` and ``test_clk`` in
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``rpt_func.sdc``, ``rpt_lane_func.sdc``, ``rpt_scatter_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``rpt_shift.sdc``, ``rpt_lane_shift.sdc``, ``rpt_scatter_shift.sdc``
+
+Both modes use a setup uncertainty of 28 ps and a hold uncertainty of 8 ps, 5 %
+OCV derates on cells and nets and 10 % on the SRAMs, whose Liberty is typical
+only. Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and
+at the slow and fast corners for hold.
+
+Clock tree
+~~~~~~~~~~
+
+The root is the clock mux beside the clock pins at mid-height on the west
+edge. A trunk runs east along the middle channel to one tap per partition and
+to the top's own regions north and south of the scatter partition. The SRAM
+clock pins hang on the register tree of their lane, on the ungated clock,
+because a held SRAM must stay clocked. Clock gates serve register groups only.
+
+The requirement is an insertion delay of at most 590 ps and a skew of at most
+100 ps to every flop and SRAM clock pin, across all levels. It is shared out
+between the levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Insertion
+     - Skew
+   * - top: clock pin, mux and trunk to each partition's ``clk`` pin
+     - at most 290 ps
+     - at most 50 ps between taps, after balancing
+   * - inside each partition, ``clk`` pin to every sink
+     - at most 300 ps
+     - at most 50 ps
+   * - whole design
+     - at most 590 ps
+     - at most 100 ps
+
+Each partition's insertion is measured on its own routed layout and written
+into its timing view. The top then delays each tap so that the tap latency plus
+the partition's measured latency is the same for every partition, within 50 ps,
+and builds its own registers' tree to the same total. The trunk to the farthest
+tap (the scatter partition, about 200 um east of the root, and lanes 0 and 3,
+about 150 um north and south) is about 10 buffer stages of 20 to 25 ps,
+so about 250 ps of the 290 ps (estimate). The port budgets count from the mean
+clock arrival at the port registers, so the skew among port registers is part
+of each port budget.
+
+Reset
+-----
+
+``rst_n`` is asynchronous at the pin and passes a two-stage synchronizer
+(``rpt_reset_sync``) on ``clk`` in the top. Each partition registers the
+synchronized reset once more at its input (``rpt_reset_register``) and gives
+its units an active-high synchronous reset. Every flop has a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous reset.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Interface, Reset sets the minimum at 16 rising edges of ``clk`` with ``rst_n``
+low. The length must cover the internal reset pipeline and the fabric's return
+of every credit still out, so that a reset of this block alone leaves every
+credit counter equal to the credits that the fabric really holds. The edges are
+numbered from 1, the first edge with ``rst_n`` low, and the first sample is
+taken as missed by the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 1
+     - first synchronizer stage misses ``rst_n`` low
+   * - 2, 3
+     - synchronizer stages low, synchronized reset asserted
+   * - 4
+     - partition reset registers asserted, the last beat that can be sent is loaded into a port register
+   * - 5
+     - every port, pipeline and queue register is reset, ``wr_valid`` is 0
+   * - 15
+     - the credit of the last beat (pulse at the latest in cycle 14) is registered and dropped
+   * - 16
+     - last edge with ``rst_n`` low
+   * - 17, 18
+     - synchronizer stages high
+   * - 19
+     - partition reset registers released
+   * - 20
+     - first edge at which the logic leaves reset, ``in_ready`` rises
+
+The last credit that can still arrive is registered at edge 15, four edges
+before the partitions leave reset, so 16 edges cover it with 4 cycles to
+spare. ``in_ready`` rises 4 edges after ``rst_n`` rises (5 if the
+synchronizer misses the rising edge too), within the 8 cycles that Interface,
+Reset allows.
+
+What reset does
+~~~~~~~~~~~~~~~
+
+Only control state is reset. Datapath registers, the splitter staging
+registers and the SRAM contents keep their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset state
+   * - lane pipeline S1 to S8
+     - valid bits cleared, pass and key format of the beats in flight lost
+   * - lane FIFO, lane output register, window
+     - empty, window credits at ``WINDOW_DEPTH``
+   * - write ports
+     - ``wr_valid`` 0, credit counters at the pool of 12, incoming credits dropped
+   * - ``rpt_command``
+     - counting pass, unsigned, ascending
+   * - ``rpt_hold``
+     - hold and input stop low, ``in_ready`` 0 until the partitions leave reset
+   * - ``rpt_prefix``
+     - idle
+   * - ``rpt_response``
+     - queue empty, ``rsp_valid`` 0, sticky status bits cleared
+
+There is one functional clock, so there is no reset of one clock domain alone.
+A reset of the whole block while the fabric keeps running is the case that the
+credit contract covers.
+
+Floorplan
+---------
+
+Outlines
+~~~~~~~~
+
+The first-cut outlines follow from the planned cells, the ASAP7 cell areas and
+the target utilization. A scan flop (SDFHx1) is 1.35 x 0.27 um (0.36 um2) and
+the average other cell is taken as 0.35 x 0.27 um (0.095 um2). The register
+counts come from the pipeline widths (Power grid and bumps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Other cells
+     - Cell area (um2)
+     - Target
+     - Placeable area needed (um2)
+     - First-cut outline (um)
+   * - lane
+     - 5,000
+     - 15,000
+     - 3,350
+     - 54 %
+     - 6,200
+     - 185 x 74
+   * - scatter
+     - 6,800
+     - 14,200
+     - 3,820
+     - 50 %
+     - 7,640
+     - 70 x 117
+   * - top
+     - 1,500
+     - 8,500
+     - 1,350
+     - not set
+     - not set
+     - die 270 x 350
+
+The lane's cell area includes about 1,500 hold buffers (BUFx2, 0.073 um2
+each) on its 964 SRAM inputs, because the typical-only macro views give a hold
+time of about 50 ps at the fast corner (estimate). The lane's six macros take
+5,080 um2, its three pin channels (22, 6 and 12 um wide, about 47 um tall) take
+1,880 um2 and the halos about 300 um2, which leaves about 6,400 um2 for cells in
+185 x 74 um. The macro row is 117 um of macros and 40 um of channels, 157 um in
+all, so the 28 um east of it hold cell rows over the full lane height. The
+scatter outline holds its window and port registers (about 2,400 um2) and the
+crossbar (about 1,700 um2) at 50 %.
+
+These outlines are first cuts from the planned sizes. They are derived again
+from the first synthesis of each level.
+
+Placement
+~~~~~~~~~
+
+The four lanes are stacked in the west column, ``u_lane0`` at the north and
+alternate lanes mirrored about the x axis (MX). Each lane's input pins sit on
+its west edge at the height of its slice of ``in_data``, and its output and
+control pins on its east edge. In a lane, the six macros form one row along the
+south edge in pairs whose M4 pin edges face each other across shared pin
+channels, and the cells lie in rows above the macro row. No macro row may cut
+the lane's west-to-east flow, because a lane has no horizontal layer above M4
+to cross a macro. Every macro pin escapes on M4 into a channel and turns on M3
+or M5.
+
+The scatter partition is centred vertically against the east edge, so the
+write port pins sit on the die edge beside it. Its crossbar needs both
+directions of wiring, so the outline is kept compact. The top's own logic fills
+the east column north and south of it: ``rpt_prefix``, ``rpt_response`` and
+``rpt_command`` to the north under the response pins, ``rpt_hold`` near the
+middle. The eight 160-bit pair buses run east through the channels and converge
+on the scatter partition's west edge. Lanes 0 and 3 have the longest run.
+Channels between partitions are at most 12 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+   * - ``in_`` (input stream)
+     - west, at each lane's height
+   * - ``clk``, ``test_clk``, ``rst_n``
+     - west, mid-height
+   * - ``wr_`` (write ports and credit returns)
+     - east, beside the scatter partition
+   * - ``rsp_`` (response stream)
+     - north
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+
+Routing layers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply layers
+   * - top
+     - M2 to M7
+     - M1, M2 followpins and M5 to M9
+   * - lane
+     - M2 to M5
+     - M1, M2 followpins and M5
+   * - scatter
+     - M2 to M6
+     - M1, M2 followpins, M5 and M6
+
+M2 is the lowest signal routing layer at every level, and M1 is left to the
+cells' own pins. Spare cell ties and the nets of revision B therefore carry no
+routed M1, so revision B can change them above M1 alone.
+
+Power grid and bumps
+--------------------
+
+The supply is VDD at 0.7 V nominal (typical corner) and 0.63 V at the slow
+corner. The sign-off ir check computes power at the typical corner, so the
+budgets are taken against 0.7 V. The requirement allows a static drop of 3 %
+per rail, shared between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of supply
+     - Budget at 0.7 V
+     - Path it covers
+   * - top
+     - 2.0 %
+     - 14.0 mV
+     - bumps, M9 and M8 mesh, M7 and M6, vias down to the partition pins and the top's own cells
+   * - lane, scatter
+     - 1.0 %
+     - 7.0 mV
+     - from the partition's own top-layer pins to its cells and macro pins
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Every power figure here is an estimate made before synthesis, from the planned
+cell counts, typical-corner Liberty energies and the macro powers given for IR
+analysis. A register is taken as 1.6 uW at 1.06 GHz: about 0.85 fJ of
+clock-pin internal energy per cycle in the SDFH scan flop (0.9 uW), about 1 fF
+of clock pin, wire and tree buffer switched every cycle at 0.7 V (0.5 uW) and
+0.2 uW for data. Every other cell is taken as 0.1 uW (about 1 fF at a toggle
+rate of 0.1, doubled for internal energy). Leakage at the typical corner is
+under 0.1 mW and is left out. The register counts come from the pipeline
+widths: per lane two slots of eight stages of about 140 bits, the 512-bit
+splitter stage, two FIFOs of 4 x 160 bits and the output registers; in the
+scatter partition the windows (8 x 4 x 160 bits) and the port registers
+(8 x 160 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+     - Logic (mW)
+     - Macros (mW)
+     - Total (mW)
+   * - lane (each)
+     - 20,000
+     - 5,000
+     - 9.5
+     - 16.0
+     - 25.5
+   * - scatter
+     - 21,000
+     - 6,800
+     - 12.3
+     - 0
+     - 12.3
+   * - top (own cells and clock trunk)
+     - 10,000
+     - 1,500
+     - 4.0
+     - 0
+     - 4.0
+   * - design
+     - 111,000
+     - 28,300
+     - 54.3
+     - 64.0
+     - 118.3
+
+The grid is sized for 150 mW, the estimate plus 25 % for its error. At 0.7 V
+that is 214 mA per rail, or 2.3 uA per um2 over the first-cut die. The
+measured power and drop come from the sign-off power and ir checks on the
+testbench's workload run.
+
+Bump array
+~~~~~~~~~~
+
+The bumps form a square grid of 40 um pitch on M9, with VDD and VSS alternating
+as a checkerboard. Site (i, j), counted from the south-west site, is VDD when
+i + j is even and VSS when it is odd. The grid is centred on the die and every
+site lies at least 15 um inside the die edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - Sites
+     - First site
+     - Site k
+   * - x (die width W)
+     - ``nx = floor((W - 30) / 40) + 1``
+     - ``x0 = (W - 40 (nx - 1)) / 2``, rounded down to the 0.08 um track grid
+     - ``x0 + 40 k``
+   * - y (die height H)
+     - ``ny = floor((H - 30) / 40) + 1``
+     - ``y0 = (H - 40 (ny - 1)) / 2``, rounded down to the 0.08 um track grid
+     - ``y0 + 40 k``
+
+The first-cut die of 270 x 350 um gives 7 columns and 9 rows from
+x0 = y0 = 14.96 um, so 63 sites, 32 VDD and 31 VSS. At 214 mA that is at most
+6.9 mA per bump.
+
+Each site lies between a VDD and a VSS strap of M9. The bump's feed point,
+which sign-off takes as ``power.sources``, is on the strap of its own net, at
+(x - 1.6, y) for a VDD bump and (x + 1.6, y) for a VSS bump. The floorplan
+script writes the list from the final die size, so the sources always match the
+straps.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+     - Where
+   * - M9
+     - vertical
+     - VDD and VSS pairs 2.0 um wide and 1.2 um apart, pair pitch 10 um, VDD centres at ``x0 - 1.6 + 10 k`` and VSS at ``x0 + 1.6 + 10 k``
+     - whole die
+   * - M8
+     - horizontal
+     - the same pattern in y, from ``y0``
+     - whole die
+   * - M7
+     - vertical
+     - VDD and VSS pairs 0.544 um wide, pair pitch 10 um
+     - whole die, landing on the scatter partition's M6 pins
+   * - M6
+     - horizontal
+     - VDD and VSS pairs 0.544 um wide, pair pitch 10 um
+     - over the lanes and the top's own rows, never over the scatter partition, landing on the lanes' M5 pins
+   * - M5, M2, M1
+     - as in the partitions
+     - straps and followpins
+     - the top's own rows
+
+The 10 um pair pitch puts four pairs under every bump column and row, so every
+bump lands on a strap of its own net. The M9 and M8 straps are 2.0 um wide, the
+widest that the layers allow, because they carry the whole current sideways
+between bumps. They take 40 % of each layer, which is free because the top
+routes no signal above M7. The top's core inset must stay under 12 um so that
+the outer M9 straps lie inside the core.
+
+The platform files give no sheet resistance for M8 and M9, so the estimate uses
+M7's from the platform's RC table (12.5 ohm per um at 0.032 um width, about
+0.4 ohm per square). One 2.0 um strap per net every 10 um gives a mesh of
+0.4 x 10 / 2 = 2.0 ohm per square in each direction. Each bump feeds
+2 x 40 x 40 = 3,200 um2 of its own net, a disc of radius R = 31.9 um, and with
+a contact radius a of 1 um the drop at the edge of the disc is
+
+.. math::
+
+   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 6.8\ \mathrm{mV}
+
+at J = 2.3 uA per um2 (estimate). That leaves 7.2 mV of the top's 14.0 mV for
+M7, M6 and the via stacks. A lane draws about 46 mA with the same 25 % margin,
+spread over about 126 crossings of M6 and M7 (7 M6 pairs over its height and
+18 M7 pairs over its width). An M6 segment of at most 5 um between an M7 strap
+and a lane pin then carries about 0.37 mA through 3.7 ohm and drops about
+0.7 mV (estimate).
+
+Partition grids
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Pins
+     - Current with margin
+   * - lane
+     - M1 and M2 followpins, vertical M5 straps over the rows and the macros, joined to the macros' supply pins
+     - every M5 strap
+     - 46 mA
+   * - scatter
+     - M1 and M2 followpins, M5 straps, horizontal M6 straps
+     - every M6 strap
+     - 22 mA
+
+A partition is fed at all pins on its top layer, so the drop inside it is the
+rail drop between straps. With M5 straps of each net every 2.16 um, no cell is
+more than 1.08 um from a strap along its M2 rail, which drops well under
+0.1 mV. The partitions' 1.0 % is therefore met by a grid whose top-layer straps
+cover the whole partition. The macros draw their power through their own
+supply pins, so the M5 straps must cross every macro and connect to its pins.
+
+Test
+----
+
+Every flop is an SDFH scan flop, except the flops below, which stay out of the
+chains and keep sampling reset during shift. That way no port acts on scanned
+state when shift ends with ``rst_n`` low. SDFH has only a QN output, so a chain
+inverts its data at every flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops kept out of scan
+     - Instance
+     - Count
+   * - reset synchronizer
+     - ``u_reset_sync`` (``rpt_reset_sync``)
+     - 2
+   * - partition reset registers
+     - ``u_reset_register`` (``rpt_reset_register``) in every partition
+     - 1 per partition
+   * - handshake registers
+     - ``in_ready_q``, ``wr_valid_q``, ``rsp_valid_q``
+     - 1, 4, 1
+
+Scan chains
+~~~~~~~~~~~
+
+The chain counts are set in ``rpt_pkg`` and give 32 chains at the top's
+``scan_in`` and ``scan_out`` ports. Each partition's chains are stitched by
+placement after global placement, and the top connects them to its ports. No
+chain ends on a synchronizer's first stage. Chain lengths follow from the flop
+counts. The figures below come from the planned register counts and are
+corrected by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains per instance
+     - Planned flops
+     - Chain length
+     - Load time at 200 MHz
+   * - lane
+     - 4 (``LANE_SCAN_CHAINS``)
+     - 5,000
+     - 1,250
+     - 6.3 us
+   * - scatter
+     - 8 (``SCATTER_SCAN_CHAINS``)
+     - 6,800
+     - 850
+     - 4.3 us
+   * - top
+     - 8 (``TOP_SCAN_CHAINS``)
+     - 1,500
+     - 190
+     - 1.0 us
+
+The lanes' chains are the longest and set the load time of 6.3 us per
+pattern.
+
+Coverage left out
+~~~~~~~~~~~~~~~~~
+
+The flops kept out of scan can be neither loaded nor unloaded by a chain. Their
+own faults, and the faults that only they control, are left out of scan
+coverage:
+
+- the reset synchronizer and the partition reset registers, and the reset
+  fan-out that only a functional reset can exercise
+- the enables that ``in_ready_q`` drives into the lane input registers, the
+  port valid paths behind ``wr_valid_q`` and the response handshake behind
+  ``rsp_valid_q``
+
+The data inputs of the handshake registers drive ports directly, so their
+cones can still be observed at the pins after a capture. These are 13 flops of
+about 28,000 and their cones hold a few hundred of the design's several
+hundred thousand stuck-at faults, well under 0.1 % (estimate). No ATPG run is
+part of this project, so the figure is not measured. The reset pin and the
+handshake ports are covered by the functional testbench instead.
+
+Clock gates use ``ICGx*_ASAP7_75t_R`` behind ``rpt_clock_gate``, with the test
+enable driven by ``test_mode``, so every gated register shifts in ``shift``.
+
+Spare cells
+-----------
+
+Every level carries spare groups on a square grid. A group holds an INV, a
+NAND2, a NOR2, an AOI22, an AO22 with its own INV (the 2-to-1 mux, because the
+kit has no mux cell) and one SDFH scan flop, about 3.1 um of row. The farthest
+point from a square grid of pitch p is at the centre of a square, p / sqrt(2)
+from its corners, so a reach of 30 um needs p of at most 42.4 um. The grid is
+42 um or finer. The points of each axis are spaced L / ceil(L / 42) over the
+level's extent L and offset half a space from its edges, so the corners of the
+standard-cell area are covered as well as the middle.
+
+A grid point that falls on a macro, a halo or a pin channel moves to the
+nearest row. The project's placement check measures the largest distance from
+any row site to the nearest group, and a level passes only at 30 um or less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Extent (um)
+     - Grid
+     - Pitch (um)
+     - Planned groups
+   * - lane
+     - 185 x 74
+     - 5 x 2
+     - 37 x 37
+     - 10 per lane
+   * - scatter
+     - 70 x 117
+     - 2 x 3
+     - 35 x 39
+     - 6
+   * - top
+     - 270 x 350, own rows and channels only
+     - 7 x 9
+     - 38.6 x 38.9
+     - about 50
+
+In the top, 17 of the 63 grid points fall on the top's own rows. The channels
+between partitions are long and narrow and need about one group every 40 um of
+their length, which brings the first-cut floorplan to about 50 groups. The
+counts are planned figures from the first-cut outlines and are fixed by the
+placement check on the final floorplans.
+
+Spares are created after global placement with their inputs tied by tie cells
+of their own group, and the spare gates are set dont_touch. The spare flop is
+not, because a dont_touch flop stops the clock tree builder.
+
+The spare flop in revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision A the spare flop's clock pin is off the tree. Its CLK, D, SI and SE
+pins are tied low by a TIELO cell, and QN is left open. With a constant clock
+pin and a constant data pin it is neither a clocked endpoint nor a path
+startpoint, so timing sees no unconstrained endpoint and no unclocked register
+in its fan-out. It is in no scan chain, and the scan check counts spare flops
+apart from the chains. Revision B moves its CLK pin to the nearest existing
+clock leaf net and splices SI and QN into the nearest chain, so no new clock
+buffer is needed.
+
+Cell flavours
+-------------
+
+SLVT cells are used only where a path needs them. They must stay at or under 28 % of the standard cells of every level (fill,
+decap and taps excluded), so the whole design stays under the same limit. The
+project's own layout check counts them on the final layout of each level,
+because the sign-off command does not.
+
+Revision B
+----------
+
+Revision A serves the current write fabric and revision B its next stepping.
+Both ship. Revision B is two metal-only changes, each a script on the revision
+A database that uses at most 30 spare gates, proved equivalent to the revision
+B RTL. The revision B RTL is a patch in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Unit and level
+     - Logic
+     - Spare cells (planned)
+   * - Grant only while two or more credits remain, keeping one credit for the fabric's flush writes
+     - ``rpt_write_port`` and ``rpt_arbiter`` in the scatter partition
+     - per port, the credit test becomes an OR of counter bits 3 to 1
+     - 3 per port (NOR2, INV, NAND2), 12 in all
+   * - Sticky ``NEAR_WRAP`` status bit, set when ``rpt_prefix`` reads a count with bit 31 set
+     - ``rpt_prefix`` and ``rpt_response`` in the top
+     - a set term, a clear on a clearing ``STATUS_READ``, a hold term and status bit 1
+     - 1 spare flop and about 5 gates
+
+The first change sits on the crossbar's grant path, so its spare gates are taken
+from the groups nearest each port's arbiter. The second change's flop joins the
+top's clock leaf and scan chain nearest to ``rpt_response``. In revision A the
+status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
+a lane FIFO depth of 4 from 6.45 to 6.07 pairs per cycle (Scatter throughput).
+
+Layers through M1 stay identical and no cell moves. Every spare input is tied
+on M2 or above, and every net of revision B is routed on M2 or above, so the
+changes touch V1 and the layers above it only. Revision B has its own sign-off
+configuration with the same limits, a ``[frozen]`` table that holds the base
+layers and the placement of revision A, and its own targets. The hand-off is
+complete when both revisions sign off and a layer XOR of revision B against
+revision A is empty through M1.
