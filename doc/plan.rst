@@ -340,10 +340,10 @@ covers the longest credit round trip that Interface, Credits allows:
      - 12
 
 A port that sends in every cycle therefore spends its twelfth credit at edge
-*t* + 11 and gets the first one back for edge *t* + 12. This holds only if the
-registered credit pulse is counted by the grant in the same cycle, which is the
-rule in Interface, Credits that a credit returned in the cycle of a beat keeps
-the counter level. The counter resets to the pool. A credit on a full pool is
+*t* + 11 and gets the first one back for edge *t* + 12. This holds because the
+grant test adds the registered credit pulse to the counter in the same cycle.
+A further register on that path would make the loop 13 cycles and cost a beat
+in every 13 with the slowest fabric. The counter resets to the pool. A credit on a full pool is
 dropped and pulses ``credit_error`` to the top, which keeps the sticky
 ``CREDIT_ERROR`` bit.
 
@@ -997,15 +997,18 @@ B RTL. The revision B RTL is a patch in ``eco/``.
      - Spare cells (planned)
    * - Grant only while two or more credits remain, keeping one credit for the fabric's flush writes
      - ``rpt_write_port`` and ``rpt_arbiter`` in the scatter partition
-     - per port, the credit test becomes an OR of counter bits 3 to 1
-     - 3 per port (NOR2, INV, NAND2), 12 in all
+     - per port, the grant test counts the credit counter plus the credit returned in the same cycle, and passes at two instead of one
+     - 4 per port (NOR2, INV, NAND2, AO22), 16 in all
    * - Sticky ``NEAR_WRAP`` status bit, set when ``rpt_prefix`` reads a count with bit 31 set
      - ``rpt_prefix`` and ``rpt_response`` in the top
      - a set term, a clear on a clearing ``STATUS_READ``, a hold term and status bit 1
      - 1 spare flop and about 5 gates
 
-The first change sits on the crossbar's grant path, so its spare gates are taken
-from the groups nearest each port's arbiter. The second change's flop joins the
+Revision A grants while the counter plus the returned credit is at least one.
+Revision B needs counter bits 3 to 1 ORed (NOR2 and the INV of bit 1 into a
+NAND2), and that term ORed with bit 0 and the returned credit in an AO22 whose
+first pair is tied together. The change sits on the crossbar's grant path, so
+its spare gates are taken from the groups nearest each port's arbiter. The second change's flop joins the
 top's clock leaf and scan chain nearest to ``rpt_response``. In revision A the
 status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
 a lane FIFO depth of 4 from 6.45 to 6.07 pairs per cycle (Scatter throughput).
