@@ -1,0 +1,46 @@
+# Lane partition, functional mode
+
+# clock
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test pins
+# Hold test_mode and scan_en low, so that the clock gates follow their enables and every scan flop
+# takes its functional input. The flow may set rpt_free_test_pins to leave both free, so that its
+# hold repair also sees the shift paths.
+if {![info exists ::rpt_free_test_pins] || !$::rpt_free_test_pins} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# Derate the SRAM macros by 10% each way, because their Liberty has a typical corner only.
+foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# port drivers and loads
+set data_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_load 4 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# boundary with the top and the scatter partition
+# Every port of the lane meets a flop on the far side, and 300 ps on each side of the boundary
+# leave the top 315 ps for its wires.
+set_input_delay {*}$outside -max 615 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 615 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

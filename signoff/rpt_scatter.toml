@@ -1,0 +1,45 @@
+# Cameron-RPT scatter partition
+include = "signoff/rpt_scatter.limits.toml"
+design = "designs/rpt_scatter.json"
+
+[vars]
+out = "build/rpt_scatter"
+
+[files]
+synth = "$out/synth/netlist.v"
+def = "$out/final/final.def"
+gds = "$out/final/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rpt_scatter_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpt_scatter_shift.sdc"]
+
+# port drivers, loads and budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.615]
+output_ns = [0.0, 0.615]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
