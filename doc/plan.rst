@@ -667,9 +667,9 @@ of clock pin, wire and tree buffer switched every cycle at 0.7 V (0.5 uW) and
 rate of 0.1, doubled for internal energy). Leakage at the typical corner is
 under 0.1 mW and is left out. The register counts come from the pipeline
 widths: per lane two slots of eight stages of about 140 bits, the 512-bit
-splitter stage, two FIFOs of 4 x 160 bits and the output registers; in the
-scatter partition the windows (8 x 4 x 160 bits) and the port registers
-(8 x 160 bits).
+splitter stage, two FIFOs of 4 x 160 bits and the output registers. The
+scatter partition's count comes from its windows (8 x 4 x 160 bits) and port
+registers (8 x 160 bits).
 
 .. list-table::
    :header-rows: 1
