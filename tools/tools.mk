@@ -1,0 +1,69 @@
+# Tool commands
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Threshold flavours, the first for flops and clock buffers
+VTS ?= RVT LVT
+
+vt_tag = $(patsubst %VT,%,$(1))
+corner_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+MACROS := fakeram_256x64 fakeram7_64x256 fakeregfile_128x64
+MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# The kit's barred cells, and DFFHQx4, which has Q and no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# synthesize LEVEL OUT FILES SDC BLACKBOXES EXTRA_LIBS EXTRA_LEFS
+define synthesize
+	@mkdir -p $(2)
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	SYNTH_BLACKBOXES="$(5)" SYNTH_CELL_LIBS="$(call corner_libs,SS)" \
+	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(6)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(7)" \
+	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SIGNOFF_SDC_DIR=/opt/signoff PLATFORM_DIR=$(PLATFORM_DIR) \
+	gatesyn --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -30 $(2)/synth.log; exit 1; }
+endef
+
+# layout SCRIPT LOG VARIABLES: one layout step in a fresh session
+define layout
+	@mkdir -p $(dir $(2))
+	@$(3) FLOW_HOOKS=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELL_LIBS="$(call corner_libs,SS)" CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# reference LEVEL OUT FILES BLACKBOXES REMOVED_PORTS: the RTL as the golden design
+define reference
+	@mkdir -p $(2)
+	@gatesyn ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) \
+	  -o $(2)/reference.v --findings $(2)/findings.txt $(3) > $(2)/reference.log 2>&1 \
+	  || { tail -30 $(2)/reference.log; exit 1; }
+endef
+
+# equivalence JOB LOG
+define equivalence
+	@cd $(dir $(1)) && eqcheck --config $(notdir $(1)) > $(2) 2>&1 \
+	  || { tail -30 $(2); exit 1; }
+endef
+
+# simulate FILELIST TOP SEED LOG: a four-state run of a testbench
+define simulate
+	@poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+endef
