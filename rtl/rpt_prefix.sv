@@ -1,0 +1,123 @@
+// Prefix-sum engine
+
+module rpt_prefix
+  import rpt_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   start,
+  output logic                                   done,
+  output logic                                   near_wrap,
+
+  // counter table ports of the lanes
+  output logic                                   table_enable,
+  output logic [7:0]                             table_read_bucket,
+  input  logic [LANES*SLOTS_PER_LANE*INDEX_BITS-1:0] table_read_data,
+  output logic [LANES-1:0]                       table_write,
+  output logic [7:0]                             table_write_bucket,
+  output logic [SLOTS_PER_LANE*INDEX_BITS-1:0]   table_write_data
+);
+
+  localparam int STEP_BITS = 10;
+
+  // one step reads both counters of one bucket in one lane
+  typedef struct packed {
+    logic       valid;
+    logic [7:0] bucket;
+    logic [1:0] lane;
+  } step_t;
+
+  logic [STEP_BITS-1:0]  step;
+  logic                  issuing;
+  step_t                 issued;
+  step_t                 read_stage;
+  step_t                 data_stage;
+  step_t                 sum_stage;
+  logic [INDEX_BITS-1:0] first_count;
+  logic [INDEX_BITS-1:0] second_count;
+  logic [INDEX_BITS-1:0] running;
+
+  // issue buckets in bucket-major, slot-minor order
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing <= 1'b0;
+      step <= '0;
+      table_enable <= 1'b0;
+    end else if (start) begin
+      issuing <= 1'b1;
+      step <= '0;
+      table_enable <= 1'b1;
+    end else begin
+      if (issuing) begin
+        step <= step + 1'b1;
+      end
+      if (issuing && step == '1) begin
+        issuing <= 1'b0;
+      end
+      if (done) begin
+        table_enable <= 1'b0;
+      end
+    end
+  end
+
+  assign issued.valid = issuing;
+  assign issued.bucket = step[STEP_BITS-1:2];
+  assign issued.lane = step[1:0];
+  assign table_read_bucket = issued.bucket;
+
+  // follow each read through the macro and the lane's read register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_stage.valid <= 1'b0;
+      data_stage.valid <= 1'b0;
+      sum_stage.valid <= 1'b0;
+    end else begin
+      read_stage.valid <= issued.valid;
+      data_stage.valid <= read_stage.valid;
+      sum_stage.valid <= data_stage.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stage.bucket <= issued.bucket;
+    read_stage.lane <= issued.lane;
+    data_stage.bucket <= read_stage.bucket;
+    data_stage.lane <= read_stage.lane;
+    sum_stage.bucket <= data_stage.bucket;
+    sum_stage.lane <= data_stage.lane;
+  end
+
+  // take the two counts of the lane
+  always_ff @(posedge clk) begin
+    first_count <= table_read_data[SLOTS_PER_LANE*INDEX_BITS*data_stage.lane +: INDEX_BITS];
+    second_count <= table_read_data[SLOTS_PER_LANE*INDEX_BITS*data_stage.lane + INDEX_BITS +: INDEX_BITS];
+  end
+
+  // write both bases and advance the running sum
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_write <= '0;
+    end else begin
+      table_write <= sum_stage.valid ? LANES'(1) << sum_stage.lane : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      running <= '0;
+    end else if (sum_stage.valid) begin
+      running <= running + first_count + second_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_write_bucket <= sum_stage.bucket;
+    table_write_data <= {running + first_count, running};
+  end
+
+  assign done = table_write != '0 && table_write_bucket == 8'hFF && table_write[LANES-1];
+
+  // revision A reports no near-wrap count
+  assign near_wrap = 1'b0;
+
+endmodule
