@@ -108,7 +108,9 @@ module rpt_scatter
 
   // write ports
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    rpt_write_port u_write_port (
+    rpt_write_port #(
+      .PORT (port)
+    ) u_write_port (
       .clk          (clk),
       .rst          (rst),
       .beat_valid   (beat_valid[port]),

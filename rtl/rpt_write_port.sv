@@ -2,6 +2,9 @@
 
 module rpt_write_port
   import rpt_pkg::*;
+#(
+  parameter int PORT = 0
+)
 (
   input  logic                    clk,
   input  logic                    rst,
@@ -73,9 +76,22 @@ module rpt_write_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    wr_data <= {beat_entry[ENTRY_BITS +: PAIR_BITS], beat_entry[0 +: PAIR_BITS]};
-    wr_index <= {beat_entry[ENTRY_BITS + PAIR_BITS +: INDEX_BITS], beat_entry[PAIR_BITS +: INDEX_BITS]};
+  // Index bits 3:2 of every pair equal the port number, so they are driven
+  // as constants and not registered.
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic [INDEX_BITS-1:0] index;
+    logic [INDEX_BITS-5:0] index_high_q;
+    logic [1:0]            index_low_q;
+
+    assign index = beat_entry[pair*ENTRY_BITS + PAIR_BITS +: INDEX_BITS];
+
+    always_ff @(posedge clk) begin
+      wr_data[pair*PAIR_BITS +: PAIR_BITS] <= beat_entry[pair*ENTRY_BITS +: PAIR_BITS];
+      index_high_q <= index[INDEX_BITS-1:4];
+      index_low_q <= index[1:0];
+    end
+
+    assign wr_index[pair*INDEX_BITS +: INDEX_BITS] = {index_high_q, 2'(PORT), index_low_q};
   end
 
   assign wr_valid = wr_valid_q;
