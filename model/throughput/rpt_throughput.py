@@ -250,6 +250,10 @@ def main():
         print(f"FAIL: {fault}", flush=True)
         return 1
 
+    # rate of the window alone, which the scatter unit bench checks against
+    unbounded, _ = measure(64, arguments.window, 1, 1, arguments.seed, arguments.cycles, rule=arguments.rule)
+    print(f"window {arguments.window} with an unbounded lane FIFO: {unbounded:.2f} pairs/cycle")
+
     # check the margin at the chosen window
     floor = min(results[(f, r, arguments.window, d)] for f, _ in fabrics for r, _ in revisions for d in depths)
     print(f"lowest rate at window {arguments.window}: {floor:.3f} pairs/cycle, "
@@ -271,6 +275,8 @@ def main():
                         out.write(f"   * - {fabric_name}\n     - {revision}\n     - {window}\n")
                         for depth in depths:
                             out.write(f"     - {results[(fabric_name, revision, window, depth)]:.2f}\n")
+            out.write(f"\nWith an unbounded lane FIFO and window depth {arguments.window}: "
+                      f"{unbounded:.2f} pairs per cycle.\n")
         print(f"wrote {arguments.table}")
 
     print("PASS" if status == 0 else "FAIL: below the required rate with margin")

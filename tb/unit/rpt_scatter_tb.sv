@@ -3,8 +3,8 @@
 module rpt_scatter_tb;
   import rpt_pkg::*;
 
-  // rate of the throughput cycle model with an unbounded lane FIFO
-  localparam real MODEL_RATE = 6.85;
+  // rate with an unbounded lane FIFO from rpt_throughput.py --seed 20260 --window 4
+  localparam real MODEL_RATE = 6.82;
   localparam real RATE_TOLERANCE = 0.03;
 
   logic                           clk = 1'b0;
