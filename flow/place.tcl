@@ -1,0 +1,38 @@
+# Placement stage
+
+source [file dirname [info script]]/lib/flow.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/scan.tcl
+set level $::env(LEVEL)
+set out $::env(STAGE_OUT)
+
+read_libraries
+load_stage $::env(STAGE_IN)
+source $flow_dir/$level/setup.tcl
+hook pre_place
+
+# Place globally with the pins fixed where the floorplan put them
+global_placement -timing_driven -density $place_density -skip_io
+
+# Stitch the chains along the placed flops
+stitch_scan_chains $scan_band
+estimate_parasitics -placement
+if {[env_list PLACE_STOP] eq "global"} {
+  report_timing_summary global
+  save_stage global
+  exit
+}
+
+# Repair slew, capacitance and fanout, which also builds the scan enable's
+# buffer tree, then legalize and repair setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing_summary place
+report_stage place
+save_stage place
