@@ -1,0 +1,48 @@
+# Scatter partition floorplan
+
+lassign [site_size] site_width row_height
+
+# Size the outline for the target utilization. The partition is taller
+# than wide, so that its west and east edges hold the eight entry buses
+# and the four write ports.
+set needed [expr {[standard_cell_area] * $repair_allowance / $target_utilization}]
+set width [snap_up [expr {sqrt($needed / $aspect)}] $site_width]
+set height [snap_up [expr {$needed / $width}] $row_height]
+stage_log [format "scatter %.2f x %.2f um for %.0f um2 of rows" $width $height $needed]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+
+# Insert tap and end cells
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Build the grid: rails on M1 and M2, straps on M5 and M6, and the
+# partition's supply pins on M6 for the top
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name scatter -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid scatter -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid scatter -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid scatter -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid scatter -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid scatter -layers {M1 M2}
+add_pdn_connect -grid scatter -layers {M2 M5}
+add_pdn_connect -grid scatter -layers {M5 M6}
+pdngen
+
+# Place the pins: entries from the lanes, clock, reset and scan on the west
+# edge, write ports on the east edge and the status to the top on the north
+# edge. The buses keep their bit order, so that the top's buses don't cross.
+set west_pins [concat [port_names in_*] [port_names clk] [port_names rst_n] [port_names test_mode] [port_names scan_*]]
+set east_pins [port_names wr_*]
+set north_pins [concat [port_names credit_error*] [port_names drained]]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names [lsort -dictionary [port_names in_entry*]] -group -order
+foreach bus {wr_data wr_index} {
+  set_io_pin_constraint -pin_names [lsort -dictionary [port_names $bus*]] -group -order
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance $pin_min_distance

@@ -1,0 +1,16 @@
+# Scatter partition settings
+
+# floorplan
+set target_utilization 0.50
+set repair_allowance 1.07
+set aspect 1.67
+set pin_min_distance 0.096
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set grid_pin_layer M6
+
+# placement
+set place_density 0.58
+set scan_band 10.0
