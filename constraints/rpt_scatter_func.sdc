@@ -33,7 +33,17 @@ set outside [at_mean_arrival clk]
 # boundary with the lanes and the top
 # Every port of the scatter partition meets a flop on the far side, and 300 ps on each side of the boundary
 # leave the top 315 ps for its wires.
-set_input_delay {*}$outside -max 615 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 615 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set boundary_inputs [get_ports -filter "direction == input && name !~ scan_* && name != clk && name != test_mode" *]
+set boundary_outputs [get_ports -filter "direction == output && name !~ scan_*" *]
+set_input_delay {*}$outside -max 615 $boundary_inputs
+set_input_delay {*}$outside -min 0 $boundary_inputs
+set_output_delay {*}$outside -max 615 $boundary_outputs
+set_output_delay {*}$outside -min 0 $boundary_outputs
+
+# scan ports
+# Give the scan ports a small budget, because they carry no data in this mode and only need to stay
+# timed. Before the chains are stitched, scan_in passes straight to scan_out.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
