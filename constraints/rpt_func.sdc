@@ -21,9 +21,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port drivers and loads
-set data_inputs [get_ports -filter "direction == input && name != clk && name != test_clk && name != rst_n && name != test_mode && name != scan_en" *]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk test_clk rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets
@@ -64,3 +62,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # because the pin is asynchronous to clk.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# free test pins
+# Give test_mode and scan_en a small budget when the flow leaves them free, so that they are timed
+# there too.
+if {[info exists ::rpt_free_test_pins] && $::rpt_free_test_pins} {
+  set_input_delay {*}$outside -max 100 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+}

@@ -28,9 +28,7 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 }
 
 # port drivers and loads
-set data_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
@@ -40,12 +38,18 @@ set outside [at_mean_arrival clk]
 # boundary with the top and the scatter partition
 # Every port of the lane meets a flop on the far side, and 300 ps on each side of the boundary
 # leave the top 315 ps for its wires.
-set boundary_inputs [get_ports -filter "direction == input && name !~ scan_* && name != clk && name != test_mode" *]
+set boundary_inputs [get_ports -filter "direction == input && name !~ scan_* && name != clk && name != test_mode && name != hold" *]
 set boundary_outputs [get_ports -filter "direction == output && name !~ scan_*" *]
 set_input_delay {*}$outside -max 615 $boundary_inputs
 set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 615 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
+
+# pipeline hold
+# The top drives hold from a copy of its hold register placed beside this pin, so only that
+# register's clock-to-output and a short wire lie outside the lane.
+set_input_delay {*}$outside -max 150 [get_ports hold]
+set_input_delay {*}$outside -min 0 [get_ports hold]
 
 # scan ports
 # Give the scan ports a small budget, because they carry no data in this mode and only need to stay
@@ -54,3 +58,11 @@ set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# free test pins
+# Give test_mode and scan_en a small budget when the flow leaves them free, so that they are timed
+# there too.
+if {[info exists ::rpt_free_test_pins] && $::rpt_free_test_pins} {
+  set_input_delay {*}$outside -max 100 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+}

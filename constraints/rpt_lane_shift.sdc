@@ -26,9 +26,7 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 }
 
 # port drivers and loads
-set data_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
@@ -37,7 +35,8 @@ set outside [at_mean_arrival test_clk]
 
 # boundary in shift
 # Give every port 40% of the test clock period outside the partition, as at the top.
-set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set shift_inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != scan_en" *]
+set_input_delay {*}$outside -max 2000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

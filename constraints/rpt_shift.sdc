@@ -18,9 +18,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # port drivers and loads
-set data_inputs [get_ports -filter "direction == input && name != clk && name != test_clk && name != rst_n && name != test_mode && name != scan_en" *]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk test_clk rst_n}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets
@@ -30,8 +28,9 @@ set outside [at_mean_arrival test_clk]
 # ports in shift
 # Give every port 40% of the test clock period outside the block. The tester drives and samples
 # the functional ports against test_clk too, since their flops shift with the chains.
-set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set shift_inputs [get_ports -filter "direction == input && name != clk && name != test_clk && name != rst_n && name != test_mode && name != scan_en" *]
+set_input_delay {*}$outside -max 2000 $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -26,6 +26,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "hold"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+
+[[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
