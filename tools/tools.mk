@@ -48,20 +48,37 @@ define layout
 	  || { tail -30 $(2); exit 1; }
 endef
 
-# reference LEVEL OUT FILES BLACKBOXES REMOVED_PORTS: the RTL as the golden design
-define reference
-	@mkdir -p $(2)
+# prove LEVEL NETLIST STAGES WORK FILES BLACKBOXES: the netlist equal to the RTL,
+# with scan_en held low and the scan outputs taken off both sides. The
+# checker refuses paths through links, so it runs in the real folder.
+define prove
+	@rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
 	@gatesyn ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) \
-	  -o $(2)/reference.v --findings $(2)/findings.txt $(3) > $(2)/reference.log 2>&1 \
-	  || { tail -30 $(2)/reference.log; exit 1; }
+	  $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
+	  -o $(4)/ref/reference.v --findings $(4)/ref/findings.txt $(5) > $(4)/reference.log 2>&1 \
+	  || { tail -30 $(4)/reference.log; exit 1; }
+	@python3 scripts/drop_ports.py $(2) $(4)/net/netlist.v $(1) scan_out
+	@cp -r $(3) $(4)/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['ref/reference.v', 'ref/reference.v.boxes']"; \
+	   echo "  - ['net/netlist.v', 'ref/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(1)'"; \
+	   echo "verilog_design2_top: '$(1)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),'$(lib)')))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['stages']"; \
+	   echo "budget_wall_s: 1800"; \
+	   echo "threads: $(SYNTH_THREADS)"; } > $(4)/job.yaml
+	@status=0; cd $$(realpath $(4)) && eqcheck --config job.yaml > equivalence.log 2>&1 || status=$$?; \
+	  grep "Verdict" equivalence.log || tail -20 equivalence.log; exit $$status
 endef
 
-# equivalence JOB LOG
-define equivalence
-	@cd $(dir $(1)) && eqcheck --config $(notdir $(1)) > $(2) 2>&1 \
-	  || { tail -30 $(2); exit 1; }
-endef
+comma := ,
+space := $(empty) $(empty)
 
 # simulate FILELIST TOP SEED LOG: a four-state run of a testbench
 define simulate
