@@ -35,6 +35,7 @@ FORCE:
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make ci-flow     the lane through global placement, its checks and its proof"
+	@echo "make check-LEVEL | picture-LEVEL   floorplan and scan checks, layout picture"
 
 # Stages of one level
 define level_rules
@@ -70,10 +71,49 @@ $$($(1)_PLACE)/place.odb: $$($(1)_PLACE)/inputs.sha256
 	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_VARIABLES) \
 	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE) PLACE_STOP=$$(PLACE_STOP))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1)
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
 place-$(1): $$($(1)_PLACE)/place.odb
+
+check-$(1): $$($(1)_PLACE)/place.odb
+	$$(call check_layout,$(1),$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),$$($(1)_PLACE)/check.log)
+
+picture-$(1): $$($(1)_PLACE)/place.odb
+	$$(call picture,$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),doc/layout/$(1)_place.png)
+endef
+
+# check_layout LEVEL DEF EXTRA_LEFS LOG VARIABLES
+define check_layout
+	@$(5) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(3)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit scripts/check_layout.tcl 2>&1 | grep "^check_layout" | tee $(4)
+	@grep -q "^check_layout: all checks passed" $(4)
+endef
+
+# picture DEF EXTRA_LEFS PNG
+define picture
+	@mkdir -p $(dir $(3))
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(2)" \
+	  PICTURE_PNG=$(3) PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# CI: the lane through global placement and scan stitch, held to its
+# constraints, floorplan and scan targets, then proved equal to the RTL
+CI_OUT := $(BUILD)/rpt_lane/ci
+
+.PHONY: ci-flow
+ci-flow: $(rpt_lane_FLOORPLAN)/floorplan.odb
+	@echo "ci-flow: global placement of rpt_lane"
+	$(call layout,flow/place.tcl,$(CI_OUT)/place.log,$(rpt_lane_VARIABLES) \
+	  STAGE_IN=$(rpt_lane_FLOORPLAN)/floorplan.odb STAGE_OUT=$(CI_OUT) PLACE_STOP=global)
+	@echo "ci-flow: constraints and setup check"
+	@tools/check_log.sh $(rpt_lane_FLOORPLAN)/floorplan.log $(CI_OUT)/global.check_setup.rpt
+	@tools/check_log.sh $(CI_OUT)/place.log $(CI_OUT)/global.check_setup.rpt
+	@echo "ci-flow: floorplan and scan checks"
+	$(call check_layout,rpt_lane,$(CI_OUT)/global.def,,$(CI_OUT)/check.log,CHECK_GLOBAL=1)
+	@echo "ci-flow: equivalence of the placed netlist with the RTL"
+	$(call prove,rpt_lane,$(CI_OUT)/global.v,$(rpt_lane_SYNTH)/stages,$(CI_OUT)/equivalence,$(RTL_FILES),)
+	@echo "ci-flow: passed"

@@ -16,6 +16,7 @@ global_placement -timing_driven -density $place_density -skip_io
 
 # Stitch the chains along the placed flops
 stitch_scan_chains $scan_band
+global_connect
 estimate_parasitics -placement
 if {[env_list PLACE_STOP] eq "global"} {
   report_timing_summary global

@@ -132,6 +132,11 @@ proc stitch_scan_chains {band_height} {
     set inst [odb::dbInst_create $block $buffer scan_out_buffer_$chain]
     [$inst findITerm A] connect $previous
     [$inst findITerm Y] connect $out_net
+
+    # start the buffer on its flop, for legalization to move
+    lassign [[lindex [lindex $members end] 2] getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
     stage_log "scan chain $chain: [llength $members] flops"
   }
   remove_dead_drivers

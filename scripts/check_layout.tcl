@@ -1,0 +1,406 @@
+# Floorplan and scan checks of a placed level
+
+set level $::env(CHECK_LEVEL)
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+source [file dirname [info script]]/../flow/$level/setup.tcl
+
+# Targets of the plan for each level: utilization in percent, the top
+# signal and supply layers, and the edge of each group of pins
+set targets {
+  rpt_lane {
+    utilization 54 signal_top M5 supply_top M5
+    sides {{in_*} left {*} right}
+  }
+  rpt_scatter {
+    utilization 50 signal_top M6 supply_top M6
+    sides {{in_* clk rst_n test_mode scan_*} left {wr_*} right {credit_error* drained} top}
+  }
+  rpt {
+    utilization {} signal_top M7 supply_top M9
+    sides {{in_* clk test_clk rst_n} left {wr_*} right {rsp_*} top {test_mode scan_*} bottom}
+  }
+}
+set target [dict get $targets $level]
+
+# Allowed distance of the measured utilization from the target, in points
+set utilization_tolerance 3.0
+set halo 1.0
+set failures 0
+
+proc verdict {ok item detail} {
+  global failures
+  if {$ok} {
+    puts "check_layout: PASS $item: $detail"
+  } else {
+    puts "check_layout: FAIL $item: $detail"
+    incr failures
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc box_of {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Sort the instances
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+puts "check_layout: $level, [llength $macros] macros, [llength $cells] cells"
+
+# Check utilization: cell area over the row area
+set cell_area 0.0
+foreach inst $cells {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set row_area 0.0
+set rows {}
+foreach row [$block getRows] {
+  set box [box_of [$row getBBox]]
+  lappend rows $box
+  lassign $box x1 y1 x2 y2
+  set row_area [expr {$row_area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+}
+set measured [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
+set goal [dict get $target utilization]
+if {$goal eq ""} {
+  verdict [expr {$measured > 0 && $measured < 80}] utilization [format "%.1f%% (%.0f of %.0f um2)" $measured $cell_area $row_area]
+} else {
+  verdict [expr {abs($measured - $goal) <= $utilization_tolerance}] utilization \
+    [format "%.1f%% against %s%% within %.0f points (%.0f of %.0f um2)" $measured $goal $utilization_tolerance $cell_area $row_area]
+}
+
+# Check the macros: placed and fixed, inside the die, apart from each other,
+# unrotated, and with pin edges that face each other across a channel
+set die [box_of [$block getDieArea]]
+set legal 1
+set detail "[llength $macros] fixed inside the die, none overlapping"
+foreach inst $macros {
+  set box [box_of [$inst getBBox]]
+  lassign $box x1 y1 x2 y2
+  lassign $die dx1 dy1 dx2 dy2
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    set legal 0
+    set detail "[$inst getName] is [$inst getPlacementStatus]"
+  } elseif {$x1 < $dx1 || $y1 < $dy1 || $x2 > $dx2 || $y2 > $dy2} {
+    set legal 0
+    set detail "[$inst getName] leaves the die"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $box [box_of [$other getBBox]]]} {
+      set legal 0
+      set detail "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict $legal macros $detail
+
+set oriented 1
+set channels {}
+set detail ""
+foreach inst $macros {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    set oriented 0
+    set detail "[$inst getName] is rotated ($orient)"
+    continue
+  }
+  # SRAM pins lie on the west edge of the master, so R0 and MX face west
+  if {$orient in {R0 MX}} {
+    continue
+  }
+  lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+  set partner ""
+  foreach other $macros {
+    lassign [box_of [$other getBBox]] ox1 oy1 ox2 oy2
+    if {[$other getOrient] in {R0 MX} && $ox1 >= $x2 && $oy1 < $y2 && $y1 < $oy2} {
+      if {$partner eq "" || $ox1 < [lindex $partner 1]} {
+        set partner [list $other $ox1 [expr {min($y2, $oy2)}]]
+      }
+    }
+  }
+  if {$partner eq ""} {
+    set oriented 0
+    set detail "[$inst getName] faces no macro across a channel"
+    continue
+  }
+  lappend channels [list $x2 $y1 [lindex $partner 1] [lindex $partner 2]]
+}
+if {[llength $macros] > 0} {
+  if {$oriented} {
+    set detail "[llength $channels] facing pairs, every macro unrotated"
+  }
+  verdict $oriented orientation $detail
+}
+
+# Check keep-outs: no row within the halo of a macro or inside a pin channel
+set clear 1
+set detail "rows keep ${halo} um from the macros and leave [llength $channels] channels free"
+set margin [expr {round($halo * $dbu)}]
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] x1 y1 x2 y2
+  set keepout [list [expr {$x1 - $margin + 1}] [expr {$y1 - $margin + 1}] [expr {$x2 + $margin - 1}] [expr {$y2 + $margin - 1}]]
+  foreach row $rows {
+    if {[overlaps $row $keepout]} {
+      set clear 0
+      set detail "a row enters the halo of [$inst getName]"
+    }
+  }
+}
+foreach channel $channels {
+  foreach row $rows {
+    if {[overlaps $row $channel]} {
+      set clear 0
+      set detail "a row enters the pin channel at x [um [lindex $channel 0]] um"
+    }
+  }
+}
+set legalized [expr {![info exists ::env(CHECK_GLOBAL)] || !$::env(CHECK_GLOBAL)}]
+if {!$legalized} {
+  puts "check_layout: note: cells are not legalized yet, so their overlap with macros is not judged"
+}
+foreach inst [expr {$legalized ? $cells : {}}] {
+  set box [box_of [$inst getBBox]]
+  foreach macro $macros {
+    if {[overlaps $box [box_of [$macro getBBox]]]} {
+      set clear 0
+      set detail "[$inst getName] overlaps [$macro getName]"
+    }
+  }
+}
+verdict $clear keep-outs $detail
+
+# Check pin sides: the first pattern that matches a port gives its edge
+lassign $die dx1 dy1 dx2 dy2
+set sided 1
+set counted 0
+set detail ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side ""
+  foreach {patterns edge} [dict get $target sides] {
+    foreach pattern $patterns {
+      if {$side eq "" && [string match $pattern $name]} {
+        set side $edge
+      }
+    }
+  }
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    set sided 0
+    set detail "$name is not placed"
+    continue
+  }
+  lassign [box_of [lindex [[lindex $pins 0] getBoxes] 0]] px1 py1 px2 py2
+  set found [expr {$px1 <= $dx1 ? "left" : $px2 >= $dx2 ? "right" : $py2 >= $dy2 ? "top" : $py1 <= $dy1 ? "bottom" : "inside"}]
+  if {$found ne $side} {
+    set sided 0
+    set detail "$name on the $found edge, planned $side"
+  }
+  incr counted
+}
+if {$sided} {
+  set detail "$counted pins on their planned edges"
+}
+verdict $sided pin-sides $detail
+
+# Check layers: the flow's routing range and every pin and grid shape stay
+# at or under the level's top layers
+set tech [ord::get_db_tech]
+set signal_top [dict get $target signal_top]
+set supply_top [dict get $target supply_top]
+set top_level [[$tech findLayer $signal_top] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
+set flow_top [lindex [split $signal_layers -] 1]
+set layered [expr {$flow_top eq $signal_top}]
+set detail "signal layers $signal_layers, pins up to $signal_top, grid up to $supply_top"
+if {!$layered} {
+  set detail "the flow routes signals up to $flow_top, planned $signal_top"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set level_of [[$box getTechLayer] getRoutingLevel]
+      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $top_level}]
+      if {$level_of > $limit} {
+        set layered 0
+        set detail "pin [$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+        set layered 0
+        set detail "[$net getName] has a shape on [$layer getName]"
+      }
+    }
+  }
+}
+verdict $layered layers $detail
+
+# Check supplies: every supply pin of every instance is on its net
+set unconnected 0
+set first ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+      if {$first eq ""} {
+        set first "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+verdict [expr {$unconnected == 0}] supplies [expr {$unconnected ? "$unconnected supply pins open, first $first" : "every supply pin connected"}]
+
+# Check the scan chains: trace each from its input port through the scan
+# flops to its output port, across the buffers and inverters that repair
+# may have put on the way, and see that every scan flop is on one chain
+set scan_flops {}
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+
+# Scan inputs and scan output ports that a net reaches through buffers
+proc chain_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found port
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set chained 1
+set lengths {}
+set detail ""
+set chain_inputs {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]]} {
+    dict set chain_inputs [$bterm getName] $bterm
+  }
+}
+foreach name [lsort -dictionary [dict keys $chain_inputs]] {
+  set net [[dict get $chain_inputs $name] getNet]
+  set length 0
+  set ended 0
+  while {$length <= [dict size $scan_flops]} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      set chained 0
+      set detail "$name: [llength $loads] scan loads after $length flops"
+      break
+    }
+    set next [lindex $loads 0]
+    if {$next eq "port"} {
+      set ended 1
+      break
+    }
+    if {[dict get $scan_flops [$next getName]]} {
+      set chained 0
+      set detail "[$next getName] is on two chains"
+      break
+    }
+    dict set scan_flops [$next getName] 1
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  if {!$ended && $chained} {
+    set chained 0
+    set detail "$name does not reach a scan output"
+  }
+  lappend lengths $length
+}
+set missed 0
+dict for {name seen} $scan_flops {
+  if {!$seen} {
+    incr missed
+  }
+}
+if {[llength $lengths] == 0} {
+  set chained 0
+  set detail "no scan input ports"
+} elseif {$missed > 0} {
+  set chained 0
+  set detail "$missed scan flops on no chain"
+} elseif {$chained} {
+  set detail "[llength $lengths] chains of [join $lengths {, }] flops"
+}
+verdict $chained scan-chains $detail
+
+# Check that the flops kept out of the chains are plain flops
+set kept {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[regexp {u_reset_sync|u_reset_register|in_ready_q|wr_valid_q|rsp_valid_q} $name] &&
+      [string match SDF* [[$inst getMaster] getName]]} {
+    lappend kept $name
+  }
+}
+verdict [expr {[llength $kept] == 0}] scan-exclusions [expr {[llength $kept] ? "scan flops: [lrange $kept 0 3]" : "reset and handshake flops are plain"}]
+
+if {$failures > 0} {
+  puts "check_layout: $failures checks failed"
+  exit 1
+}
+puts "check_layout: all checks passed"
+exit 0
