@@ -1,0 +1,52 @@
+# Sign-off runs
+
+SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
+SIGNOFF_CORES ?= 4
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+# early input: the placed DEF where the flow made one, else the synthesized netlist
+early_input = $(firstword $(wildcard build/$(1)/place/place.def) build/$(1)/synth/netlist.v)
+
+define signoff_rules
+EARLY_$(1) ?= $$(call early_input,$(1))
+
+.PHONY: signoff-$(1) signoff-early-$(1) signoff-ci-$(1)
+signoff-$(1):
+	@echo "sign-off of $(1)"
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1)
+
+signoff-early-$(1): $$(EARLY_$(1))
+	@echo "early sign-off of $(1) on $$<"
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $$< --out build/signoff/$(1).early
+
+signoff-ci-$(1):
+	@echo "sign-off checks $$(SIGNOFF_CI_CHECKS) of $(1)"
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only $$(SIGNOFF_CI_CHECKS) --out build/signoff/$(1).ci
+endef
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: signoff signoff-early signoff-ci
+signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
+signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
+
+# CI parts, each run on its own so that one failure does not hide the others. The lane's early
+# check reads the database that ci-flow placed.
+CI_PARTS ?= signoff-ci-rpt_lane signoff-ci-rpt_scatter signoff-ci-rpt ci-flow \
+  signoff-early-rpt_lane signoff-early-rpt_scatter signoff-early-rpt
+CI_EARLY_LANE ?= build/rpt_lane/ci/global.def
+
+.PHONY: ci-parts
+ci-parts:
+	@failed=0; \
+	for part in $(CI_PARTS); do \
+	  echo "ci part: $$part"; \
+	  if $(MAKE) --no-print-directory $$part EARLY_rpt_lane=$(CI_EARLY_LANE); then \
+	    echo "ci result: PASS $$part"; \
+	  else \
+	    echo "ci result: FAIL $$part"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
