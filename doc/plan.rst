@@ -310,6 +310,12 @@ rate. The same model run also drives every FIFO depth with 20 % input gaps,
 ``--rule occupancy`` it stops with ``lane FIFO overflow in slot 7 at cycle 13:
 3 entries, depth 2``.
 
+With an unbounded lane FIFO the same run gives 6.82 pairs per cycle for a
+window depth of 4. The scatter partition's unit bench
+(``tb/unit/rpt_scatter_run.sh``), which drives the windows from ideal lane
+senders, measures 6.85 at full rate with either fabric and checks that figure
+against the model to within 3 %.
+
 The model leaves out the bubbles that a registered ``in_ready`` may put into
 the lane pipeline after a hold, and the counting pass, in which no pair reaches
 the lane FIFO. Bubbles can only lower the FIFO occupancy, so they do not affect
