@@ -6,9 +6,7 @@ takes up to eight 16-byte pairs per cycle from a 1,024-bit input stream, sorts
 them into 256 buckets in a counting pass and a scatter pass, and writes every
 pair of the scatter pass to one of four credit-based write ports with its
 position in the output array. It runs at 1.06 GHz in ASAP7. What is seen at
-the ports and in the status word is given in the Interface specification. This
-document gives the structure, the sizes and margins behind it, the floorplan,
-the clocking, the power grid, test and revision B.
+the ports and in the status word is given in the Interface specification.
 
 The data flows from west to east. Four lanes, one hardened partition placed
 four times, each take two pairs per cycle (one per slot). A lane transforms the
@@ -32,7 +30,7 @@ mux and the reset synchronizer.
    * - top
      - ``rpt``
      - one
-     - M1-M7 signal, M8-M9 supply
+     - M1-M7, with M8-M9 for supply
      - not set
      - 10,000 own
      - none of its own
@@ -99,7 +97,7 @@ Pipeline and latency
 --------------------
 
 A pair passes 12 registers from the input pins to the write-port pins when no
-other pair contends for its port. The requirement allows 17.
+other pair contends for its port, against the specification's limit of 17.
 
 .. list-table::
    :header-rows: 1
@@ -411,9 +409,9 @@ to the top's own regions north and south of the scatter partition. The SRAM
 clock pins hang on the register tree of their lane, on the ungated clock,
 because a held SRAM must stay clocked. Clock gates serve register groups only.
 
-The requirement is an insertion delay of at most 590 ps and a skew of at most
-100 ps to every flop and SRAM clock pin, across all levels. It is shared out
-between the levels:
+The specification's limits are an insertion delay of at most 590 ps and a
+skew of at most 100 ps to every flop and SRAM clock pin, across all levels.
+They are shared out between the levels:
 
 .. list-table::
    :header-rows: 1
@@ -642,8 +640,8 @@ Power grid and bumps
 
 The supply is VDD at 0.7 V nominal (typical corner) and 0.63 V at the slow
 corner. The sign-off ir check computes power at the typical corner, so the
-budgets are taken against 0.7 V. The requirement allows a static drop of 3 %
-per rail, shared between the levels because their drops add.
+budgets are taken against 0.7 V. The specification's limit on static drop is
+3 % per rail, shared between the levels because their drops add.
 
 .. list-table::
    :header-rows: 1
