@@ -36,7 +36,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -55,7 +55,15 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables",
+      "+test=same_bucket",
+      "+test=formats",
+      "+test=holds",
+      "+test=back_to_back",
+      "+test=errors",
+      "+test=resets",
+      "+test=regroup"
     ]
   },
   "spec": "doc/plan.rst",

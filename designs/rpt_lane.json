@@ -50,9 +50,17 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables",
+      "+test=same_bucket",
+      "+test=formats",
+      "+test=holds",
+      "+test=back_to_back",
+      "+test=errors",
+      "+test=resets",
+      "+test=regroup"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.g_lane[0].u_lane"
   },
   "spec": "doc/plan.rst",
   "model": "model/rpt_model.sv",

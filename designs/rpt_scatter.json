@@ -50,7 +50,15 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=tables",
+      "+test=same_bucket",
+      "+test=formats",
+      "+test=holds",
+      "+test=back_to_back",
+      "+test=errors",
+      "+test=resets",
+      "+test=regroup"
     ],
     "instance": "dut.u_scatter"
   },

@@ -2,7 +2,12 @@
 
 SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
 SIGNOFF_CORES ?= 4
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+# CI checks: the partitions are tested where they stand in the top's testbench, so the bench
+# runs once, at the top, to keep CI near 20 minutes
+SIGNOFF_CI_CHECKS_rpt_lane ?= lock,design
+SIGNOFF_CI_CHECKS_rpt_scatter ?= lock,design
+SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench
 
 # early input: the placed DEF where the flow made one, else the synthesized netlist
 early_input = $(firstword $(wildcard build/$(1)/place/place.def) build/$(1)/synth/netlist.v)
@@ -20,8 +25,8 @@ signoff-early-$(1): $$(EARLY_$(1))
 	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $$< --out build/signoff/$(1).early
 
 signoff-ci-$(1):
-	@echo "sign-off checks $$(SIGNOFF_CI_CHECKS) of $(1)"
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only $$(SIGNOFF_CI_CHECKS) --out build/signoff/$(1).ci
+	@echo "sign-off checks $$(SIGNOFF_CI_CHECKS_$(1)) of $(1)"
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only $$(SIGNOFF_CI_CHECKS_$(1)) --out build/signoff/$(1).ci
 endef
 
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
