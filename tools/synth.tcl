@@ -26,6 +26,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the units that the floorplan places in regions, so that their gates
+# carry the unit's name in the flat netlist
+set units $::env(SYNTH_KEEP_UNITS)
+if {[llength $units] > 0} {
+  set_keep_hierarchy $units
+}
+
 # Read the RTL, with the hardened partitions as black boxes
 set boxes {}
 foreach module $::env(SYNTH_BLACKBOXES) {
@@ -38,7 +45,7 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 synthesize -stages $out/stages
 
 # Write the netlist and reports
-write_netlist $out/netlist.v
+write_netlist -flat -paths $out/netlist.v
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_estimate -path_count 4 > $out/estimate.rpt

@@ -26,10 +26,10 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
-# synthesize LEVEL OUT FILES SDC BLACKBOXES EXTRA_LIBS EXTRA_LEFS
+# synthesize LEVEL OUT FILES SDC BLACKBOXES EXTRA_LIBS EXTRA_LEFS KEPT_UNITS
 define synthesize
 	@mkdir -p $(2)
-	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) \
+	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_KEEP_UNITS="$(8)" \
 	SYNTH_BLACKBOXES="$(5)" SYNTH_CELL_LIBS="$(call corner_libs,SS)" \
 	SYNTH_MACRO_LIBS="$(MACRO_LIBS) $(6)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(7)" \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -38,12 +38,13 @@ define synthesize
 	  || { tail -30 $(2)/synth.log; exit 1; }
 endef
 
-# layout SCRIPT LOG VARIABLES: one layout step in a fresh session
+# layout SCRIPT LOG VARIABLES [CORNER]: one layout step in a fresh session,
+# at the slow corner unless another is named
 define layout
 	@mkdir -p $(dir $(2))
-	@$(3) FLOW_HOOKS=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
-	CELL_LIBS="$(call corner_libs,SS)" CELL_LEFS="$(CELL_LEFS)" \
-	MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	@FLOW_HOOKS=$(CURDIR)/tools/hooks PLATFORM_DIR=$(PLATFORM_DIR) \
+	CELL_LIBS="$(call corner_libs,$(or $(4),SS))" CELL_LEFS="$(CELL_LEFS)" \
+	MACRO_LIBS="$(MACRO_LIBS)" MACRO_LEFS="$(MACRO_LEFS)" DONT_USE="$(DONT_USE)" $(3) \
 	laypnr -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null \
 	  || { tail -30 $(2); exit 1; }
 endef
