@@ -16,6 +16,9 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null \
   || echo rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
+# Top units that keep their names through synthesis, for placement regions
+KEPT_UNITS_rpt := rpt_command rpt_hold rpt_prefix rpt_response
+
 sdc_func = constraints/$(if $(filter rpt,$(1)),rpt,$(1))_func.sdc
 SDC_rpt_lane ?= $(call sdc_func,rpt_lane)
 SDC_rpt_scatter ?= $(call sdc_func,rpt_scatter)
@@ -43,20 +46,22 @@ $(1)_SYNTH := $(BUILD)/$(1)/synth
 $(1)_FLOORPLAN := $(BUILD)/$(1)/floorplan
 $(1)_PLACE := $(BUILD)/$(1)/place
 $(1)_BOXES := $(if $(filter rpt,$(1)),$(PARTITIONS))
-$(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lib))
-$(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/abstract/$(p).lef))
+$(1)_VIEWS := $(BUILD)/$(1)/views
+$(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_SS.lib))
+$(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef))
+$(1)_VIEWS_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_PLACE)/place.odb STAGE_OUT=$$($(1)_VIEWS) VIEW_SDC=constraints/$(1)_views.sdc
 $(1)_VARIABLES = LEVEL=$(1) LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
 
 $$($(1)_SYNTH)/inputs.sha256: FORCE
-	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk $$($(1)_ABSTRACT_LIBS),$$(VTS) $$(DONT_USE))
+	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$$(VTS) $$(DONT_USE) $$(KEPT_UNITS_$(1)))
 
 $$($(1)_SYNTH)/netlist.v: $$($(1)_SYNTH)/inputs.sha256
 	@echo "synthesis of $(1)"
-	$$(call synthesize,$(1),$$($(1)_SYNTH),$$(RTL_FILES),$$(SDC_$(1)),$$($(1)_BOXES),$$($(1)_ABSTRACT_LIBS),$$($(1)_ABSTRACT_LEFS))
+	$$(call synthesize,$(1),$$($(1)_SYNTH),$$(RTL_FILES),$$(SDC_$(1)),$$($(1)_BOXES),,,$$(KEPT_UNITS_$(1)))
 	@grep -h "FLOW-040" $$($(1)_SYNTH)/synth.log || true
 
-$$($(1)_FLOORPLAN)/inputs.sha256: $$($(1)_SYNTH)/netlist.v FORCE
-	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/floorplan.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$($(1)_ABSTRACT_LEFS),$$(VTS))
+$$($(1)_FLOORPLAN)/inputs.sha256: $$($(1)_SYNTH)/netlist.v $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS) FORCE
+	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/floorplan.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS),$$(VTS))
 
 $$($(1)_FLOORPLAN)/floorplan.odb: $$($(1)_FLOORPLAN)/inputs.sha256
 	@echo "floorplan of $(1)"
@@ -64,14 +69,27 @@ $$($(1)_FLOORPLAN)/floorplan.odb: $$($(1)_FLOORPLAN)/inputs.sha256
 	  STAGE_IN=$$($(1)_SYNTH)/netlist.v STAGE_OUT=$$($(1)_FLOORPLAN))
 
 $$($(1)_PLACE)/inputs.sha256: $$($(1)_FLOORPLAN)/floorplan.odb FORCE
-	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/place.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl,$$(VTS) $$(PLACE_STOP))
+	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/place.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS),$$(VTS))
 
 $$($(1)_PLACE)/place.odb: $$($(1)_PLACE)/inputs.sha256
 	@echo "placement of $(1)"
 	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_VARIABLES) \
 	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE) PLACE_STOP=$$(PLACE_STOP))
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1)
+# Views of a partition for the top, from its latest stage, a session per corner
+$$($(1)_VIEWS)/inputs.sha256: $$($(1)_PLACE)/place.odb FORCE
+	$$(call hash_inputs,$$@,$$< constraints/$(1)_views.sdc flow/views.tcl $$(FLOW_FILES),$$(VTS))
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/inputs.sha256
+	@echo "views of $(1)"
+	$$(call layout,flow/views.tcl,$$($(1)_VIEWS)/views_SS.log,$$($(1)_VIEWS_VARIABLES) VIEW_CORNER=SS,SS)
+	$$(call layout,flow/views.tcl,$$($(1)_VIEWS)/views_TT.log,$$($(1)_VIEWS_VARIABLES) VIEW_CORNER=TT,TT)
+	$$(call layout,flow/views.tcl,$$($(1)_VIEWS)/views_FF.log,$$($(1)_VIEWS_VARIABLES) VIEW_CORNER=FF,FF)
+
+$$($(1)_VIEWS)/$(1)_SS.lib: $$($(1)_VIEWS)/$(1).lef
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-$(1)
+views-$(1): $$($(1)_VIEWS)/$(1).lef
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
 place-$(1): $$($(1)_PLACE)/place.odb
@@ -104,7 +122,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # constraints, floorplan and scan targets, then proved equal to the RTL
 CI_OUT := $(BUILD)/rpt_lane/ci
 
-.PHONY: ci-flow
+.PHONY: ci ci-flow
+ci: ci-parts
+
 ci-flow: $(rpt_lane_FLOORPLAN)/floorplan.odb
 	@echo "ci-flow: global placement of rpt_lane"
 	$(call layout,flow/place.tcl,$(CI_OUT)/place.log,$(rpt_lane_VARIABLES) \

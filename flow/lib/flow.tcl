@@ -30,6 +30,9 @@ proc read_libraries {} {
   foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS) [env_list LEVEL_LIBS]] {
     read_liberty $lib
   }
+
+  # Bar the cells that synthesis bars, so that repair keeps to them too
+  set_dont_use $::env(DONT_USE)
 }
 
 proc env_list {name} {
@@ -40,12 +43,13 @@ proc env_list {name} {
 }
 
 # Read the constraints and the wire values of the kit
-proc read_constraints {} {
+proc read_constraints {{free_test_pins 0}} {
   global platform
   stage_log "constraints begin $::env(LEVEL_SDC)"
 
-  # Leave the test pins free, so that hold repair also sees the shift paths
-  set ::rpt_free_test_pins 1
+  # Hold the test pins by case analysis, as sign-off reads the functional
+  # mode, except for hold repair, which must also see the shift paths
+  set ::rpt_free_test_pins $free_test_pins
   read_sdc $::env(LEVEL_SDC)
   stage_log "constraints end"
   source $platform/setRC.tcl

@@ -95,8 +95,8 @@ proc stitch_scan_chains {band_height} {
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
-  set chain_ins [lsort -dictionary [port_names scan_in*]]
-  set chain_outs [lsort -dictionary [port_names scan_out*]]
+  set chain_ins [own_scan_ports scan_in*]
+  set chain_outs [own_scan_ports scan_out*]
   set chains [llength $chain_ins]
   if {$chains == 0 || $chains != [llength $chain_outs]} {
     error "scan ports do not pair: $chains inputs, [llength $chain_outs] outputs"
@@ -141,6 +141,25 @@ proc stitch_scan_chains {band_height} {
   }
   remove_dead_drivers
   return $chains
+}
+
+# Scan ports of the level's own chains, leaving out those that a hardened
+# partition's chains use
+proc own_scan_ports {pattern} {
+  set block [ord::get_db_block]
+  set own {}
+  foreach name [lsort -dictionary [port_names $pattern]] {
+    set partition 0
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_* [[$iterm getMTerm] getName]]} {
+        set partition 1
+      }
+    }
+    if {!$partition} {
+      lappend own $name
+    }
+  }
+  return $own
 }
 
 # Remove the tie cells and buffers that drove the scan outputs and now drive nothing

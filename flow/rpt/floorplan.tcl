@@ -1,0 +1,192 @@
+# Top floorplan
+
+lassign [site_size] site_width row_height
+
+# Find the partitions, the lanes in order of their index
+set lanes {}
+foreach inst [instances_of rpt_lane] {
+  regexp {\[([0-9]+)} [$inst getName] -> index
+  lappend lanes [list $index $inst]
+}
+set lanes [lsort -integer -index 0 $lanes]
+set scatter [lindex [instances_of rpt_scatter] 0]
+if {[llength $lanes] != 4 || $scatter eq ""} {
+  error "expected four lanes and a scatter partition"
+}
+lassign [master_size rpt_lane] lane_width lane_height
+lassign [master_size rpt_scatter] scatter_width scatter_height
+
+# Size the die: the lane column and the scatter partition side by side
+# across one channel, and a height for the plan's aspect, which also holds
+# the four lanes and their three channels
+set width [snap_up [expr {2 * $edge_inset + $lane_width + $channel + $scatter_width}] $site_width]
+set column [expr {4 * $lane_height + 3 * $channel}]
+set height [snap_up [expr {max($aspect * $width, $column + 2 * $edge_inset)}] $row_height]
+stage_log [format "die %.2f x %.2f um, lane column %.2f um tall" $width $height $column]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+source $platform/openRoad/make_tracks.tcl
+
+# Stack the lanes in the west column, lane 0 at the north, centred on the
+# die's middle channel, every second lane mirrored so that lanes 1 and 2
+# turn their cell rows towards the clock trunk in the middle channel
+set lane_x [snap_up $edge_inset $site_width]
+set column_top [expr {($height + $column) / 2}]
+set keepouts {}
+foreach entry $lanes {
+  lassign $entry index inst
+  set y [expr {floor(($column_top - ($index + 1) * $lane_height - $index * $channel) / $row_height) * $row_height}]
+  fix_macro $inst $lane_x $y [expr {$index % 2 ? "MX" : "R0"}]
+  lappend keepouts [list [expr {$lane_x - $partition_halo}] [expr {$y - $partition_halo}] \
+    [expr {$lane_x + $lane_width + $partition_halo}] [expr {$y + $lane_height + $partition_halo}]]
+}
+
+# Centre the scatter partition on the east edge, so that its write ports
+# face the die edge
+set scatter_x [expr {floor(($width - $edge_inset - $scatter_width) / $site_width) * $site_width}]
+set scatter_y [expr {floor(($height - $scatter_height) / 2 / $row_height) * $row_height}]
+fix_macro $scatter $scatter_x $scatter_y R0
+lappend keepouts [list [expr {$scatter_x - $partition_halo}] [expr {$scatter_y - $partition_halo}] \
+  [expr {$scatter_x + $scatter_width + $partition_halo}] [expr {$scatter_y + $scatter_height + $partition_halo}]]
+carve_rows $keepouts $min_row_width
+
+# Keep the prefix-sum engine and the response queue together in a square
+# region at the north-west corner of the east column,
+# beside lane 0 and under the response pins. Without it, placement stretches
+# them along the lanes' east edges towards the lanes' table and response
+# pins, and their own adders and read multiplexers span 100 um and more.
+set block [ord::get_db_block]
+set members {}
+foreach inst [$block getInsts] {
+  foreach unit $north_units {
+    if {[string match $unit.* [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+}
+set unit_area 0.0
+foreach inst $members {
+  set master [$inst getMaster]
+  set unit_area [expr {$unit_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set side [snap_up [expr {sqrt($unit_area * $region_allowance / $region_density)}] $row_height]
+set region_x [expr {$lane_x + $lane_width + $partition_halo}]
+set north [odb::dbRegion_create $block top_control]
+odb::dbBox_create $north [um $region_x] [um [expr {$height - $side}]] [um [expr {$region_x + $side}]] [um $height]
+$north setRegionType INCLUSIVE
+set group [odb::dbGroup_create $north top_control]
+foreach inst $members {
+  $group addInst $inst
+}
+stage_log [format "region top_control: %d cells of %s, %.0f um2, %.1f um square" [llength $members] $north_units $unit_area $side]
+
+# Insert tap and end cells on the top's own rows
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Place the bump array: a checkerboard of VDD and VSS on a 40 um grid,
+# centred on the die, at least 15 um inside its edges
+set bump_pitch 40.0
+set bump_columns [expr {int(floor(($width - 30.0) / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor(($height - 30.0) / $bump_pitch)) + 1}]
+set bump_x0 [expr {floor(($width - $bump_pitch * ($bump_columns - 1)) / 2 / 0.08) * 0.08}]
+set bump_y0 [expr {floor(($height - $bump_pitch * ($bump_rows - 1)) / 2 / 0.08) * 0.08}]
+stage_log [format "bumps: %d x %d from (%.2f, %.2f)" $bump_columns $bump_rows $bump_x0 $bump_y0]
+
+# Write the bumps' feed points on the M9 strap of their own net, for the
+# drop analysis of sign-off
+set sources {VDD {} VSS {}}
+for {set i 0} {$i < $bump_columns} {incr i} {
+  for {set j 0} {$j < $bump_rows} {incr j} {
+    set x [expr {$bump_x0 + $bump_pitch * $i}]
+    set y [expr {$bump_y0 + $bump_pitch * $j}]
+    if {($i + $j) % 2 == 0} {
+      dict lappend sources VDD [format {["M9", %.2f, %.2f]} [expr {$x - 1.6}] $y]
+    } else {
+      dict lappend sources VSS [format {["M9", %.2f, %.2f]} [expr {$x + 1.6}] $y]
+    }
+  }
+}
+set file [open $::env(STAGE_OUT)/power_sources.toml w]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $file
+
+# Build the grid. M9 and M8 carry the current from the bumps in pairs of
+# 2.0 um straps, each bump between a VDD and a VSS strap; M7 and M6 bring it
+# down to the partitions' pins and the top's own M5 straps and rails.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name top -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.456 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.456 -pitch 10.0 -offset 2.0
+set strap_offset_x [expr {fmod($bump_x0 - 1.6, 10.0)}]
+set strap_offset_y [expr {fmod($bump_y0 - 1.6, 10.0)}]
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 10.0 -offset $strap_offset_y -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.0 -offset $strap_offset_x -starts_with POWER
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the lanes at their M5 pins from M6, and the scatter partition at its
+# M6 pins from M7
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rpt_lane -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid lanes -layers {M5 M6}
+define_pdn_grid -name scatter -voltage_domains CORE -macro -cells rpt_scatter -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid scatter -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Keep the clock root's named cells beside the clock pins in the middle channel
+set middle [expr {$height / 2}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *u_clock_mux* [$inst getName]]} {
+    $inst setLocation [um 1.0] [um [expr {floor($middle / $row_height) * $row_height}]]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Place the stream and write port pins level with the partition pins that
+# they feed, on the die edges, so that each wire runs straight across the inset
+proc align_pin {port x layer} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size {0.4 0.024} -force_to_die_boundary
+      return 1
+    }
+  }
+  return 0
+}
+set aligned 0
+foreach port [concat [port_names in_data*] [port_names in_keep*]] {
+  incr aligned [align_pin $port 0.0 M4]
+}
+foreach port [concat [port_names wr_*]] {
+  incr aligned [align_pin $port $width M4]
+}
+stage_log "pins: $aligned aligned with partition pins"
+
+# Place the other pins by edge: the stream's controls, clocks and reset at
+# mid-height on the west edge, responses on the north edge over the east
+# column, and the test pins on the south edge
+set east_column [expr {$lane_x + $lane_width + $channel}]
+set middle_low [expr {$middle - $channel}]
+set middle_high [expr {$middle + $channel}]
+set_io_pin_constraint -pin_names [concat [port_names in_valid] [port_names in_cfg] [port_names in_ready] \
+  [port_names clk] [port_names test_clk] [port_names rst_n]] -region left:$middle_low-$middle_high
+set_io_pin_constraint -pin_names [port_names rsp_*] -region top:$east_column-$width
+set_io_pin_constraint -pin_names [concat [port_names test_mode] [port_names scan_*]] -region bottom:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_min_distance

@@ -1,0 +1,21 @@
+# Top settings
+
+# floorplan
+set aspect 1.3
+set channel 12.0
+set edge_inset 5.0
+set partition_halo 2.0
+set min_row_width 14.0
+set pin_min_distance 0.096
+set north_units {u_prefix u_response}
+set region_density 0.5
+set region_allowance 1.3
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grid_pin_layer M9
+
+# placement
+set place_density 0.6
+set scan_band 20.0
