@@ -167,7 +167,8 @@ stop the input:
   global command.
 
 ``in_ready`` is a register beside the west edge and is 0 in every cycle in
-which either control is up. The lane FIFO pops into S10, and S10 sends to the
+which either control is up. The top drives each lane's ``hold`` pin from its own
+copy of the hold register, placed beside that pin (Port budgets). The lane FIFO pops into S10, and S10 sends to the
 window by credits, whether or not the hold is up.
 
 A held SRAM is still clocked and reads again on every held edge. While the hold
@@ -395,10 +396,157 @@ named kit cells that the flow marks dont_touch. A partition sees only its
      - 1
      - ``rpt_shift.sdc``, ``rpt_lane_shift.sdc``, ``rpt_scatter_shift.sdc``
 
-Both modes use a setup uncertainty of 28 ps and a hold uncertainty of 8 ps, 5 %
-OCV derates on cells and nets and 10 % on the SRAMs, whose Liberty is typical
-only. Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and
-at the slow and fast corners for hold.
+Each mode has one SDC file per level in ``constraints/``. Times are in ps and
+capacitances in fF, the units of the ASAP7 Liberty. The files are arranged by
+clock and then by interface, and every exception carries its reason in a
+comment above it. At the top the case analysis on ``test_mode`` lets exactly
+one clock through the mux, so each mode defines only its own clock.
+
+Both modes use a setup uncertainty of 28 ps and a hold uncertainty of 8 ps.
+Cells and nets carry 5 % derates, early and late. The SRAM macros carry 10 % on
+their cell delays, because their Liberty has a typical corner only. The top has
+no SRAM of its own and therefore no SRAM derate. Timing is signed off at the
+slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast corners for
+hold.
+
+``rst_n`` is asynchronous at the pin and enters the two-stage synchronizer. It
+is bounded by a ``set_max_delay`` of 943 ps, which ignores clock latency, and
+has no hold check. The partitions' ``rst_n`` ports are driven by the top's
+synchronizer, so they are timed as ordinary synchronous inputs.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, so a port budget
+does not change when the clock tree grows. The minimum delay is 0 ps on every
+port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Edge
+     - ``func``, outside the block
+     - ``shift``, outside the block
+   * - ``in_valid``, ``in_cfg``, ``in_keep``, ``in_data``, ``in_ready``
+     - west
+     - 380 ps
+     - 2,000 ps
+   * - ``wr_valid``, ``wr_mask``, ``wr_data``, ``wr_index``, ``wr_credit``
+     - east
+     - 470 ps
+     - 2,000 ps
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
+     - north
+     - 500 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - south
+     - 100 ps
+     - 2,000 ps
+
+The functional budgets are the specification's. The scan ports carry no data
+in ``func``, so they keep a small budget only to stay timed. In ``shift`` the
+tester drives and samples every port against ``test_clk``, and 40 % of the
+period is left outside the block. Inputs are driven by ``BUFx4_ASAP7_75t_R``.
+Outputs carry 10 fF at the top, which stands for the receiving buffer and a
+short wire beside the die edge.
+
+Every port of a partition connects to a flop right behind the pin, on both
+sides of the boundary. A transfer from a flop in one partition to a flop in
+another, or to a flop of the top, therefore has 943 - 28 = 915 ps, which is
+shared out as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - What it covers
+   * - launching partition
+     - 300 ps
+     - clock-to-output (65 to 75 ps for DFFHQNx1 at the slow corner in the first lane synthesis, timed without wires), the output buffer and the wire to the pin
+   * - top
+     - 315 ps
+     - repeated wires through the channels and over the partitions, and the offset between the two partitions' mean clock arrivals (at most 50 ps by the clock tree budget)
+   * - capturing partition
+     - 300 ps
+     - the input buffer, the enable or select logic in front of the flop, and its setup time (23 to 30 ps in the same run)
+
+Each partition port is therefore constrained with 615 ps outside (``-max 615``,
+``-min 0``). The longest run in the first-cut floorplan goes from ``u_lane0`` at
+the north end of the west column to the scatter partition's west edge, about
+140 um through the channel and over the lanes on M6 and M7.
+
+The same rule fits the top's pins. An ``in_`` input has 915 - 380 = 535 ps
+inside the block, of which the lane takes 300 ps, which leaves 235 ps for the
+short run from the west pin to the lane beside it. The scatter partition's
+``wr_`` outputs leave 615 - 470 = 145 ps for the wire from its east edge to the
+die edge next to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - ``func``, outside
+     - ``shift``, outside
+   * - every data input and output
+     - 615 ps
+     - 2,000 ps
+   * - ``hold`` (lane)
+     - 150 ps
+     - 2,000 ps
+   * - ``scan_in``, ``scan_out``
+     - 100 ps
+     - 2,000 ps
+
+The lane's ``hold`` input is the exception. It fans out to every held stage
+and to the table address selects of both slots, so it needs more than 300 ps
+inside the lane. The top drives each lane's ``hold`` from its own copy of the
+hold register, placed beside that lane's pin, so only that register's
+clock-to-output and a short wire lie outside. The lane then has
+915 - 150 = 765 ps for the fan-out.
+
+Before the scan chains are stitched, a partition passes ``scan_in`` straight to
+``scan_out``. The 100 ps budgets on both ends keep that path within the period.
+Partition inputs are driven by ``BUFx4_ASAP7_75t_R``, and partition outputs
+carry 4 fF, the first repeater of the top and a few micrometres of wire.
+
+Constraint variants
+~~~~~~~~~~~~~~~~~~~
+
+The flow sets the Tcl variable ``rpt_free_test_pins`` to 1 before it reads the
+functional SDC. The files then leave ``test_mode`` and ``scan_en`` free and give
+them a 100 ps input delay, so that hold repair also sees the shift paths.
+Sign-off reads the files without the variable.
+
+The partitions' timing views are written from ``rpt_lane_views.sdc`` and
+``rpt_scatter_views.sdc``. These define the propagated clock alone, with no
+driving cell, because a driver on ``clk`` would be counted into every arc of
+the view. They have no case analysis either, so that the scan arcs stay in the
+view for the top's shift mode. The top applies its own derates to the views.
+
+Early sign-off runs
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - early sign-off of ``rpt_lane``
+     - ``build/rpt_lane/place/place.def`` (constraints of commit 5a898af)
+     - SIGNOFF PARTIAL, with lock, placement (taps), sdc, constrained and exceptions passing
+   * - early sign-off of ``rpt_scatter``
+     - a synthesized netlist of commit 5a898af
+     - SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing
+   * - early sign-off of ``rpt``
+     - ``build/rpt/synth/netlist.v``, with the lane's views and without the scatter partition's
+     - SIGNOFF PARTIAL, with lock, sdc, constrained and exceptions passing and the paths through ``u_scatter`` not judged
+
+The early runs take ideal clocks and no parasitics, so slack, clock latencies
+and what a port delay counts from are judged only by a whole sign-off run.
 
 Clock tree
 ~~~~~~~~~~
