@@ -3,6 +3,7 @@
 source [file dirname [info script]]/lib/flow.tcl
 source $flow_dir/lib/floorplan.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 set level $::env(LEVEL)
 set out $::env(STAGE_OUT)
 
@@ -31,6 +32,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Add the spare groups once repair is done, because repair moves tie
+# cells towards their loads and drags whole groups away. Legalize them,
+# then fix them where they are.
+insert_spares $spare_pitch $spare_reach
+global_connect
+detailed_placement
+fix_spares
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -122,7 +122,31 @@ verdict $legal macros $detail
 set oriented 1
 set channels {}
 set detail ""
+
+# Lanes at the top: lane 0 at the north, every second lane mirrored about x
+set lane_tops {}
 foreach inst $macros {
+  if {[[$inst getMaster] getName] ne "rpt_lane"} {
+    continue
+  }
+  regexp {\[([0-9]+)} [$inst getName] -> index
+  set expected [expr {$index % 2 ? "MX" : "R0"}]
+  if {[$inst getOrient] ne $expected} {
+    set oriented 0
+    set detail "[$inst getName] is [$inst getOrient], planned $expected"
+  }
+  lappend lane_tops [list $index [[$inst getBBox] yMax]]
+}
+set order [lmap entry [lsort -integer -decreasing -index 1 $lane_tops] {lindex $entry 0}]
+if {[llength $lane_tops] > 0 && $order ne [lsort -integer $order]} {
+  set oriented 0
+  set detail "lanes from north to south: $order"
+}
+
+foreach inst $macros {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
   set orient [$inst getOrient]
   if {$orient ni {R0 MY MX R180}} {
     set oriented 0
@@ -151,7 +175,9 @@ foreach inst $macros {
   lappend channels [list $x2 $y1 [lindex $partner 1] [lindex $partner 2]]
 }
 if {[llength $macros] > 0} {
-  if {$oriented} {
+  if {$oriented && [llength $lane_tops] > 0} {
+    set detail "lanes [join $order {, }] from north to south, odd lanes mirrored"
+  } elseif {$oriented} {
     set detail "[llength $channels] facing pairs, every macro unrotated"
   }
   verdict $oriented orientation $detail
@@ -292,7 +318,7 @@ verdict [expr {$unconnected == 0}] supplies [expr {$unconnected ? "$unconnected 
 # may have put on the way, and see that every scan flop is on one chain
 set scan_flops {}
 foreach inst $cells {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -333,9 +359,34 @@ proc chain_loads {net} {
 set chained 1
 set lengths {}
 set detail ""
+# Chains that run into a hardened partition are the partition's own, and
+# its own check traces them
 set chain_inputs {}
+set partition_chains 0
 foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]]} {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set partition 0
+  set queue [list [$bterm getNet]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        set partition 1
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$partition} {
+    incr partition_chains
+  } else {
     dict set chain_inputs [$bterm getName] $bterm
   }
 }
@@ -384,6 +435,9 @@ if {[llength $lengths] == 0} {
   set detail "$missed scan flops on no chain"
 } elseif {$chained} {
   set detail "[llength $lengths] chains of [join $lengths {, }] flops"
+  if {$partition_chains > 0} {
+    append detail ", and $partition_chains chains through partitions, traced there"
+  }
 }
 verdict $chained scan-chains $detail
 
@@ -397,6 +451,71 @@ foreach inst $cells {
   }
 }
 verdict [expr {[llength $kept] == 0}] scan-exclusions [expr {[llength $kept] ? "scan flops: [lrange $kept 0 3]" : "reset and handshake flops are plain"}]
+
+# Check the spare groups: every row point within reach of a group, and
+# each group whole, with its gates tied low and its flop off the clock
+set reach 30.0
+set groups {}
+set broken ""
+foreach inst $cells {
+  if {[regexp {^spare_([0-9]+)_inverter$} [$inst getName] -> index]} {
+    lassign [$inst getLocation] x y
+    lappend groups [list $x $y]
+    foreach role {nand nor aoi mux mux_inverter flop tie} {
+      set member [$block findInst spare_${index}_$role]
+      if {$member eq "NULL"} {
+        set broken "group $index has no $role"
+        continue
+      }
+      foreach iterm [$member getITerms] {
+        if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_${index}_low")} {
+          set broken "[$member getName]/[[$iterm getMTerm] getName] is not tied low"
+        }
+      }
+    }
+  }
+}
+set farthest 0.0
+foreach row $rows {
+  lassign $row x1 y1 x2 y2
+  if {$y1 % 2000 >= $y2 - $y1} {
+    continue
+  }
+  set y [expr {($y1 + $y2) / 2}]
+  for {set x $x1} {$x <= $x2} {incr x 2000} {
+    set nearest 1e12
+    foreach group $groups {
+      set nearest [expr {min($nearest, hypot([lindex $group 0] - $x, [lindex $group 1] - $y))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+set farthest [um $farthest]
+if {!$legalized} {
+  puts "check_layout: note: spares are added after repair, so they are not judged at global placement"
+} elseif {$broken ne ""} {
+  verdict 0 spares $broken
+} else {
+  verdict [expr {[llength $groups] > 0 && $farthest <= $reach}] spares \
+    [format "%d groups, farthest row point %.1f um from a group (limit %.0f um)" [llength $groups] $farthest $reach]
+}
+
+# Count the SLVT cells against the specification's limit of 28% of the
+# standard cells (taps excluded)
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set name [[$inst getMaster] getName]
+  if {[string match TAPCELL* $name]} {
+    continue
+  }
+  incr counted
+  if {[string match *_SL $name]} {
+    incr slvt
+  }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 0}]
+verdict [expr {$share <= 28.0}] slvt [format "%.1f%% of %d cells (limit 28%%)" $share $counted]
 
 if {$failures > 0} {
   puts "check_layout: $failures checks failed"

@@ -19,3 +19,5 @@ set grid_pin_layer M9
 # placement
 set place_density 0.6
 set scan_band 20.0
+set spare_pitch 42.0
+set spare_reach 30.0

@@ -17,3 +17,5 @@ set grid_pin_layer M5
 # placement
 set place_density 0.62
 set scan_band 10.0
+set spare_pitch 42.0
+set spare_reach 30.0
