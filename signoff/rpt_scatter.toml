@@ -50,6 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
 
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["wr_index[2]", "wr_index[3]", "wr_index[34]", "wr_index[35]", "wr_index[66]", "wr_index[67]", "wr_index[98]", "wr_index[99]", "wr_index[130]", "wr_index[131]", "wr_index[162]", "wr_index[163]", "wr_index[194]", "wr_index[195]", "wr_index[226]", "wr_index[227]"]
+reason = "bits 3:2 of every pair's output index are the number of its write port, so the port registers leave them out and tie them"
+
 # SRAM macros of the lanes, for the top's testbench
 [[macro]]
 name = "fakeram_256x64"

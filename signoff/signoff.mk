@@ -2,6 +2,7 @@
 
 SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
 SIGNOFF_CORES ?= 4
+SIGNOFF_OUT ?= build/signoff
 
 # CI checks: the partitions are tested where they stand in the top's testbench, so the bench
 # runs once, at the top, to keep CI near 20 minutes
@@ -18,15 +19,15 @@ EARLY_$(1) ?= $$(call early_input,$(1))
 .PHONY: signoff-$(1) signoff-early-$(1) signoff-ci-$(1)
 signoff-$(1):
 	@echo "sign-off of $(1)"
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out build/signoff/$(1)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out $$(SIGNOFF_OUT)/$(1)
 
 signoff-early-$(1): $$(EARLY_$(1))
 	@echo "early sign-off of $(1) on $$<"
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $$< --out build/signoff/$(1).early
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --early $$< --out $$(SIGNOFF_OUT)/$(1).early
 
 signoff-ci-$(1):
 	@echo "sign-off checks $$(SIGNOFF_CI_CHECKS_$(1)) of $(1)"
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only $$(SIGNOFF_CI_CHECKS_$(1)) --out build/signoff/$(1).ci
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --only $$(SIGNOFF_CI_CHECKS_$(1)) --out $$(SIGNOFF_OUT)/$(1).ci
 endef
 
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
