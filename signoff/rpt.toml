@@ -89,19 +89,8 @@ stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
 
 # power
-# Feed points on the M9 straps under the bump array of the first-cut die (270 x 350 um).
+# Feed points on the M9 straps under the bump array, as the top's floorplan writes them for its die
+# (286.36 x 372.33 um). The sign-off target stops when the floorplan's list differs from this one.
 [power]
-sources.VDD = [["M9", 13.36, 14.96], ["M9", 13.36, 94.96], ["M9", 13.36, 174.96], ["M9", 13.36, 254.96], ["M9", 13.36, 334.96],
-               ["M9", 53.36, 54.96], ["M9", 53.36, 134.96], ["M9", 53.36, 214.96], ["M9", 53.36, 294.96],
-               ["M9", 93.36, 14.96], ["M9", 93.36, 94.96], ["M9", 93.36, 174.96], ["M9", 93.36, 254.96], ["M9", 93.36, 334.96],
-               ["M9", 133.36, 54.96], ["M9", 133.36, 134.96], ["M9", 133.36, 214.96], ["M9", 133.36, 294.96],
-               ["M9", 173.36, 14.96], ["M9", 173.36, 94.96], ["M9", 173.36, 174.96], ["M9", 173.36, 254.96], ["M9", 173.36, 334.96],
-               ["M9", 213.36, 54.96], ["M9", 213.36, 134.96], ["M9", 213.36, 214.96], ["M9", 213.36, 294.96],
-               ["M9", 253.36, 14.96], ["M9", 253.36, 94.96], ["M9", 253.36, 174.96], ["M9", 253.36, 254.96], ["M9", 253.36, 334.96]]
-sources.VSS = [["M9", 16.56, 54.96], ["M9", 16.56, 134.96], ["M9", 16.56, 214.96], ["M9", 16.56, 294.96],
-               ["M9", 56.56, 14.96], ["M9", 56.56, 94.96], ["M9", 56.56, 174.96], ["M9", 56.56, 254.96], ["M9", 56.56, 334.96],
-               ["M9", 96.56, 54.96], ["M9", 96.56, 134.96], ["M9", 96.56, 214.96], ["M9", 96.56, 294.96],
-               ["M9", 136.56, 14.96], ["M9", 136.56, 94.96], ["M9", 136.56, 174.96], ["M9", 136.56, 254.96], ["M9", 136.56, 334.96],
-               ["M9", 176.56, 54.96], ["M9", 176.56, 134.96], ["M9", 176.56, 214.96], ["M9", 176.56, 294.96],
-               ["M9", 216.56, 14.96], ["M9", 216.56, 94.96], ["M9", 216.56, 174.96], ["M9", 216.56, 254.96], ["M9", 216.56, 334.96],
-               ["M9", 256.56, 54.96], ["M9", 256.56, 134.96], ["M9", 256.56, 214.96], ["M9", 256.56, 294.96]]
+sources.VDD = [["M9", 21.52, 26.16], ["M9", 21.52, 106.16], ["M9", 21.52, 186.16], ["M9", 21.52, 266.16], ["M9", 21.52, 346.16], ["M9", 61.52, 66.16], ["M9", 61.52, 146.16], ["M9", 61.52, 226.16], ["M9", 61.52, 306.16], ["M9", 101.52, 26.16], ["M9", 101.52, 106.16], ["M9", 101.52, 186.16], ["M9", 101.52, 266.16], ["M9", 101.52, 346.16], ["M9", 141.52, 66.16], ["M9", 141.52, 146.16], ["M9", 141.52, 226.16], ["M9", 141.52, 306.16], ["M9", 181.52, 26.16], ["M9", 181.52, 106.16], ["M9", 181.52, 186.16], ["M9", 181.52, 266.16], ["M9", 181.52, 346.16], ["M9", 221.52, 66.16], ["M9", 221.52, 146.16], ["M9", 221.52, 226.16], ["M9", 221.52, 306.16], ["M9", 261.52, 26.16], ["M9", 261.52, 106.16], ["M9", 261.52, 186.16], ["M9", 261.52, 266.16], ["M9", 261.52, 346.16]]
+sources.VSS = [["M9", 24.72, 66.16], ["M9", 24.72, 146.16], ["M9", 24.72, 226.16], ["M9", 24.72, 306.16], ["M9", 64.72, 26.16], ["M9", 64.72, 106.16], ["M9", 64.72, 186.16], ["M9", 64.72, 266.16], ["M9", 64.72, 346.16], ["M9", 104.72, 66.16], ["M9", 104.72, 146.16], ["M9", 104.72, 226.16], ["M9", 104.72, 306.16], ["M9", 144.72, 26.16], ["M9", 144.72, 106.16], ["M9", 144.72, 186.16], ["M9", 144.72, 266.16], ["M9", 144.72, 346.16], ["M9", 184.72, 66.16], ["M9", 184.72, 146.16], ["M9", 184.72, 226.16], ["M9", 184.72, 306.16], ["M9", 224.72, 26.16], ["M9", 224.72, 106.16], ["M9", 224.72, 186.16], ["M9", 224.72, 266.16], ["M9", 224.72, 346.16], ["M9", 264.72, 66.16], ["M9", 264.72, 146.16], ["M9", 264.72, 226.16], ["M9", 264.72, 306.16]]

@@ -32,6 +32,19 @@ endef
 
 $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call signoff_rules,$(level))))
 
+# top's power sources
+# Stop a whole run of the top when the floorplan's bump feed points differ from signoff/rpt.toml,
+# because the IR check would then feed the grid at the wrong places.
+POWER_SOURCES ?= build/rpt/floorplan/power_sources.toml
+
+.PHONY: signoff-power-sources
+signoff-power-sources:
+	@echo "comparing the top's power sources with $(POWER_SOURCES)"
+	@diff -q <(grep '^sources\.' signoff/rpt.toml) <(grep '^sources\.' $(POWER_SOURCES)) >/dev/null \
+	  || { echo "signoff/rpt.toml: its power sources differ from $(POWER_SOURCES); copy them over"; exit 1; }
+
+signoff-rpt: signoff-power-sources
+
 .PHONY: signoff signoff-early signoff-ci
 signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
