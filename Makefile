@@ -108,12 +108,14 @@ define check_layout
 	@grep -q "^check_layout: all checks passed" $(4)
 endef
 
-# picture DEF EXTRA_LEFS PNG
+# picture DEF EXTRA_LEFS PNG: drawn in the build folder, then reduced to a
+# 64-colour palette for the repository
 define picture
-	@mkdir -p $(dir $(3))
+	@mkdir -p $(dir $(3)) $(BUILD)/pictures
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(2)" \
-	  PICTURE_PNG=$(3) PICTURE_WIDTH=800 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PICTURE_PNG=$(BUILD)/pictures/$(notdir $(3)) PICTURE_RESOLUTION=0.2 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	@python3 scripts/shrink_png.py $(BUILD)/pictures/$(notdir $(3)) $(3)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

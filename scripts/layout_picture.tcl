@@ -7,11 +7,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins, and leave out the dense rails and routing
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+# Draw cells, macros and pins, without the supply grid, which would cover them
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} $::env(PICTURE_PNG)
 puts "picture $::env(PICTURE_PNG)"
