@@ -3,7 +3,7 @@
 package rpt_pkg;
 
   // sizing
-  localparam int LANE_FIFO_DEPTH = 4;
+  localparam int LANE_FIFO_DEPTH = 6;
   localparam int WINDOW_DEPTH = 4;
   localparam int CREDIT_POOL = 12;
 
