@@ -85,7 +85,14 @@ module rpt_lane_fifo
   // still arrive and only the pops that credits held now guarantee. Edge one
   // is blocked by the hold of this cycle, edge two by this FIFO's own
   // registered request, because the global hold follows it.
-  always_comb begin
+  function automatic logic occupancy_rule(
+    logic                   hold_now,
+    logic                   credit_now,
+    logic                   request_now,
+    logic [3:0]             arriving,
+    logic [COUNT_BITS-1:0]  entries_now,
+    logic [CREDIT_BITS-1:0] credits_now
+  );
     int occupancy;
     int credits_left;
     int stage;
@@ -93,15 +100,15 @@ module rpt_lane_fifo
     logic arrives;
     logic leaves;
 
-    occupancy = int'(count);
-    credits_left = int'(credits) + int'(out_credit);
+    occupancy = int'(entries_now);
+    credits_left = int'(credits_now) + int'(credit_now);
     stage = 0;
     for (int edge_index = 0; edge_index < 3; edge_index++) begin
-      blocked = (edge_index == 0) ? hold : (edge_index == 1) ? full_soon : 1'b0;
+      blocked = (edge_index == 0) ? hold_now : (edge_index == 1) ? request_now : 1'b0;
       leaves = (occupancy > 0) && (credits_left > 0);
       arrives = 1'b0;
       if (!blocked) begin
-        arrives = on_way[stage];
+        arrives = arriving[stage];
         stage = stage + 1;
       end
       if (leaves) begin
@@ -109,8 +116,19 @@ module rpt_lane_fifo
       end
       occupancy = occupancy + int'(arrives) - int'(leaves);
     end
-    full_soon_next = occupancy > LANE_FIFO_DEPTH;
+    return occupancy > LANE_FIFO_DEPTH;
+  endfunction
+
+  // Evaluate the rule for each value of hold and out_credit from registered
+  // state alone, and let the two late inputs only select the result. Both
+  // arrive from outside the lane late in the cycle.
+  logic [3:0] full_soon_case;
+
+  for (genvar choice = 0; choice < 4; choice++) begin : g_case
+    assign full_soon_case[choice] = occupancy_rule(choice >= 2, choice % 2 == 1, full_soon, on_way, count, credits);
   end
+
+  assign full_soon_next = full_soon_case[{hold, out_credit}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
