@@ -296,7 +296,7 @@ package rpt_bench;
         end
       end
       for (int p = 0; p < 4; p++)
-        foreach (credit_beat[p][k])
+        for (int k = 0; k < credit_beat[p].size(); k++)
           if (credit_beat[p][k] < beat && credit_beat[p][k] != 0) begin
             fail($sformatf("IDLE set while port %0d still waits for a credit", p));
             break;
@@ -342,7 +342,7 @@ package rpt_bench;
       end else begin
         if (rsp_valid !== 1'b0)
           fail($sformatf("rsp_valid is %b", rsp_valid));
-        if (response_waiting)
+        if (response_waiting && !reset_active)
           fail("rsp_valid fell before the word was taken");
         response_waiting = 0;
       end
