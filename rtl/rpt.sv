@@ -37,7 +37,7 @@ module rpt
   logic                                    core_clk;
   logic                                    rst_n_sync;
   logic                                    rst;
-  logic                                    hold;
+  logic [LANES-1:0]                        hold;
   beat_mode_t                              mode;
   logic [SLOTS-1:0]                        full_soon;
   logic [SLOTS-1:0]                        lane_out_valid;
@@ -108,7 +108,7 @@ module rpt
       .pass               (mode.pass),
       .key_format         (mode.format),
       .descending         (mode.descending),
-      .hold               (hold),
+      .hold               (hold[lane]),
       .full_soon          (full_soon[FIRST +: SLOTS_PER_LANE]),
       .response_valid     (read_valid[FIRST +: SLOTS_PER_LANE]),
       .response_data      (read_data[RESPONSE_BITS*FIRST +: SLOTS_PER_LANE*RESPONSE_BITS]),

@@ -16,22 +16,34 @@ module rpt_hold
   input  logic             response_request,
   input  logic             stop,
 
-  output logic             hold
+  // one copy of the hold per lane
+  output logic [LANES-1:0] hold
 );
 
-  logic hold_next;
-  logic in_ready_q;
+  logic             hold_next;
+  logic [LANES-1:0] hold_q;
+  logic             in_ready_q;
 
   assign hold_next = full_soon != '0 || response_request;
+
+  // Register the hold once per lane, so that each copy can be placed beside its own lane's pin.
+  // The copies share one next state and synthesis keeps every register, so they never merge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= {LANES{hold_next}};
+    end
+  end
+
+  assign hold = hold_q;
 
   // Drop in_ready for the cycle after a configuration beat, so that its global record is
   // decoded before the next beat is taken.
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold <= 1'b0;
       in_ready_q <= 1'b0;
     end else begin
-      hold <= hold_next;
       in_ready_q <= !hold_next && !stop && !(in_valid && in_ready_q && in_cfg);
     end
   end

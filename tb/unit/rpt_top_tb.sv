@@ -40,6 +40,7 @@ module rpt_top_tb;
   int errors = 0;
   int written = 0;
   int words = 0;
+  int held = 0;
 
   // return each credit three cycles after its port beat
   always @(posedge clk) begin
@@ -80,6 +81,28 @@ module rpt_top_tb;
             if (errors < 10) $display("ERROR %0t: response %h expected %h", $time, rsp_data, want);
           end
         end
+      end
+    end
+  end
+
+  // check that every lane's hold is the request of the cycle before, one register late
+  logic hold_expected;
+  logic hold_primed = 1'b0;
+
+  always @(negedge clk) begin
+    if (u_dut.rst) begin
+      hold_primed <= 1'b1;
+    end
+    hold_expected <= !u_dut.rst && (u_dut.full_soon != '0 || u_dut.response_request);
+    if (u_dut.g_lane[0].u_lane.hold) held++;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_hold_check
+    always @(negedge clk) begin
+      if (hold_primed && u_dut.g_lane[lane].u_lane.hold !== hold_expected) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: lane %0d hold %b, request a cycle before %b", $time, lane,
+                                  u_dut.g_lane[lane].u_lane.hold, hold_expected);
       end
     end
   end
@@ -177,7 +200,7 @@ module rpt_top_tb;
     expected_words.push_back(64'h0000_0000_0000_0104);
     command(OP_STATUS_READ, 8'd1);
     repeat (200) @(posedge clk);
-    $display("top bench: %0d pairs written, %0d response words, %0d errors", written, words, errors);
+    $display("top bench: %0d pairs written, %0d response words, %0d held cycles, %0d errors", written, words, held, errors);
     if (errors != 0 || written != SLOTS * BEATS || expected_index.size() != 0 || expected_words.size() != 0) begin
       $fatal(1, "top bench: FAIL (%0d pairs and %0d words missing)", expected_index.size(), expected_words.size());
     end
