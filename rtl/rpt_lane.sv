@@ -54,6 +54,11 @@ module rpt_lane
   beat_mode_t                mode;
   logic [SLOTS_PER_LANE-1:0] slot_busy;
   logic [SLOTS_PER_LANE-1:0] slot_empty;
+  logic                                 table_enable_q;
+  logic [7:0]                           table_read_bucket_q;
+  logic                                 table_write_q;
+  logic [7:0]                           table_write_bucket_q;
+  logic [SLOTS_PER_LANE*INDEX_BITS-1:0] table_write_data_q;
 
   rpt_reset_register u_reset_register (
     .clk   (clk),
@@ -62,6 +67,25 @@ module rpt_lane
   );
 
   assign scan_out = scan_in;
+
+  // Register the engine's table port at the lane's input, because it arrives from the top's
+  // north column and would otherwise run straight into the counter table's pins. The engine
+  // allows for the extra cycle on reads and writes.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_enable_q <= 1'b0;
+      table_write_q <= 1'b0;
+    end else begin
+      table_enable_q <= table_enable;
+      table_write_q <= table_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_read_bucket_q <= table_read_bucket;
+    table_write_bucket_q <= table_write_bucket;
+    table_write_data_q <= table_write_data;
+  end
 
   assign mode.pass = pass;
   assign mode.format = key_format;
@@ -179,12 +203,12 @@ module rpt_lane
       .s8_mode            (s8_mode),
       .s8_payload         (s8_payload),
       .s8_count           (s8_count),
-      .table_enable       (table_enable),
-      .table_read_bucket  (table_read_bucket),
+      .table_enable       (table_enable_q),
+      .table_read_bucket  (table_read_bucket_q),
       .table_read_count   (table_read_data[INDEX_BITS*slot +: INDEX_BITS]),
-      .table_write        (table_write),
-      .table_write_bucket (table_write_bucket),
-      .table_write_count  (table_write_data[INDEX_BITS*slot +: INDEX_BITS])
+      .table_write        (table_write_q),
+      .table_write_bucket (table_write_bucket_q),
+      .table_write_count  (table_write_data_q[INDEX_BITS*slot +: INDEX_BITS])
     );
 
     // scatter-pass pairs in stages S8 down to S5

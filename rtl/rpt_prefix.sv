@@ -30,6 +30,7 @@ module rpt_prefix
   logic [STEP_BITS-1:0]  step;
   logic                  issuing;
   step_t                 issued;
+  step_t                 port_stage;
   step_t                 read_stage;
   step_t                 data_stage;
   step_t                 sum_stage;
@@ -65,22 +66,26 @@ module rpt_prefix
   assign issued.lane = step[1:0];
   assign table_read_bucket = issued.bucket;
 
-  // follow each read through the macro and the lane's read register
+  // follow each read through the lane's port register, the macro and the lane's read register
   always_ff @(posedge clk) begin
     if (rst) begin
+      port_stage.valid <= 1'b0;
       read_stage.valid <= 1'b0;
       data_stage.valid <= 1'b0;
       sum_stage.valid <= 1'b0;
     end else begin
-      read_stage.valid <= issued.valid;
+      port_stage.valid <= issued.valid;
+      read_stage.valid <= port_stage.valid;
       data_stage.valid <= read_stage.valid;
       sum_stage.valid <= data_stage.valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_stage.bucket <= issued.bucket;
-    read_stage.lane <= issued.lane;
+    port_stage.bucket <= issued.bucket;
+    port_stage.lane <= issued.lane;
+    read_stage.bucket <= port_stage.bucket;
+    read_stage.lane <= port_stage.lane;
     data_stage.bucket <= read_stage.bucket;
     data_stage.lane <= read_stage.lane;
     sum_stage.bucket <= data_stage.bucket;
@@ -115,7 +120,15 @@ module rpt_prefix
     table_write_data <= {running + first_count, running};
   end
 
-  assign done = table_write != '0 && table_write_bucket == 8'hFF && table_write[LANES-1];
+  // Signal the end when the last base is at the counter table's pins, a cycle after it leaves
+  // here, because every lane registers the port first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done <= 1'b0;
+    end else begin
+      done <= table_write[LANES-1] && table_write_bucket == 8'hFF;
+    end
+  end
 
   // revision A reports no near-wrap count
   assign near_wrap = 1'b0;
