@@ -950,9 +950,15 @@ package rpt_bench;
       // A counter read and a status read meet a held response stream
       push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h10, 0, 0), 256'b0});
       status_beat(0);
-      wait_sent("back to back scatter");
+      while (beat_queue.size() > 10 || model.responses.size() > 0)
+        @(tick);
+      if (beat_queue.size() < 2)
+        fail("the counter read went in before the response stream was held");
       response_mode = 2;
+      wait_sent("back to back scatter");
       wait_cycles(40);
+      if (model.responses.size() != 2)
+        fail($sformatf("%0d words left while the response stream is held, expected 2", model.responses.size()));
       response_mode = 0;
       wait_idle("back to back");
 
