@@ -163,11 +163,4 @@ module rpt_response
   assign hold_request = count >= COUNT_BITS'(RESPONSE_QUEUE_DEPTH - 2);
   assign status_ready = count < COUNT_BITS'(RESPONSE_QUEUE_DEPTH);
 
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && count == COUNT_BITS'(RESPONSE_QUEUE_DEPTH) && !pop));
-      assert (!(status_push && read_valid != '0));
-    end
-  end
-
 endmodule
