@@ -93,30 +93,32 @@ module rpt_lane_fifo
     logic [COUNT_BITS-1:0]  entries_now,
     logic [CREDIT_BITS-1:0] credits_now
   );
-    int occupancy;
-    int credits_left;
-    int stage;
-    logic blocked;
-    logic arrives;
-    logic leaves;
+    logic [COUNT_BITS+1:0]  occupancy;
+    logic [CREDIT_BITS:0]   credits_left;
+    int                     stage;
+    logic                   blocked;
+    logic                   arrives;
+    logic                   leaves;
 
-    occupancy = int'(entries_now);
-    credits_left = int'(credits_now) + int'(credit_now);
+    // Both sums are sized for the largest value the register widths allow, and neither goes
+    // below zero, so the narrow arithmetic gives the same result as unbounded integers.
+    occupancy = (COUNT_BITS + 2)'(entries_now);
+    credits_left = (CREDIT_BITS + 1)'(credits_now) + (CREDIT_BITS + 1)'(credit_now);
     stage = 0;
     for (int edge_index = 0; edge_index < 3; edge_index++) begin
       blocked = (edge_index == 0) ? hold_now : (edge_index == 1) ? request_now : 1'b0;
-      leaves = (occupancy > 0) && (credits_left > 0);
+      leaves = (occupancy != '0) && (credits_left != '0);
       arrives = 1'b0;
       if (!blocked) begin
         arrives = arriving[stage];
         stage = stage + 1;
       end
       if (leaves) begin
-        credits_left = credits_left - 1;
+        credits_left = credits_left - 1'b1;
       end
-      occupancy = occupancy + int'(arrives) - int'(leaves);
+      occupancy = occupancy + (COUNT_BITS + 2)'(arrives) - (COUNT_BITS + 2)'(leaves);
     end
-    return occupancy > LANE_FIFO_DEPTH;
+    return occupancy > (COUNT_BITS + 2)'(LANE_FIFO_DEPTH);
   endfunction
 
   // Evaluate the rule for each value of hold and out_credit from registered
