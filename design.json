@@ -49,6 +49,7 @@
     "top": "rpt_tb",
     "files": [
       "model/rpt_model.sv",
+      "tb/rpt_bench.sv",
       "tb/rpt_tb.sv"
     ],
     "inc": [],

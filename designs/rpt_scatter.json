@@ -44,6 +44,7 @@
       "rtl/rpt_response.sv",
       "rtl/rpt.sv",
       "model/rpt_model.sv",
+      "tb/rpt_bench.sv",
       "tb/rpt_tb.sv"
     ],
     "inc": [],

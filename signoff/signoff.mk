@@ -4,10 +4,9 @@ SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-# CI checks: the partitions are tested where they stand in the top's testbench, so the bench
-# runs once, at the top, to keep CI near 20 minutes
-SIGNOFF_CI_CHECKS_rpt_lane ?= lock,design
-SIGNOFF_CI_CHECKS_rpt_scatter ?= lock,design
+# CI checks: each partition's bench runs where it stands in the top's testbench
+SIGNOFF_CI_CHECKS_rpt_lane ?= lock,design,bench
+SIGNOFF_CI_CHECKS_rpt_scatter ?= lock,design,bench
 SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench
 
 # early input: the placed DEF where the flow made one, else the synthesized netlist
