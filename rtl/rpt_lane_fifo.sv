@@ -52,7 +52,11 @@ module rpt_lane_fifo
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(LANE_FIFO_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
     end
   end
 
@@ -61,7 +65,11 @@ module rpt_lane_fifo
     if (rst) begin
       credits <= CREDIT_BITS'(WINDOW_DEPTH);
     end else begin
-      credits <= credits + CREDIT_BITS'(out_credit) - CREDIT_BITS'(pop);
+      if (out_credit && !pop) begin
+        credits <= credits + 1'b1;
+      end else if (pop && !out_credit) begin
+        credits <= credits - 1'b1;
+      end
     end
   end
 
@@ -74,8 +82,11 @@ module rpt_lane_fifo
     end
   end
 
+  // Load the head whenever the FIFO holds an entry, not only on a pop, so that the credit input
+  // drives only the pointers and counters and not the enable of all 160 output bits. The
+  // output entry has a meaning only while out_valid is 1.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (count != '0) begin
       out_entry <= entries[read_pointer];
     end
   end
