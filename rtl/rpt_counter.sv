@@ -29,6 +29,8 @@ module rpt_counter
   input  logic [INDEX_BITS-1:0] table_write_count
 );
 
+  logic [7:0]            held_bucket;
+  logic [7:0]            fresh_bucket;
   logic [7:0]            read_bucket;
   logic [7:0]            s8_bucket;
   logic [63:0]           read_word;
@@ -44,16 +46,11 @@ module rpt_counter
   logic                  payload_clk;
 
   // While the hold is up the macro reads the held beat's own bucket again, so its data stays
-  // valid for the cycle in which the stage advances.
-  always_comb begin
-    if (table_enable) begin
-      read_bucket = table_read_bucket;
-    end else if (hold) begin
-      read_bucket = s8_bucket;
-    end else begin
-      read_bucket = s7_bucket;
-    end
-  end
+  // valid for the cycle in which the stage advances. The engine's port is selected first, so
+  // that hold drives only the last select before the macro's address pins.
+  assign held_bucket = table_enable ? table_read_bucket : s8_bucket;
+  assign fresh_bucket = table_enable ? table_read_bucket : s7_bucket;
+  assign read_bucket = hold ? held_bucket : fresh_bucket;
 
   // advance the stage
   always_ff @(posedge clk) begin

@@ -39,11 +39,13 @@ module rpt_lookup
   logic [7:0]           s5_base;
   logic [5:0]           s5_group;
   logic [2:0]           s5_count;
+  logic [7:0]           fresh_prefix_address;
+  logic [7:0]           held_prefix_address;
   logic [7:0]           prefix_address;
   logic [63:0]          prefix_entry;
   logic                 prefix_write;
   logic [5:0]           s4_splitter_group;
-  logic [5:0]           s5_splitter_group;
+  logic [5:0]           held_splitter_address;
   logic [5:0]           splitter_address;
   logic [255:0]         splitter_word;
   logic                 splitter_write;
@@ -76,13 +78,13 @@ module rpt_lookup
   );
 
   // Under the hold each table reads the address of the beat in its read stage, because a held
-  // macro is still clocked and its data must stay that beat's own.
-  always_comb begin
-    if (hold) begin
-      prefix_address = s3_kind.pair ? s3_payload[KEY_BITS-8 +: 8] : s3_payload[HEADER_ADDRESS +: 8];
-    end else begin
-      prefix_address = s2_kind.pair ? s2_payload[KEY_BITS-8 +: 8] : s2_payload[HEADER_ADDRESS +: 8];
-    end
+  // macro is still clocked and its data must stay that beat's own. That address is the one the
+  // macro last read, so it is kept in a register and hold only selects it at the macro's pins.
+  assign fresh_prefix_address = s2_kind.pair ? s2_payload[KEY_BITS-8 +: 8] : s2_payload[HEADER_ADDRESS +: 8];
+  assign prefix_address = hold ? held_prefix_address : fresh_prefix_address;
+
+  always_ff @(posedge clk) begin
+    held_prefix_address <= prefix_address;
   end
 
   assign prefix_write = s2_kind.prefix_write && !hold;
@@ -118,10 +120,13 @@ module rpt_lookup
 
   // address the splitter table
   assign s4_splitter_group = s4_kind.pair ? s4_group : s4_payload[HEADER_ADDRESS + 2 +: 6];
-  assign s5_splitter_group = s5_kind.pair ? s5_group : s5_payload[HEADER_ADDRESS + 2 +: 6];
   assign s4_splitter_index = s4_payload[HEADER_ADDRESS +: 2];
   assign s5_splitter_index = s5_payload[HEADER_ADDRESS +: 2];
-  assign splitter_address = hold ? s5_splitter_group : s4_splitter_group;
+  assign splitter_address = hold ? held_splitter_address : s4_splitter_group;
+
+  always_ff @(posedge clk) begin
+    held_splitter_address <= splitter_address;
+  end
   assign splitter_write = s4_kind.splitter_write && s4_splitter_index == 2'd3 && !hold;
 
   // stage splitters 0 to 2 until splitter 3 writes the group
