@@ -37,7 +37,6 @@ module rpt_lookup
   logic [5:0]           s4_group;
   logic [2:0]           s4_count;
   logic [7:0]           s5_base;
-  logic [5:0]           s5_group;
   logic [2:0]           s5_count;
   logic [7:0]           fresh_prefix_address;
   logic [7:0]           held_prefix_address;
@@ -165,7 +164,6 @@ module rpt_lookup
     s5_mode <= s4_mode;
     s5_payload <= s4_payload;
     s5_base <= s4_base;
-    s5_group <= s4_group;
     s5_count <= s4_count;
   end
 
