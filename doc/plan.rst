@@ -25,28 +25,28 @@ mux and the reset synchronizer.
      - Instances
      - Layers
      - Utilization
-     - Planned cells
+     - Planned cells (first synthesis)
      - Macros
    * - top
      - ``rpt``
      - one
      - M1-M7, with M8-M9 for supply
      - not set
-     - 10,000 own
+     - 10,000 own (5,083 synthesized)
      - none of its own
    * - lane
      - ``rpt_lane``
-     - ``u_lane0`` to ``u_lane3``
+     - ``g_lane[0].u_lane`` to ``g_lane[3].u_lane``
      - M1-M5
      - 54 %
-     - 20,000
+     - 20,000 (13,493 synthesized)
      - 6
    * - scatter
      - ``rpt_scatter``
      - ``u_scatter``
      - M1-M6
      - 50 %
-     - 21,000
+     - 21,000 (28,309 synthesized)
      - none
 
 Utilization is the standard-cell area (placed cells and taps, without fill and
@@ -177,6 +177,26 @@ comes from a copy of the address of the beat in its read stage, so the repeated
 read returns the held beat's own entry. The counter table writes once, when its
 stage advances.
 
+The key transform is applied in S2, and the pairs carry the transformed key
+from S2 to S8. The original key is restored from it when the pair is pushed
+into the lane FIFO, to avoid carrying both keys through the pipeline.
+
+Commands and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A global command that must follow the beats ahead of it raises the input stop
+when it is accepted. ``STATUS_READ`` forms its word, and ``PREFIX_SUM`` starts
+the engine, only once every earlier beat has left the counter stage. The
+prefix-sum engine reads and writes all eight counter tables through each
+lane's table port while the lanes are idle. It takes one lane, two slots, per
+step in bucket-major order, so a prefix sum takes 1,024 steps and a few cycles
+of pipeline, about 1 us, and ``in_ready`` stays 0 for that time.
+
+The response queue (``RESPONSE_QUEUE_DEPTH`` = 4 entries) holds the reads of
+one beat per entry, up to eight words, or a status word alone, and words leave
+in request order. It requests the hold at 2 or more entries, so that the
+pushes that can still arrive behind the registered hold fit.
+
 Scatter throughput
 ------------------
 
@@ -302,9 +322,11 @@ cycles.
 
 A window depth of 4 is the smallest that keeps every case at 5.5 pairs per
 cycle or more (10 % above the required 5.0), and it is used. A depth of 3 falls
-to 4.9 at a lane FIFO depth of 2. The lane FIFO depth is planned at 4, where the
-model gives 6.45 pairs per cycle, and any depth from 2 to 6 keeps the required
-rate. The same model run also drives every FIFO depth with 20 % input gaps,
+to 4.9 at a lane FIFO depth of 2. Any lane FIFO depth from 2 to 6 keeps the
+required rate. The depth was planned at 4 (6.45 pairs per cycle) and is set to
+6 (6.67 pairs per cycle), the top of the accepted range, because the first
+synthesis came to about 87,000 cells against the planned 111,000 and the depth
+is the parameter that moves size most. The same model run also drives every FIFO depth with 20 % input gaps,
 10 % outside holds and the slow fabric over four seeds, with no overflow. With
 ``--rule occupancy`` it stops with ``lane FIFO overflow in slot 7 at cycle 13:
 3 entries, depth 2``.
@@ -474,7 +496,7 @@ shared out as follows:
      - the input buffer, the enable or select logic in front of the flop, and its setup time (23 to 30 ps in the same run)
 
 Each partition port is therefore constrained with 615 ps outside (``-max 615``,
-``-min 0``). The longest run in the first-cut floorplan goes from ``u_lane0`` at
+``-min 0``). The longest run in the first-cut floorplan goes from lane 0 at
 the north end of the west column to the scatter partition's west edge, about
 140 um through the channel and over the lanes on M6 and M7.
 
@@ -669,96 +691,193 @@ credit contract covers.
 Floorplan
 ---------
 
-Outlines
-~~~~~~~~
+The data flows from west to east through every level. The first cut (lanes of
+185 x 74 um, a scatter partition of 70 x 117 um and a die of 270 x 350 um) was
+sized from the planned cells. The outlines below are derived from the first
+synthesis instead. The floorplan swaps every flop but the reset and handshake
+registers for an SDFH scan flop before it sizes the outline, so each outline
+holds the scan netlist's area plus 7 % for taps and repair at the target
+utilization.
 
-The first-cut outlines follow from the planned cells, the ASAP7 cell areas and
-the target utilization. A scan flop (SDFHx1) is 1.35 x 0.27 um (0.36 um2) and
-the average other cell is taken as 0.35 x 0.27 um (0.095 um2). The register
-counts come from the pipeline widths (Power grid and bumps).
+.. list-table:: First synthesis (RTL of commit 7837ccd)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Area (um2)
+   * - lane
+     - 13,493
+     - 5,145
+     - 7,243, of which 2,165 in cells
+   * - scatter
+     - 28,309
+     - 6,494
+     - 4,388
+   * - top, own logic
+     - 5,083
+     - 2,440
+     - 1,003
+
+The 7 % allowance must also take the hold buffers that the fast corner adds on
+the lane's 964 SRAM inputs, because the typical-only macro views give a hold
+time of about 50 ps (estimate). At one BUFx2 (0.073 um2) on most of those
+inputs that is about 100 um2, or 4 % of the lane's cells.
+
+Lane
+~~~~
+
+The six macros form one row along the south edge, west to east in the order of
+the lookup: prefix, splitter, counter. Each pair turns its M4 pin edges towards
+each other (left macro MY, right macro R0) across a shared pin channel, and the
+pairs stand back to back 2 um apart (a 1 um halo each). A channel needs one
+vertical track on M3 or M5 for each net that escapes into it. M3 and M5 give
+1/0.036 + 1/0.048 = 48.6 tracks per um, of which 90 % are counted:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Flops
-     - Other cells
-     - Cell area (um2)
-     - Target
-     - Placeable area needed (um2)
-     - First-cut outline (um)
-   * - lane
-     - 5,000
-     - 15,000
-     - 3,350
-     - 54 %
-     - 6,200
-     - 185 x 74
-   * - scatter
-     - 6,800
-     - 14,200
-     - 3,820
-     - 50 %
-     - 7,640
-     - 70 x 117
-   * - top
-     - 1,500
-     - 8,500
-     - 1,350
-     - not set
-     - not set
-     - die 270 x 350
+   * - Pair
+     - Escaping nets
+     - Channel (um)
+     - Left macro x (um)
+   * - prefix (``fakeram_256x64``)
+     - 276
+     - 6.32
+     - 0.00
+   * - splitter (``fakeram7_64x256``)
+     - 1,040
+     - 23.81
+     - 41.76
+   * - counter (``fakeregfile_128x64``)
+     - 416
+     - 9.56
+     - 134.07
 
-The lane's cell area includes about 1,500 hold buffers (BUFx2, 0.073 um2
-each) on its 964 SRAM inputs, because the typical-only macro views give a hold
-time of about 50 ps at the fast corner (estimate). The lane's six macros take
-5,080 um2, its three pin channels (22, 6 and 12 um wide, about 47 um tall) take
-1,880 um2 and the halos about 300 um2, which leaves about 6,400 um2 for cells in
-185 x 74 um. The macro row is 117 um of macros and 40 um of channels, 157 um in
-all, so the 28 um east of it hold cell rows over the full lane height. The
-scatter outline holds its window and port registers (about 2,400 um2) and the
-crossbar (about 1,700 um2) at 50 %.
+The macro row ends at 161.6 um. A strip of 24 um east of it holds full-height
+rows for the slot FIFOs and the output registers, which gives the width of
+185.38 um. The height gives the rows the area of the scan netlist plus 7 % at
+54 % utilization, 5,265 um2 of rows in 67.23 um. Cell rows lie over the whole
+width above the macro row and east of it, and none lie in a halo or a pin
+channel. No macro may cut the lane's west-to-east flow, because a lane has no
+horizontal layer above M4 to cross a macro. Every macro pin escapes on M4 into
+a channel and turns on M3 or M5.
 
-These outlines are first cuts from the planned sizes. They are derived again
-from the first synthesis of each level.
+The input slice (``in_*``) enters on the west edge above the macro row
+(43.2 to 67.2 um) on M4, ``in_data`` in bit order. Every other pin sits on the
+east edge on M4, ``out_entry`` in bit order.
 
-Placement
-~~~~~~~~~
+Scatter partition
+~~~~~~~~~~~~~~~~~
 
-The four lanes are stacked in the west column, ``u_lane0`` at the north and
-alternate lanes mirrored about the x axis (MX). Each lane's input pins sit on
-its west edge at the height of its slice of ``in_data``, and its output and
-control pins on its east edge. In a lane, the six macros form one row along the
-south edge in pairs whose M4 pin edges face each other across shared pin
-channels, and the cells lie in rows above the macro row. No macro row may cut
-the lane's west-to-east flow, because a lane has no horizontal layer above M4
-to cross a macro. Every macro pin escapes on M4 into a channel and turns on M3
-or M5.
+The scatter partition has no macros. Its crossbar needs both directions of
+wiring, so the outline is kept compact. The outline gives the scan netlist's
+area plus 7 % at 50 % utilization with the first cut's aspect of 1.67, which
+gives 78.95 x 132.03 um. The entries, clock, reset and scan enter on the west
+edge, the write ports leave on the east edge and the status pins on the north
+edge, with ``in_entry``, ``wr_data`` and ``wr_index`` in bit order on M4 and
+M6.
 
-The scatter partition is centred vertically against the east edge, so the
-write port pins sit on the die edge beside it. Its crossbar needs both
-directions of wiring, so the outline is kept compact. The top's own logic fills
-the east column north and south of it: ``rpt_prefix``, ``rpt_response`` and
-``rpt_command`` to the north under the response pins, ``rpt_hold`` near the
-middle. The eight 160-bit pair buses run east through the channels and converge
-on the scatter partition's west edge. Lanes 0 and 3 have the longest run.
-Channels between partitions are at most 12 um wide.
+Top
+~~~
+
+The die is as wide as a 5 um inset on each side, a lane, one 12 um channel
+and the scatter partition, 286.36 um. Its height is 1.3 times that, 372.33 um,
+which leaves 67 um beyond the lane column of 4 x 67.23 + 3 x 12 = 304.92 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``g_lane[0].u_lane``
+     - (5.02, 271.35)
+     - R0
+   * - ``g_lane[1].u_lane``
+     - (5.02, 191.97)
+     - MX
+   * - ``g_lane[2].u_lane``
+     - (5.02, 112.86)
+     - R0
+   * - ``g_lane[3].u_lane``
+     - (5.02, 33.48)
+     - MX
+   * - ``u_scatter``
+     - (202.39, 120.15)
+     - R0
+
+The lane column is centred on the die, so the middle channel (between lanes 1
+and 2, whose cell rows face it) lies at mid-height beside the clock pins, and
+the scatter partition is centred on the east edge. Every partition has a 2 um
+halo. The top's rows fill the channels, the margins and the east column. The
+eight 160-bit pair buses run east through the channels and converge on the
+scatter partition's west edge, and lanes 0 and 3 have the longest run.
+
+The prefix-sum engine and the response queue are kept in a square region of
+54.8 um at the north-west corner of the east column, beside lane 0 and under
+the response pins, sized for their cells plus 30 % at 50 % density. Without the
+region the response queue's read multiplexer spread along the lanes' east
+edges and missed by 1.27 ns. The command decoder stays out of it, because its
+flops capture ``in_data`` at the west edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Edge
-   * - ``in_`` (input stream)
-     - west, at each lane's height
-   * - ``clk``, ``test_clk``, ``rst_n``
-     - west, mid-height
+   * - ``in_data``, ``in_keep``
+     - west, each pin level with the lane pin it feeds
+   * - ``in_valid``, ``in_ready``, ``in_cfg``, ``clk``, ``test_clk``, ``rst_n``
+     - west, within 12 um of mid-height
    * - ``wr_`` (write ports and credit returns)
-     - east, beside the scatter partition
+     - east, each pin level with its scatter partition pin
    * - ``rsp_`` (response stream)
-     - north
+     - north, over the east column
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
+
+Placement results
+~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make place-LEVEL`` on the RTL of commit 7837ccd
+with the constraints of commit 5a898af, at the slow corner with the SDC's
+derates, ideal clocks and placement parasitics. Utilization is by this
+document's definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - Scan chains
+     - Spare groups, farthest row point
+     - Worst setup slack
+     - Worst path
+   * - lane
+     - 54.9 % (2,808 of 5,118 um2)
+     - 4 of 1,286 flops
+     - 7, 28.0 um
+     - -55.6 ps
+     - ``out_credit`` to the FIFO's ``full_soon``
+   * - scatter
+     - 51.3 % (5,347 of 10,424 um2)
+     - 8 of 812 flops (the last 805)
+     - 8, 25.7 um
+     - -14.9 ps
+     - ``in_valid`` to the window entry enables
+   * - top
+     - not set
+     - 8 of 305 flops (the last 300)
+     - 54, 29.0 um
+     - -57.7 ps
+     - the hold register to lane 3's ``hold`` pin
+
+The goal at placement is -47 ps at every level. The lane and the top miss it.
+These runs predate the RTL changes aimed at those paths (the lane FIFO's
+``full_soon`` and credit logic, the registered counter table port, a hold
+register per lane and the held read addresses) and the lane FIFO depth of 6,
+which adds 640 flops to each lane.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -810,18 +929,17 @@ budgets are taken against 0.7 V. The specification's limit on static drop is
 Power estimate
 ~~~~~~~~~~~~~~
 
-Every power figure here is an estimate made before synthesis, from the planned
-cell counts, typical-corner Liberty energies and the macro powers given for IR
-analysis. A register is taken as 1.6 uW at 1.06 GHz: about 0.85 fJ of
-clock-pin internal energy per cycle in the SDFH scan flop (0.9 uW), about 1 fF
-of clock pin, wire and tree buffer switched every cycle at 0.7 V (0.5 uW) and
-0.2 uW for data. Every other cell is taken as 0.1 uW (about 1 fF at a toggle
-rate of 0.1, doubled for internal energy). Leakage at the typical corner is
-under 0.1 mW and is left out. The register counts come from the pipeline
-widths: per lane two slots of eight stages of about 140 bits, the 512-bit
-splitter stage, two FIFOs of 4 x 160 bits and the output registers. The
-scatter partition's count comes from its windows (8 x 4 x 160 bits) and port
-registers (8 x 160 bits).
+Every power figure here is an estimate, from cell counts, typical-corner
+Liberty energies and the macro powers given for IR analysis. A register is
+taken as 1.6 uW at 1.06 GHz: about 0.85 fJ of clock-pin internal energy per
+cycle in the SDFH scan flop (0.9 uW), about 1 fF of clock pin, wire and tree
+buffer switched every cycle at 0.7 V (0.5 uW) and 0.2 uW for data. Every other
+cell is taken as 0.1 uW (about 1 fF at a toggle rate of 0.1, doubled for
+internal energy). Leakage at the typical corner is under 0.1 mW and is left
+out. The grid was first sized from the planned cells, with about 28,300
+registers counted from the pipeline widths, which gave 118 mW. The table below
+uses the first synthesis instead, with the 640 flops that the lane FIFO depth
+of 6 adds to each lane, and the clock trunk (0.75 mW) in the top.
 
 .. list-table::
    :header-rows: 1
@@ -833,33 +951,34 @@ registers (8 x 160 bits).
      - Macros (mW)
      - Total (mW)
    * - lane (each)
-     - 20,000
-     - 5,000
-     - 9.5
+     - 14,133
+     - 5,785
+     - 10.1
      - 16.0
-     - 25.5
+     - 26.1
    * - scatter
-     - 21,000
-     - 6,800
-     - 12.3
+     - 28,309
+     - 6,494
+     - 12.6
      - 0
-     - 12.3
+     - 12.6
    * - top (own cells and clock trunk)
-     - 10,000
-     - 1,500
-     - 4.0
+     - 5,083
+     - 2,440
+     - 4.9
      - 0
-     - 4.0
+     - 4.9
    * - design
-     - 111,000
-     - 28,300
-     - 54.3
+     - 89,924
+     - 32,074
+     - 57.9
      - 64.0
-     - 118.3
+     - 121.9
 
-The grid is sized for 150 mW, the estimate plus 25 % for its error. At 0.7 V
-that is 214 mA per rail, or 2.3 uA per um2 over the first-cut die. The
-measured power and drop come from the sign-off power and ir checks on the
+The grid is sized for 150 mW, which leaves 23 % above this estimate for the
+clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
+214 mA per rail, or 2.0 uA per um2 over the die of 286.36 x 372.33 um. The
+measured power and drop will come from the sign-off power and ir checks on the
 testbench's workload run.
 
 Bump array
@@ -886,14 +1005,15 @@ site lies at least 15 um inside the die edge:
      - ``y0 = (H - 40 (ny - 1)) / 2``, rounded down to the 0.08 um track grid
      - ``y0 + 40 k``
 
-The first-cut die of 270 x 350 um gives 7 columns and 9 rows from
-x0 = y0 = 14.96 um, so 63 sites, 32 VDD and 31 VSS. At 214 mA that is at most
-6.9 mA per bump.
+The die of 286.36 x 372.33 um gives 7 columns and 9 rows from
+(23.12, 26.16) um, so 63 sites, 32 VDD and 31 VSS. At 214 mA that is at most
+6.9 mA per bump. The first-cut die of 270 x 350 um gave the same count.
 
 Each site lies between a VDD and a VSS strap of M9. The bump's feed point,
 which sign-off takes as ``power.sources``, is on the strap of its own net, at
 (x - 1.6, y) for a VDD bump and (x + 1.6, y) for a VSS bump. The floorplan
-script writes the list from the final die size, so the sources always match the
+script writes the list from the final die size
+(``build/rpt/floorplan/power_sources.toml``), so the sources always match the
 straps.
 
 Top grid
@@ -943,14 +1063,15 @@ a contact radius a of 1 um the drop at the edge of the disc is
 
 .. math::
 
-   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 6.8\ \mathrm{mV}
+   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 6.0\ \mathrm{mV}
 
-at J = 2.3 uA per um2 (estimate). That leaves 7.2 mV of the top's 14.0 mV for
-M7, M6 and the via stacks. A lane draws about 46 mA with the same 25 % margin,
-spread over about 126 crossings of M6 and M7 (7 M6 pairs over its height and
-18 M7 pairs over its width). An M6 segment of at most 5 um between an M7 strap
-and a lane pin then carries about 0.37 mA through 3.7 ohm and drops about
-0.7 mV (estimate).
+at J = 2.0 uA per um2 (estimate). That leaves 8.0 mV of the top's 14.0 mV for
+M7, M6 and the via stacks. A lane draws about 46 mA at the 150 mW sizing
+(26.1 mW x 150 / 121.9 at 0.7 V), spread over about 120 crossings of M6 and M7
+(6 or 7 M6 pairs over its 67.23 um height and 18 M7 pairs over its width). An
+M6 segment of at most 5 um between an M7 strap and a lane pin then carries
+about 0.38 mA through 0.4 x 5 / 0.544 = 3.7 ohm and drops about 0.7 mV
+(estimate).
 
 Partition grids
 ~~~~~~~~~~~~~~~
@@ -963,19 +1084,21 @@ Partition grids
      - Pins
      - Current with margin
    * - lane
-     - M1 and M2 followpins, vertical M5 straps over the rows and the macros, joined to the macros' supply pins
+     - M1 and M2 followpins, vertical M5 straps 0.12 um wide (one VDD and one VSS every 5.4 um) over the rows and the macros, joined to the macros' M4 supply pins
      - every M5 strap
      - 46 mA
    * - scatter
-     - M1 and M2 followpins, M5 straps, horizontal M6 straps
+     - M1 and M2 followpins, M5 straps as in the lane, horizontal M6 straps 0.288 um wide (a pair every 5.4 um)
      - every M6 strap
      - 22 mA
 
 A partition is fed at all pins on its top layer, so the drop inside it is the
-rail drop between straps. With M5 straps of each net every 2.16 um, no cell is
-more than 1.08 um from a strap along its M2 rail, which drops well under
-0.1 mV. The partitions' 1.0 % is therefore met by a grid whose top-layer straps
-cover the whole partition. The macros draw their power through their own
+rail drop between straps. With a strap of each net every 5.4 um, no cell is
+more than 2.7 um from one along its rails. The lane's cells draw about
+3.5 uA per um2 of rows at the 150 mW sizing, so a rail pair (M1 and M2 in
+parallel, about 28 ohm per um) carries about 0.9 uA per um and drops about
+0.1 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
+whose top-layer straps cover the whole partition. The macros draw their power through their own
 supply pins, so the M5 straps must cross every macro and connect to its pins.
 
 Test
@@ -1008,35 +1131,35 @@ Scan chains
 The chain counts are set in ``rpt_pkg`` and give 32 chains at the top's
 ``scan_in`` and ``scan_out`` ports. Each partition's chains are stitched by
 placement after global placement, and the top connects them to its ports. No
-chain ends on a synchronizer's first stage. Chain lengths follow from the flop
-counts. The figures below come from the planned register counts and are
-corrected by the first synthesis.
+chain ends on a synchronizer's first stage. The lengths below are those of the
+placement runs (Placement results), and the lane's last column adds the 640
+flops of the lane FIFO depth of 6.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Chains per instance
-     - Planned flops
-     - Chain length
+     - Chain length (placement run)
+     - Chain length at FIFO depth 6
      - Load time at 200 MHz
    * - lane
      - 4 (``LANE_SCAN_CHAINS``)
-     - 5,000
-     - 1,250
-     - 6.3 us
+     - 1,286
+     - about 1,446
+     - 7.2 us
    * - scatter
      - 8 (``SCATTER_SCAN_CHAINS``)
-     - 6,800
-     - 850
-     - 4.3 us
+     - 812
+     - 812
+     - 4.1 us
    * - top
      - 8 (``TOP_SCAN_CHAINS``)
-     - 1,500
-     - 190
-     - 1.0 us
+     - 305
+     - 305
+     - 1.5 us
 
-The lanes' chains are the longest and set the load time of 6.3 us per
+The lanes' chains are the longest and set the load time of about 7.2 us per
 pattern.
 
 Coverage left out
@@ -1075,38 +1198,39 @@ level's extent L and offset half a space from its edges, so the corners of the
 standard-cell area are covered as well as the middle.
 
 A grid point that falls on a macro, a halo or a pin channel moves to the
-nearest row. The project's placement check measures the largest distance from
-any row site to the nearest group, and a level passes only at 30 um or less.
+nearest row, and a point within 10 um of another group is dropped. Groups are
+then added at any row point still farther than 30 um from every group. The
+floorplan check measures the largest distance from any row point to the
+nearest group, and a level passes only at 30 um or less.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Extent (um)
-     - Grid
-     - Pitch (um)
-     - Planned groups
+     - Grid of at most 42 um
+     - Groups placed
+     - Farthest row point
    * - lane
-     - 185 x 74
+     - 185.38 x 67.23
      - 5 x 2
-     - 37 x 37
-     - 10 per lane
+     - 7 per lane
+     - 28.0 um
    * - scatter
-     - 70 x 117
-     - 2 x 3
-     - 35 x 39
-     - 6
+     - 78.95 x 132.03
+     - 2 x 4
+     - 8
+     - 25.7 um
    * - top
-     - 270 x 350, own rows and channels only
+     - 286.36 x 372.33, own rows only
      - 7 x 9
-     - 38.6 x 38.9
-     - about 50
+     - 54
+     - 29.0 um
 
-In the top, 17 of the 63 grid points fall on the top's own rows. The channels
-between partitions are long and narrow and need about one group every 40 um of
-their length, which brings the first-cut floorplan to about 50 groups. The
-counts are planned figures from the first-cut outlines and are fixed by the
-placement check on the final floorplans.
+The figures are from the placement runs (Placement results). The design holds
+90 groups, so 90 spare flops and 540 spare gates. The top needs many groups
+for its area because its rows are long, narrow channels between the
+partitions.
 
 Spares are created after global placement with their inputs tied by tie cells
 of their own group, and the spare gates are set dont_touch. The spare flop is
@@ -1131,6 +1255,129 @@ SLVT cells are used only where a path needs them. They must stay at or under 28 
 decap and taps excluded), so the whole design stays under the same limit. The
 project's own layout check counts them on the final layout of each level,
 because the sign-off command does not.
+
+Verification
+------------
+
+The top-level testbench (``rpt_tb``) drives the block only through its pins and
+compares everything it sees with the reference model (``rpt_model``), which is
+written from the Interface specification alone. The model takes every accepted
+beat in acceptance order and predicts every response word and every pair of the
+scatter pass with its exact index. The bench never looks inside ``dut``. The
+partitions are tested where they stand in the top's testbench, and the counter
+stage, the lane FIFO and the scatter partition also have unit benches in
+``tb/unit/``.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+These checks run in every cycle of every run, whatever the stimulus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - Check
+   * - Input stream
+     - ``in_ready`` is 0 in the cycle after a configuration beat is accepted, and never unknown. Idle cycles carry random data, keep and ``in_cfg``.
+   * - Write ports
+     - Every pair leaves on port ``index[3:2]``, with its own pair data and the model's index, exactly once. A pair that the model does not expect, or one never written, fails. A beat has one or two pairs.
+   * - Credits
+     - A port sends a beat only while it holds a credit, counted from a pool of 12. The fabric returns one credit per port per cycle, by default in the cycle after the beat, and in some runs after 1 to 10 cycles.
+   * - Responses
+     - Words match the model in order, ``rsp_data`` holds while a word waits, and ``rsp_valid`` falls only after the word is taken (except in reset).
+   * - Status
+     - Every bit except ``IDLE`` is predicted. A word with ``IDLE`` set fails if a pair of an earlier beat has not been written or its credit has not returned.
+   * - Reset
+     - From the 5th rising edge after ``rst_n`` falls to its release, ``in_ready``, ``wr_valid`` and ``rsp_valid`` are 0. They stay 0 until ``in_ready`` rises, which must happen within 8 cycles of the release. The fabric owes no credit at the release.
+   * - Clock
+     - The measured period is within 1% of ``+period_ns``.
+
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run after
+200,000 cycles, and every wait in a run has its own limit.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Stimulus
+     - Covers
+   * - ``workload``
+     - 512 beats of uniformly random keys through both passes, with prefixes mapped to buckets through three splitters each. Prints the three figures. The lone pair is timed from the edge that accepts it to the edge after which it is on the ``wr_`` pins.
+     - Design review 3 (scatter rate), the 17-cycle budget
+   * - ``tables``
+     - Every prefix, splitter and counter entry of every slot written with its own random value and read in the next beat, staged splitters read before their group is written, a prefix sum over random 32-bit counts (wrapping), and beats of mixed records with random keep bits.
+     - Table access, order within a beat
+   * - ``same_bucket``
+     - Runs of 24 beats with all eight pairs in one bucket, then beats alternating between two buckets. Counter reads directly behind the bursts with the response stream held, and in the scatter pass credits withheld port by port.
+     - Counter bypass, design review 1
+   * - ``formats``
+     - Unsigned, signed and double keys, each ascending and descending: 0, all ones, -0.0, +0.0, both infinities, NaNs and neighbours, with splitters on, just above and just below each key. Prefix 0xFF uses splitter counts 0 to 5 with base 255 minus the count and zero in the unused splitters.
+     - Key transform, design review 12, all-ones key without overflow
+   * - ``holds`` (2 seeds)
+     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes.
+     - Design review 1
+   * - ``back_to_back``
+     - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat.
+     - Design review 2, 4, 9 and 10
+   * - ``errors``
+     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats with its credits withheld.
+     - Bad records, design review 5
+   * - ``resets`` (2 seeds)
+     - Power-up from a random state, then a reset with the block idle (tables must keep their contents), in a counting pass with reads held, in a scatter pass with credits out and stray credits during reset, in a prefix sum, and with table writes in flight. Each reset holds ``rst_n`` low for exactly 16 rising edges and offers a status read from the release on, once offered only in the first cycle with ``in_ready`` high. After the scatter-pass reset, a port must send exactly 12 beats with its credits withheld.
+     - Design review 5
+   * - ``regroup``
+     - Double keys with random tables, counted in full beats, then scattered in shuffled, sparse beats with gaps, every pair in its own slot.
+     - Design review 11
+
+Not covered by the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Design review 6 (handshake outputs after scan shift) belongs to the scan shift
+simulation. The bench only checks that the handshake outputs are 0 in reset and,
+in the four-state simulator, never unknown after it. Design review 7, 8
+and 13 are physical. The status bit ``NEAR_WRAP`` is expected to read 0
+(revision A). No run exercises a bad record in the same beat as a
+``STATUS_READ``, because Interface, Status word does not say whether that
+word reports it.
+
+Withholding credits for longer than 10 cycles breaks the fabric's side of the
+credit contract on purpose. The block must then only stop sending, and no reset
+falls in those stretches.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each fault below was put into a copy of the RTL (tree ef1eb3a and the one before it) outside the
+repository. Every test was run at seed 1 in Verilator, and the table gives the runs that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Injected fault
+     - Runs that failed
+   * - Splitter compare ``<`` instead of ``<=``
+     - workload, formats
+   * - Splitters beyond ``count`` compared
+     - workload, same_bucket, formats, holds, back_to_back, resets, regroup
+   * - Counter bypass removed
+     - all but tables
+   * - Credit counter reset to 11
+     - all but tables
+   * - No ``in_ready`` bubble after a configuration beat
+     - all nine tests
+   * - Prefix-sum end reported at bucket 0xF0
+     - all nine tests
+   * - ``IDLE`` always set
+     - workload, formats, holds, errors, resets, regroup
+   * - ``in_ready`` set by reset
+     - all nine tests
 
 Revision B
 ----------
@@ -1163,7 +1410,7 @@ first pair is tied together. The change sits on the crossbar's grant path, so
 its spare gates are taken from the groups nearest each port's arbiter. The second change's flop joins the
 top's clock leaf and scan chain nearest to ``rpt_response``. In revision A the
 status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
-a lane FIFO depth of 4 from 6.45 to 6.07 pairs per cycle (Scatter throughput).
+the lane FIFO depth of 6 from 6.67 to 6.18 pairs per cycle (Scatter throughput).
 
 Layers through M1 stay identical and no cell moves. Every spare input is tied
 on M2 or above, and every net of revision B is routed on M2 or above, so the
