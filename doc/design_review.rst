@@ -24,7 +24,7 @@ Plan review
      - The hold rises while beat A's prefix read is in flight and beat B waits in the address stage. The held macro reads again from B's address on every held edge, so A leaves with B's group and base. The splitter and counter reads fail the same way, and up to 16 pairs per hold land in the wrong bucket.
      - high
      - While the hold is up, each table's read address comes from a copy of the address of the beat in its read stage (Specification, Pipeline hold).
-     - ``holds``, with every pair's index checked, and the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``), which fails with the held address removed
+     - ``holds`` and ``same_bucket``, with every pair's index checked, and the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``), which fails with the held address removed
    * - 2
      - A prefix-sum start right behind the last counting beat freezes up to 32 pairs short of the counter stage, so the engine sums incomplete counts. A mode change sends older beats down the wrong path, and a hold that also drives ``in_ready`` can't stop the input while the lanes drain.
      - high
@@ -34,7 +34,7 @@ Plan review
      - A hold on FIFO occupancy alone has a threshold of 0 at a lane FIFO depth of 2, so the scatter pass never moves, and at depth 3 it runs at about 4.0 pairs per cycle against 5.0 required.
      - high
      - The hold counts FIFO entries, pairs on their way and the pops that window credits guarantee. The window depth of 4 is fixed by the cycle model (Specification, Scatter throughput).
-     - The cycle model's table for depths 2 to 6, and ``scatter_pairs_per_cycle`` of ``workload`` at the planned depth of 4. The testbench is not run at depths 2 and 6.
+     - The cycle model's table for depths 2 to 6, and ``scatter_pairs_per_cycle`` of ``workload`` at the chosen depth of 6. The testbench is not run at the other depths.
    * - 4
      - A counter read answers about nine cycles after acceptance and a status read decoded in the top in two or three, so the host takes the status word for a count.
      - medium
@@ -53,13 +53,13 @@ Plan review
    * - 7
      - Six macros in one row in a 165 x 68 um lane leave no room for the pin channels of their 1,400 pins on M4, and the cells are squeezed to about 81 % before the hold buffers on the SRAM inputs.
      - high
-     - Macros in pairs facing each other across shared pin channels, a lane of about 185 x 74 um, utilization measured over the placeable rows, and the hold buffers in the cell budget (Specification, Floorplan).
-     - Open. The lane's placement and global route at 54 % with no overflow, and the project's utilization script, come with the lane's layout runs.
+     - Macros in pairs facing each other across shared pin channels sized from their escaping nets, a lane of 185.38 x 67.23 um, utilization measured over the placeable rows, and an allowance for hold buffers (Specification, Floorplan).
+     - The lane's placement run, at 54.9 % by the floorplan check's utilization. Global route with no overflow is open until the lane is routed.
    * - 8
      - A scatter outline of 55 x 110 um holds its window and port registers (about 2,400 um2) and crossbar (about 1,700 um2) at 67 %, not 50 %.
      - high
-     - The outline is sized from its registers and crossbar at 50 %, about 70 x 117 um (Specification, Floorplan).
-     - Open. The scatter partition's placement and global route at 50 % with no overflow, and the utilization script, come with its layout runs.
+     - The outline is sized from the synthesized scan netlist at 50 %, 78.95 x 132.03 um (Specification, Floorplan).
+     - The scatter partition's placement run, at 51.3 % by the floorplan check's utilization. Global route with no overflow is open until it is routed.
 
 Specification review
 --------------------
@@ -82,7 +82,7 @@ Specification review
      - The status word is formed when its beat passes the counters, while pairs of earlier scatter beats are still on their way to the ports. A host that takes any status word as the end of the pass resets or reads the output array too early.
      - medium
      - The ``IDLE`` bit is set only when no pair is inside and every port holds its full pool. The end of a scatter pass is the first status word with ``IDLE`` set (Interface, Status word).
-     - Every run that polls the status, by the testbench's check that no status word has ``IDLE`` set while a pair or credit is still out (``workload``, ``holds``, ``back_to_back``, ``regroup``)
+     - ``back_to_back``, a status read directly behind the last scatter beat, and in every run the testbench's check that no status word has ``IDLE`` set while a pair or credit is still out
    * - 11
      - A pair that enters in another slot in the scatter pass than in the counting pass takes an index from another slot's counter, which belongs to another pair.
      - medium
