@@ -11,26 +11,37 @@ Specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into ``build/``. The
-views are planned as below, one set for revision A and one for revision B.
+The Makefile builds every view from a clean checkout into ``build/``, one
+folder per level. ``make views-LEVEL`` writes a level's LEF and its Liberty at
+the slow, typical and fast corners into ``build/LEVEL/views/``, so
+``make views-rpt`` gives the block's own views. The routed views (GDS, netlist
+and SPEF) are planned in ``build/rpt/final/`` once the flow reaches routing, and
+revision B's in a folder of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
+     - Location
+   * - LEF
+     - the block's abstract: outline, pins on their edges, obstructions and the M8 and M9 supply straps
+     - ``build/rpt/views/rpt.lef``
+   * - Liberty
+     - one timing view per corner (``SS``, ``TT``, ``FF``), in the ``func`` mode
+     - ``build/rpt/views/rpt_CORNER.lib``
    * - GDS
      - the merged layout of the top and its partitions, with the SRAM macros as black boxes
-   * - LEF
-     - the block's abstract: outline, pins on their edges, M1 to M7 obstructions and the M8 and M9 supply straps
-   * - Liberty
-     - one timing view per corner (slow for setup, slow and fast for hold), written from the routed layout in the ``func`` mode
+     - ``build/rpt/final/`` (planned)
    * - netlist
      - the routed Verilog netlist, scan chains and spare cells included
+     - ``build/rpt/final/`` (planned)
    * - SPEF
      - parasitics of the routed top and of each partition, per corner
+     - ``build/rpt/final/`` (planned)
    * - SDC
-     - ``rpt_func.sdc`` and ``rpt_shift.sdc``
+     - the block's constraints per mode
+     - ``constraints/rpt_func.sdc``, ``constraints/rpt_shift.sdc``
 
 Timing figures that rest on the SRAM macros are estimates, because the macros'
 Liberty is typical only.
@@ -100,9 +111,10 @@ Power
 The block has one supply, VDD at 0.7 V nominal, with VSS. It is fed from a
 square bump array of 40 um pitch on M9, VDD and VSS alternating as a
 checkerboard and centred on the die, at least 15 um inside its edge. On the
-first-cut die of 270 x 350 um that is 63 bumps (32 VDD, 31 VSS). The planned
-power is 150 mW at the typical corner (estimate), so each bump carries at most
-about 7 mA. The static IR drop inside the block is at most 3 % of the supply
+die of 286.36 x 372.33 um that is 63 bumps (32 VDD, 31 VSS) from
+(23.12, 26.16) um, and ``build/rpt/floorplan/power_sources.toml`` lists their
+feed points. The grid is sized for 150 mW at the typical corner (estimate), so
+each bump carries at most about 7 mA. The static IR drop inside the block is at most 3 % of the supply
 from the bumps to every cell.
 
 Revision B
