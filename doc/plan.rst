@@ -613,9 +613,9 @@ Reset
 -----
 
 ``rst_n`` is asynchronous at the pin and passes a two-stage synchronizer
-(``rpt_reset_sync``) on ``clk`` in the top. Each partition registers the
-synchronized reset once more at its input (``rpt_reset_register``) and gives
-its units an active-high synchronous reset. Every flop has a synchronous reset
+(``rpt_reset_sync``) on ``clk`` in the top. Each partition, and the top for
+its own units, registers the synchronized reset once more
+(``rpt_reset_register``) and gives its units an active-high synchronous reset. Every flop has a synchronous reset
 or none, because no ASAP7 scan flop has an asynchronous reset.
 
 Minimum length
@@ -1119,8 +1119,8 @@ inverts its data at every flop.
      - ``u_reset_sync`` (``rpt_reset_sync``)
      - 2
    * - partition reset registers
-     - ``u_reset_register`` (``rpt_reset_register``) in every partition
-     - 1 per partition
+     - ``u_reset_register`` (``rpt_reset_register``) in every partition and in the top
+     - 6
    * - handshake registers
      - ``in_ready_q``, ``wr_valid_q``, ``rsp_valid_q``
      - 1, 4, 1
@@ -1176,8 +1176,8 @@ coverage:
   ``rsp_valid_q``
 
 The data inputs of the handshake registers drive ports directly, so their
-cones can still be observed at the pins after a capture. These are 13 flops of
-about 28,000 and their cones hold a few hundred of the design's several
+cones can still be observed at the pins after a capture. These are 14 flops of
+about 32,000 and their cones hold a few hundred of the design's several
 hundred thousand stuck-at faults, well under 0.1 % (estimate). No ATPG run is
 part of this project, so the figure is not measured. The reset pin and the
 handshake ports are covered by the functional testbench instead.
