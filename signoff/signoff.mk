@@ -4,10 +4,11 @@ SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT ?= build/signoff
 
-# CI checks: each partition's bench runs where it stands in the top's testbench
+# CI checks: each partition's bench runs where it stands in the top's testbench, and the
+# mutants run once, at the top, where every module stands
 SIGNOFF_CI_CHECKS_rpt_lane ?= lock,design,bench
 SIGNOFF_CI_CHECKS_rpt_scatter ?= lock,design,bench
-SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench
+SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench,mutants
 
 # early input: the placed DEF where the flow made one, else the synthesized netlist
 early_input = $(firstword $(wildcard build/$(1)/place/place.def) build/$(1)/synth/netlist.v)
