@@ -220,7 +220,7 @@ The ``SET_MODE`` argument:
      - 0 counting pass, 1 scatter pass
    * - 2:1
      - ``format``
-     - 0 unsigned, 1 signed (two's complement), 2 IEEE 754 double; 3 is a bad record and leaves the mode unchanged
+     - 0 unsigned, 1 signed (two's complement), 2 IEEE 754 double; 3 makes the record a bad record, which changes neither pass, format nor order
    * - 3
      - ``descending``
      - 1 sorts in descending order
@@ -314,7 +314,12 @@ Each pair of the scatter pass leaves on port p equal to bits 3:2 of its index,
 so each port takes whole 64-byte lines of the output array. A port beat has
 ``wr_valid[p]`` = 1 and one or two pairs, marked by ``wr_mask[2p]`` and
 ``wr_mask[2p+1]``. A port beat is taken by the fabric in the cycle it is
-presented; there is no ready signal. When ``wr_valid[p]`` is 0 the port's mask,
+presented; there is no ready signal. A port beat always carries at least one
+pair.
+
+A pair that enters alone, with every port holding credits and no hold, is on
+the write-port pins after the 12th rising edge counting the edge that accepts
+its beat as the first, so the fabric sees it 11 cycles after that edge. When ``wr_valid[p]`` is 0 the port's mask,
 data and index bits have no meaning.
 
 Pairs leave in no fixed order, across ports and within a port, because every
@@ -384,7 +389,8 @@ Status word
      - Order of the latest ``SET_MODE``
 
 The word is formed when the ``STATUS_READ`` beat has passed the counters, after
-every earlier beat. At that time pairs of earlier scatter beats can still be
+every earlier beat and after the records of its own beat, so it reports a bad
+record in positions 1 to 7 of that beat. At that time pairs of earlier scatter beats can still be
 on their way to the write ports, so the end of a scatter pass is the first
 status word with ``IDLE`` set. Poll the status until it is set before you reset
 the block or use the output array. With ``argument[0]`` = 1, the sticky bits
@@ -399,8 +405,9 @@ running and ``test_mode`` at 0. That covers the synchronizer, the reset
 registers of the partitions and the fabric's return of every credit that is
 still out when the block stops sending.
 
-While the block is in reset, and until its partitions have left reset,
-``in_ready``, ``wr_valid`` and ``rsp_valid`` are 0, ``wr_credit`` and
+From the fifth rising edge of ``clk`` after ``rst_n`` falls at the latest, and
+until its partitions have left reset, ``in_ready``, ``wr_valid`` and
+``rsp_valid`` are 0, ``wr_credit`` and
 ``rsp_ready`` are ignored, and no beat is accepted. ``in_ready`` rises within 8
 cycles after ``rst_n`` rises, and a beat offered in that cycle is accepted.
 
