@@ -49,9 +49,12 @@ define layout
 	  || { tail -30 $(2); exit 1; }
 endef
 
-# prove LEVEL NETLIST STAGES WORK FILES BLACKBOXES: the netlist equal to the RTL,
-# with scan_en held low and the scan outputs taken off both sides. The
-# checker refuses paths through links, so it runs in the real folder.
+# prove LEVEL NETLIST STAGES WORK FILES BLACKBOXES [CLOCK_MUX]: the netlist
+# equal to the RTL, with scan_en held low and the scan outputs taken off both
+# sides. Behind a clock mux, test_mode is held low too and the rule on clock
+# pulses is dropped, since the mux and the partitions' clock pins count as
+# several clocks. The checker refuses paths through links, so it runs in the
+# real folder.
 define prove
 	@rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
 	@gatesyn ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),--lib $(lib)) \
@@ -70,7 +73,8 @@ define prove
 	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
-	   echo "constants: {scan_en: 0}"; \
+	   echo "constants: {scan_en: 0$(if $(7),$(comma) test_mode: 0)}"; \
+	   $(if $(7),echo "control_rule: off";) \
 	   echo "hints: ['stages']"; \
 	   echo "budget_wall_s: 1800"; \
 	   echo "threads: $(SYNTH_THREADS)"; } > $(4)/job.yaml
