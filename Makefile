@@ -38,7 +38,7 @@ FORCE:
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make ci-flow     the lane through global placement, its checks and its proof"
-	@echo "make check-LEVEL | picture-LEVEL   floorplan and scan checks, layout picture"
+	@echo "make check-LEVEL | picture-LEVEL | prove-LEVEL   floorplan and scan checks, picture, equivalence"
 
 # Stages of one level
 define level_rules
@@ -74,7 +74,7 @@ $$($(1)_PLACE)/inputs.sha256: $$($(1)_FLOORPLAN)/floorplan.odb FORCE
 $$($(1)_PLACE)/place.odb: $$($(1)_PLACE)/inputs.sha256
 	@echo "placement of $(1)"
 	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_VARIABLES) \
-	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE) PLACE_STOP=$$(PLACE_STOP))
+	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE))
 
 # Views of a partition for the top, from its latest stage, a session per corner
 $$($(1)_VIEWS)/inputs.sha256: $$($(1)_PLACE)/place.odb FORCE
@@ -88,7 +88,7 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/inputs.sha256
 
 $$($(1)_VIEWS)/$(1)_SS.lib: $$($(1)_VIEWS)/$(1).lef
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-$(1) prove-$(1)
 views-$(1): $$($(1)_VIEWS)/$(1).lef
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
@@ -99,6 +99,9 @@ check-$(1): $$($(1)_PLACE)/place.odb
 
 picture-$(1): $$($(1)_PLACE)/place.odb
 	$$(call picture,$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),doc/layout/$(1)_place.png)
+
+prove-$(1): $$($(1)_PLACE)/place.odb
+	$$(call prove,$(1),$$($(1)_PLACE)/place.v,$$($(1)_SYNTH)/stages,$$($(1)_PLACE)/equivalence,$$(RTL_FILES),$$($(1)_BOXES),$$(filter rpt,$(1)))
 endef
 
 # check_layout LEVEL DEF EXTRA_LEFS LOG VARIABLES
