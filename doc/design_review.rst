@@ -24,7 +24,7 @@ Plan review
      - The hold rises while beat A's prefix read is in flight and beat B waits in the address stage. The held macro reads again from B's address on every held edge, so A leaves with B's group and base. The splitter and counter reads fail the same way, and up to 16 pairs per hold land in the wrong bucket.
      - high
      - While the hold is up, each table's read address comes from a copy of the address of the beat in its read stage (Specification, Pipeline hold).
-     - ``holds`` and ``same_bucket``, with every pair's index checked, and the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``), which fails with the held address removed
+     - ``holds`` and ``same_bucket``, with every pair's index checked, the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``) and the lane unit bench (``tb/unit/rpt_lane_run.sh``), which fail with the held address removed from a table
    * - 2
      - A prefix-sum start right behind the last counting beat freezes up to 32 pairs short of the counter stage, so the engine sums incomplete counts. A mode change sends older beats down the wrong path, and a hold that also drives ``in_ready`` can't stop the input while the lanes drain.
      - high
