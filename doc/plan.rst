@@ -1264,9 +1264,9 @@ compares everything it sees with the reference model (``rpt_model``), which is
 written from the Interface specification alone. The model takes every accepted
 beat in acceptance order and predicts every response word and every pair of the
 scatter pass with its exact index. The bench never looks inside ``dut``. The
-partitions are tested where they stand in the top's testbench, and the counter
-stage, the lane FIFO and the scatter partition also have unit benches in
-``tb/unit/``.
+partitions are tested where they stand in the top's testbench. The counter
+stage, the lane, the lane FIFO, the scatter partition and the top also have
+unit benches in ``tb/unit/``.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
