@@ -1242,8 +1242,9 @@ The spare flop in revision A
 In revision A the spare flop's clock pin is off the tree. Its CLK, D, SI and SE
 pins are tied low by a TIELO cell, and QN is left open. With a constant clock
 pin and a constant data pin it is neither a clocked endpoint nor a path
-startpoint, so timing sees no unconstrained endpoint and no unclocked register
-in its fan-out. It is in no scan chain, and the scan check counts spare flops
+startpoint, so timing should see no unconstrained endpoint and no unclocked
+register in its fan-out. Only a sign-off run on a layout with the spares in
+confirms this. It is in no scan chain, and the scan check counts spare flops
 apart from the chains. Revision B moves its CLK pin to the nearest existing
 clock leaf net and splices SI and QN into the nearest chain, so no new clock
 buffer is needed.
@@ -1251,10 +1252,11 @@ buffer is needed.
 Cell flavours
 -------------
 
-SLVT cells are used only where a path needs them. They must stay at or under 28 % of the standard cells of every level (fill,
-decap and taps excluded), so the whole design stays under the same limit. The
-project's own layout check counts them on the final layout of each level,
-because the sign-off command does not.
+SLVT cells are used only where a path needs them. They must stay at or under
+28 % of the standard cells of every level (fill, decap and taps excluded), so
+the whole design stays under the same limit. The project's own layout check
+counts them on the final layout of each level, because the sign-off command
+does not.
 
 Verification
 ------------
@@ -1395,7 +1397,7 @@ B RTL. The revision B RTL is a patch in ``eco/``.
      - Logic
      - Spare cells (planned)
    * - Grant only while two or more credits remain, keeping one credit for the fabric's flush writes
-     - ``rpt_write_port`` and ``rpt_arbiter`` in the scatter partition
+     - ``rpt_write_port`` (its ``grant_open`` test) in the scatter partition
      - per port, the grant test counts the credit counter plus the credit returned in the same cycle, and passes at two instead of one
      - 4 per port (NOR2, INV, NAND2, AO22), 16 in all
    * - Sticky ``NEAR_WRAP`` status bit, set when ``rpt_prefix`` reads a count with bit 31 set
@@ -1407,9 +1409,9 @@ Revision A grants while the counter plus the returned credit is at least one.
 Revision B needs counter bits 3 to 1 ORed (NOR2 and the INV of bit 1 into a
 NAND2), and that term ORed with bit 0 and the returned credit in an AO22 whose
 first pair is tied together. The change sits on the crossbar's grant path, so
-its spare gates are taken from the groups nearest each port's arbiter. The second change's flop joins the
-top's clock leaf and scan chain nearest to ``rpt_response``. In revision A the
-status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
+its spare gates are taken from the groups nearest each write port. The second
+change's flop joins the top's clock leaf and scan chain nearest to
+``rpt_response``. In revision A the status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
 the lane FIFO depth of 6 from 6.67 to 6.18 pairs per cycle (Scatter throughput).
 
 Layers through M1 stay identical and no cell moves. Every spare input is tied
