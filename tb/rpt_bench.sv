@@ -8,6 +8,7 @@ package rpt_bench;
   localparam int READY_LIMIT = 8;
   localparam int CREDIT_LIMIT = 10;
   localparam int ERROR_LIMIT = 20;
+  localparam int WAIT_LIMIT = 32;
 
   typedef struct {
     bit cfg;
@@ -126,6 +127,11 @@ package rpt_bench;
     bit [31:0] probe_index;
     bit probe_armed = 0;
     longint probe_cycle = 0;
+
+    // wait of each pair in the block, from the edge that accepts its beat
+    longint accept_cycles [longint];
+    bit wait_armed = 0;
+    longint longest_wait = 0;
 
     // response sink state
     int response_mode = 0;
@@ -260,6 +266,8 @@ package rpt_bench;
                                index, pair, pending[index].pair, pending[index].slot, pending[index].bucket));
               if (pending[index].beat > newest)
                 newest = pending[index].beat;
+              if (wait_armed && cycle - accept_cycles[pending[index].beat] > longest_wait)
+                longest_wait = cycle - accept_cycles[pending[index].beat];
               pending.delete(index);
             end
             if (probe_armed && index == probe_index) begin
@@ -392,6 +400,7 @@ package rpt_bench;
       pass = model.pass_mode;
       pairs = $countones(offered.keep);
       model.accept_beat(offered.cfg, offered.keep, offered.data);
+      accept_cycles[model.beat_count] = cycle;
       offering = 0;
       last_accept = cycle;
       if (offered.cfg) begin
@@ -626,6 +635,62 @@ package rpt_bench;
                        port_beats[port] - sent_before, MODEL_POOL));
       withhold[port] = 0;
       wait_idle(what);
+    endtask
+
+    // Load one port from half of the slots at its full rate of two pairs per cycle, while
+    // the other half send one pair to it every fourth beat and the rest elsewhere. A fair
+    // port takes those few pairs within a few cycles. One that keeps favouring the busy
+    // half leaves them waiting until the load stops.
+    task contend_port(string what, int port, bit busy_high);
+      int used [8][4];
+      bit [1023:0] data;
+      for (int b = 0; b < 64; b++) begin
+        for (int s = 0; s < 8; s++)
+          data[128*s +: 128] = make_record(COUNTER_WRITE, 8'(b), 0, 64'(16 * (64 * s + b) + 4 * (b % 4)));
+        push_beat(1, 8'hFF, data);
+      end
+      foreach (used[s, q])
+        used[s][q] = 0;
+      wait_sent(what);
+
+      longest_wait = 0;
+      wait_armed = 1;
+      for (int n = 0; n < 48; n++) begin
+        for (int s = 0; s < 8; s++) begin
+          int target;
+          int bucket;
+          if ((s >= 4) == busy_high)
+            target = port;
+          else if (s % 4 == n % 16 / 4 && n % 4 == 0)
+            target = port;
+          else
+            target = (port + 1 + (s + n) % 3) % 4;
+          bucket = 4 * (used[s][target] / 4) + target;
+          used[s][target]++;
+          data[128*s +: 128] = make_pair({8'(bucket), 56'(random64())});
+        end
+        push_beat(0, 8'hFF, data, 1);
+      end
+      wait_idle(what);
+      wait_armed = 0;
+      note($sformatf("%s: port %0d loaded from slots %0d to %0d, longest wait %0d cycles",
+                     what, port, busy_high ? 4 : 0, busy_high ? 7 : 3, longest_wait));
+      if (longest_wait > WAIT_LIMIT)
+        fail($sformatf("%s: a pair waited %0d cycles with port %0d loaded, limit %0d",
+                       what, longest_wait, port, WAIT_LIMIT));
+    endtask
+
+    // Contend for every port from either half of the slots, with every credit back in the next cycle
+    task contend_ports(string what);
+      credit_mode = 0;
+      withhold = '0;
+      response_mode = 0;
+      for (int b = 0; b < 64; b++)
+        push_all(make_record(PREFIX_WRITE, 8'(b), 0, make_prefix_entry(8'(b), 6'd0, 3'd0)));
+      set_mode(1, UNSIGNED, 0);
+      for (int port = 0; port < 4; port++)
+        for (int half = 0; half < 2; half++)
+          contend_port(what, port, half == 1);
     endtask
 
     // runs
@@ -916,6 +981,9 @@ package rpt_bench;
       withhold = '0;
       response_mode = 0;
       wait_idle("holds scatter");
+
+      note("holds: every slot on one port");
+      contend_ports("holds contention");
     endtask
 
     task run_back_to_back();
@@ -975,6 +1043,28 @@ package rpt_bench;
       response_mode = 1;
       wait_idle("back to back second round");
       response_mode = 0;
+
+      // Slot 2 drives the last read ahead of each global command, and its word is the last one
+      // to reach the response queue
+      note("back to back: a read of slot 2 directly ahead of a status read and a prefix sum");
+      response_mode = 2;
+      push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h21, 0, 0), 256'b0});
+      status_beat(0);
+      push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h22, 0, 0), 256'b0});
+      prefix_sum_beat();
+      push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h22, 0, 0), 256'b0});
+      push_beat(1, 8'h05, {640'b0, make_record(COUNTER_READ, 8'h23, 0, 0), 128'b0, make_record(STATUS_READ, 0, 0, 0)});
+      wait_cycles(60);
+      response_mode = 0;
+      wait_responses("back to back slot 2 reads");
+      response_mode = 1;
+      push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h24, 0, 0), 256'b0});
+      status_beat(1);
+      push_beat(1, 8'h04, {640'b0, make_record(COUNTER_READ, 8'h25, 0, 0), 256'b0});
+      prefix_sum_beat();
+      status_beat(0);
+      wait_responses("back to back slot 2 reads, stream free");
+      response_mode = 0;
     endtask
 
     task run_errors();
@@ -1008,6 +1098,29 @@ package rpt_bench;
         status_beat(0);
       end
       wait_responses("bad records");
+
+      // The word of a status read reports a bad record of its own beat, and its clear takes it
+      note("errors: a bad record in the status read's own beat");
+      for (int position = 1; position < 8; position++) begin
+        bit [1023:0] data;
+        bit [3:0] opcode;
+        bit clear;
+        case (position % 4)
+          0: opcode = 4'h7;
+          1: opcode = SET_MODE;
+          2: opcode = PREFIX_SUM;
+          default: opcode = STATUS_READ;
+        endcase
+        clear = position % 2 == 1;
+        data = '0;
+        data[127:0] = make_record(STATUS_READ, 0, {7'b0, clear}, 0);
+        data[128*position +: 128] = make_record(opcode, 8'h40, mode_argument(1, SIGNED, 1), 0);
+        data[128*(position % 7 + 1) +: 128] = make_record(COUNTER_READ, 8'h10, 0, 0);
+        status_beat(1);
+        push_beat(1, 8'h01 | 8'(1 << position) | 8'(1 << (position % 7 + 1)), data);
+        status_beat(0);
+      end
+      wait_responses("status read with a bad record");
 
       note("errors: SET_MODE with format 3 keeps the mode");
       set_mode(1, SIGNED, 0);
