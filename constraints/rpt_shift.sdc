@@ -11,6 +11,18 @@ set_clock_uncertainty -hold 8 [get_clocks test_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# tied index bits
+# Hold index bits 3:2 of every pair at the scatter partition's pins at the pair's port number. The
+# partition ties them, and its timing view gives a tied pin no arc, which would leave those
+# wr_index bits of the top unconstrained.
+foreach port {0 1 2 3} {
+  foreach slot {0 1} {
+    set low [expr {32 * (2 * $port + $slot) + 2}]
+    set_case_analysis [expr {$port & 1}] [get_pins u_scatter/wr_index\[$low\]]
+    set_case_analysis [expr {$port >> 1}] [get_pins u_scatter/wr_index\[[expr {$low + 1}]\]]
+  }
+}
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
