@@ -1,0 +1,12 @@
+# Project tests
+
+# One four-state run: FOURSTATE_LIST names the file list with its plusargs, FOURSTATE_LOG the log
+FOURSTATE_TOP ?= rpt_fourstate
+FOURSTATE_SEED ?= 1
+
+.PHONY: fourstate fourstate-run
+fourstate:
+	tests/fourstate/run.sh
+
+fourstate-run:
+	$(call simulate,$(FOURSTATE_LIST),$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_LOG))
