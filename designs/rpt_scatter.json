@@ -51,15 +51,17 @@
     "data": [],
     "seconds": null,
     "plusargs": [
-      "+test=workload",
-      "+test=tables",
-      "+test=same_bucket",
-      "+test=formats",
-      "+test=holds",
-      "+test=back_to_back",
-      "+test=errors",
-      "+test=resets",
-      "+test=regroup"
+      "+test=workload +seed=1",
+      "+test=tables +seed=2",
+      "+test=same_bucket +seed=3",
+      "+test=formats +seed=4",
+      "+test=holds +seed=5",
+      "+test=back_to_back +seed=6",
+      "+test=errors +seed=7",
+      "+test=resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=regroup +seed=10",
+      "+test=holds +seed=11"
     ],
     "instance": "dut.u_scatter"
   },

@@ -325,6 +325,13 @@ data and index bits have no meaning.
 Pairs leave in no fixed order, across ports and within a port, because every
 pair carries its index. Every pair of the scatter pass leaves exactly once.
 
+A port takes the pairs that wait for it in rotation over the slots, so the
+pairs of a slot that offers a port few pairs are not held back by slots that
+keep it busy. With every credit returned in the cycle after its beat, beats
+accepted at most every second cycle and no port offered more than 17 pairs in
+any 8 cycles, every pair leaves within 32 cycles of the edge that accepts its
+beat.
+
 Credits
 -------
 
