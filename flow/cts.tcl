@@ -1,0 +1,63 @@
+# Clock tree stage
+
+source [file dirname [info script]]/lib/flow.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/../scripts/corners.tcl
+source $flow_dir/../scripts/clock_tree.tcl
+set level $::env(LEVEL)
+set out $::env(STAGE_OUT)
+
+# Read the placed design at both corners
+source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/clock.tcl
+read_corner_libraries
+load_stage $::env(STAGE_IN)
+hook post_read
+hook pre_place
+
+# Take the SRAM clock pins off the clock, since the tree builder would give
+# them a tree of their own that arrives far earlier than the registers'
+set macro_clocks [macro_clock_pins]
+disconnect_macro_clocks $macro_clocks
+
+# Build the tree, with its wires estimated on the layer where it is routed
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
+connect_macro_clocks $macro_clocks $clock_macro_buffer
+detailed_placement
+global_connect
+
+# Even out the tree with the SRAM clock pins on it
+read_mode_constraints func
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Time the ports against the built tree
+estimate_parasitics -placement
+report_corner_timing tree
+
+# Repair limits and setup in the functional mode
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+
+# Repair hold in both modes, since the scan paths are timed only in shift
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Report in the functional mode
+read_mode_constraints func
+estimate_parasitics -placement
+report_corner_timing cts
+set broken [report_clock_tree clk $out/cts.clock.rpt $clock_insertion_limit $clock_skew_limit]
+report_stage cts
+save_stage cts
+if {$broken > 0} {
+  stage_log "clock tree misses its limits"
+}

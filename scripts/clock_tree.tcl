@@ -1,0 +1,213 @@
+# Clock tree procedures
+
+# Clock pins of the macros, found by the timer, each as {instance pin net}
+proc macro_clock_pins {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "" && [sta::is_clock $pin]} {
+        lappend found [list $inst [[$iterm getMTerm] getName] [$net getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# Take the macro clock pins off their nets before the tree is built
+proc disconnect_macro_clocks {pins} {
+  foreach entry $pins {
+    lassign $entry inst pin net
+    [$inst findITerm $pin] disconnect
+  }
+  stage_log "clock: [llength $pins] macro clock pins taken off the clock nets"
+}
+
+# Leaf nets of the tree below a net: nets that reach register clock pins
+# through buffers and an even number of inverters, and not through a gate
+proc leaf_nets {root} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [list [$block findNet $root] 0]]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        set flip [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [list [$out getNet] $flip]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Give each macro its own clock buffer, driven from the tree level above
+# the leaf whose buffer stands nearest to the macro's clock pin. The macro
+# then sits at the same depth as the registers around it, on a leaf of its
+# own, instead of on a separate, earlier tree or on a leaf that its large
+# clock pins would slow down.
+proc connect_macro_clocks {pins master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set by_inst {}
+  foreach entry $pins {
+    lassign $entry inst pin root
+    dict lappend by_inst $inst [list $pin $root]
+  }
+  set index 0
+  dict for {inst entries} $by_inst {
+    lassign [lindex $entries 0] pin root
+    lassign [pin_center [$inst findITerm $pin]] px py
+
+    # nearest leaf buffer, and the net that feeds it
+    set best ""
+    foreach net [leaf_nets $root] {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [$driver getInst]]
+        }
+      }
+    }
+    if {$best eq ""} {
+      set feed [$block findNet $root]
+    } else {
+      set feed [[[lindex $best 1] findITerm A] getNet]
+    }
+
+    # the macro's own buffer, started beside its clock pin for legalization
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach entry $entries {
+      [$inst findITerm [lindex $entry 0]] connect $net
+    }
+    $buffer setLocation [nearest_site_x $px] [nearest_row_y $py]
+    $buffer setPlacementStatus PLACED
+    stage_log [format "clock: %s on clkbuf_macro_%d, fed from %s" [$inst getName] $index [$feed getName]]
+    incr index
+  }
+}
+
+proc nearest_row_y {y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$box yMin]]
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc nearest_site_x {x} {
+  set step [[lindex [[ord::get_db_block] getRows] 0] getSpacing]
+  return [expr {($x / $step) * $step}]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock arrival at every register and macro clock pin of a clock, per
+# corner, as the middle of the early and late arrival in ps
+proc clock_arrivals {clock} {
+  set head "([get_name [get_clocks $clock]] ^) r "
+  set pins [all_registers -clock_pins -rise_clock $clock -edge_triggered]
+  foreach entry [macro_clock_pins] {
+    lassign $entry inst pin
+    lappend pins [get_pins [$inst getName]/$pin]
+  }
+  set found {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^ICG} [get_property $cell ref_name]]} {
+        continue
+      }
+      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      set at [string first $head $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        continue
+      }
+      dict set found $corner [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+
+# Report insertion delay and skew per corner and return the count of
+# limits broken. A corner with no arrivals counts as broken.
+proc report_clock_tree {clock file insertion_limit skew_limit} {
+  set arrivals [clock_arrivals $clock]
+  set broken 0
+  set out [open $file w]
+  puts $out [format "%-6s %7s %9s %9s %9s %9s" corner sinks min_ps mean_ps max_ps skew_ps]
+  foreach corner {slow fast} {
+    if {![dict exists $arrivals $corner]} {
+      puts $out "$corner no clock arrivals found"
+      stage_log "clock $clock: no arrivals at the $corner corner"
+      incr broken
+      continue
+    }
+    set times [dict values [dict get $arrivals $corner]]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set skew [expr {$high - $low}]
+    puts $out [format "%-6s %7d %9.1f %9.1f %9.1f %9.1f" $corner [llength $times] $low $mean $high $skew]
+    stage_log [format "clock %s at the %s corner: %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" \
+      $clock $corner [llength $times] $low $high $skew]
+    if {$corner eq "slow" && ($high > $insertion_limit || $skew > $skew_limit)} {
+      stage_log "clock $clock: over the limits of $insertion_limit ps insertion and $skew_limit ps skew"
+      incr broken
+    }
+  }
+
+  # the latest and earliest sinks at the slow corner
+  if {[dict exists $arrivals slow]} {
+    set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals slow]]
+    puts $out "\nearliest sinks at the slow corner"
+    foreach {pin time} [lrange $ranked 0 19] {
+      puts $out [format "%9.1f %s" $time $pin]
+    }
+    puts $out "\nlatest sinks at the slow corner"
+    foreach {pin time} [lrange $ranked end-19 end] {
+      puts $out [format "%9.1f %s" $time $pin]
+    }
+  }
+  close $out
+  return $broken
+}
