@@ -15,6 +15,10 @@ load_stage $::env(STAGE_IN)
 hook post_read
 hook pre_place
 
+# Free the kit's hold delay cells for hold repair, which otherwise strings
+# two or three plain buffers on each SRAM input
+unset_dont_use [get_lib_cells */HB*]
+
 # Take the SRAM clock pins off the clock, since the tree builder would give
 # them a tree of their own that arrives far earlier than the registers'
 set macro_clocks [macro_clock_pins]

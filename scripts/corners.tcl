@@ -75,3 +75,21 @@ proc report_corner_timing {name} {
   }
   check_setup -verbose > $out/$name.check_setup.rpt
 }
+
+# Violations that the router's check left in its report. A missing report
+# counts as a failure.
+proc router_violations {report} {
+  if {![file exists $report]} {
+    stage_log "no router report $report"
+    return -1
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}

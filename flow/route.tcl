@@ -1,0 +1,75 @@
+# Routing stage
+
+source [file dirname [info script]]/lib/flow.tcl
+source $flow_dir/lib/floorplan.tcl
+source $flow_dir/../scripts/corners.tcl
+set level $::env(LEVEL)
+set out $::env(STAGE_OUT)
+
+# Read the design with its tree at both corners
+source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/clock.tcl
+read_corner_libraries
+stage_log "reading $::env(STAGE_IN)"
+read_db $::env(STAGE_IN)
+read_mode_constraints func
+hook post_read
+hook pre_place
+
+# Free the kit's hold delay cells for hold repair, which otherwise strings
+# two or three plain buffers on each SRAM input
+unset_dont_use [get_lib_cells */HB*]
+
+# Route signals from M2 up, never on M1, and the clock on its own layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M3 0.05
+set_global_routing_layer_adjustment M5 0.05
+
+# Route globally and keep the congestion map, which detailed routing must not
+# be started without
+set routed [catch {global_route -congestion_iterations 100 \
+  -congestion_report_file $out/congestion.rpt -verbose} message]
+if {$routed != 0} {
+  stage_log "global route failed: $message"
+  exit 1
+}
+estimate_parasitics -global_routing
+report_corner_timing global
+
+# Repair on the global routes, hold in both modes again since the routes
+# move the wires
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints shift
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+read_mode_constraints func
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_corner_timing repaired
+
+# Route in detail
+detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
+file delete -force $out/route.check.rpt
+detailed_route -check_only -output_drc $out/route.check.rpt
+set violations [router_violations $out/route.check.rpt]
+stage_log "router violations: $violations"
+save_stage route
+
+# Time the routed wires, after the database is saved, because extraction
+# drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+read_spef $out/route.spef
+report_corner_timing route
+report_stage route
+if {$violations != 0} {
+  exit 1
+}
