@@ -19,6 +19,11 @@ hook pre_place
 # two or three plain buffers on each SRAM input
 unset_dont_use [get_lib_cells */HB*]
 
+# Put a buffer on every port that switches, since sign-off wants a buffer
+# between each port and the logic behind it
+buffer_ports -inputs -outputs
+detailed_placement
+
 # Take the SRAM clock pins off the clock, since the tree builder would give
 # them a tree of their own that arrives far earlier than the registers'
 set macro_clocks [macro_clock_pins]

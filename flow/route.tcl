@@ -57,11 +57,24 @@ report_corner_timing repaired
 # Route in detail
 detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
+set violations [router_violations $out/route.drc.rpt]
+stage_log "router violations: $violations"
+
+# Route once more from the standing wires where violations are left, which
+# a further call may still close
+if {$violations != 0} {
+  detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+}
 file delete -force $out/route.check.rpt
 detailed_route -check_only -output_drc $out/route.check.rpt
 set violations [router_violations $out/route.check.rpt]
 stage_log "router violations: $violations"
 save_stage route
+if {$violations != 0} {
+  stage_log "routing left $violations violations, see $out/route.check.rpt"
+  exit 1
+}
 
 # Time the routed wires, after the database is saved, because extraction
 # drops the router's patches
@@ -70,6 +83,3 @@ write_spef $out/route.spef
 read_spef $out/route.spef
 report_corner_timing route
 report_stage route
-if {$violations != 0} {
-  exit 1
-}
