@@ -37,6 +37,16 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
+name = ["out_valid*", "out_entry*"]
+modes = ["func"]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
+name = "out_credit*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.615]

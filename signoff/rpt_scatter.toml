@@ -32,6 +32,16 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 [[timing.port]]
+name = ["in_valid*", "in_entry*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "in_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.765]
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.615]
