@@ -6,11 +6,13 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include signoff/signoff.mk
+-include tests/tests.mk
+-include flow/route.mk
 
 BUILD := build
 PARTITIONS := rpt_lane rpt_scatter
 LEVELS := $(PARTITIONS) rpt
-FLOW_FILES := $(wildcard flow/lib/*.tcl)
+FLOW_FILES := $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl)
 
 # RTL files in the order of the design file, package first
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null \
