@@ -15,14 +15,14 @@ load_stage $::env(STAGE_IN)
 hook post_read
 hook pre_place
 
+# Put a buffer on every port that switches, since sign-off wants a buffer
+# between each port and the logic behind it
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
 # Free the kit's hold delay cells for hold repair, which otherwise strings
 # two or three plain buffers on each SRAM input
 unset_dont_use [get_lib_cells */HB*]
-
-# Put a buffer on every port that switches, since sign-off wants a buffer
-# between each port and the logic behind it
-buffer_ports -inputs -outputs
-detailed_placement
 
 # Take the SRAM clock pins off the clock, since the tree builder would give
 # them a tree of their own that arrives far earlier than the registers'
