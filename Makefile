@@ -18,6 +18,10 @@ FLOW_FILES := $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null \
   || echo rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
+# The partitions' views that the top reads: views_place from their placed
+# databases, or views, the hand-off views of their routed databases
+PARTITION_VIEWS ?= views_place
+
 # Top units that keep their names through synthesis, for placement regions
 KEPT_UNITS_rpt := rpt_command rpt_hold rpt_prefix rpt_response
 
@@ -48,9 +52,9 @@ $(1)_SYNTH := $(BUILD)/$(1)/synth
 $(1)_FLOORPLAN := $(BUILD)/$(1)/floorplan
 $(1)_PLACE := $(BUILD)/$(1)/place
 $(1)_BOXES := $(if $(filter rpt,$(1)),$(PARTITIONS))
-$(1)_VIEWS := $(BUILD)/$(1)/views
-$(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_SS.lib))
-$(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef))
+$(1)_VIEWS := $(BUILD)/$(1)/views_place
+$(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(PARTITION_VIEWS)/$(p)_SS.lib))
+$(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(PARTITION_VIEWS)/$(p).lef))
 $(1)_VIEWS_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_PLACE)/place.odb STAGE_OUT=$$($(1)_VIEWS) VIEW_SDC=constraints/$(1)_views.sdc
 $(1)_VARIABLES = LEVEL=$(1) LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
 
@@ -78,7 +82,8 @@ $$($(1)_PLACE)/place.odb: $$($(1)_PLACE)/inputs.sha256
 	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_VARIABLES) \
 	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE))
 
-# Views of a partition for the top, from its latest stage, a session per corner
+# Views of a placed partition, a session per corner, which let the top be
+# laid out before the partitions are routed
 $$($(1)_VIEWS)/inputs.sha256: $$($(1)_PLACE)/place.odb FORCE
 	$$(call hash_inputs,$$@,$$< constraints/$(1)_views.sdc flow/views.tcl $$(FLOW_FILES),$$(VTS))
 
@@ -90,8 +95,8 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/inputs.sha256
 
 $$($(1)_VIEWS)/$(1)_SS.lib: $$($(1)_VIEWS)/$(1).lef
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-$(1) prove-$(1)
-views-$(1): $$($(1)_VIEWS)/$(1).lef
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-place-$(1) prove-$(1)
+views-place-$(1): $$($(1)_VIEWS)/$(1).lef
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
 place-$(1): $$($(1)_PLACE)/place.odb
@@ -124,6 +129,9 @@ define picture
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Clock tree, routing, finishing and hand-off views
+-include flow/route.mk
 
 # CI: the lane through global placement and scan stitch, held to its
 # constraints, floorplan and scan targets, then proved equal to the RTL

@@ -25,8 +25,12 @@ if {[env_list PLACE_STOP] eq "global"} {
   exit
 }
 
+# Buffer every port, which sign-off asks for at each port that switches
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Repair slew, capacitance and fanout, which also builds the scan enable's
 # buffer tree, then legalize and repair setup
+hook pre_repair
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -155,6 +155,18 @@ proc standard_cell_area {} {
   return $area
 }
 
+# Area of the buffers that placement puts on every signal port
+proc port_buffer_area {} {
+  lassign [master_size BUFx2_ASAP7_75t_R] width height
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND CLOCK}} {
+      incr ports
+    }
+  }
+  return [expr {$ports * $width * $height}]
+}
+
 # Port names that match a pattern
 proc port_names {pattern} {
   set names {}

@@ -18,7 +18,8 @@ lassign [master_size rpt_scatter] scatter_width scatter_height
 
 # Size the die: the lane column and the scatter partition side by side
 # across one channel, and a height for the plan's aspect, which also holds
-# the four lanes and their three channels
+# the four lanes and their three channels. The inset along each edge holds
+# a band of rows, so that the port buffers stand beside their pins.
 set width [snap_up [expr {2 * $edge_inset + $lane_width + $channel + $scatter_width}] $site_width]
 set column [expr {4 * $lane_height + 3 * $channel}]
 set height [snap_up [expr {max($aspect * $width, $column + 2 * $edge_inset)}] $row_height]

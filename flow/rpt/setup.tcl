@@ -3,7 +3,7 @@
 # floorplan
 set aspect 1.3
 set channel 12.0
-set edge_inset 5.0
+set edge_inset 16.0
 set partition_halo 2.0
 set min_row_width 14.0
 set pin_min_distance 0.096

@@ -2,10 +2,10 @@
 
 lassign [site_size] site_width row_height
 
-# Size the outline for the target utilization. The partition is taller
-# than wide, so that its west and east edges hold the eight entry buses
-# and the four write ports.
-set needed [expr {[standard_cell_area] * $repair_allowance / $target_utilization}]
+# Size the outline for the target utilization, counting the port buffers
+# that placement adds. The partition is taller than wide, so that its west
+# and east edges hold the eight entry buses and the four write ports.
+set needed [expr {([standard_cell_area] + [port_buffer_area]) * $repair_allowance / $target_utilization}]
 set width [snap_up [expr {sqrt($needed / $aspect)}] $site_width]
 set height [snap_up [expr {$needed / $width}] $row_height]
 stage_log [format "scatter %.2f x %.2f um for %.0f um2 of rows" $width $height $needed]
