@@ -52,10 +52,11 @@ endef
 # prove LEVEL NETLIST STAGES WORK FILES BLACKBOXES [CLOCK_MUX]: the netlist
 # equal to the RTL, with scan_en held low and the scan outputs taken off both
 # sides. Where the RTL leaves a value open (an x, a read past an array's
-# end), the reference's x may take any value, and the findings are printed. Behind a clock mux, test_mode is held low too and the rule on clock
-# pulses is dropped, since the mux and the partitions' clock pins count as
-# several clocks. The checker refuses paths through links, so it runs in the
-# real folder.
+# end), the reference's x may take any value, and the findings are printed.
+# Behind a clock mux, test_mode is held low too and the rule on clock pulses
+# is dropped, since the mux and the partitions' clock pins count as several
+# clocks. The checker refuses paths through links, so it runs in the real
+# folder.
 define prove
 	@rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
 	@gatesyn ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),--lib $(lib)) \
