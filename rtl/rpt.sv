@@ -38,6 +38,7 @@ module rpt
   logic                                    rst_n_sync;
   logic                                    rst;
   logic [LANES-1:0]                        hold;
+  logic [LANES-1:0]                        lane_in_ready;
   beat_mode_t                              mode;
   logic [SLOTS-1:0]                        full_soon;
   logic [SLOTS-1:0]                        lane_out_valid;
@@ -98,7 +99,7 @@ module rpt
       .scan_in            (scan_in[LANE_SCAN_CHAINS*lane +: LANE_SCAN_CHAINS]),
       .scan_out           (scan_out[LANE_SCAN_CHAINS*lane +: LANE_SCAN_CHAINS]),
       .in_valid           (in_valid),
-      .in_ready           (in_ready),
+      .in_ready           (lane_in_ready[lane]),
       .in_cfg             (in_cfg),
       .in_keep            (in_keep[FIRST +: SLOTS_PER_LANE]),
       .in_data            (in_data[PAIR_BITS*FIRST +: SLOTS_PER_LANE*PAIR_BITS]),
@@ -172,6 +173,7 @@ module rpt
     .in_valid         (in_valid),
     .in_cfg           (in_cfg),
     .in_ready         (in_ready),
+    .lane_in_ready    (lane_in_ready),
     .full_soon        (full_soon),
     .response_request (response_request),
     .stop             (stop),

@@ -10,6 +10,7 @@ module rpt_hold
   input  logic             in_valid,
   input  logic             in_cfg,
   output logic             in_ready,
+  output logic [LANES-1:0] lane_in_ready,
 
   // hold requests
   input  logic [SLOTS-1:0] full_soon,
@@ -23,6 +24,7 @@ module rpt_hold
   logic             hold_next;
   logic [LANES-1:0] hold_q;
   logic             in_ready_q;
+  logic [LANES-1:0] in_ready_q_lane;
 
   assign hold_next = full_soon != '0 || response_request;
 
@@ -49,5 +51,20 @@ module rpt_hold
   end
 
   assign in_ready = in_ready_q;
+
+  // Keep one copy of in_ready per lane, so that each can be placed beside its own lane's pins.
+  // Every copy equals in_ready_q from reset on and feeds back only its own value, which keeps
+  // it a register of its own.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_ready
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_ready_q_lane[lane] <= 1'b0;
+      end else begin
+        in_ready_q_lane[lane] <= !hold_next && !stop && !(in_valid && in_ready_q_lane[lane] && in_cfg);
+      end
+    end
+  end
+
+  assign lane_in_ready = in_ready_q_lane;
 
 endmodule

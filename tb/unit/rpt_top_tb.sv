@@ -107,6 +107,17 @@ module rpt_top_tb;
     end
   end
 
+  // check that every lane takes a beat exactly when the in_ready pin does
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_ready_check
+    always @(negedge clk) begin
+      if (u_dut.g_lane[lane].u_lane.in_ready !== in_ready) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: lane %0d in_ready %b, pin %b", $time, lane,
+                                  u_dut.g_lane[lane].u_lane.in_ready, in_ready);
+      end
+    end
+  end
+
   task automatic send(logic cfg, logic [SLOTS*PAIR_BITS-1:0] data);
     @(negedge clk);
     in_valid = 1'b1;
