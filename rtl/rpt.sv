@@ -39,6 +39,9 @@ module rpt
   logic                                    rst;
   logic [LANES-1:0]                        hold;
   logic [LANES-1:0]                        lane_in_ready;
+  logic [SLOTS-1:0]                        record_valid;
+  logic [SLOTS*OPCODE_BITS-1:0]            record_opcode;
+  logic [LANES*COMMAND_ARGUMENT_BITS-1:0]  record_argument;
   beat_mode_t                              mode;
   logic [SLOTS-1:0]                        full_soon;
   logic [SLOTS-1:0]                        lane_out_valid;
@@ -113,6 +116,9 @@ module rpt
       .full_soon          (full_soon[FIRST +: SLOTS_PER_LANE]),
       .response_valid     (read_valid[FIRST +: SLOTS_PER_LANE]),
       .response_data      (read_data[RESPONSE_BITS*FIRST +: SLOTS_PER_LANE*RESPONSE_BITS]),
+      .record_valid       (record_valid[FIRST +: SLOTS_PER_LANE]),
+      .record_opcode      (record_opcode[OPCODE_BITS*FIRST +: SLOTS_PER_LANE*OPCODE_BITS]),
+      .record_argument    (record_argument[COMMAND_ARGUMENT_BITS*lane +: COMMAND_ARGUMENT_BITS]),
       .busy               (lane_busy[lane]),
       .idle               (lane_idle[lane]),
       .table_enable       (table_enable),
@@ -149,22 +155,20 @@ module rpt
 
   // commands, hold and prefix sum
   rpt_command u_command (
-    .clk          (core_clk),
-    .rst          (rst),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_cfg       (in_cfg),
-    .in_keep      (in_keep),
-    .in_data      (in_data),
-    .lanes_busy   (lane_busy != '0),
-    .status_ready (status_ready),
-    .prefix_done  (prefix_done),
-    .mode         (mode),
-    .stop         (stop),
-    .status_push  (status_push),
-    .status_clear (status_clear),
-    .prefix_start (prefix_start),
-    .bad_record   (bad_record)
+    .clk             (core_clk),
+    .rst             (rst),
+    .record_valid    (record_valid),
+    .record_opcode   (record_opcode),
+    .record_argument (record_argument[COMMAND_ARGUMENT_BITS-1:0]),
+    .lanes_busy      (lane_busy != '0),
+    .status_ready    (status_ready),
+    .prefix_done     (prefix_done),
+    .mode            (mode),
+    .stop            (stop),
+    .status_push     (status_push),
+    .status_clear    (status_clear),
+    .prefix_start    (prefix_start),
+    .bad_record      (bad_record)
   );
 
   rpt_hold u_hold (

@@ -3,30 +3,28 @@
 module rpt_command
   import rpt_pkg::*;
 (
-  input  logic                       clk,
-  input  logic                       rst,
+  input  logic                                 clk,
+  input  logic                                 rst,
 
-  // input stream
-  input  logic                       in_valid,
-  input  logic                       in_ready,
-  input  logic                       in_cfg,
-  input  logic [SLOTS-1:0]           in_keep,
-  input  logic [SLOTS*PAIR_BITS-1:0] in_data,
+  // record headers registered by the lanes, and the argument of position 0
+  input  logic [SLOTS-1:0]                     record_valid,
+  input  logic [SLOTS*OPCODE_BITS-1:0]         record_opcode,
+  input  logic [COMMAND_ARGUMENT_BITS-1:0]     record_argument,
 
   // drain and completion
-  input  logic                       lanes_busy,
-  input  logic                       status_ready,
-  input  logic                       prefix_done,
+  input  logic                                 lanes_busy,
+  input  logic                                 status_ready,
+  input  logic                                 prefix_done,
 
   // mode of new beats
-  output beat_mode_t                 mode,
+  output beat_mode_t                           mode,
 
   // actions
-  output logic                       stop,
-  output logic                       status_push,
-  output logic                       status_clear,
-  output logic                       prefix_start,
-  output logic                       bad_record
+  output logic                                 stop,
+  output logic                                 status_push,
+  output logic                                 status_clear,
+  output logic                                 prefix_start,
+  output logic                                 bad_record
 );
 
   typedef enum logic [1:0] {
@@ -36,39 +34,24 @@ module rpt_command
     SUM_RUN
   } state_t;
 
-  state_t           state;
-  logic             command_valid;
-  logic [SLOTS-1:0] keep;
-  logic [3:0]       opcode [SLOTS];
-  logic [7:0]       argument;
-  logic [SLOTS-1:0] bad_position;
-  logic             set_mode;
-  logic             status_read;
-  logic             prefix_sum;
-  logic             bad_format;
+  state_t                           state;
+  logic [OPCODE_BITS-1:0]           opcode [SLOTS];
+  logic [SLOTS-1:0]                 bad_position;
+  logic                             set_mode;
+  logic                             status_read;
+  logic                             prefix_sum;
+  logic                             bad_format;
 
-  // capture the opcodes of every configuration beat
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      command_valid <= 1'b0;
-    end else begin
-      command_valid <= in_valid && in_ready && in_cfg;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    keep <= in_keep;
-    argument <= in_data[HEADER_ARGUMENT +: 8];
-    for (int position = 0; position < SLOTS; position++) begin
-      opcode[position] <= in_data[PAIR_BITS*position + HEADER_OPCODE +: 4];
-    end
+  // split the opcodes by position
+  for (genvar position = 0; position < SLOTS; position++) begin : g_opcode
+    assign opcode[position] = record_opcode[OPCODE_BITS*position +: OPCODE_BITS];
   end
 
   // decode the global record in position 0
-  assign set_mode = command_valid && keep[0] && opcode[0] == OP_SET_MODE;
-  assign status_read = command_valid && keep[0] && opcode[0] == OP_STATUS_READ;
-  assign prefix_sum = command_valid && keep[0] && opcode[0] == OP_PREFIX_SUM;
-  assign bad_format = argument[2:1] == 2'd3;
+  assign set_mode = record_valid[0] && opcode[0] == OP_SET_MODE;
+  assign status_read = record_valid[0] && opcode[0] == OP_STATUS_READ;
+  assign prefix_sum = record_valid[0] && opcode[0] == OP_PREFIX_SUM;
+  assign bad_format = record_argument[2:1] == 2'd3;
 
   // mark unknown opcodes and global opcodes outside position 0
   always_comb begin
@@ -83,16 +66,16 @@ module rpt_command
     end
   end
 
-  assign bad_record = command_valid && (bad_position & keep) != '0;
+  assign bad_record = (bad_position & record_valid) != '0;
 
   // set the pass and key format
   always_ff @(posedge clk) begin
     if (rst) begin
       mode <= '0;
     end else if (set_mode && !bad_format) begin
-      mode.pass <= argument[0];
-      mode.format <= argument[2:1];
-      mode.descending <= argument[3];
+      mode.pass <= record_argument[0];
+      mode.format <= record_argument[2:1];
+      mode.descending <= record_argument[3];
     end
   end
 
@@ -131,7 +114,7 @@ module rpt_command
 
   always_ff @(posedge clk) begin
     if (status_read) begin
-      status_clear <= argument[0];
+      status_clear <= record_argument[0];
     end
   end
 

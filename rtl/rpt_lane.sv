@@ -37,6 +37,11 @@ module rpt_lane
   output logic [SLOTS_PER_LANE-1:0]             response_valid,
   output logic [SLOTS_PER_LANE*RESPONSE_BITS-1:0] response_data,
 
+  // configuration record headers for the top's command decoder
+  output logic [SLOTS_PER_LANE-1:0]             record_valid,
+  output logic [SLOTS_PER_LANE*OPCODE_BITS-1:0] record_opcode,
+  output logic [COMMAND_ARGUMENT_BITS-1:0]      record_argument,
+
   // drain state
   output logic                                  busy,
   output logic                                  idle,
@@ -85,6 +90,23 @@ module rpt_lane
     table_read_bucket_q <= table_read_bucket;
     table_write_bucket_q <= table_write_bucket;
     table_write_data_q <= table_write_data;
+  end
+
+  // Register the record headers for the top's command decoder, so that it never reads the
+  // input pins. They load in the same edge as S1 and are valid for the one cycle after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      record_valid <= '0;
+    end else begin
+      record_valid <= {SLOTS_PER_LANE{in_valid && in_ready && in_cfg}} & in_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < SLOTS_PER_LANE; slot++) begin
+      record_opcode[OPCODE_BITS*slot +: OPCODE_BITS] <= in_data[PAIR_BITS*slot + HEADER_OPCODE +: OPCODE_BITS];
+    end
+    record_argument <= in_data[HEADER_ARGUMENT +: COMMAND_ARGUMENT_BITS];
   end
 
   assign mode.pass = pass;

@@ -80,6 +80,10 @@ package rpt_pkg;
   localparam int HEADER_ARGUMENT = 16;
   localparam int RECORD_DATA = 64;
 
+  // record header as the lanes register it for the command decoder
+  localparam int OPCODE_BITS = 4;
+  localparam int COMMAND_ARGUMENT_BITS = 4;
+
   // prefix entry fields
   localparam int ENTRY_BASE = 0;
   localparam int ENTRY_GROUP = 8;

@@ -22,6 +22,9 @@ module rpt_lane_tb;
   logic [SLOTS_PER_LANE-1:0]                   full_soon;
   logic [SLOTS_PER_LANE-1:0]                   response_valid;
   logic [SLOTS_PER_LANE*RESPONSE_BITS-1:0]     response_data;
+  logic [SLOTS_PER_LANE-1:0]                   record_valid;
+  logic [SLOTS_PER_LANE*OPCODE_BITS-1:0]       record_opcode;
+  logic [COMMAND_ARGUMENT_BITS-1:0]            record_argument;
   logic                                        busy;
   logic                                        idle;
   logic [LANE_SCAN_CHAINS-1:0]                 scan_out;
@@ -32,7 +35,9 @@ module rpt_lane_tb;
     .out_valid (out_valid), .out_entry (out_entry), .out_credit (out_credit),
     .pass (pass), .key_format (key_format), .descending (descending),
     .hold (hold), .full_soon (full_soon),
-    .response_valid (response_valid), .response_data (response_data), .busy (busy), .idle (idle),
+    .response_valid (response_valid), .response_data (response_data),
+    .record_valid (record_valid), .record_opcode (record_opcode), .record_argument (record_argument),
+    .busy (busy), .idle (idle),
     .table_enable (1'b0), .table_read_bucket ('0), .table_read_data (),
     .table_write (1'b0), .table_write_bucket ('0), .table_write_data ('0)
   );
@@ -106,6 +111,44 @@ module rpt_lane_tb;
             if (errors < 10) $display("ERROR %0t: slot %0d response %h expected %h", $time, slot, response_data[RESPONSE_BITS*slot +: RESPONSE_BITS], want_word);
           end
         end
+      end
+    end
+  end
+
+  // check the record headers in the cycle after each accepted beat
+  logic [SLOTS_PER_LANE-1:0]             record_valid_expected = '0;
+  logic [SLOTS_PER_LANE*OPCODE_BITS-1:0] record_opcode_expected;
+  logic [COMMAND_ARGUMENT_BITS-1:0]      record_argument_expected;
+  int headers_seen = 0;
+
+  always @(posedge clk) begin
+    record_valid_expected <= (in_valid && in_ready && in_cfg) ? in_keep : '0;
+    for (int slot = 0; slot < SLOTS_PER_LANE; slot++) begin
+      record_opcode_expected[OPCODE_BITS*slot +: OPCODE_BITS] <= in_data[PAIR_BITS*slot + HEADER_OPCODE +: OPCODE_BITS];
+    end
+    record_argument_expected <= in_data[HEADER_ARGUMENT +: COMMAND_ARGUMENT_BITS];
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (record_valid !== record_valid_expected) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: record_valid %b expected %b", $time, record_valid, record_valid_expected);
+      end
+      for (int slot = 0; slot < SLOTS_PER_LANE; slot++) begin
+        if (record_valid_expected[slot]) begin
+          headers_seen++;
+          if (record_opcode[OPCODE_BITS*slot +: OPCODE_BITS] !== record_opcode_expected[OPCODE_BITS*slot +: OPCODE_BITS]) begin
+            errors++;
+            if (errors < 10) $display("ERROR %0t: slot %0d record opcode %h expected %h", $time, slot,
+                                      record_opcode[OPCODE_BITS*slot +: OPCODE_BITS],
+                                      record_opcode_expected[OPCODE_BITS*slot +: OPCODE_BITS]);
+          end
+        end
+      end
+      if (record_valid_expected[0] && record_argument !== record_argument_expected) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: record argument %h expected %h", $time, record_argument, record_argument_expected);
       end
     end
   end
@@ -217,6 +260,18 @@ module rpt_lane_tb;
       end
     end
 
+    // send global and unknown records, which only the top decodes
+    $display("lane bench: global and unknown records");
+    for (int index = 0; index < 64; index++) begin
+      logic [SLOTS_PER_LANE*PAIR_BITS-1:0] beat;
+      for (int slot = 0; slot < SLOTS_PER_LANE; slot++) begin
+        logic [3:0] opcode;
+        opcode = (index % 4 == 0) ? OP_NOP : 4'($urandom_range(7, 15));
+        beat[PAIR_BITS*slot +: PAIR_BITS] = {$urandom, $urandom, 40'd0, 8'($urandom), 8'($urandom), 4'd0, opcode};
+      end
+      send(1'b1, 2'($urandom_range(1, 3)), beat);
+    end
+
     // read some entries back
     for (int index = 0; index < 64; index++) begin
       for (int slot = 0; slot < SLOTS_PER_LANE; slot++) addresses[slot] = 8'($urandom_range(0, 255));
@@ -251,7 +306,8 @@ module rpt_lane_tb;
     stream();
     drain();
     repeat (10) @(posedge clk);
-    $display("lane bench: %0d entries, %0d response words, %0d held cycles, %0d errors", entries_seen, words_seen, held, errors);
+    $display("lane bench: %0d entries, %0d response words, %0d record headers, %0d held cycles, %0d errors",
+             entries_seen, words_seen, headers_seen, held, errors);
     for (int slot = 0; slot < SLOTS_PER_LANE; slot++) begin
       if (expected_entries[slot].size() != 0 || expected_words[slot].size() != 0) begin
         errors++;
