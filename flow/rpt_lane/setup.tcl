@@ -4,10 +4,15 @@
 set target_utilization 0.54
 set repair_allowance 1.07
 set macro_halo 1.0
-set east_strip 24.0
 set min_row_width 14.0
-set channel_track_use 0.9
+set channel_track_use 0.7
+set m2_tracks_per_row 6
 set pin_min_distance 0.048
+
+# Nets that cross the pin edge of slot 1's splitter table, the lane's worst
+# cut, as global route counted them on the paired macro row
+set crossing_nets 898
+set crossing_track_use 0.7
 
 # routing
 set signal_layers M2-M5
