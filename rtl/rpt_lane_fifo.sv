@@ -28,6 +28,7 @@ module rpt_lane_fifo
   logic                    credit_available;
   logic                    pop;
   logic                    full_soon_next;
+  logic [ENTRY_BITS-1:0]   head;
 
   // spend a window credit per entry sent
   assign credit_available = (credits != '0) || out_credit;
@@ -87,7 +88,19 @@ module rpt_lane_fifo
   // output entry has a meaning only while out_valid is 1.
   always_ff @(posedge clk) begin
     if (count != '0) begin
-      out_entry <= entries[read_pointer];
+      out_entry <= head;
+    end
+  end
+
+  // Select the head by comparing the read pointer with each entry number, because a depth that
+  // is not a power of two leaves pointer codes past the last entry, and an index with one of
+  // them reads an unknown value.
+  always_comb begin
+    head = entries[0];
+    for (int entry = 1; entry < LANE_FIFO_DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head = entries[entry];
+      end
     end
   end
 
