@@ -93,7 +93,7 @@ module rpt_lane
   end
 
   // Register the record headers for the top's command decoder, so that it never reads the
-  // input pins. They load in the same edge as S1 and are valid for the one cycle after it.
+  // input pins. They load at the same edge as S1 and are valid for the one cycle after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       record_valid <= '0;
