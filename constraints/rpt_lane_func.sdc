@@ -47,10 +47,10 @@ set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # scatter interface
 # The lane output register drives out_valid and out_entry straight to the pins, so the lane keeps
-# 150 ps inside and the scatter partition, whose window enables fan out behind in_valid, gets the rest.
+# 250 ps inside and the scatter partition, whose window enables fan out behind in_valid, gets the rest.
 # The credit return comes the same way from a register in the scatter partition.
-set_output_delay {*}$outside -max 765 [get_ports {out_valid* out_entry*}]
-set_input_delay {*}$outside -max 300 [get_ports out_credit*]
+set_output_delay {*}$outside -max 665 [get_ports {out_valid* out_entry*}]
+set_input_delay {*}$outside -max 400 [get_ports out_credit*]
 
 # pipeline hold
 # The top drives hold from a copy of its hold register placed beside this pin, so only that

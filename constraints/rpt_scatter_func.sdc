@@ -40,10 +40,10 @@ set_output_delay {*}$outside -min 0 $boundary_outputs
 
 # lane interface
 # Each lane drives in_valid and in_entry from its output register at its east edge, which leaves
-# 150 ps of the lane and 150 ps of channel wire outside, so the window's enable fan-out gets 615 ps.
-# in_credit leaves from a register in the window, so 150 ps inside is enough.
-set_input_delay {*}$outside -max 300 [get_ports {in_valid* in_entry*}]
-set_output_delay {*}$outside -max 765 [get_ports in_credit*]
+# 250 ps of the lane and 150 ps of channel wire outside, so the window's enable fan-out gets 515 ps.
+# in_credit leaves from a register in the window, so 250 ps inside is enough.
+set_input_delay {*}$outside -max 400 [get_ports {in_valid* in_entry*}]
+set_output_delay {*}$outside -max 665 [get_ports in_credit*]
 
 # scan ports
 # Give the scan ports a small budget, because they carry no data in this mode and only need to stay

@@ -519,10 +519,10 @@ die edge next to it.
      - 150 ps
      - 2,000 ps
    * - ``out_valid``, ``out_entry`` (lane), ``in_credit`` (scatter)
-     - 765 ps
+     - 665 ps
      - 2,000 ps
    * - ``out_credit`` (lane), ``in_valid``, ``in_entry`` (scatter)
-     - 300 ps
+     - 400 ps
      - 2,000 ps
    * - ``scan_in``, ``scan_out``
      - 100 ps
@@ -537,11 +537,13 @@ clock-to-output and a short wire lie outside. The lane then has
 
 The pair transfer from a lane to the scatter partition is split unevenly for
 the same reason. The lane output register and the window's credit register
-drive their pins directly, so the launching side needs only 150 ps and its
-output is constrained at 915 - 150 = 765 ps. The receiving side then sees
-150 ps of the launching partition and 150 ps of channel wire outside, and
-keeps 615 ps for the window's enable fan-out behind ``in_valid`` (about
-350 ps of logic at the slow corner) and for the lane FIFO's credit logic. The
+drive their pins directly, so the launching side needs 250 ps (the register,
+its port buffer and the wire to the pin, which the synthesis estimate puts at
+about 255 ps) and its output is constrained at 915 - 250 = 665 ps. The
+receiving side then sees 250 ps of the launching partition and 150 ps of
+channel wire outside, and keeps 515 ps for the window's enable fan-out behind
+``in_valid`` (about 350 ps of logic at the slow corner) and for the lane FIFO's
+credit logic. The
 scatter partition's first routed run missed setup by 86 ps on that fan-out
 with 300 ps inside.
 

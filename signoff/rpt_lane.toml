@@ -39,12 +39,12 @@ output_ns = [0.0, 0.1]
 [[timing.port]]
 name = ["out_valid*", "out_entry*"]
 modes = ["func"]
-output_ns = [0.0, 0.765]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name = "out_credit*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "*"

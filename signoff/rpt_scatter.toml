@@ -34,12 +34,12 @@ output_ns = [0.0, 0.1]
 [[timing.port]]
 name = ["in_valid*", "in_entry*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = "in_credit*"
 modes = ["func"]
-output_ns = [0.0, 0.765]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name = "*"
