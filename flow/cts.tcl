@@ -15,11 +15,6 @@ load_stage $::env(STAGE_IN)
 hook post_read
 hook pre_place
 
-# Put a buffer on every port that switches, since sign-off wants a buffer
-# between each port and the logic behind it
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-detailed_placement
-
 # Free the kit's hold delay cells for hold repair, which otherwise strings
 # two or three plain buffers on each SRAM input
 unset_dont_use [get_lib_cells */HB*]

@@ -63,24 +63,25 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 # Hand-off views of a routed partition for the top: abstract, a timing view
 # per corner each from a session of its own, GDS and netlist
 define handoff_rules
-$(1)_HANDOFF_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_FINAL)/final.odb STAGE_OUT=$$($(1)_VIEWS) \
+$(1)_HANDOFF := $(BUILD)/$(1)/views
+$(1)_HANDOFF_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_FINAL)/final.odb STAGE_OUT=$$($(1)_HANDOFF) \
   VIEW_SDC=constraints/$(1)_views.sdc VIEW_SPEF=$$($(1)_FINAL)/final.spef
 
-$$($(1)_VIEWS)/final.sha256: $$($(1)_FINAL)/final.odb FORCE
+$$($(1)_HANDOFF)/final.sha256: $$($(1)_FINAL)/final.odb FORCE
 	$$(call hash_inputs,$$@,$$< $$($(1)_FINAL)/final.spef $$($(1)_FINAL)/final.gds constraints/$(1)_views.sdc scripts/partition_views.tcl $$(FLOW_FILES),$$(VTS))
 
-$$($(1)_VIEWS)/handoff.done: $$($(1)_VIEWS)/final.sha256
+$$($(1)_HANDOFF)/handoff.done: $$($(1)_HANDOFF)/final.sha256
 	@echo "hand-off views of $(1)"
-	$$(call layout,scripts/partition_views.tcl,$$($(1)_VIEWS)/handoff_SS.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=SS,SS)
-	$$(call layout,scripts/partition_views.tcl,$$($(1)_VIEWS)/handoff_TT.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=TT,TT)
-	$$(call layout,scripts/partition_views.tcl,$$($(1)_VIEWS)/handoff_FF.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=FF,FF)
-	@cp $$($(1)_FINAL)/final.gds $$($(1)_VIEWS)/$(1).gds
-	@cp $$($(1)_FINAL)/final.v $$($(1)_VIEWS)/$(1).v
-	@cp $$($(1)_FINAL)/final.spef $$($(1)_VIEWS)/$(1).spef
+	$$(call layout,scripts/partition_views.tcl,$$($(1)_HANDOFF)/handoff_SS.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=SS,SS)
+	$$(call layout,scripts/partition_views.tcl,$$($(1)_HANDOFF)/handoff_TT.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=TT,TT)
+	$$(call layout,scripts/partition_views.tcl,$$($(1)_HANDOFF)/handoff_FF.log,$$($(1)_HANDOFF_VARIABLES) VIEW_CORNER=FF,FF)
+	@cp $$($(1)_FINAL)/final.gds $$($(1)_HANDOFF)/$(1).gds
+	@cp $$($(1)_FINAL)/final.v $$($(1)_HANDOFF)/$(1).v
+	@cp $$($(1)_FINAL)/final.spef $$($(1)_HANDOFF)/$(1).spef
 	@touch $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): $$($(1)_VIEWS)/handoff.done
+handoff-$(1): $$($(1)_HANDOFF)/handoff.done
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call handoff_rules,$(level))))
