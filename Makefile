@@ -7,7 +7,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include signoff/signoff.mk
 -include tests/tests.mk
--include flow/route.mk
 
 BUILD := build
 PARTITIONS := rpt_lane rpt_scatter
