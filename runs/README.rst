@@ -1,0 +1,396 @@
+Runs
+====
+
+This page lists the layout and verification runs that decided something about
+the design, failed ones included. Each group of runs has a short record beside
+this page with the report lines, the diagnosis, the fix that followed and the
+figures before and after.
+
+Every figure comes from the run's own summary files
+(``build/LEVEL/STAGE/*.summary*``), its sign-off report or the commit message
+that landed its result. A cell reads "not recorded" where the run kept no such
+figure, and "not run" where the run stopped before that stage. All runs are
+from 2026-12-25, and times are UTC.
+
+Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
+fast corner, both with the SDC's derates. At placement the clocks are ideal
+and the parasitics are estimated, and hold there is only a placement estimate.
+After routing the figures come from extracted parasitics. Utilization is the
+standard-cell area over the row area, as the Specification defines it.
+
+Layout runs
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 7 13 8 8 7 13 8 14 13
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area or utilization
+     - Time, commit
+   * - lane-place-1
+     - lane
+     - placement
+     - -102
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 53.4 % (185.4 x 67.2 um)
+     - 18:57, 32d6355
+   * - lane-place-2
+     - lane
+     - placement
+     - -55.6
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 54.9 % (185.38 x 67.23 um)
+     - RTL 7837ccd, constraints 5a898af
+   * - scatter-place-1
+     - scatter
+     - placement
+     - -14.4
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 50.1 % (78.95 x 132.03 um)
+     - 18:58, 0ea91c6
+   * - scatter-place-2
+     - scatter
+     - placement
+     - -14.9
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 51.3 %
+     - RTL 7837ccd, constraints 5a898af
+   * - scatter-place-3
+     - scatter
+     - placement
+     - +42.7
+     - 0
+     - +12.3
+     - not run
+     - not run
+     - 51.1 % (80.46 x 134.46 um)
+     - 21:06, d71e8cb
+   * - top-place-1
+     - top
+     - placement
+     - -86
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 286.36 x 372.33 um
+     - 19:17, cfa21c6
+   * - top-place-2
+     - top
+     - placement
+     - -57.7
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - 7.3 % of the top's rows
+     - RTL 7837ccd, constraints 5a898af
+   * - top-place-3
+     - top
+     - placement
+     - +16.7
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL with one hold register per lane, commit not recorded
+   * - top-place-4
+     - top
+     - placement
+     - -38.8
+     - -97.8
+     - -6.2
+     - not run
+     - not run
+     - 8.2 % of the top's rows
+     - 21:04, commit not recorded
+   * - top-place-5
+     - top
+     - placement
+     - -249
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - working tree before d71e8cb
+   * - top-place-6
+     - top
+     - placement
+     - -83.4
+     - -519.3
+     - +29.3
+     - not run
+     - not run
+     - 9.4 % of the top's rows (297.16 x 387.72 um)
+     - 21:09, d71e8cb
+   * - R1
+     - lane
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - placement of 20:24
+   * - R2
+     - lane
+     - clock tree
+     - not recorded
+     - not recorded
+     - -47
+     - not run
+     - not run
+     - not recorded
+     - placement of 20:24
+   * - R3
+     - lane
+     - clock tree
+     - -96.7
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - placement of 20:24
+   * - R3b
+     - lane
+     - clock tree
+     - +9.7
+     - not recorded
+     - +10.0
+     - not run
+     - not run
+     - 59.4 %
+     - 20:37, e7912bd
+   * - R4
+     - lane
+     - clock tree
+     - +2.6
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 57.6 %
+     - 20:38, placement of 20:24
+   * - R5
+     - lane
+     - global route, failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 828 nets across 685 tracks
+     - not run
+     - 54.5 % placed, 57.6 % with the tree (185.38 x 71.55 um)
+     - 20:37, placement of 20:24
+   * - R6
+     - scatter
+     - finished, extracted
+     - -86.3
+     - -87,088
+     - +6.6
+     - none
+     - 0
+     - 57.2 %
+     - 41bf79a, placement of 19:42
+   * - R7
+     - lane
+     - detailed route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - none (140 % peak)
+     - 2,921
+     - 46.4 % (193.32 x 77.76 um)
+     - trial outside the repository
+   * - R8-2
+     - lane
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - none
+     - 23
+     - 193.32 x 77.76 um
+     - trial outside the repository
+   * - R8-3
+     - lane
+     - global route, failed
+     - not run
+     - not run
+     - not run
+     - at (109.4, 49.0) after repair
+     - not run
+     - 193.32 x 77.76 um
+     - trial outside the repository
+   * - R8-4
+     - lane
+     - detailed route, extracted
+     - -80.4
+     - -822.6
+     - +9.5
+     - none
+     - 0
+     - 193.32 x 81.54 um
+     - trial outside the repository
+   * - R8-5
+     - lane
+     - detailed route, extracted
+     - -4.2
+     - -8.1
+     - +10.0
+     - none
+     - 0
+     - 46.1 % (193.32 x 81.54 um)
+     - 21:05, trial outside the repository
+   * - R9
+     - scatter
+     - sign-off of R6
+     - -84.1
+     - 3,126 endpoints, -77,310 in all
+     - passed, figure not recorded
+     - none
+     - passed
+     - as R6
+     - 20:46 to 21:12, layout of R6
+   * - R10
+     - scatter
+     - detailed route
+     - -6.0
+     - -18.7
+     - +5.3
+     - none
+     - 0
+     - 57.2 %
+     - cts of 409ea2b
+   * - R11
+     - scatter
+     - finished, extracted
+     - -21.1
+     - -44.9
+     - +4.7
+     - none
+     - 0
+     - 57.6 %
+     - 21:17, cts of 409ea2b, placement of 19:42
+   * - L1
+     - lane
+     - global route, failed
+     - not run
+     - not run
+     - not run
+     - 898 nets across 734 tracks
+     - not run
+     - 54.0 % placed (187.70 x 73.71 um)
+     - netlist before 584b24c
+   * - L2
+     - lane
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - none (145 % peak)
+     - 1,108
+     - 53.9 % placed (172.69 x 79.92 um)
+     - RTL 584b24c
+   * - L3
+     - lane
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - none (121 % peak)
+     - 126
+     - 56.6 % placed (172.69 x 82.89 um)
+     - RTL 584b24c
+   * - L4
+     - lane
+     - detailed route
+     - -31.6
+     - -3,312
+     - +7.3
+     - none (122 % peak)
+     - 0
+     - 54.9 % placed, 59.3 % routed (172.69 x 83.97 um)
+     - c987ca4, RTL 584b24c
+   * - L4b
+     - lane
+     - detailed route
+     - +3.0
+     - 0
+     - +7.6
+     - none (122 % peak)
+     - 0
+     - 54.5 % placed, 58.7 % routed (172.69 x 83.97 um)
+     - 21:21, 6cb07ef
+
+The utilization of a routed or clock-tree run counts the tree, hold and repair
+buffers, so it is higher than the same layout's placed figure. DRC is the
+router's violation count, except in R9, where it is the sign-off DRC item.
+
+Verification runs
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 12 20 16
+
+   * - Run
+     - Scope
+     - Mutants caught
+     - Control mutants caught
+     - Survivors
+     - Time, tree
+   * - mutants-1
+     - ``signoff run --only lock,design,bench,coverage,mutants`` at the top, 4 cores
+     - 29 of 30
+     - 18 of 20
+     - 12, 92, 96
+     - 19:48 and 19:57, f8e114c
+   * - mutants-2
+     - the same, after the contention check of the ``holds`` run
+     - 29 of 30
+     - 19 of 20
+     - 12, 92
+     - 20:22, 0e2eccd
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Runs
+   * - ``placement.rst``
+     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6
+   * - ``lane_clock_tree.rst``
+     - R1 to R4
+   * - ``lane_floorplan.rst``
+     - R5, R7, R8-2 to R8-5, L1 to L4b
+   * - ``scatter_route.rst``
+     - R6, R9, R10, R11
+   * - ``mutants.rst``
+     - mutants-1 and mutants-2

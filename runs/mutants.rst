@@ -1,0 +1,82 @@
+Mutant runs
+===========
+
+The mutant runs check that the top-level testbench catches faults drawn into
+the RTL. Both runs below are ``signoff run signoff/rpt.toml --only
+lock,design,bench,coverage,mutants -j 4`` at the top, where every module of
+the design stands.
+
+mutants-1
+---------
+
+The run on tree f8e114c (19:57, 340 s for the mutants item) caught 29 of 30
+mutants and 18 of 20 control mutants, with 100 % line and branch coverage.
+The same draw at 19:48 gave the same survivors.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 340 s
+     note: survivor 12 (all): rtl/rpt_lane.sv:266: g_lane[1].u_lane.response_valid[0] stuck at 0
+           in 'assign slot_busy[slot] = ...', in the logic of g_lane[1].u_lane.slot_busy
+     note: survivor 92 (control): rtl/rpt_arbiter.sv:47: 'first != '0' stuck at 1, in the logic
+           of u_scatter.g_arbiter[2].u_arbiter.pointer
+     note: survivor 96 (control): rtl/rpt_arbiter.sv:50: bit 3 of the value after
+           'pointer <= POINTER_BITS'(i + 1);' stuck at 1, in the logic of
+           u_scatter.g_arbiter[3].u_arbiter.pointer
+
+Mutant 96 holds port 3's rotating pointer in its upper half, so the port
+favours some slots. No rule of the interface then bounded how long a slot may
+wait, so no test could fail on it. Interface, Write ports now states the
+rotation over the slots and a 32-cycle bound for a stated load, and the
+``holds`` run checks that bound on every port and both halves of the slots.
+On the RTL the longest wait is 22 cycles. With mutant 96 it is 63, and with
+the pointer stuck at 0 (a copy of the arbiter outside the repository) 62.
+
+mutants-2
+---------
+
+The run on tree 0e2eccd (20:22, 263 s) caught 29 of 30 mutants and 19 of 20
+control mutants. Mutant 96 is caught by ``holds``. The two survivors are
+explained below, and neither calls for a new test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught (all)
+     - Caught (control)
+     - Survivors
+   * - mutants-1 (f8e114c)
+     - 29 of 30
+     - 18 of 20
+     - 12, 92, 96
+   * - mutants-2 (0e2eccd)
+     - 29 of 30
+     - 19 of 20
+     - 12, 92
+
+Mutant 92 is equivalent to the RTL. When ``first`` is 0, ``last`` is 0 too and
+the loop assigns nothing, so the pointer keeps its value either way. A miter
+of the arbiter against the mutated copy was proved by induction in Yosys
+(``sat -tempinduct``, length 2), and the same proof fails on mutant 96.
+
+Mutant 12 drops lane 1 slot 0's ``response_valid`` from ``slot_busy``. A read
+word enters the response queue at the edge that ends the cycle in which
+``response_valid`` is 1, and the registered busy lets a status push or a
+prefix-sum start happen one cycle later at the earliest, so the order of words
+and the counts that the engine reads do not change. The only effect is that
+``in_ready`` rises one cycle earlier after a ``STATUS_READ`` or ``PREFIX_SUM``
+behind a read of slot 2. A pin trace of ``back_to_back`` (seed 6) on the RTL
+and on the mutant differs only in ``in_ready``, in 41 cycles. The interface
+gives no bound on how long ``in_ready`` stays 0 after a global command, so no
+test written from it can catch this mutant.
+
+Partition draw
+--------------
+
+The scatter partition's whole sign-off (R9 in Scatter route) drew its own
+mutants and passed the item with eight survivors: 4 and 27 (all), and 92, 100,
+102, 103, 105 and 109 (control). Those numbers belong to the partition's own
+draw. They are arbiter pointer bits, a window's ``load_arriving`` term, an
+entry clock gate's ``test_mode`` and a candidate's port bits, and none of them
+has been explained or turned into a test.

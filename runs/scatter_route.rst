@@ -1,0 +1,145 @@
+Scatter partition route and sign-off
+====================================
+
+The scatter partition was the first level taken to GDS and through the whole
+sign-off. Its one timing problem, the window's enable fan-out behind
+``in_valid``, was closed by moving the lane-to-scatter budget, not by the
+router.
+
+R6, first route
+---------------
+
+Run R6 (commit 41bf79a, placement of 19:42, 8 threads) built the tree with an
+insertion of 207.3 to 223.3 ps and a skew of 16.1 ps. Global route had no
+overflow, with 57 % of the die over what detailed routing fills (132 % peak),
+and detailed route ended with 0 violations in 147 s. After extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6
+   * - Setup WNS, slow (ps)
+     - -86.3
+   * - TNS (ps)
+     - -87,088
+   * - Hold WNS, fast (ps)
+     - +6.6
+   * - Insertion, skew (ps)
+     - 218.5 to 242.2, 23.7
+   * - Utilization
+     - 57.2 %
+
+The failing paths run from ``in_valid[s]`` (615 ps outside) to the window
+entry registers and their clock gates. At placement, with ideal clocks, the
+same path was at -14.9 ps. With the tree, the gates' clock pins are 150 to 200
+ps earlier than the registers', and the capture register 42 ps earlier than
+the mean arrival that the port delay counts from. The logic from ``in_valid``
+to the 160-bit entry load alone is about 350 ps, more than the 300 ps left
+inside the partition, so no layout setting closes it.
+
+R9, first sign-off
+------------------
+
+Run R9 was the whole sign-off on R6's layout (``signoff run
+signoff/rpt_scatter.toml -j 4``, 20:46 to 21:12). Two items failed:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 390 s
+           fail port_buffers: 210 ports meet logic with no buffer or pad between:
+           in_entry[1002], in_entry[1033], in_entry[1038], in_entry[1039], in_entry[103] and 205 more
+   FAIL  slack        29 of 30 items passed, 390 s
+           fail setup/func/SS: -0.084116 ns (at least 0), in_valid[2] to
+           g_slot[2].u_window.g_position[1].entry[80]$_DFF_P_/D; 3126 of 13015 endpoints miss,
+           by 77.31 ns in all
+
+Lock, size, placement, structure, design, LVS, crossings, equivalence, grid,
+RTL, parasitics, corners, coverage, bench, power, routing, IR, DRC, gate-level
+simulation and mutants passed. The run's log ends after the mutants item, with
+no verdict line and no ``report.json``, so the items after it were not
+recorded. The mutants item passed with eight survivors of its own draw (4, 27,
+92, 100, 102, 103, 105 and 109), which are not explained (Mutant runs).
+
+Two fixes followed. The clock-tree stage buffered every port with BUFx2
+(409ea2b), which placement now does instead (d71e8cb). The lane-to-scatter
+budget was split by the side that has logic (3378a10): the lane's output
+register drives its pin directly, so the launching side kept 150 ps and the
+scatter partition's inputs got 615 ps inside (input delay 300 ps).
+
+R10 and R11, ports buffered
+---------------------------
+
+Run R10 used the clock-tree stage of 409ea2b, whose port buffers were HB1 delay
+cells by accident (Lane floorplan, R8-4). It routed with 0 violations, at
+-6.0 ps, TNS -18.7 ps and hold +5.3 ps. The port buffers move the ``in_valid``
+fan-out off the port, where repair can size it. Run R11 repeated it with BUFx2
+port buffers on 4 threads. Detailed route started at 117,157 violations and
+ended at 0 after about 12 minutes. The GDS was written with 151 cells filled
+and none empty, and the hand-off views went to ``build/rpt_scatter/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Port buffers
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS, fast (ps)
+     - Router DRC
+     - Utilization
+   * - R6
+     - none
+     - -86.3
+     - -87,088
+     - +6.6
+     - 0
+     - 57.2 %
+   * - R10
+     - HB1, figures at route
+     - -6.0
+     - -18.7
+     - +5.3
+     - 0
+     - 57.2 %
+   * - R11
+     - BUFx2
+     - -21.1
+     - -44.9
+     - +4.7
+     - 0
+     - 57.6 %
+
+R11 no longer misses on ``in_valid``. Its ten worst paths in the final
+report end at ``wr_data`` outputs, which have 615 ps outside:
+
+.. code-block:: text
+
+   Startpoint: g_port[3].u_write_port.wr_data[244]$_DFF_P_
+   Endpoint: wr_data[1012] (output port clocked by clk)
+        1   39.7  179.3   53.5  367.8 ^ _48657_/Y (INVx3_ASAP7_75t_L)
+        1    4.3   86.8  165.1  532.9 ^ output8062/Y (HB1xp67_ASAP7_75t_L)
+                                -21.1   slack (VIOLATED)
+
+The buffer in front of that pin is an HB1xp67 delay cell, which costs 165 ps,
+although the run buffered its ports with BUFx2. How the delay cell got there
+was not traced.
+
+R11's tree had an insertion of 196.0 to 213.8 ps and a skew of 17.8 ps, and
+201.7 to 227.5 ps and 25.8 ps after extraction. Its hold slack of +4.7 ps is
+under the 10 ps margin that repair aims for. The margin is met at global
+route and lost in extraction, and the cause had not been found when this
+record was written.
+
+Budget of the lane-to-scatter transfer
+--------------------------------------
+
+Synthesis of both partitions then estimated the lane's output register, its
+port buffer and the wire to the pin at about 255 ps, which missed the
+launching side's 150 ps by 101 to 105 ps. Commit a987240 gives the launching
+side 250 ps (output delay 665 ps) and the receiving side 515 ps (input delay
+400 ps), still above the 350 ps of the window's enable logic. No routed run
+of the scatter partition has used that budget yet.
+
+Not run: a whole sign-off on R11's layout, and any run of the scatter
+partition with the budget of a987240.
