@@ -13,11 +13,7 @@ source $flow_dir/$level/clock.tcl
 read_corner_libraries
 load_stage $::env(STAGE_IN)
 hook post_read
-hook pre_place
-
-# Free the kit's hold delay cells for hold repair, which otherwise strings
-# two or three plain buffers on each SRAM input
-unset_dont_use [get_lib_cells */HB*]
+hook pre_repair
 
 # Take the SRAM clock pins off the clock, since the tree builder would give
 # them a tree of their own that arrives far earlier than the registers'
@@ -41,21 +37,35 @@ repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
 estimate_parasitics -placement
 report_corner_timing tree
 
-# Repair limits and setup in the functional mode
+# Repair limits in the functional mode
 repair_design
 detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
 
-# Repair hold in both modes, since the scan paths are timed only in shift
-repair_timing -hold -hold_margin $hold_margin
+# Repair hold in the shift mode first. Its setup has over 2 ns in hand, so
+# this repair slows port buffers and gates that functional setup needs, and
+# the functional repairs must come after it to take that back.
 read_mode_constraints shift
 estimate_parasitics -placement
+hold_delay_cells use
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair setup, then hold, in the functional mode. The hold delay cells are
+# barred from setup repair, which otherwise takes them as the smallest
+# port buffers.
+read_mode_constraints func
+estimate_parasitics -placement
+hold_delay_cells bar
+repair_timing -setup
+hold_delay_cells use
+repair_timing -hold -hold_margin $hold_margin
+hold_delay_cells bar
 detailed_placement
 check_placement -verbose
 
-# Report in the functional mode
+# Report the shift mode's hold, then both corners in the functional mode
+read_mode_constraints shift
+estimate_parasitics -placement
+report_corner_timing cts_shift
 read_mode_constraints func
 estimate_parasitics -placement
 report_corner_timing cts

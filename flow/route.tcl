@@ -14,11 +14,7 @@ stage_log "reading $::env(STAGE_IN)"
 read_db $::env(STAGE_IN)
 read_mode_constraints func
 hook post_read
-hook pre_place
-
-# Free the kit's hold delay cells for hold repair, which otherwise strings
-# two or three plain buffers on each SRAM input
-unset_dont_use [get_lib_cells */HB*]
+hook pre_repair
 
 # Route signals from M2 up, never on M1, and the clock on its own layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -38,19 +34,28 @@ if {$routed != 0} {
 estimate_parasitics -global_routing
 report_corner_timing global
 
-# Repair on the global routes, hold in both modes again since the routes
-# move the wires
+# Repair on the global routes in the same order as at the clock tree, the
+# shift mode's hold first, with the hold delay cells kept out of setup repair
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 read_mode_constraints shift
 estimate_parasitics -global_routing
+hold_delay_cells use
 repair_timing -hold -hold_margin $hold_margin
 read_mode_constraints func
+estimate_parasitics -global_routing
+hold_delay_cells bar
+repair_timing -setup
+hold_delay_cells use
+repair_timing -hold -hold_margin $hold_margin
+hold_delay_cells bar
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+read_mode_constraints shift
+estimate_parasitics -global_routing
+report_corner_timing repaired_shift
+read_mode_constraints func
 estimate_parasitics -global_routing
 report_corner_timing repaired
 

@@ -93,3 +93,13 @@ proc router_violations {report} {
   close $file
   return $count
 }
+
+# Free the kit's hold delay cells for hold repair, which otherwise strings
+# two or three plain buffers on each SRAM input, or bar them again
+proc hold_delay_cells {action} {
+  if {$action eq "use"} {
+    unset_dont_use [get_lib_cells */HB*]
+  } else {
+    set_dont_use [get_lib_cells */HB*]
+  }
+}
