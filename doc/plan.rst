@@ -166,10 +166,14 @@ stop the input:
 - The input stop lowers ``in_ready`` alone while the pipelines drain ahead of a
   global command.
 
-``in_ready`` is a register beside the west edge and is 0 in every cycle in
-which either control is up. The top drives each lane's ``hold`` pin from its own
-copy of the hold register, placed beside that pin (Port budgets). The lane FIFO pops into S10, and S10 sends to the
-window by credits, whether or not the hold is up.
+``in_ready`` comes from a register (``in_ready_q``) beside the west edge and
+is 0 in every cycle in which either control is up. Each lane's ``hold`` and
+``in_ready`` inputs come from copies of their own, ``hold_q[3:0]`` and
+``in_ready_q_lane[3:0]``, which take the same next state as ``hold`` and
+``in_ready_q`` and are placed beside the pins that they drive (Port budgets).
+One register still lies between ``full_soon`` and every lane's ``hold``. The
+lane FIFO pops into S10, and S10 sends to the window by credits, whether or
+not the hold is up.
 
 A held SRAM is still clocked and reads again on every held edge. While the hold
 is up, the address of each table read (prefix, splitter and counter read port)
@@ -184,6 +188,15 @@ into the lane FIFO, to avoid carrying both keys through the pipeline.
 Commands and responses
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Each lane registers the headers of its two slots' records at the edge that
+accepts a configuration beat and presents them on ``record_valid[1:0]``,
+``record_opcode[7:0]`` (4 bits per slot) and ``record_argument[3:0]`` (argument
+bits 3:0 of slot 0). ``rpt_command`` decodes them in the next cycle, so no
+``in_data`` or ``in_keep`` net runs from the west pins to the command decoder.
+Only lane 0's ``record_argument`` is used. The input stop, the mode change and
+the ``BAD_RECORD`` flag keep the cycles that they had when the decoder read the
+pins.
+
 A global command that must follow the beats ahead of it raises the input stop
 when it is accepted. ``STATUS_READ`` forms its word, and ``PREFIX_SUM`` starts
 the engine, only once every earlier beat has left the counter stage. The
@@ -191,6 +204,15 @@ prefix-sum engine reads and writes all eight counter tables through each
 lane's table port while the lanes are idle. It takes one lane, two slots, per
 step in bucket-major order, so a prefix sum takes 1,024 steps and a few cycles
 of pipeline, about 1 us, and ``in_ready`` stays 0 for that time.
+
+Every lane registers its table port (``table_enable``, ``table_read_bucket``,
+``table_write``, ``table_write_bucket``, ``table_write_data``) at its input, to
+keep the top's wires off the counter table's address, mask and data pins. An
+engine read therefore returns one cycle later, and the engine has one more
+stage (``port_stage``). Its ``done`` is registered and is 1 in the cycle in
+which the last base reaches the counter table's pins. A prefix sum takes two
+cycles more than without the register (3,783 to 3,785 cycles for the whole
+``workload`` run, seed 1, in the simulator).
 
 The response queue (``RESPONSE_QUEUE_DEPTH`` = 4 entries) holds the reads of
 one beat per entry, up to eight words, or a status word alone, and words leave
@@ -544,7 +566,7 @@ receiving side then sees 250 ps of the launching partition and 150 ps of
 channel wire outside, and keeps 515 ps for the window's enable fan-out behind
 ``in_valid`` (about 350 ps of logic at the slow corner) and for the lane FIFO's
 credit logic. The
-scatter partition's first routed run missed setup by 86 ps on that fan-out
+scatter partition's first routed run (R6) missed setup by 86 ps on that fan-out
 with 300 ps inside.
 
 Before the scan chains are stitched, a partition passes ``scan_in`` straight to
@@ -626,6 +648,29 @@ about 150 um north and south) is about 10 buffer stages of 20 to 25 ps,
 so about 250 ps of the 290 ps (estimate). The port budgets count from the mean
 clock arrival at the port registers, so the skew among port registers is part
 of each port budget.
+
+.. list-table:: Partition trees at the slow corner
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Insertion (ps)
+     - Skew (ps)
+   * - lane
+     - L4b, at detailed route
+     - 234.1 to 264.5
+     - 30.4
+   * - scatter
+     - R11, extracted
+     - 201.7 to 227.5
+     - 25.8
+
+Both partitions stay inside their 300 ps and 50 ps. The partitions' trees use
+LVT buffers, because the lane's first tree of RVT buffers reached 312.6 to
+327.4 ps (run R1). Each SRAM clock pin has a buffer of its own at the
+registers' depth, because two register file clock pins on one register leaf
+gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). The top's tree
+has not been built yet.
 
 Reset
 -----
@@ -745,53 +790,111 @@ inputs that is about 100 um2, or 4 % of the lane's cells.
 Lane
 ~~~~
 
-The six macros form one row along the south edge, west to east in the order of
-the lookup: prefix, splitter, counter. Each pair turns its M4 pin edges towards
-each other (left macro MY, right macro R0) across a shared pin channel, and the
-pairs stand back to back 2 um apart (a 1 um halo each). A channel needs one
-vertical track on M3 or M5 for each net that escapes into it. M3 and M5 give
-1/0.036 + 1/0.048 = 48.6 tracks per um, of which 90 % are counted:
+The lane is 172.69 x 83.97 um. Its six macros form one row along the south
+edge over the whole width, and the cell rows lie above that row. The lane has
+no horizontal layer above M4 and the macros block M1 to M4, so every net that
+crosses the lane runs on M2 or M4 in the rows above the macros. The height of
+those rows and the place where the macro pins escape decide whether the lane
+routes. The first floorplan, with both splitter tables on one channel and a
+24 um strip of rows east of the macros, left 24.7 um of rows above the macros
+and failed global route with 828 nets across 685 tracks (run R5).
+
+Each slot's prefix table faces its own splitter table across a pin channel,
+and the two counter tables face each other. The left macro of a pair is MY and
+the right one R0, so both pin edges face the channel, and the pairs stand back
+to back, two 1 um halos apart. No channel carries the nets of both splitters.
+A channel needs a vertical track on M3 or M5 for every net that escapes into
+it. M3 and M5 give 1/0.036 + 1/0.048 = 48.6 tracks per um, of which 70 % are
+counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pair
+   * - Channel
+     - Macros, west to east
      - Escaping nets
-     - Channel (um)
-     - Left macro x (um)
-   * - prefix (``fakeram_256x64``)
-     - 276
-     - 6.32
-     - 0.00
-   * - splitter (``fakeram7_64x256``)
-     - 1,040
-     - 23.81
-     - 41.76
-   * - counter (``fakeregfile_128x64``)
-     - 416
-     - 9.56
-     - 134.07
+     - Width (um)
+     - Mouth (um)
+   * - 1
+     - prefix 0 (MY), splitter 0 (R0)
+     - 138 + 520 = 658
+     - 19.39
+     - 10.92
+   * - 2
+     - prefix 1 (MY), splitter 1 (R0)
+     - 658
+     - 19.39
+     - 10.92
+   * - 3
+     - counter 0 (MY), counter 1 (R0)
+     - 208 + 208 = 416
+     - 12.26
+     - 6.90
 
-The macro row ends at 161.6 um. A strip of 24 um east of it holds full-height
-rows for the slot FIFOs and the output registers, which gives the width of
-185.38 um. The height gives the rows the area of the scan netlist plus 7 % at
-54 % utilization, 5,265 um2 of rows in 67.23 um. Cell rows lie over the whole
-width above the macro row and east of it, and none lie in a halo or a pin
-channel. No macro may cut the lane's west-to-east flow, because a lane has no
-horizontal layer above M4 to cross a macro. Every macro pin escapes on M4 into
-a channel and turns on M3 or M5.
+The rows above each channel are cut for the height of its mouth, where the
+escaping nets turn into the rows. Half of a channel's nets turn each way on
+free M2 and M4 tracks at 70 % use. M2 has six signal tracks in a row of
+0.27 um and M4 a pitch of 0.048 um, which gives 43.1 horizontal tracks per um,
+so the mouth of a 658-net channel is 329 / (43.1 x 0.7) = 10.92 um tall.
 
-The input slice (``in_*``) enters on the west edge above the macro row
-(43.2 to 67.2 um) on M4, ``in_data`` in bit order. Every other pin sits on the
-east edge on M4, ``out_entry`` in bit order.
+Every macro is moved by whole nanometres towards its channel until an M3
+track runs through its pins and no M5 track lands on them or within 10 nm
+behind them. The pins are 24 nm wide and the macro's M4 supply rails end 24 nm
+behind them, so an M5 via on a pin would push its M4 landing into the end of a
+rail (runs L2 and L3).
+
+The worst cut is the pin edge of splitter 1 (x = 107.7 um), which 898 nets
+cross (run L1). At 70 % of 43.1 tracks per um they need 29.8 um of rows above
+the macro row, whose keep-outs end at 48.06 um, so the lane must be at least
+77.9 um tall. The macro row with its halos sets the width of 172.69 um, and
+there is no strip of rows east of it. The height is the least number of rows
+that gives the scan netlist's area plus 7 % at 54 %, 6,099 um2 of rows, which
+is 83.97 um. The rows above the macros are then 35.9 um tall, and the
+crossing nets take 58 % of their tracks.
+
+The input slice (``in_*``) enters on the west edge above the macro keep-outs
+(from 48.06 um up) on M4, ``in_data`` in bit order. Every other pin, the
+``record_*`` outputs included, sits on the east edge above the counter pair
+(from 34.83 um up) on M4, ``out_entry`` in bit order.
+
+.. list-table:: Lane floorplan runs (Runs, Lane floorplan)
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Placed, tree, routed
+     - Global route
+     - Detailed route
+     - Setup, hold (ps)
+   * - L4
+     - c987ca4, RTL of 584b24c
+     - 54.9 %, 57.7 %, 59.3 %
+     - no gcell edge short of tracks, 122 % peak
+     - 0 violations
+     - -31.6, +7.3
+   * - L4b
+     - 6cb07ef
+     - 54.5 %, 57.0 %, 58.7 %
+     - no gcell edge short of tracks, 122 % peak
+     - 0 violations
+     - +3.0, +7.6
+
+Setup is at the slow corner and hold at the fast corner, at the end of
+detailed routing. L4 missed on the lane FIFO's output registers to the
+``out_entry`` pins. L4b adds the lane FIFO's head select, the launching budget
+of 250 ps (Port budgets) and port buffering at placement, and meets setup. Its
+hold slack is below the 10 ps that repair aims for. The layout check passes on the placement of L4 (four scan chains
+of 1,475 flops, ten spare groups within 26.1 um of every row point). The lane
+has not yet been finished, extracted and signed off on this floorplan.
 
 Scatter partition
 ~~~~~~~~~~~~~~~~~
 
 The scatter partition has no macros. Its crossbar needs both directions of
 wiring, so the outline is kept compact. The outline gives the scan netlist's
-area plus 7 % at 50 % utilization with the first cut's aspect of 1.67, which
-gives 78.95 x 132.03 um. The entries, clock, reset and scan enter on the west
+area and the port buffers' area plus 7 % at 50 % utilization with the first
+cut's aspect of 1.67, which gives 80.46 x 134.46 um. Every port has a BUFx2
+buffer beside its pin. The entries, clock, reset and scan enter on the west
 edge, the write ports leave on the east edge and the status pins on the north
 edge, with ``in_entry``, ``wr_data`` and ``wr_index`` in bit order on M4 and
 M6.
@@ -799,45 +902,40 @@ M6.
 Top
 ~~~
 
-The die is as wide as a 5 um inset on each side, a lane, one 12 um channel
-and the scatter partition, 286.36 um. Its height is 1.3 times that, 372.33 um,
-which leaves 67 um beyond the lane column of 4 x 67.23 + 3 x 12 = 304.92 um.
+The die is as wide as a 16 um inset on each side, a lane, one 12 um channel
+and the scatter partition. Its height is 1.3 times that, or the lane column
+(four lanes and three 12 um channels) plus both insets if that is more. Each
+inset holds a band of rows at least 14 um wide, so that the port buffers stand
+beside their pins. With a 5 um inset no row fitted there, the buffers went to
+the channels and ``in_data[515]`` reached lane 2 at -249 ps (run
+top-place-5).
 
-.. list-table::
-   :header-rows: 1
+With the lane of 172.69 x 83.97 um the lane column is
+4 x 83.97 + 3 x 12 = 371.88 um, so the column sets the height, and the die is
+about 297.5 um wide and 404 um tall, 1:1.36. The last placement of the top
+(run top-place-6) still used a trial lane of 172.69 x 79.92 um and a die of
+297.16 x 387.72 um.
 
-   * - Instance
-     - Lower-left corner (um)
-     - Orientation
-   * - ``g_lane[0].u_lane``
-     - (5.02, 271.35)
-     - R0
-   * - ``g_lane[1].u_lane``
-     - (5.02, 191.97)
-     - MX
-   * - ``g_lane[2].u_lane``
-     - (5.02, 112.86)
-     - R0
-   * - ``g_lane[3].u_lane``
-     - (5.02, 33.48)
-     - MX
-   * - ``u_scatter``
-     - (202.39, 120.15)
-     - R0
-
-The lane column is centred on the die, so the middle channel (between lanes 1
-and 2, whose cell rows face it) lies at mid-height beside the clock pins, and
-the scatter partition is centred on the east edge. Every partition has a 2 um
-halo. The top's rows fill the channels, the margins and the east column. The
-eight 160-bit pair buses run east through the channels and converge on the
-scatter partition's west edge, and lanes 0 and 3 have the longest run.
+The lanes are stacked in the west column, ``g_lane[0].u_lane`` at the north,
+and every second lane is mirrored (MX). The lane column is centred on the die,
+so the middle channel (between lanes 1 and 2, whose cell rows face it) lies at
+mid-height beside the clock pins, and the scatter partition is centred on the
+east edge. Every partition has a 2 um halo. The top's rows fill the channels,
+the margins and the east column. The eight 160-bit pair buses run east through
+the channels and converge on the scatter partition's west edge, and lanes 0
+and 3 have the longest run.
 
 The prefix-sum engine and the response queue are kept in a square region of
 54.8 um at the north-west corner of the east column, beside lane 0 and under
 the response pins, sized for their cells plus 30 % at 50 % density. Without the
 region the response queue's read multiplexer spread along the lanes' east
-edges and missed by 1.27 ns. The command decoder stays out of it, because its
-flops capture ``in_data`` at the west edge.
+edges and missed by 1.27 ns (run top-place-1). The command decoder stays out
+of the region.
+
+The top's copies of the hold and ``in_ready`` registers are placed by pin,
+because each drives only one pin. Each ``hold_q[i]`` stands beside lane i's
+``hold`` pin, each ``in_ready_q_lane[i]`` beside lane i's ``in_ready`` pin, and
+``in_ready_q`` beside the ``in_ready`` port.
 
 .. list-table::
    :header-rows: 1
@@ -858,44 +956,41 @@ flops capture ``in_data`` at the west edge.
 Placement results
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from ``make place-LEVEL`` on the RTL of commit 7837ccd
-with the constraints of commit 5a898af, at the slow corner with the SDC's
-derates, ideal clocks and placement parasitics. Utilization is by this
-document's definition.
+The goal at placement is a worst setup slack of -47 ps or better at every
+level, at the slow corner with the SDC's derates, ideal clocks and placement
+parasitics. The first placements missed it at the lane and the top on paths
+from partition ports, and the fixes went into the RTL (the lane FIFO's
+``full_soon`` and credit logic, the registered counter table port, the held
+read addresses, a hold and an ``in_ready`` register per lane, record headers
+registered in the lanes) and into the port budgets. The run record Placement
+runs gives the failing paths. Utilization is by this document's definition.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Utilization
-     - Scan chains
-     - Spare groups, farthest row point
-     - Worst setup slack
-     - Worst path
+     - First run
+     - Latest run
+     - Utilization (latest)
+     - Worst setup slack (latest)
    * - lane
-     - 54.9 % (2,808 of 5,118 um2)
-     - 4 of 1,286 flops
-     - 7, 28.0 um
-     - -55.6 ps
-     - ``out_credit`` to the FIFO's ``full_soon``
+     - lane-place-1, -102 ps
+     - L4b (6cb07ef)
+     - 54.5 %
+     - +45.9 ps
    * - scatter
-     - 51.3 % (5,347 of 10,424 um2)
-     - 8 of 812 flops (the last 805)
-     - 8, 25.7 um
-     - -14.9 ps
-     - ``in_valid`` to the window entry enables
+     - scatter-place-1, -14.4 ps
+     - scatter-place-3 (d71e8cb)
+     - 51.1 % (5,524 of 10,819 um2)
+     - +42.7 ps
    * - top
-     - not set
-     - 8 of 305 flops (the last 300)
-     - 54, 29.0 um
-     - -57.7 ps
-     - the hold register to lane 3's ``hold`` pin
+     - top-place-1, -86 ps
+     - top-place-6 (d71e8cb)
+     - 9.4 % of its own rows
+     - -83.4 ps, ``in_ready_q`` to lane 3
 
-The goal at placement is -47 ps at every level. The lane and the top miss it.
-These runs predate the RTL changes aimed at those paths (the lane FIFO's
-``full_soon`` and credit logic, the registered counter table port, a hold
-register per lane and the held read addresses) and the lane FIFO depth of 6,
-which adds 640 flops to each lane.
+Run top-place-6 predates the ``in_ready`` copies and the record headers in the
+lanes, which were made for its worst paths.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1085,11 +1180,11 @@ a contact radius a of 1 um the drop at the edge of the disc is
 
 at J = 2.0 uA per um2 (estimate). That leaves 8.0 mV of the top's 14.0 mV for
 M7, M6 and the via stacks. A lane draws about 46 mA at the 150 mW sizing
-(26.1 mW x 150 / 121.9 at 0.7 V), spread over about 120 crossings of M6 and M7
-(6 or 7 M6 pairs over its 67.23 um height and 18 M7 pairs over its width). An
-M6 segment of at most 5 um between an M7 strap and a lane pin then carries
-about 0.38 mA through 0.4 x 5 / 0.544 = 3.7 ohm and drops about 0.7 mV
-(estimate).
+(26.1 mW x 150 / 121.9 at 0.7 V), spread over about 150 crossings of M6 and M7
+(8 or 9 M6 pairs over its 83.97 um height and 17 or 18 M7 pairs over its
+172.69 um width). An M6 segment of at most 5 um between an M7 strap and a lane
+pin then carries about 0.31 mA through 0.4 x 5 / 0.544 = 3.7 ohm and drops
+about 0.6 mV (estimate).
 
 Partition grids
 ~~~~~~~~~~~~~~~
@@ -1113,9 +1208,9 @@ Partition grids
 A partition is fed at all pins on its top layer, so the drop inside it is the
 rail drop between straps. With a strap of each net every 5.4 um, no cell is
 more than 2.7 um from one along its rails. The lane's cells draw about
-3.5 uA per um2 of rows at the 150 mW sizing, so a rail pair (M1 and M2 in
-parallel, about 28 ohm per um) carries about 0.9 uA per um and drops about
-0.1 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
+3.0 uA per um2 of its 6,036 um2 of rows (run L4b) at the 150 mW sizing, so a
+rail pair (M1 and M2 in parallel, about 28 ohm per um) carries about 0.8 uA per
+um and drops under 0.1 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
 whose top-layer straps cover the whole partition. The macros draw their power through their own
 supply pins, so the M5 straps must cross every macro and connect to its pins.
 
@@ -1140,8 +1235,13 @@ inverts its data at every flop.
      - ``u_reset_register`` (``rpt_reset_register``) in every partition and in the top
      - 6
    * - handshake registers
-     - ``in_ready_q``, ``wr_valid_q``, ``rsp_valid_q``
-     - 1, 4, 1
+     - ``in_ready_q`` and ``in_ready_q_lane[3:0]`` (``rpt_hold``), ``wr_valid_q`` (``rpt_write_port``), ``rsp_valid_q`` (``rpt_response``)
+     - 5, 4, 1
+
+The four ``in_ready_q_lane`` copies stay out of scan with ``in_ready_q``,
+because each lane loads its input registers on its own copy and would
+otherwise take a beat from scanned state. The four ``hold_q`` copies are scan
+flops. In all 18 flops stay out of the chains.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1149,36 +1249,41 @@ Scan chains
 The chain counts are set in ``rpt_pkg`` and give 32 chains at the top's
 ``scan_in`` and ``scan_out`` ports. Each partition's chains are stitched by
 placement after global placement, and the top connects them to its ports. No
-chain ends on a synchronizer's first stage. The lengths below are those of the
-placement runs (Placement results), and the lane's last column adds the 640
-flops of the lane FIFO depth of 6.
+chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Chains per instance
-     - Chain length (placement run)
-     - Chain length at FIFO depth 6
+     - Longest chain (run)
      - Load time at 200 MHz
    * - lane
      - 4 (``LANE_SCAN_CHAINS``)
-     - 1,286
-     - about 1,446
-     - 7.2 us
+     - 1,475 (L4)
+     - 7.4 us
    * - scatter
      - 8 (``SCATTER_SCAN_CHAINS``)
-     - 812
-     - 812
+     - 812 (scatter-place-2)
      - 4.1 us
    * - top
      - 8 (``TOP_SCAN_CHAINS``)
-     - 305
-     - 305
+     - 307 (top-place-6)
      - 1.5 us
 
-The lanes' chains are the longest and set the load time of about 7.2 us per
+The lanes' chains are the longest and set the load time of about 7.4 us per
 pattern.
+
+The scan shift simulation (``tests/scan``, ``make scan``) runs a level's
+placed or routed netlist with the kit's cell models and the macro models. It
+shifts a different maximal-length sequence through every chain in ``shift``
+with ``rst_n`` low, measures each chain's length from where the sequence
+arrives and requires the stitched count, with the inversion of an odd or even
+number of QN outputs. It then ends shift with ``rst_n`` low, switches to
+``func`` and fails when a handshake output is high or unknown over the 16
+edges of the minimum reset. It passes on the routed lane (four chains of
+1,475) and scatter partition (eight chains of 812 or 805) and on the placed top
+with both routed partitions (32 chains).
 
 Coverage left out
 ~~~~~~~~~~~~~~~~~
@@ -1189,12 +1294,12 @@ coverage:
 
 - the reset synchronizer and the partition reset registers, and the reset
   fan-out that only a functional reset can exercise
-- the enables that ``in_ready_q`` drives into the lane input registers, the
-  port valid paths behind ``wr_valid_q`` and the response handshake behind
-  ``rsp_valid_q``
+- the enables that the ``in_ready_q_lane`` copies drive into the lane input
+  registers, the ``in_ready`` port behind ``in_ready_q``, the port valid paths
+  behind ``wr_valid_q`` and the response handshake behind ``rsp_valid_q``
 
 The data inputs of the handshake registers drive ports directly, so their
-cones can still be observed at the pins after a capture. These are 14 flops of
+cones can still be observed at the pins after a capture. These are 18 flops of
 about 32,000 and their cones hold a few hundred of the design's several
 hundred thousand stuck-at faults, well under 0.1 % (estimate). No ATPG run is
 part of this project, so the figure is not measured. The reset pin and the
@@ -1225,28 +1330,33 @@ nearest group, and a level passes only at 30 um or less.
    :header-rows: 1
 
    * - Level
+     - Run
      - Extent (um)
      - Grid of at most 42 um
      - Groups placed
      - Farthest row point
    * - lane
-     - 185.38 x 67.23
+     - L4
+     - 172.69 x 83.97
      - 5 x 2
-     - 7 per lane
-     - 28.0 um
+     - 10 per lane
+     - 26.1 um
    * - scatter
+     - scatter-place-2
      - 78.95 x 132.03
      - 2 x 4
      - 8
      - 25.7 um
    * - top
-     - 286.36 x 372.33, own rows only
-     - 7 x 9
+     - top-place-6
+     - 297.16 x 387.72, own rows only
+     - 8 x 10
      - 54
-     - 29.0 um
+     - 26.6 um
 
-The figures are from the placement runs (Placement results). The design holds
-90 groups, so 90 spare flops and 540 spare gates. The top needs many groups
+The design then holds 102 groups, so 102 spare flops and 612 spare gates.
+The scatter partition's grid stays 2 x 4 on its outline of 80.46 x 134.46 um,
+and its reach there has not been recorded. The top needs many groups
 for its area because its rows are long, narrow channels between the
 partitions.
 
@@ -1340,13 +1450,13 @@ Runs
      - Unsigned, signed and double keys, each ascending and descending: 0, all ones, -0.0, +0.0, both infinities, NaNs and neighbours, with splitters on, just above and just below each key. Prefix 0xFF uses splitter counts 0 to 5 with base 255 minus the count and zero in the unused splitters.
      - Key transform, design review 12, all-ones key without overflow
    * - ``holds`` (2 seeds)
-     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes.
-     - Design review 1
+     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes. Ends with a contention check on every port and both halves of the slots: 48 full beats, one every second cycle, with one half sending every pair to the port and the other half one pair every fourth beat. A pair that takes more than 32 cycles from its accepting edge to the write-port pins fails (22 on the RTL of 0e2eccd).
+     - Design review 1, the write ports' rotation (Interface, Write ports)
    * - ``back_to_back``
-     - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat.
+     - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat. A ``COUNTER_READ`` of slot 2 alone directly ahead of a ``STATUS_READ``, of a ``PREFIX_SUM`` and in the same beat as a ``STATUS_READ``, first with the response stream held and then with it random.
      - Design review 2, 4, 9 and 10
    * - ``errors``
-     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats with its credits withheld.
+     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats with its credits withheld. A ``STATUS_READ`` in position 0 with a bad record in each of positions 1 to 7 and a ``COUNTER_READ`` in another position, with and without clear, each between two status reads. The word must report ``BAD_RECORD``, and a clearing word must leave it clear.
      - Bad records, design review 5
    * - ``resets`` (2 seeds)
      - Power-up from a random state, then a reset with the block idle (tables must keep their contents), in a counting pass with reads held, in a scatter pass with credits out and stray credits during reset, in a prefix sum, and with table writes in flight. Each reset holds ``rst_n`` low for exactly 16 rising edges and offers a status read from the release on, once offered only in the first cycle with ``in_ready`` high. After the scatter-pass reset, a port must send exactly 12 beats with its credits withheld.
@@ -1359,16 +1469,39 @@ Not covered by the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Design review 6 (handshake outputs after scan shift) belongs to the scan shift
-simulation. The bench only checks that the handshake outputs are 0 in reset and,
-in the four-state simulator, never unknown after it. Design review 7, 8
-and 13 are physical. The status bit ``NEAR_WRAP`` is expected to read 0
-(revision A). No run exercises a bad record in the same beat as a
-``STATUS_READ``, because Interface, Status word does not say whether that
-word reports it.
+simulation (Test, Scan chains). The bench only checks that the handshake
+outputs are 0 in reset. The four-state reset simulation (``tests/fourstate``,
+``make fourstate``) runs the ``back_to_back`` and ``resets`` runs on the RTL
+with the macro models from unknown registers, with ``rst_n`` low for the 16
+edges of the minimum reset, and fails when ``in_ready``, ``rsp_valid``,
+``wr_valid``, ``wr_mask`` or ``scan_out`` is unknown at any edge from the
+fifth edge of reset on. Design review 7, 8 and 13 are physical. The status bit
+``NEAR_WRAP`` is expected to read 0 (revision A).
 
 Withholding credits for longer than 10 cycles breaks the fabric's side of the
 credit contract on purpose. The block must then only stop sending, and no reset
 falls in those stretches.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+The mutant check at the top catches 29 of 30 mutants and 19 of 20 control
+mutants (run mutants-2). The two survivors are weaknesses that no test can
+remove:
+
+- Mutant 92 (``rpt_arbiter.sv``, ``first != '0`` stuck at 1 in port 2's pointer
+  update) is equivalent to the RTL. When ``first`` is 0, ``last`` is 0 too and
+  the loop assigns nothing, so the pointer keeps its value either way. A miter
+  of the arbiter against the mutant was proved by induction.
+- Mutant 12 (``rpt_lane.sv``, lane 1 slot 0's ``response_valid`` left out of
+  ``slot_busy``) changes no word, no order and no count. Its only effect is
+  that ``in_ready`` rises one cycle earlier after a ``STATUS_READ`` or
+  ``PREFIX_SUM`` behind a read of slot 2, and the Interface specification
+  gives no bound on how long ``in_ready`` stays 0 after a global command. The
+  term is redundant for ordering.
+
+The fairness bound of the write ports is shown for the ``holds`` load only,
+not proved for every load.
 
 Seen to fail
 ~~~~~~~~~~~~
