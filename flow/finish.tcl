@@ -39,6 +39,9 @@ save_stage final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef $out/final.spef
+read_mode_constraints shift
+report_corner_timing final_shift
+read_mode_constraints func
 report_corner_timing final
 set broken [report_clock_tree clk $out/final.clock.rpt $clock_insertion_limit $clock_skew_limit]
 report_stage final

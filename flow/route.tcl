@@ -71,6 +71,11 @@ if {$violations != 0} {
   detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
 }
+# Repair on the extracted wires. The global routes price the clock trunks
+# slower than extraction does and the router takes some clock nets round,
+# so a few hold ends lose up to 9 ps of the margin once extracted.
+hook post_route
+
 file delete -force $out/route.check.rpt
 detailed_route -check_only -output_drc $out/route.check.rpt
 set violations [router_violations $out/route.check.rpt]
@@ -86,5 +91,8 @@ if {$violations != 0} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/route.spef
 read_spef $out/route.spef
+read_mode_constraints shift
+report_corner_timing route_shift
+read_mode_constraints func
 report_corner_timing route
 report_stage route
