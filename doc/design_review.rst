@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review of the
-specification added five cases. Every row below gives the failing case, its
-severity, the fix that the specification now carries (or the reason for none)
-and the test or run that covers it. Testbench runs are named by their
-``+test`` value.
+specification added five cases, and the layout work found one more fault in
+the plan's floorplan. Every row below gives the failing case, its severity,
+the fix that the specification now carries (or the reason for none) and the
+test or run that covers it. Testbench runs are named by their ``+test`` value
+and layout runs as in the run table (Runs).
 
 Plan review
 -----------
@@ -49,17 +50,17 @@ Plan review
      - When shift ends with ``rst_n`` low, the scanned synchronizer and reset flops take two or three cycles to reset, and meanwhile ``in_ready``, ``wr_valid`` and ``rsp_valid`` come from scan data.
      - medium
      - The reset synchronizer, the partition reset registers and the handshake flops stay out of the chains and sample reset during shift (Specification, Test).
-     - Open. The scan shift simulation through every chain, ending with ``rst_n`` low, and the four-state reset simulation are added with the scan stitching of the layout flow.
+     - The scan shift simulation (``tests/scan``), which ends shift with ``rst_n`` low, switches to ``func`` and fails when a handshake output is high or unknown over the 16 edges of the minimum reset. It passes on the routed lane and scatter partition and on the placed top (32 chains). The four-state reset simulation (``tests/fourstate``) fails when a control output is unknown from the fifth edge of reset on, and passes on the RTL.
    * - 7
      - Six macros in one row in a 165 x 68 um lane leave no room for the pin channels of their 1,400 pins on M4, and the cells are squeezed to about 81 % before the hold buffers on the SRAM inputs.
      - high
-     - Macros in pairs facing each other across shared pin channels sized from their escaping nets, a lane of 185.38 x 67.23 um, utilization measured over the placeable rows, and an allowance for hold buffers (Specification, Floorplan).
-     - The lane's placement run, at 54.9 % by the floorplan check's utilization. Global route with no overflow is open until the lane is routed.
+     - Macros in pairs facing each other across shared pin channels sized from their escaping nets, utilization measured over the placeable rows, and an allowance for hold buffers. After finding 14 the lane is 172.69 x 83.97 um (Specification, Floorplan, Lane).
+     - Run L4, at 54.9 % placed by the layout check, with no gcell edge short of tracks in global route and 0 detailed-route violations. L4b (6cb07ef) gives the same route with setup +3.0 ps and hold +7.6 ps. Finishing and sign-off of the lane are open.
    * - 8
      - A scatter outline of 55 x 110 um holds its window and port registers (about 2,400 um2) and crossbar (about 1,700 um2) at 67 %, not 50 %.
      - high
-     - The outline is sized from the synthesized scan netlist at 50 %, 78.95 x 132.03 um (Specification, Floorplan).
-     - The scatter partition's placement run, at 51.3 % by the floorplan check's utilization. Global route with no overflow is open until it is routed.
+     - The outline is sized from the synthesized scan netlist and the port buffers at 50 %, 80.46 x 134.46 um (Specification, Floorplan).
+     - Runs scatter-place-2 (51.3 %) and scatter-place-3 (51.1 %). R6 and R11 route without overflow and with 0 detailed-route violations, and the sign-off run R9 passed placement, routing, DRC and LVS on R6. Setup (-21.1 ps in R11) is open.
 
 Specification review
 --------------------
@@ -97,4 +98,22 @@ Specification review
      - A spare tie or a net routed on M1 makes revision B change M1, which breaks the rule that layers through M1 stay identical.
      - high
      - M2 is the lowest signal routing layer at every level, so spare ties and revision B's nets carry no routed M1 (Specification, Routing layers).
-     - Open. The project's layout check of the routing layers on every level, and the layer XOR of revision B against revision A through M1, come with the layout and ECO work.
+     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every placed level to those ranges. Open: a check that no signal net has a routed M1 wire on a routed level, and the layer XOR of revision B against revision A through M1.
+
+Layout review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The plan's lane of about 185 x 74 um, with both splitter tables on one shared channel and rows east of the macro row, can't route at 54 %. In the lane as first built (185.38 x 71.55 um) only 24.7 um of rows lie above the 46.8 um macros, every west-to-east net runs there on M2 or M4, and 828 nets must cross x = 99.2 um against 685 tracks, so global route fails (run R5). At 44 % it routes globally, but the 1,040 splitter nets that rise out of one channel mouth leave 2,921 detailed-route violations (run R7).
+     - high
+     - Each slot's prefix table faces its own splitter table and the counter tables face each other, so no channel takes both splitters. The rows over each channel mouth are cut, the macros are aligned to the routing tracks, and the height is set by the 898 nets that cross the worst cut. The lane is 172.69 x 83.97 um at 54 %, and the top's lane column grows to 371.88 um (Specification, Floorplan).
+     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. The top with the new lane outline is open.
