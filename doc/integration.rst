@@ -12,11 +12,15 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout into ``build/``, one
-folder per level. ``make views-LEVEL`` writes a level's LEF and its Liberty at
-the slow, typical and fast corners into ``build/LEVEL/views/``, so
-``make views-rpt`` gives the block's own views. The routed views (GDS, netlist
-and SPEF) are planned in ``build/rpt/final/`` once the flow reaches routing, and
-revision B's in a folder of its own.
+folder per level. ``make views-place-LEVEL`` writes a level's LEF and its
+Liberty at the slow, typical and fast corners from the placed database into
+``build/LEVEL/views_place/``. ``make final-LEVEL`` takes a level through the
+clock tree, routing and finishing into ``build/LEVEL/final/``, and for a
+partition ``make handoff-LEVEL`` collects the routed views (abstract, one
+timing view per corner from the final SPEF, GDS, netlist and SPEF) into
+``build/LEVEL/views/``, where the top reads them. The block's routed views
+come from ``make final-rpt``, which has not yet been run, and revision B's
+will have a folder of their own.
 
 .. list-table::
    :header-rows: 1
@@ -26,22 +30,25 @@ revision B's in a folder of its own.
      - Location
    * - LEF
      - the block's abstract: outline, pins on their edges, obstructions and the M8 and M9 supply straps
-     - ``build/rpt/views/rpt.lef``
+     - ``build/rpt/views_place/rpt.lef``
    * - Liberty
      - one timing view per corner (``SS``, ``TT``, ``FF``), in the ``func`` mode
-     - ``build/rpt/views/rpt_CORNER.lib``
+     - ``build/rpt/views_place/rpt_CORNER.lib``
    * - GDS
      - the merged layout of the top and its partitions, with the SRAM macros as black boxes
-     - ``build/rpt/final/`` (planned)
+     - ``build/rpt/final/final.gds``
    * - netlist
      - the routed Verilog netlist, scan chains and spare cells included
-     - ``build/rpt/final/`` (planned)
+     - ``build/rpt/final/final.v``
    * - SPEF
-     - parasitics of the routed top and of each partition, per corner
-     - ``build/rpt/final/`` (planned)
+     - parasitics of the routed top, and of each partition in ``build/LEVEL/views/LEVEL.spef``
+     - ``build/rpt/final/final.spef``
    * - SDC
      - the block's constraints per mode
      - ``constraints/rpt_func.sdc``, ``constraints/rpt_shift.sdc``
+
+The LEF and Liberty in ``views_place`` come from the placed database with
+estimated wires, so use them for floorplanning only until the top is routed.
 
 Timing figures that rest on the SRAM macros are estimates, because the macros'
 Liberty is typical only.
