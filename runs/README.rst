@@ -384,13 +384,13 @@ Records
 
    * - Record
      - Runs
-   * - ``placement.rst``
+   * - Placement runs
      - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6
-   * - ``lane_clock_tree.rst``
+   * - Lane clock tree
      - R1 to R4
-   * - ``lane_floorplan.rst``
+   * - Lane floorplan
      - R5, R7, R8-2 to R8-5, L1 to L4b
-   * - ``scatter_route.rst``
+   * - Scatter partition route and sign-off
      - R6, R9, R10, R11
-   * - ``mutants.rst``
+   * - Mutant runs
      - mutants-1 and mutants-2

@@ -74,7 +74,7 @@ test written from it can catch this mutant.
 Partition draw
 --------------
 
-The scatter partition's whole sign-off (R9 in Scatter route) drew its own
+The scatter partition's whole sign-off (R9 in Scatter partition route and sign-off) drew its own
 mutants and passed the item with eight survivors: 4 and 27 (all), and 92, 100,
 102, 103, 105 and 109 (control). Those numbers belong to the partition's own
 draw. They are arbiter pointer bits, a window's ``load_arriving`` term, an

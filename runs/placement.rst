@@ -75,7 +75,7 @@ scatter-place-2 (RTL of 7837ccd, -14.9 ps at 51.3 %) missed on the same path,
 ``in_valid[s]`` to the window entry enables. ``in_valid`` fans out to the
 160-bit entry load of every window position, and the port had 615 ps outside.
 The miss was small, so it was left for repair after the clock tree, which did
-not close it (run R6 in Scatter route).
+not close it (run R6 in Scatter partition route and sign-off).
 
 Run scatter-place-3 (commit d71e8cb, ``build/flow/test``) buffered every port
 at placement and sized the outline with the buffers' area, 80.46 x 134.46 um.
