@@ -28,6 +28,29 @@ if {[env_list PLACE_STOP] eq "global"} {
 # Buffer every port, which sign-off asks for at each port that switches
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Start each port buffer on its pin, for legalization to move into the
+# nearest row. The buffers of a hardened partition's pins otherwise start at
+# its centre, and those of the top's write ports went to the channel on the
+# far side of the scatter partition.
+set block [ord::get_db_block]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set pins [$bterm getBPins]
+  if {$net eq "NULL" || [llength $pins] == 0 || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setLocation [$box xMin] [$box yMin]
+      incr moved
+    }
+  }
+}
+stage_log "port buffers: $moved started on their pins"
+
 # Repair slew, capacitance and fanout, which also builds the scan enable's
 # buffer tree, then legalize and repair setup
 hook pre_repair

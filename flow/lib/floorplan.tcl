@@ -175,3 +175,107 @@ proc port_names {pattern} {
   }
   return $names
 }
+
+# Centre of an instance pin in um
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Row nearest to the point (x, y) in um: distance, nearest point and row
+proc nearest_row {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [to_um [$box xMin]]), [to_um [$box xMax]])}]
+    set py [expr {min(max($y, [to_um [$box yMin]]), [to_um [$box yMax]])}]
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py $row]
+    }
+  }
+  return $best
+}
+
+# Fix an instance on the free sites of the row nearest to the point (x, y)
+proc fix_near {inst x y} {
+  set block [ord::get_db_block]
+  lassign [nearest_row $x $y] distance px py row
+  set box [$row getBBox]
+  set step [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set row_x1 [$box xMin]
+  set row_x2 [expr {[$box xMax] - $width}]
+
+  # collect the spans that placed cells take in this row
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] in {NONE UNPLACED} || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      lappend taken [list [$other_box xMin] [$other_box xMax]]
+    }
+  }
+
+  # step outwards from the nearest site until the instance fits
+  set start [expr {$row_x1 + round(([um $px] - $width / 2 - $row_x1) / double($step)) * $step}]
+  for {set offset 0} {$offset < [$box dx]} {incr offset $step} {
+    foreach candidate [list [expr {$start + $offset}] [expr {$start - $offset}]] {
+      if {$candidate < $row_x1 || $candidate > $row_x2} {
+        continue
+      }
+      set free 1
+      foreach span $taken {
+        if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $candidate [$box yMin]
+        $inst setPlacementStatus FIRM
+        stage_log [format "fixed %s at (%.2f, %.2f), %.1f um from (%.2f, %.2f)" [$inst getName] \
+          [to_um $candidate] [to_um [$box yMin]] [expr {$distance + [to_um $offset]}] $x $y]
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] in [$row getName]"
+}
+
+# Keep instances in a region of width by height um on the row nearest to
+# the point (x, y)
+proc keep_near {insts name x y width height} {
+  lassign [site_size] site_width row_height
+  lassign [nearest_row $x $y] distance px py row
+  set row_box [$row getBBox]
+  set box_x1 [expr {min(max($px - $width / 2, [to_um [$row_box xMin]]), [to_um [$row_box xMax]] - $width)}]
+  set box_y1 [expr {floor(($py - $height / 2) / $row_height) * $row_height}]
+  set box_x2 [expr {$box_x1 + $width}]
+  set box_y2 [expr {$box_y1 + [snap_up $height $row_height]}]
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [um $box_x1] [um $box_y1] [um $box_x2] [um $box_y2]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  stage_log [format "region %s: %d cells in (%.2f, %.2f) to (%.2f, %.2f)" $name [llength $insts] \
+    $box_x1 $box_y1 $box_x2 $box_y2]
+}
+
+# Fix a register and the inverters on its QN output beside the point
+# (x, y), since the kit's flops have no Q and the inverter carries the value
+proc fix_register {inst x y} {
+  fix_near $inst $x $y
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst && [string match INV* [[$load getMaster] getName]]} {
+      fix_near $load $x $y
+    }
+  }
+}

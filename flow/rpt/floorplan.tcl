@@ -43,19 +43,24 @@ foreach entry $lanes {
 }
 
 # Centre the scatter partition on the east edge, so that its write ports
-# face the die edge
+# face the die edge. Mirror it about x, because its entry pins run from
+# slot 0 at its south end and the lanes from slot 0 at the north. Upright,
+# every lane's bus crossed the channel for 100 um or more, and the channel
+# has no rows for the repeaters.
 set scatter_x [expr {floor(($width - $edge_inset - $scatter_width) / $site_width) * $site_width}]
 set scatter_y [expr {floor(($height - $scatter_height) / 2 / $row_height) * $row_height}]
-fix_macro $scatter $scatter_x $scatter_y R0
+fix_macro $scatter $scatter_x $scatter_y MX
 lappend keepouts [list [expr {$scatter_x - $partition_halo}] [expr {$scatter_y - $partition_halo}] \
   [expr {$scatter_x + $scatter_width + $partition_halo}] [expr {$scatter_y + $scatter_height + $partition_halo}]]
 carve_rows $keepouts $min_row_width
 
 # Keep the prefix-sum engine and the response queue together in a square
-# region at the north-west corner of the east column,
-# beside lane 0 and under the response pins. Without it, placement stretches
-# them along the lanes' east edges towards the lanes' table and response
-# pins, and their own adders and read multiplexers span 100 um and more.
+# region at the north-east corner, under the response pins. Without it,
+# placement stretches them along the lanes' east edges towards the lanes'
+# table and response pins, and their own adders and read multiplexers span
+# 100 um and more. At the north-west corner of the east column the region
+# took the rows beside lane 0's east pins, and lane 0's buses to the
+# scatter partition and its hold register missed by 100 ps and more.
 set block [ord::get_db_block]
 set members {}
 foreach inst [$block getInsts] {
@@ -71,7 +76,7 @@ foreach inst $members {
   set unit_area [expr {$unit_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
 }
 set side [snap_up [expr {sqrt($unit_area * $region_allowance / $region_density)}] $row_height]
-set region_x [expr {$lane_x + $lane_width + $partition_halo}]
+set region_x [expr {$width - $side}]
 set north [odb::dbRegion_create $block top_control]
 odb::dbBox_create $north [um $region_x] [um [expr {$height - $side}]] [um [expr {$region_x + $side}]] [um $height]
 $north setRegionType INCLUSIVE
@@ -191,3 +196,53 @@ set_io_pin_constraint -pin_names [concat [port_names in_valid] [port_names in_cf
 set_io_pin_constraint -pin_names [port_names rsp_*] -region top:$east_column-$width
 set_io_pin_constraint -pin_names [concat [port_names test_mode] [port_names scan_*]] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_min_distance
+
+# Fix each lane's copy of the hold register beside the lane's hold pin,
+# since the lane spends 570 ps behind that pin. Fix the in_ready register
+# beside its port, and the lanes' copies of it beside that at the west end
+# of the middle channel. Their next state comes from the command decoder
+# through stop, and the lane spends only 220 ps behind its in_ready pin, so
+# the copies sit where stop arrives and drive the lanes across the cycle.
+# Copies beside the lanes' own pins missed by up to 260 ps on stop. Each
+# register is fixed with its output inverter. The database keeps the escapes
+# of the netlist's names.
+set box [lindex [[lindex [[$block findBTerm in_ready] getBPins] 0] getBoxes] 0]
+set ready_x [to_um [$box xMin]]
+set ready_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+set anchored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_hold\.hold_q\\?\[([0-9]+)} $name -> index]} {
+    fix_register $inst {*}[pin_center [[lindex $lanes $index 1] findITerm hold]]
+    incr anchored
+  } elseif {[regexp {^u_hold\.in_ready_q(_lane)?} $name]} {
+    fix_register $inst $ready_x $ready_y
+    incr anchored
+  }
+}
+if {$anchored != 2 * [llength $lanes] + 1} {
+  error "found $anchored of the [expr {2 * [llength $lanes] + 1}] hold and in_ready registers"
+}
+
+# Keep the command decoder and the rest of the hold logic together at the
+# east end of the middle channel, level with the middle of the lanes' record
+# and full_soon pins. Left free, placement spread their few cells over the
+# whole die, and stop crossed it twice.
+set control {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {([string match u_command.* $name] || [string match u_hold.* $name]) && [$inst getPlacementStatus] ne "FIRM"} {
+    lappend control $inst
+  }
+}
+if {[llength $control] == 0} {
+  error "no cells of u_command or u_hold to keep together"
+}
+set control_area 0.0
+foreach inst $control {
+  set master [$inst getMaster]
+  set control_area [expr {$control_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set control_height [expr {$channel - 2 * $partition_halo}]
+set control_width [snap_up [expr {$control_area * $region_allowance / $region_density / $control_height}] $site_width]
+keep_near $control control [expr {$lane_x + $lane_width}] $middle $control_width $control_height

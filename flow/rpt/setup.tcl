@@ -5,7 +5,10 @@ set aspect 1.3
 set channel 12.0
 set edge_inset 16.0
 set partition_halo 2.0
-set min_row_width 14.0
+# Keep row pieces down to 7 um, so that the 8 um between the halos in the
+# channel beside the scatter partition hold the repeaters of the lanes'
+# buses. Every piece still gets its end caps, which are tap cells.
+set min_row_width 7.0
 set pin_min_distance 0.096
 set north_units {u_prefix u_response}
 set region_density 0.5
