@@ -10,3 +10,26 @@ scan:
 # One run: SCAN_LIST names the file list with its plusargs, SCAN_LOG the log
 scan-run:
 	$(call simulate,$(SCAN_LIST),$(SCAN_TOP),$(SCAN_SEED),$(SCAN_LOG))
+
+# Flat timing of the routed hierarchy, one session per corner: setup at the
+# slow corner, hold at the fast corner
+FLAT_OUT ?= build/flat_timing
+FLAT_THREADS ?= 2
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@echo "flat-timing: slow and fast sessions, logs in $(FLAT_OUT)"
+	@status=0; \
+	FLAT_CORNER=slow FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/slow.log 2>&1 & slow=$$!; \
+	FLAT_CORNER=fast FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,FF) $(MACRO_LIBS)" \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	for corner in slow fast; do \
+	  grep -hE "^(flat_timing|FLAT TIMING)|Error" $(FLAT_OUT)/$$corner.log || true; \
+	  grep -q "^FLAT TIMING PASS" $(FLAT_OUT)/$$corner.log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
+	echo "flat-timing: PASS"
