@@ -51,12 +51,12 @@ endef
 
 # prove LEVEL NETLIST STAGES WORK FILES BLACKBOXES [CLOCK_MUX]: the netlist
 # equal to the RTL, with scan_en held low and the scan outputs taken off both
-# sides. Where the RTL leaves a value open (an x, a read past an array's
-# end), the reference's x may take any value, and the findings are printed.
-# Behind a clock mux, test_mode is held low too and the rule on clock pulses
-# is dropped, since the mux and the partitions' clock pins count as several
-# clocks. The checker refuses paths through links, so it runs in the real
-# folder.
+# sides. An x of the reference stays free, so that a read past an array's
+# end fails the proof instead of passing with any value, and the reference's
+# findings of open values are printed. Behind a clock mux, test_mode is held
+# low too and the rule on clock pulses is dropped, since the mux and the
+# partitions' clock pins count as several clocks. The checker refuses paths
+# through links, so it runs in the real folder.
 define prove
 	@rm -rf $(4) && mkdir -p $(4)/ref $(4)/net
 	@gatesyn ref --top $(1) $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),--lib $(lib)) \
@@ -66,10 +66,9 @@ define prove
 	@python3 scripts/drop_ports.py $(2) $(4)/net/netlist.v $(1) scan_out
 	@cp -r $(3) $(4)/stages
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(4)/ref/findings.txt; then \
-	   echo "golden_x: dont_care" > $(4)/golden_x; \
-	   echo "prove: the RTL leaves values open, so any value passes there:"; \
+	   echo "prove: the RTL leaves values open:"; \
 	   grep -E '^(x|undriven|full_case|parallel_case) |^warning .*(x there|any value)' $(4)/ref/findings.txt | sed 's/^/  /'; \
-	 else echo "golden_x: free" > $(4)/golden_x; fi
+	 fi
 	@{ echo "input_paths:"; \
 	   echo "  - ['ref/reference.v', 'ref/reference.v.boxes']"; \
 	   echo "  - ['net/netlist.v', 'ref/reference.v.boxes']"; \
@@ -77,7 +76,7 @@ define prove
 	   echo "verilog_design2_top: '$(1)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(call corner_libs,SS) $(MACRO_LIBS),'$(lib)')))]"; \
 	   echo "mode: replace"; \
-	   cat $(4)/golden_x; \
+	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   echo "constants: {scan_en: 0$(if $(7),$(comma) test_mode: 0)}"; \
