@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include signoff/signoff.mk
 -include tests/tests.mk
+-include tests/scan.mk
 
 BUILD := build
 PARTITIONS := rpt_lane rpt_scatter
