@@ -16,6 +16,10 @@ proc read_corner_libraries {} {
     read_liberty -corner fast $lib
   }
   set_dont_use $::env(DONT_USE)
+
+  # Let repair size the scan flops, which the scan swap puts in at x1, since
+  # the write port registers drive their pins through long wires
+  unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
 
 # Read one mode's constraints against the built tree, in place of those
