@@ -45,6 +45,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make ci-flow     the lane through global placement, its checks and its proof"
 	@echo "make check-LEVEL | picture-LEVEL | prove-LEVEL   floorplan and scan checks, picture, equivalence"
+	@echo "make check-routed-LEVEL   the same checks and the routing layers on the finished layout"
 
 # Stages of one level
 define level_rules
@@ -95,7 +96,7 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/inputs.sha256
 
 $$($(1)_VIEWS)/$(1)_SS.lib: $$($(1)_VIEWS)/$(1).lef
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) views-place-$(1) prove-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) check-routed-$(1) picture-$(1) views-place-$(1) prove-$(1)
 views-place-$(1): $$($(1)_VIEWS)/$(1).lef
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
@@ -103,6 +104,9 @@ place-$(1): $$($(1)_PLACE)/place.odb
 
 check-$(1): $$($(1)_PLACE)/place.odb
 	$$(call check_layout,$(1),$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),$$($(1)_PLACE)/check.log)
+
+check-routed-$(1): $$(BUILD)/$(1)/final/final.odb
+	$$(call check_layout,$(1),$$(BUILD)/$(1)/final/final.def,$$($(1)_ABSTRACT_LEFS),$$(BUILD)/$(1)/final/check.log,CHECK_ROUTED=1)
 
 picture-$(1): $$($(1)_PLACE)/place.odb
 	$$(call picture,$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),doc/layout/$(1)_place.png)

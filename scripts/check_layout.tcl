@@ -9,26 +9,31 @@ foreach lef $::env(CHECK_LEFS) {
 read_def $::env(CHECK_DEF)
 source [file dirname [info script]]/../flow/$level/setup.tcl
 
-# Targets of the plan for each level: utilization in percent, the top
-# signal and supply layers, and the edge of each group of pins
+# Targets of the plan for each level: utilization in percent, the lowest
+# and top signal layers, the top supply layer, the edge of each group of
+# pins, and at the top the widest channel between partitions in um and the
+# die's height over its width
 set targets {
   rpt_lane {
-    utilization 54 signal_top M5 supply_top M5
+    utilization 54 signal_bottom M2 signal_top M5 supply_top M5
     sides {{in_*} left {*} right}
   }
   rpt_scatter {
-    utilization 50 signal_top M6 supply_top M6
+    utilization 50 signal_bottom M2 signal_top M6 supply_top M6
     sides {{in_* clk rst_n test_mode scan_*} left {wr_*} right {credit_error* drained} top}
   }
   rpt {
-    utilization {} signal_top M7 supply_top M9
+    utilization {} signal_bottom M2 signal_top M7 supply_top M9
     sides {{in_* clk test_clk rst_n} left {wr_*} right {rsp_*} top {test_mode scan_*} bottom}
+    channel 12.0 aspect 1.3
   }
 }
 set target [dict get $targets $level]
 
-# Allowed distance of the measured utilization from the target, in points
+# Allowed distance of the measured utilization from the target, in points,
+# and of the die's aspect from the plan's, which asks for about 1:1.3
 set utilization_tolerance 3.0
+set aspect_tolerance 0.1
 set halo 1.0
 set failures 0
 
@@ -86,8 +91,13 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
 }
 set measured [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
+# The target holds at placement, so a routed layout, with its clock tree
+# and hold buffers, only reports its figure
 set goal [dict get $target utilization]
-if {$goal eq ""} {
+set routed_check [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {$routed_check} {
+  puts [format "check_layout: note: utilization %.1f%% after routing (%.0f of %.0f um2), judged at placement" $measured $cell_area $row_area]
+} elseif {$goal eq ""} {
   verdict [expr {$measured > 0 && $measured < 80}] utilization [format "%.1f%% (%.0f of %.0f um2)" $measured $cell_area $row_area]
 } else {
   verdict [expr {abs($measured - $goal) <= $utilization_tolerance}] utilization \
@@ -220,6 +230,81 @@ foreach inst [expr {$legalized ? $cells : {}}] {
 }
 verdict $clear keep-outs $detail
 
+# Check the channels between partitions: every gap between two partitions
+# that face each other, with no third one between them, within the limit
+if {[dict exists $target channel]} {
+  set limit [dict get $target channel]
+  set partitions {}
+  foreach inst $macros {
+    if {[string match rpt_* [[$inst getMaster] getName]]} {
+      lappend partitions [list [$inst getName] [box_of [$inst getBBox]]]
+    }
+  }
+  set gaps {}
+  foreach first $partitions {
+    foreach second $partitions {
+      lassign $first first_name first_box
+      lassign $second second_name second_box
+      if {[string compare $first_name $second_name] >= 0} {
+        continue
+      }
+      lassign $first_box ax1 ay1 ax2 ay2
+      lassign $second_box bx1 by1 bx2 by2
+      set gap ""
+      if {$ay1 < $by2 && $by1 < $ay2} {
+        set y1 [expr {max($ay1, $by1)}]
+        set y2 [expr {min($ay2, $by2)}]
+        if {$ax2 <= $bx1} {
+          set gap [list $ax2 $y1 $bx1 $y2]
+        } elseif {$bx2 <= $ax1} {
+          set gap [list $bx2 $y1 $ax1 $y2]
+        }
+        set across x
+      } elseif {$ax1 < $bx2 && $bx1 < $ax2} {
+        set x1 [expr {max($ax1, $bx1)}]
+        set x2 [expr {min($ax2, $bx2)}]
+        if {$ay2 <= $by1} {
+          set gap [list $x1 $ay2 $x2 $by1]
+        } elseif {$by2 <= $ay1} {
+          set gap [list $x1 $by2 $x2 $ay1]
+        }
+        set across y
+      }
+      if {$gap eq ""} {
+        continue
+      }
+      set between 0
+      foreach other $partitions {
+        if {[lindex $other 0] ni [list $first_name $second_name] && [overlaps $gap [lindex $other 1]]} {
+          set between 1
+        }
+      }
+      if {!$between} {
+        lassign $gap x1 y1 x2 y2
+        set width [expr {$across eq "x" ? $x2 - $x1 : $y2 - $y1}]
+        lappend gaps [list [um $width] $first_name $second_name]
+      }
+    }
+  }
+  set gaps [lsort -real -decreasing -index 0 $gaps]
+  if {[llength $gaps] == 0} {
+    verdict 0 channels "no two partitions face each other"
+  } else {
+    lassign [lindex $gaps 0] widest first_name second_name
+    verdict [expr {$widest <= $limit + 0.001}] channels \
+      [format "%d channels, widest %.2f um between %s and %s (limit %.0f um)" [llength $gaps] $widest $first_name $second_name $limit]
+  }
+}
+
+# Check the die's aspect: height over width, the long edges west and east
+if {[dict exists $target aspect]} {
+  set goal [dict get $target aspect]
+  lassign $die dx1 dy1 dx2 dy2
+  set aspect [expr {double($dy2 - $dy1) / ($dx2 - $dx1)}]
+  verdict [expr {abs($aspect - $goal) <= $aspect_tolerance}] aspect \
+    [format "1:%.2f (%.2f x %.2f um) against 1:%.1f within %.1f" $aspect [um [expr {$dx2 - $dx1}]] [um [expr {$dy2 - $dy1}]] $goal $aspect_tolerance]
+}
+
 # Check pin sides: the first pattern that matches a port gives its edge
 lassign $die dx1 dy1 dx2 dy2
 set sided 1
@@ -257,18 +342,20 @@ if {$sided} {
 }
 verdict $sided pin-sides $detail
 
-# Check layers: the flow's routing range and every pin and grid shape stay
-# at or under the level's top layers
+# Check layers: the flow's routing range starts and ends on the level's
+# signal layers, and every pin and grid shape stays at or under its top
+# layers
 set tech [ord::get_db_tech]
+set signal_bottom [dict get $target signal_bottom]
 set signal_top [dict get $target signal_top]
 set supply_top [dict get $target supply_top]
 set top_level [[$tech findLayer $signal_top] getRoutingLevel]
 set supply_level [[$tech findLayer $supply_top] getRoutingLevel]
-set flow_top [lindex [split $signal_layers -] 1]
-set layered [expr {$flow_top eq $signal_top}]
+lassign [split $signal_layers -] flow_bottom flow_top
+set layered [expr {$flow_bottom eq $signal_bottom && $flow_top eq $signal_top}]
 set detail "signal layers $signal_layers, pins up to $signal_top, grid up to $supply_top"
 if {!$layered} {
-  set detail "the flow routes signals up to $flow_top, planned $signal_top"
+  set detail "the flow routes signals on $signal_layers, planned $signal_bottom-$signal_top"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -297,6 +384,51 @@ foreach net [$block getNets] {
   }
 }
 verdict $layered layers $detail
+
+# Check routed wires: no signal net has a wire or patch below the lowest
+# signal layer, since M1 is left to the cells' own pins. A placed layout
+# has no wires to judge, and a layout given as routed must have them.
+set bottom_level [[$tech findLayer $signal_bottom] getRoutingLevel]
+set routed 0
+set low 0
+set first ""
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$step != $::odb::dbWireDecoder_POINT && $step != $::odb::dbWireDecoder_RECT} {
+      set previous ""
+      continue
+    }
+
+    # a wire runs between two points in a row on one layer, and a patch is a rectangle
+    set layer [$decoder getLayer]
+    if {($step == $::odb::dbWireDecoder_RECT || $previous eq $layer) && [$layer getRoutingLevel] < $bottom_level} {
+      incr low
+      if {$first eq ""} {
+        set first "[$net getName] on [$layer getName]"
+      }
+    }
+    set previous $layer
+  }
+}
+if {$routed == 0 && !$routed_check} {
+  puts "check_layout: note: no routed wires, so the lowest routing layer is not judged"
+} elseif {$routed == 0} {
+  verdict 0 routed-layers "no signal net has a routed wire"
+} else {
+  verdict [expr {$low == 0}] routed-layers [expr {$low ? "$low wires or patches under $signal_bottom, first $first" : \
+    "$routed routed signal nets, none with a wire under $signal_bottom"}]
+}
 
 # Check supplies: every supply pin of every instance is on its net
 set unconnected 0
