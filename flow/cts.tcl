@@ -19,12 +19,19 @@ hook pre_repair
 # them a tree of their own that arrives far earlier than the registers'
 set macro_clocks [macro_clock_pins]
 disconnect_macro_clocks $macro_clocks
+if {![info exists clock_partitions]} {
+  set clock_partitions {}
+}
+lassign [split_partition_clocks $macro_clocks $clock_partitions] partition_clocks macro_clocks
 
 # Build the tree, with its wires estimated on the layer where it is routed
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 connect_macro_clocks $macro_clocks $clock_macro_buffer
+if {[llength $partition_clocks] > 0} {
+  connect_partition_clocks $partition_clocks $clock_partition_buffer
+}
 detailed_placement
 global_connect
 

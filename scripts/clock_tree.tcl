@@ -21,6 +21,44 @@ proc macro_clock_pins {} {
   return $found
 }
 
+# Clock pins of the hardened partitions among the macro clock pins, and
+# those of the other macros (SRAMs)
+proc split_partition_clocks {pins partitions} {
+  set partition_pins {}
+  set other_pins {}
+  foreach entry $pins {
+    set master [[[lindex $entry 0] getMaster] getName]
+    if {$master in $partitions} {
+      lappend partition_pins $entry
+    } else {
+      lappend other_pins $entry
+    }
+  }
+  return [list $partition_pins $other_pins]
+}
+
+# Give each partition's clock pin a buffer of its own beside the pin, fed
+# from the net that fed it before the tree was built
+proc connect_partition_clocks {pins master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set index 0
+  foreach entry $pins {
+    lassign $entry inst pin root
+    lassign [pin_center [$inst findITerm $pin]] px py
+    set buffer [odb::dbInst_create $block $master clkbuf_partition_$index]
+    set net [odb::dbNet_create $block clknet_partition_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $root]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $pin] connect $net
+    $buffer setLocation [nearest_site_x $px] [nearest_row_y $py]
+    $buffer setPlacementStatus PLACED
+    stage_log [format "clock: %s on clkbuf_partition_%d, fed from %s" [$inst getName] $index $root]
+    incr index
+  }
+}
+
 # Take the macro clock pins off their nets before the tree is built
 proc disconnect_macro_clocks {pins} {
   foreach entry $pins {

@@ -1,0 +1,25 @@
+# Top clock tree settings
+
+# tree cells, LVT for a short tree
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_macro_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+
+# The clock pins of the typical corner must stay under 60 ps, so the tree
+# aims 50 ps at the slow corner, where edges are slowest.
+set clock_max_slew 50
+set clock_max_skew 25
+set clock_sink_cluster 32
+
+# Feed each partition's clock pin from the root through a buffer of its
+# own, since the partition's own tree adds 200 to 260 ps behind the pin
+set clock_partitions {rpt_lane rpt_scatter}
+set clock_partition_buffer BUFx24_ASAP7_75t_L
+
+# limits held at the end of the stage, over the top's own sinks
+set clock_insertion_limit 590
+set clock_skew_limit 100
+
+# Keep 10 ps of hold in hand at the fast corner, as in the partitions
+set hold_margin 10
