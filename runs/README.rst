@@ -145,6 +145,96 @@ Layout runs
      - not run
      - 9.4 % of the top's rows (297.16 x 387.72 um)
      - 21:09, d71e8cb
+   * - T1
+     - top
+     - placement
+     - -475.4
+     - -238,345
+     - +37.6
+     - not run
+     - not run
+     - 7.1 % of the top's rows
+     - RTL 80d2156, constraints a987240
+   * - T2
+     - top
+     - placement
+     - -317.9
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T3
+     - top
+     - placement
+     - -173.5
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T4
+     - top
+     - placement
+     - -192.2
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T5
+     - top
+     - placement
+     - -187.5
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T6
+     - top
+     - placement
+     - -128.3
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T7
+     - top
+     - placement
+     - -260.1
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T8
+     - top
+     - placement
+     - -254.1
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T9
+     - top
+     - placement
+     - -41.7
+     - -138.3
+     - +46.8
+     - not run
+     - not run
+     - 5.1 % of the top's rows (297.11 x 403.92 um)
+     - 21:48, c0c8c0f
    * - R1
      - lane
      - clock tree
@@ -295,6 +385,26 @@ Layout runs
      - 0
      - 57.6 %
      - 21:17, cts of 409ea2b, placement of 19:42
+   * - S1
+     - scatter
+     - finished, extracted
+     - -11.6
+     - -73.1
+     - not recorded
+     - none
+     - not recorded
+     - not recorded
+     - before c79c6f6, no post-route repair
+   * - S2
+     - scatter
+     - finished, extracted
+     - -4.2
+     - -5.8
+     - +4.2 to +10.1
+     - none
+     - not recorded
+     - not recorded
+     - c79c6f6
    * - L1
      - lane
      - global route, failed
@@ -385,12 +495,12 @@ Records
    * - Record
      - Runs
    * - Placement runs
-     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6
+     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T9
    * - Lane clock tree
      - R1 to R4
    * - Lane floorplan
      - R5, R7, R8-2 to R8-5, L1 to L4b
    * - Scatter partition route and sign-off
-     - R6, R9, R10, R11
+     - R6, R9, R10, R11, S1, S2
    * - Mutant runs
      - mutants-1 and mutants-2

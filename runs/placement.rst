@@ -138,6 +138,90 @@ besides the lane pin. The fixes were an ``in_ready`` register per lane
 (``record_valid``, ``record_opcode``, ``record_argument``, 584b24c), so that no
 ``in_data`` net runs to the command decoder.
 
+T1 to T9, the top with the new lane
+-----------------------------------
+
+Runs T1 to T9 placed the top on the RTL of 80d2156 (the ``in_ready`` copies,
+the record headers in the lanes and the lane FIFO's head select) with the
+constraints of a987240 and the lane of 172.69 x 83.97 um, changing one thing
+at a time (``build/top-flow``, 8 threads, the partitions' placed views).
+
+Run T1 put the hold and ``in_ready`` registers in small regions of their own
+and missed by -475.4 ps (TNS -238,345 ps), from ``g_lane[0]``'s
+``out_entry[145]`` to ``u_scatter``'s ``in_entry[145]``. Those nets ran 950 ps
+through 22 repeaters, placed from (191, 336) to the west inset and back. There
+were three causes. The scatter partition's entry pins run from slot 0 at its
+south end and the lanes from slot 0 at the north, so every bus crossed the
+12 um channel for 100 um or more. That channel had no rows (8 um between the
+halos, under the 14 um row minimum), so legalization moved repeaters by up to
+213 um. The scatter partition's view now asks 281 ps behind ``in_entry``
+(127 ps before a987240), which took the slack that had hidden the first two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS (ps)
+     - Worst path
+   * - T1
+     - registers in nine small regions
+     - -475.4
+     - lane 0 to the scatter partition's ``in_entry``
+   * - T2
+     - regions removed, except the one for the prefix-sum engine and response queue
+     - -317.9
+     - lane 0 record header to ``u_command`` to the ``in_ready`` copies
+   * - T3
+     - registers fixed at their pins, ``u_command`` and ``u_hold`` in one region, scatter partition mirrored (MX)
+     - -173.5
+     - ``in_cfg`` to an ``in_ready`` copy
+   * - T4
+     - rows down to 7 um, so the channel beside the scatter partition gets rows
+     - -192.2
+     - scatter partition to ``wr_data`` (port buffers legalized into the west channel)
+   * - T5
+     - port buffers start on their pins (largest move 214 to 40 um)
+     - -187.5
+     - ``rsp_data``, lane 3 to ``u_response``
+   * - T6
+     - the prefix-sum and response region in the north-east corner, output inverters fixed with their registers
+     - -128.3
+     - lane 0 record header to ``stop`` to the ``in_ready`` copies
+   * - T7
+     - only true port buffers moved (2,446 instead of 7,354 cells)
+     - -260.1
+     - the same
+   * - T8
+     - ``in_ready`` copies beside the ``in_ready`` port, at the west end of the middle channel
+     - -254.1
+     - the same, with ``u_hold``'s gates placed in the east inset
+   * - T9
+     - ``u_hold``'s gates and ``u_command`` in one region at the east end of the middle channel
+     - -41.7
+     - ``hold_q[1]`` to ``g_lane[1]``'s ``hold``
+
+Run T9 (commit c0c8c0f) meets the goal at placement: -41.7 ps, TNS -138.3 ps,
+hold +46.8 ps, on a die of 297.11 x 403.92 um with 2,354 um2 of the top's own
+cells in 45,842 um2 of rows (5.1 %). Its remaining misses:
+
+.. code-block:: text
+
+   u_hold.hold_q[1] -> g_lane[1]/hold                      -41.7  (the lane needs 571 ps behind the pin)
+   u_response.g_entry[0].data_q[375] -> scan_out[29]       -29.9  (scan port budget of 100 ps)
+   u_prefix.running[7] -> running[29..31]                  -22.2  (32-bit running sum)
+   in_cfg -> u_hold.in_ready_q                              -10.4
+
+The ``in_ready`` copies drive the lanes from beside the ``in_ready`` port, not
+from beside each lane's pin. Their next state comes from the command decoder
+through ``stop``, and a lane spends only 220 ps behind its ``in_ready`` pin, so
+the copies sit where ``stop`` arrives. Copies beside the lanes' own pins missed
+by up to 260 ps on ``stop``.
+
+The layout check passes on T9 except for one rule that was added after it
+(faed412): the channel between lanes 1 and 2 is 12.15 um, against at most
+12 um. The aspect rule passes at 1:1.36.
+
 .. list-table::
    :header-rows: 1
 
@@ -159,6 +243,12 @@ besides the lane pin. The fixes were an ``in_ready`` register per lane
    * - top-place-6
      - -83.4
      - ``in_ready_q`` to lane 3
+   * - T1
+     - -475.4
+     - lane 0 to the scatter partition's ``in_entry``
+   * - T9
+     - -41.7
+     - ``hold_q[1]`` to lane 1
 
 Not checked
 -----------
@@ -166,5 +256,4 @@ Not checked
 Placement slack uses ideal clocks, so these runs say nothing of the skew
 between the top's hold and ``in_ready`` copies and the lane registers that
 they feed. The top's runs read the partitions' placed timing views, not the
-routed ones. The top had not been placed with the ``in_ready`` copies and
-the record headers when this record was written.
+routed ones. The top has not been through the clock tree or routing.

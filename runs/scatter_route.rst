@@ -128,8 +128,44 @@ was not traced.
 R11's tree had an insertion of 196.0 to 213.8 ps and a skew of 17.8 ps, and
 201.7 to 227.5 ps and 25.8 ps after extraction. Its hold slack of +4.7 ps is
 under the 10 ps margin that repair aims for. The margin is met at global
-route and lost in extraction, and the cause had not been found when this
-record was written.
+route (+11.5 ps) and lost in extraction. The global-route estimate with the
+kit's wire values priced the clock trunk nets about 15 ps slower than
+extraction (``clknet_leaf_2_clk`` to ``clkbuf_2_2_0_clk``: 29.5 ps estimated,
+22.6 ps extracted), so ungated launch registers arrive earlier than repair
+assumed. One gated clock net (``clknet_0__06502_``) was also routed 7 fF
+longer than its global route.
+
+S1 and S2, repair on extracted wires
+------------------------------------
+
+The fix is a repair of setup, hold and limits on extracted wires after
+detailed routing, with the changes routed again. Scan flops were also left
+free for repair to size after the scan swap, because the synthesis bar on
+scan flops had kept layout repair from SDFHx2 to SDFHx4 (c79c6f6). On the lane
+the post-route repair moved hold from +8.4 to +10.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS, fast (ps)
+   * - S1
+     - x1 scan flops only, no post-route repair
+     - -11.6
+     - -73.1
+     - not recorded
+   * - S2
+     - both (c79c6f6)
+     - -4.2
+     - -5.8
+     - +4.2 to +10.1
+
+In S2, 811 of the 6,494 flops are upsized, and the write port registers to
+their output pins are the worst paths. The router's violation count and the
+utilization of S1 and S2 were not recorded.
 
 Budget of the lane-to-scatter transfer
 --------------------------------------
@@ -138,8 +174,6 @@ Synthesis of both partitions then estimated the lane's output register, its
 port buffer and the wire to the pin at about 255 ps, which missed the
 launching side's 150 ps by 101 to 105 ps. Commit a987240 gives the launching
 side 250 ps (output delay 665 ps) and the receiving side 515 ps (input delay
-400 ps), still above the 350 ps of the window's enable logic. No routed run
-of the scatter partition has used that budget yet.
+400 ps), still above the 350 ps of the window's enable logic.
 
-Not run: a whole sign-off on R11's layout, and any run of the scatter
-partition with the budget of a987240.
+Not run: a whole sign-off on a layout after R6.
