@@ -669,8 +669,13 @@ Both partitions stay inside their 300 ps and 50 ps. The partitions' trees use
 LVT buffers, because the lane's first tree of RVT buffers reached 312.6 to
 327.4 ps (run R1). Each SRAM clock pin has a buffer of its own at the
 registers' depth, because two register file clock pins on one register leaf
-gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). The top's tree
-has not been built yet.
+gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). At the top,
+each partition's clock pin gets a buffer of its own on the root net, ahead of
+the top's register tree, because the partition's own tree adds 200 to 260 ps
+behind the pin. The top's tree has not been built yet, so the insertion and
+skew across the levels are not yet measured. They come from flat timing of
+the routed hierarchy, because the top's own clock report sees each partition
+only at its pin.
 
 Reset
 -----
@@ -906,36 +911,50 @@ The die is as wide as a 16 um inset on each side, a lane, one 12 um channel
 and the scatter partition. Its height is 1.3 times that, or the lane column
 (four lanes and three 12 um channels) plus both insets if that is more. Each
 inset holds a band of rows at least 14 um wide, so that the port buffers stand
-beside their pins. With a 5 um inset no row fitted there, the buffers went to
-the channels and ``in_data[515]`` reached lane 2 at -249 ps (run
-top-place-5).
+beside their pins, and every port buffer starts on its pin. With a 5 um inset
+no row fitted there, the buffers went to the channels and ``in_data[515]``
+reached lane 2 at -249 ps (run top-place-5).
 
 With the lane of 172.69 x 83.97 um the lane column is
-4 x 83.97 + 3 x 12 = 371.88 um, so the column sets the height, and the die is
-about 297.5 um wide and 404 um tall, 1:1.36. The last placement of the top
-(run top-place-6) still used a trial lane of 172.69 x 79.92 um and a die of
-297.16 x 387.72 um.
+4 x 83.97 + 3 x 12 = 371.88 um, so the column sets the height. The die is
+297.11 x 403.92 um (run T9), 1:1.36, which the layout check accepts against
+the specification's 1:1.3.
 
 The lanes are stacked in the west column, ``g_lane[0].u_lane`` at the north,
-and every second lane is mirrored (MX). The lane column is centred on the die,
-so the middle channel (between lanes 1 and 2, whose cell rows face it) lies at
-mid-height beside the clock pins, and the scatter partition is centred on the
-east edge. Every partition has a 2 um halo. The top's rows fill the channels,
-the margins and the east column. The eight 160-bit pair buses run east through
-the channels and converge on the scatter partition's west edge, and lanes 0
-and 3 have the longest run.
+and every second lane is mirrored (MX), so that lanes 1 and 2 turn their cell
+rows towards the clock trunk in the middle channel. The lane column is centred
+on the die, so the middle channel lies at mid-height beside the clock pins.
+The scatter partition is centred on the east edge and mirrored (MX), because
+its entry pins run from slot 0 at its south end and the lanes run from slot 0
+at the north. Upright, every lane's bus crossed the channel for 100 um or more
+(run T1). Every partition has a 2 um halo. The top's rows fill the channels,
+the margins and the east column, and row pieces down to 7 um are kept, so that
+the 8 um between the halos in the channel beside the scatter partition hold
+the repeaters of the lanes' buses. The eight 160-bit pair buses run east
+through the channels and converge on the scatter partition's west edge, and
+lanes 0 and 3 have the longest run.
 
-The prefix-sum engine and the response queue are kept in a square region of
-54.8 um at the north-west corner of the east column, beside lane 0 and under
-the response pins, sized for their cells plus 30 % at 50 % density. Without the
-region the response queue's read multiplexer spread along the lanes' east
-edges and missed by 1.27 ns (run top-place-1). The command decoder stays out
-of the region.
+The prefix-sum engine and the response queue are kept in a square region at
+the north-east corner, under the response pins, sized for their cells plus
+30 % at 50 % density. Without a region the response queue's read multiplexer
+spread along the lanes' east edges and missed by 1.27 ns (run top-place-1). At
+the north-west corner of the east column the region took the rows beside lane
+0's east pins, and lane 0's buses to the scatter partition and its hold
+register missed by 100 ps and more.
 
-The top's copies of the hold and ``in_ready`` registers are placed by pin,
-because each drives only one pin. Each ``hold_q[i]`` stands beside lane i's
-``hold`` pin, each ``in_ready_q_lane[i]`` beside lane i's ``in_ready`` pin, and
-``in_ready_q`` beside the ``in_ready`` port.
+The command decoder and the rest of the hold logic are kept together in a
+region at the east end of the middle channel, level with the middle of the
+lanes' record and ``full_soon`` pins. Left free, their few cells spread over
+the whole die and ``stop`` crossed it twice (run T8).
+
+The top's hold and ``in_ready`` registers are fixed by pin, each with its
+output inverter. Each ``hold_q[i]`` stands beside lane i's ``hold`` pin,
+because the lane spends 570 ps behind that pin. ``in_ready_q`` stands beside
+its port, and the four ``in_ready_q_lane`` copies beside it at the west end of
+the middle channel. Their next state comes from the command decoder through
+``stop``, and a lane spends only 220 ps behind its ``in_ready`` pin, so the
+copies sit where ``stop`` arrives and drive the lanes across the cycle. Copies
+beside the lanes' own pins missed by up to 260 ps on ``stop``.
 
 .. list-table::
    :header-rows: 1
@@ -985,12 +1004,15 @@ runs gives the failing paths. Utilization is by this document's definition.
      - +42.7 ps
    * - top
      - top-place-1, -86 ps
-     - top-place-6 (d71e8cb)
-     - 9.4 % of its own rows
-     - -83.4 ps, ``in_ready_q`` to lane 3
+     - T9 (c0c8c0f)
+     - 5.1 % of its own rows (2,354 of 45,842 um2)
+     - -41.7 ps, ``hold_q[1]`` to lane 1
 
-Run top-place-6 predates the ``in_ready`` copies and the record headers in the
-lanes, which were made for its worst paths.
+The top's remaining misses at placement are ``hold_q[1]`` to lane 1's
+``hold`` (-41.7 ps), a response queue flop to ``scan_out[29]`` (-29.9 ps), the
+prefix-sum engine's 32-bit running sum (-22.2 ps) and ``in_cfg`` to
+``in_ready_q`` (-10.4 ps). In run T9 the channel between lanes 1 and 2 is
+12.15 um, over the specification's 12 um, and this is open.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1090,7 +1112,7 @@ of 6 adds to each lane, and the clock trunk (0.75 mW) in the top.
 
 The grid is sized for 150 mW, which leaves 23 % above this estimate for the
 clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
-214 mA per rail, or 2.0 uA per um2 over the die of 286.36 x 372.33 um. The
+214 mA per rail, or 1.8 uA per um2 over the die of 297.11 x 403.92 um. The
 measured power and drop will come from the sign-off power and ir checks on the
 testbench's workload run.
 
@@ -1118,9 +1140,9 @@ site lies at least 15 um inside the die edge:
      - ``y0 = (H - 40 (ny - 1)) / 2``, rounded down to the 0.08 um track grid
      - ``y0 + 40 k``
 
-The die of 286.36 x 372.33 um gives 7 columns and 9 rows from
-(23.12, 26.16) um, so 63 sites, 32 VDD and 31 VSS. At 214 mA that is at most
-6.9 mA per bump. The first-cut die of 270 x 350 um gave the same count.
+The die of 297.11 x 403.92 um (run T9) gives 7 columns and 10 rows from
+(28.48, 21.92) um, so 70 sites, 35 VDD and 35 VSS. At 214 mA that is at most
+6.1 mA per bump.
 
 Each site lies between a VDD and a VSS strap of M9. The bump's feed point,
 which sign-off takes as ``power.sources``, is on the strap of its own net, at
@@ -1176,9 +1198,9 @@ a contact radius a of 1 um the drop at the edge of the disc is
 
 .. math::
 
-   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 6.0\ \mathrm{mV}
+   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 5.4\ \mathrm{mV}
 
-at J = 2.0 uA per um2 (estimate). That leaves 8.0 mV of the top's 14.0 mV for
+at J = 1.8 uA per um2 (estimate). That leaves 8.6 mV of the top's 14.0 mV for
 M7, M6 and the via stacks. A lane draws about 46 mA at the 150 mW sizing
 (26.1 mW x 150 / 121.9 at 0.7 V), spread over about 150 crossings of M6 and M7
 (8 or 9 M6 pairs over its 83.97 um height and 17 or 18 M7 pairs over its
@@ -1268,7 +1290,7 @@ chain ends on a synchronizer's first stage.
      - 4.1 us
    * - top
      - 8 (``TOP_SCAN_CHAINS``)
-     - 307 (top-place-6)
+     - 301 (T9)
      - 1.5 us
 
 The lanes' chains are the longest and set the load time of about 7.4 us per
@@ -1348,13 +1370,13 @@ nearest group, and a level passes only at 30 um or less.
      - 8
      - 25.7 um
    * - top
-     - top-place-6
-     - 297.16 x 387.72, own rows only
+     - T9
+     - 297.11 x 403.92, own rows only
      - 8 x 10
-     - 54
-     - 26.6 um
+     - 62
+     - 27.7 um
 
-The design then holds 102 groups, so 102 spare flops and 612 spare gates.
+The design then holds 110 groups, so 110 spare flops and 660 spare gates.
 The scatter partition's grid stays 2 x 4 on its outline of 80.46 x 134.46 um,
 and its reach there has not been recorded. The top needs many groups
 for its area because its rows are long, narrow channels between the
