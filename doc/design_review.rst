@@ -98,7 +98,7 @@ Specification review
      - A spare tie or a net routed on M1 makes revision B change M1, which breaks the rule that layers through M1 stay identical.
      - high
      - M2 is the lowest signal routing layer at every level, so spare ties and revision B's nets carry no routed M1 (Specification, Routing layers).
-     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every placed level to those ranges. Open: a check that no signal net has a routed M1 wire on a routed level, and the layer XOR of revision B against revision A through M1.
+     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every level to M2 as the lowest signal layer. On a routed level ``make check-routed-LEVEL`` fails on any signal wire or patch under M2. It passes on the routed scatter partition (41,448 routed nets) and fails on a copy with one M2 segment moved to M1. Open: the same check on the routed lane and top, and the layer XOR of revision B against revision A through M1.
 
 Layout review
 -------------
@@ -115,5 +115,5 @@ Layout review
    * - 14
      - The plan's lane of about 185 x 74 um, with both splitter tables on one shared channel and rows east of the macro row, can't route at 54 %. In the lane as first built (185.38 x 71.55 um) only 24.7 um of rows lie above the 46.8 um macros, every west-to-east net runs there on M2 or M4, and 828 nets must cross x = 99.2 um against 685 tracks, so global route fails (run R5). At 44 % it routes globally, but the 1,040 splitter nets that rise out of one channel mouth leave 2,921 detailed-route violations (run R7).
      - high
-     - Each slot's prefix table faces its own splitter table and the counter tables face each other, so no channel takes both splitters. The rows over each channel mouth are cut, the macros are aligned to the routing tracks, and the height is set by the 898 nets that cross the worst cut. The lane is 172.69 x 83.97 um at 54 %, and the top's lane column grows to 371.88 um (Specification, Floorplan).
-     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. The top with the new lane outline is open.
+     - Each slot's prefix table faces its own splitter table and the counter tables face each other, so no channel takes both splitters. The rows over each channel mouth are cut, the macros are aligned to the routing tracks, and the height is set by the 898 nets that cross the worst cut. The lane is 172.69 x 83.97 um at 54 %, and the top's lane column grows to 371.88 um, which sets the die's height (Specification, Floorplan).
+     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. Run T9 places the top with the new lane on a die of 297.11 x 403.92 um (1:1.36) at -41.7 ps. Its channel between lanes 1 and 2 is 12.15 um, over 12 um, and the top's route is open.
