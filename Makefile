@@ -45,7 +45,7 @@ help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | place-LEVEL   (LEVEL: $(LEVELS))"
 	@echo "make ci-flow     the lane through global placement, its checks and its proof"
 	@echo "make check-LEVEL | picture-LEVEL | prove-LEVEL   floorplan and scan checks, picture, equivalence"
-	@echo "make check-routed-LEVEL   the same checks and the routing layers on the finished layout"
+	@echo "make check-routed-LEVEL | picture-routed-LEVEL   checks with the routing layers, picture, of the finished layout"
 
 # Stages of one level
 define level_rules
@@ -96,7 +96,7 @@ $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/inputs.sha256
 
 $$($(1)_VIEWS)/$(1)_SS.lib: $$($(1)_VIEWS)/$(1).lef
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) check-routed-$(1) picture-$(1) views-place-$(1) prove-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) check-routed-$(1) picture-$(1) picture-routed-$(1) views-place-$(1) prove-$(1)
 views-place-$(1): $$($(1)_VIEWS)/$(1).lef
 synth-$(1): $$($(1)_SYNTH)/netlist.v
 floorplan-$(1): $$($(1)_FLOORPLAN)/floorplan.odb
@@ -105,11 +105,16 @@ place-$(1): $$($(1)_PLACE)/place.odb
 check-$(1): $$($(1)_PLACE)/place.odb
 	$$(call check_layout,$(1),$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),$$($(1)_PLACE)/check.log)
 
-check-routed-$(1): $$(BUILD)/$(1)/final/final.odb
-	$$(call check_layout,$(1),$$(BUILD)/$(1)/final/final.def,$$($(1)_ABSTRACT_LEFS),$$(BUILD)/$(1)/final/check.log,CHECK_ROUTED=1)
-
 picture-$(1): $$($(1)_PLACE)/place.odb
 	$$(call picture,$$($(1)_PLACE)/place.def,$$($(1)_ABSTRACT_LEFS),doc/layout/$(1)_place.png)
+
+# Checks and picture of the finished layout, which read its DEF as it
+# stands and never start the routing stages
+check-routed-$(1): $$(BUILD)/$(1)/final/final.def
+	$$(call check_layout,$(1),$$<,$$($(1)_ABSTRACT_LEFS),$$(BUILD)/$(1)/final/check.log,CHECK_ROUTED=1)
+
+picture-routed-$(1): $$(BUILD)/$(1)/final/final.def
+	$$(call picture,$$<,$$($(1)_ABSTRACT_LEFS),doc/layout/$(1)_route.png)
 
 prove-$(1): $$($(1)_PLACE)/place.odb
 	$$(call prove,$(1),$$($(1)_PLACE)/place.v,$$($(1)_SYNTH)/stages,$$($(1)_PLACE)/equivalence,$$(RTL_FILES),$$($(1)_BOXES),$$(filter rpt,$(1)))

@@ -31,9 +31,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Start each port buffer on its pin, for legalization to move into the
 # nearest row. The buffers of a hardened partition's pins otherwise start at
 # its centre, and those of the top's write ports went to the channel on the
-# far side of the scatter partition.
+# far side of the scatter partition. A buffer whose pin lies on a placement
+# region joins the region's group, since legalization keeps every other cell
+# out of the region and moved the top's rsp_ready buffer 45 um.
 set block [ord::get_db_block]
 set moved 0
+set grouped 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set pins [$bterm getBPins]
@@ -41,21 +44,35 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box [lindex [[lindex $pins 0] getBoxes] 0]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setLocation [$box xMin] [$box yMin]
-      incr moved
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  $inst setLocation [$box xMin] [$box yMin]
+  incr moved
+  foreach region [$block getRegions] {
+    foreach area [$region getBoundaries] {
+      if {[$box xMin] >= [$area xMin] && [$box xMin] <= [$area xMax] && [$box yMin] >= [$area yMin] && [$box yMin] <= [$area yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr grouped
+      }
     }
   }
 }
-stage_log "port buffers: $moved started on their pins"
+stage_log "port buffers: $moved started on their pins, $grouped of them in placement regions"
 
 # Repair slew, capacitance and fanout, which also builds the scan enable's
 # buffer tree, then legalize and repair setup
 hook pre_repair
 repair_design
 detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Repair setup once more on the legalized cells, which legalization moved
+# away from where the first repair sized them. At the top this took the
+# prefix-sum engine's running sum from -67 to -20 ps.
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

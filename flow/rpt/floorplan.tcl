@@ -33,10 +33,15 @@ source $platform/openRoad/make_tracks.tcl
 # turn their cell rows towards the clock trunk in the middle channel
 set lane_x [snap_up $edge_inset $site_width]
 set column_top [expr {($height + $column) / 2}]
+set top_lane_y [expr {floor(($column_top - $lane_height) / $row_height) * $row_height}]
+
+# Step from lane to lane by whole rows, so that every channel between them
+# stays at or under its width
+set lane_pitch [expr {floor(($lane_height + $channel) / $row_height) * $row_height}]
 set keepouts {}
 foreach entry $lanes {
   lassign $entry index inst
-  set y [expr {floor(($column_top - ($index + 1) * $lane_height - $index * $channel) / $row_height) * $row_height}]
+  set y [expr {$top_lane_y - $index * $lane_pitch}]
   fix_macro $inst $lane_x $y [expr {$index % 2 ? "MX" : "R0"}]
   lappend keepouts [list [expr {$lane_x - $partition_halo}] [expr {$y - $partition_halo}] \
     [expr {$lane_x + $lane_width + $partition_halo}] [expr {$y + $lane_height + $partition_halo}]]
