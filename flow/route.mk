@@ -31,7 +31,7 @@ $$($(1)_ROUTE)/route.odb: $$($(1)_ROUTE)/inputs.sha256
 $$($(1)_FINAL)/inputs.sha256: $$($(1)_ROUTE)/route.odb FORCE
 	$$(call hash_inputs,$$@,$$< flow/finish.tcl scripts/merge_gds.py $$($(1)_STAGE_INPUTS),$$(VTS))
 
-$$($(1)_FINAL)/final.odb: $$($(1)_FINAL)/inputs.sha256
+$$($(1)_FINAL)/final.odb: $$($(1)_FINAL)/inputs.sha256 $$($(1)_GDS_BLOCKS)
 	@echo "finishing of $(1)"
 	$$(call layout,flow/finish.tcl,$$($(1)_FINAL)/finish.log,$$($(1)_STAGE_VARIABLES) \
 	  STAGE_IN=$$($(1)_ROUTE)/route.odb STAGE_OUT=$$($(1)_FINAL))
@@ -79,6 +79,8 @@ $$($(1)_HANDOFF)/handoff.done: $$($(1)_HANDOFF)/final.sha256
 	@cp $$($(1)_FINAL)/final.v $$($(1)_HANDOFF)/$(1).v
 	@cp $$($(1)_FINAL)/final.spef $$($(1)_HANDOFF)/$(1).spef
 	@touch $$@
+
+$$(addprefix $$($(1)_HANDOFF)/$(1),.lef _SS.lib _TT.lib _FF.lib .gds .v .spef): $$($(1)_HANDOFF)/handoff.done ;
 
 .PHONY: handoff-$(1)
 handoff-$(1): $$($(1)_HANDOFF)/handoff.done

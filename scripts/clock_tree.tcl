@@ -189,13 +189,16 @@ proc clock_arrivals {clock} {
   }
   set found {}
   foreach scene [sta::scenes] {
-    set corner [$scene name]
+    # OpenROAD lists scenes by name, the layout tool as objects
+    set corner [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^ICG} [get_property $cell ref_name]]} {
         continue
       }
-      with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+      sta::redirect_string_begin
+      report_arrival -scene $corner -digits 3 $pin
+      set text [sta::redirect_string_end]
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         continue
@@ -248,4 +251,69 @@ proc report_clock_tree {clock file insertion_limit skew_limit} {
   }
   close $out
   return $broken
+}
+
+# Measure a finished layout at both corners in one mode, when run on its
+# own with the layout named in the environment
+if {[info exists ::env(CLOCK_TREE_DEF)]} {
+  set script_dir [file dirname [file normalize [info script]]]
+  source $script_dir/../flow/lib/flow.tcl
+  source $script_dir/corners.tcl
+  set level $::env(LEVEL)
+  set mode $::env(CLOCK_TREE_MODE)
+  source $flow_dir/$level/clock.tcl
+
+  # Read the layout at both corners, its parasitics and the mode's constraints
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) [env_list LEVEL_LEFS]] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS) [env_list LEVEL_LIBS]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_CELL_LIBS) $::env(MACRO_LIBS) [env_list LEVEL_FAST_LIBS]] {
+    read_liberty -corner fast $lib
+  }
+  read_def $::env(CLOCK_TREE_DEF)
+  read_mode_constraints $mode
+  read_spef $::env(CLOCK_TREE_SPEF)
+
+  # Free test_mode in the shift mode, because the timer passes no edge
+  # through a clock gate whose test enable is held at 1, and the gated
+  # leaves would go unmeasured. The gates then pass the clock, as in silicon.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
+
+  # Find every register that the timer does not clock, since one left out
+  # would hide a late leaf. The spare flops stay off the tree until an ECO.
+  set clock [expr {$mode eq "shift" ? "test_clk" : "clk"}]
+  set arrivals [clock_arrivals $clock]
+  set broken 0
+  foreach corner {slow fast} {
+    set missing {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set name [get_full_name $pin]
+      if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]] || [string match spare_* $name]} {
+        continue
+      }
+      if {![dict exists $arrivals $corner $name]} {
+        lappend missing $name
+      }
+    }
+    if {[llength $missing] > 0} {
+      stage_log "clock $clock at the $corner corner: [llength $missing] registers have no arrival, such as [lrange $missing 0 3]"
+      incr broken
+    }
+  }
+
+  # Judge insertion and skew against the level's limits at both corners
+  set report $::env(CLOCK_TREE_REPORT)
+  incr broken [report_clock_tree $clock $report $clock_insertion_limit $clock_skew_limit]
+  if {$broken > 0} {
+    puts "clock_tree: FAIL $level $mode, $broken limits or sinks missed, see $report"
+    exit 1
+  }
+  puts "clock_tree: PASS $level $mode"
 }

@@ -1,7 +1,9 @@
 # Sign-off runs
 
 SIGNOFF_LEVELS := rpt_lane rpt_scatter rpt
+BUILD ?= build
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff
 
 # CI checks: each partition's bench runs where it stands in the top's testbench, and the
@@ -19,7 +21,7 @@ EARLY_$(1) ?= $$(call early_input,$(1))
 .PHONY: signoff-$(1) signoff-early-$(1) signoff-ci-$(1)
 signoff-$(1):
 	@echo "sign-off of $(1)"
-	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) --out $$(SIGNOFF_OUT)/$(1)
+	signoff run signoff/$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_FLAGS) --out $$(SIGNOFF_OUT)/$(1)
 
 signoff-early-$(1): $$(EARLY_$(1))
 	@echo "early sign-off of $(1) on $$<"
@@ -45,8 +47,28 @@ signoff-power-sources:
 
 signoff-rpt: signoff-power-sources
 
+# Whole sign-off: every level built to GDS from the sources, the partitions
+# first, then the sign-off command on each level, one at a time, and the
+# project's own checks. Every part runs, and the target fails at the end
+# when any part failed. The top reads the partitions' hand-off views.
+SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
+SIGNOFF_PARTS ?= $(addprefix signoff-,$(SIGNOFF_LEVELS)) fourstate $(addprefix check-,$(SIGNOFF_LEVELS)) \
+  $(addprefix clock-tree-,$(SIGNOFF_LEVELS))
+
 .PHONY: signoff signoff-early signoff-ci
-signoff: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff:
+	@failed=0; \
+	for part in $(SIGNOFF_BUILD) $(SIGNOFF_PARTS); do \
+	  echo "signoff part: $$part"; \
+	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
+	    echo "signoff result: PASS $$part"; \
+	  else \
+	    echo "signoff result: FAIL $$part"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
 signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 
@@ -69,3 +91,23 @@ ci-parts:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Clock tree measure of a finished level in both modes, insertion and skew at both corners
+define clock_tree_rules
+.PHONY: clock-tree-$(1)
+clock-tree-$(1):
+	@test -f $(BUILD)/$(1)/final/final.spef || { echo "clock_tree: FAIL $(1), no final layout in $(BUILD)/$(1)/final"; exit 1; }
+	@for mode in func shift; do \
+	  LEVEL=$(1) CLOCK_TREE_MODE=$$$$mode CLOCK_TREE_DEF=$(BUILD)/$(1)/final/final.def \
+	  CLOCK_TREE_SPEF=$(BUILD)/$(1)/final/final.spef CLOCK_TREE_REPORT=$(BUILD)/$(1)/final/clock_$$$$mode.rpt \
+	  LEVEL_SDC=$$(SDC_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) DONT_USE="$(DONT_USE)" \
+	  CELL_LIBS="$(call corner_libs,SS)" FAST_CELL_LIBS="$(call corner_libs,FF)" MACRO_LIBS="$(MACRO_LIBS)" \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)" \
+	  LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_FAST_LIBS="$$(call fast_views,$(1))" \
+	  openroad -no_init -exit scripts/clock_tree.tcl > $(BUILD)/$(1)/final/clock_$$$$mode.log 2>&1; \
+	  grep -h "^\[flow\] clock\|^clock_tree:" $(BUILD)/$(1)/final/clock_$$$$mode.log; \
+	  grep -q "^clock_tree: PASS" $(BUILD)/$(1)/final/clock_$$$$mode.log || exit 1; \
+	done
+endef
+
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call clock_tree_rules,$(level))))
