@@ -235,6 +235,56 @@ Layout runs
      - not run
      - 5.1 % of the top's rows (297.11 x 403.92 um)
      - 21:48, c0c8c0f
+   * - T11
+     - top
+     - placement
+     - -72.6
+     - -698.9
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T13
+     - top
+     - placement
+     - -67.3
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - RTL 80d2156, constraints a987240
+   * - T14
+     - top
+     - placement
+     - -20.1
+     - -49.7
+     - +44.9
+     - not run
+     - not run
+     - not recorded
+     - 2802975
+   * - T15
+     - top
+     - global route, failed
+     - -395.0 (clock tree)
+     - -121,964 (clock tree)
+     - +9.8 (clock tree)
+     - 1,053 tracks on 770 gcell edges, 380 % peak
+     - not run
+     - 2,588 um2 of own cells
+     - 2802975, routed partition views
+   * - T16
+     - top
+     - global route, failed
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2 tracks on 2 gcell edges, 240 % peak
+     - not run
+     - as T15
+     - trial outside the repository
    * - R1
      - lane
      - clock tree
@@ -495,7 +545,9 @@ Records
    * - Record
      - Runs
    * - Placement runs
-     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T9
+     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T14
+   * - Top clock tree and route
+     - T15, T16
    * - Lane clock tree
      - R1 to R4
    * - Lane floorplan

@@ -222,6 +222,29 @@ The layout check passes on T9 except for one rule that was added after it
 (faed412): the channel between lanes 1 and 2 is 12.15 um, against at most
 12 um. The aspect rule passes at 1:1.36.
 
+T11 to T14, channels and the second repair
+------------------------------------------
+
+Run T11 steps the lanes by whole rows, which brings the channel between lanes
+1 and 2 from 12.15 to 11.88 um (11.93 um at most to the scatter partition). It
+reached -72.6 ps (TNS -698.9 ps) on ``rsp_ready`` to ``u_response.count[2]``,
+because ``rsp_ready``'s port buffer was legalized 45 um out of the north-east
+region. In T13 a port buffer whose pin lies on a region joins that region's
+group (66 buffers), and the worst path became the prefix-sum engine's running
+sum at -67.3 ps. T14 (commit 2802975) repairs setup a second time after
+legalization and reaches -20.1 ps, TNS -49.7 ps, hold +44.9 ps. The layout
+check passes, with channels of 11.93 um at most and an aspect of 1:1.36. The
+lane (+47.5 ps) and the scatter partition (+42.8 ps) place as before with the
+second repair. The results do not depend on the thread count (4 and 8 threads
+gave -72.6 ps in T11).
+
+The worst path of T14 is ``u_prefix.running[7]`` to ``running[29]``, 24 cells
+of full adders and a carry chain, about 1,000 ps of logic against 915 ps. With
+the routed partition views the same netlist placed at -115.9 ps on that path
+(T15 in Top clock tree and route), so placement moves it by about 100 ps and
+layout does not close it. The fix is in the RTL (the sum split over two
+cycles), which has not been made yet.
+
 .. list-table::
    :header-rows: 1
 
@@ -249,6 +272,9 @@ The layout check passes on T9 except for one rule that was added after it
    * - T9
      - -41.7
      - ``hold_q[1]`` to lane 1
+   * - T14
+     - -20.1
+     - ``u_prefix.running[7]`` to ``running[29]``
 
 Not checked
 -----------
