@@ -45,8 +45,9 @@ The top's own tree has 10 levels for 2,414 sinks. Each partition's clock pin
 hangs on one BUFx24 at the root, and the partitions' own trees add 229 to
 260 ps (lane) and about 200 to 228 ps (scatter partition). The partitions'
 flops therefore arrive about 200 ps before the top's, over the 100 ps skew
-allowed across the levels, and the setup misses of the clock tree stage start
-there (first path ``rsp_ready`` to ``u_response.taken[5]``). The clock report
+allowed across the levels. The clock tree stage's worst setup path runs from
+``rsp_ready`` to ``u_response.taken[5]``, and its cause was not traced. The
+clock report
 printed "no clock arrivals found" at both corners and judged nothing, so the
 cross-level figures above come from the partitions' own reports. The fix is
 to balance the partitions' taps against their measured latency, or to cut the
