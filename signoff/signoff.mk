@@ -52,8 +52,8 @@ signoff-rpt: signoff-power-sources
 # project's own checks. Every part runs, and the target fails at the end
 # when any part failed. The top reads the partitions' hand-off views.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
-SIGNOFF_PARTS ?= $(addprefix signoff-,$(SIGNOFF_LEVELS)) fourstate $(addprefix check-,$(SIGNOFF_LEVELS)) \
-  $(addprefix clock-tree-,$(SIGNOFF_LEVELS))
+SIGNOFF_PARTS ?= $(addprefix signoff-,$(SIGNOFF_LEVELS)) fourstate scan flat-timing \
+  $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix clock-tree-,$(SIGNOFF_LEVELS))
 
 .PHONY: signoff signoff-early signoff-ci
 signoff:
