@@ -649,21 +649,23 @@ so about 250 ps of the 290 ps (estimate). The port budgets count from the mean
 clock arrival at the port registers, so the skew among port registers is part
 of each port budget.
 
-.. list-table:: Partition trees at the slow corner
+.. list-table:: Partition trees on their final layouts (``make clock-tree-LEVEL``, commit a6fdfb9)
    :header-rows: 1
 
    * - Level
-     - Run
      - Insertion (ps)
      - Skew (ps)
    * - lane
-     - L4b, at detailed route
-     - 234.1 to 264.5
-     - 30.4
+     - 214.4 to 237.4
+     - 22.9
    * - scatter
-     - R11, extracted
-     - 201.7 to 227.5
-     - 25.8
+     - 202.5 to 232.1
+     - 29.6
+
+The clock tree measure reads every clock pin of the final layout with its
+parasitics at both corners, in ``func`` and in ``shift``, and fails where the
+insertion or skew is over the level's share or a register has no clock
+arrival. The figures above hold in both modes.
 
 Both partitions stay inside their 300 ps and 50 ps. The partitions' trees use
 LVT buffers, because the lane's first tree of RVT buffers reached 312.6 to
@@ -672,10 +674,13 @@ registers' depth, because two register file clock pins on one register leaf
 gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). At the top,
 each partition's clock pin gets a buffer of its own on the root net, ahead of
 the top's register tree, because the partition's own tree adds 200 to 260 ps
-behind the pin. The top's tree has not been built yet, so the insertion and
-skew across the levels are not yet measured. They come from flat timing of
-the routed hierarchy, because the top's own clock report sees each partition
-only at its pin.
+behind the pin. The top's first tree (run T15) reached 481.9 to 505.1 ps over
+10 levels for its own 2,414 sinks, so the partitions' flops arrive about
+200 ps before the top's, over the 100 ps across the levels. The partitions'
+taps must be delayed to their measured latency, or the top's own tree cut to
+the 3 or 4 levels that its sinks need, and this is open. The insertion and
+skew across the levels come from flat timing of the routed hierarchy, because
+the top's own clock report sees each partition only at its pin.
 
 Reset
 -----
@@ -923,7 +928,9 @@ the specification's 1:1.3.
 The lanes are stacked in the west column, ``g_lane[0].u_lane`` at the north,
 and every second lane is mirrored (MX), so that lanes 1 and 2 turn their cell
 rows towards the clock trunk in the middle channel. The lane column is centred
-on the die, so the middle channel lies at mid-height beside the clock pins.
+on the die, so the middle channel lies at mid-height beside the clock pins,
+and the lanes are stepped by whole rows, so that every channel stays within
+12 um (11.88 um between lanes, 11.93 um at most to the scatter partition).
 The scatter partition is centred on the east edge and mirrored (MX), because
 its entry pins run from slot 0 at its south end and the lanes run from slot 0
 at the north. Upright, every lane's bus crossed the channel for 100 um or more
@@ -945,7 +952,8 @@ register missed by 100 ps and more.
 The command decoder and the rest of the hold logic are kept together in a
 region at the east end of the middle channel, level with the middle of the
 lanes' record and ``full_soon`` pins. Left free, their few cells spread over
-the whole die and ``stop`` crossed it twice (run T8).
+the whole die and ``stop`` crossed it twice (run T8). A port buffer whose pin
+lies on a region belongs to that region's group.
 
 The top's hold and ``in_ready`` registers are fixed by pin, each with its
 output inverter. Each ``hold_q[i]`` stands beside lane i's ``hold`` pin,
@@ -1004,15 +1012,23 @@ runs gives the failing paths. Utilization is by this document's definition.
      - +42.7 ps
    * - top
      - top-place-1, -86 ps
-     - T9 (c0c8c0f)
-     - 5.1 % of its own rows (2,354 of 45,842 um2)
-     - -41.7 ps, ``hold_q[1]`` to lane 1
+     - T14 (2802975)
+     - 5.1 % of its own rows in T9 (2,354 of 45,842 um2)
+     - -20.1 ps, the prefix-sum running sum
 
-The top's remaining misses at placement are ``hold_q[1]`` to lane 1's
-``hold`` (-41.7 ps), a response queue flop to ``scan_out[29]`` (-29.9 ps), the
-prefix-sum engine's 32-bit running sum (-22.2 ps) and ``in_cfg`` to
-``in_ready_q`` (-10.4 ps). In run T9 the channel between lanes 1 and 2 is
-12.15 um, over the specification's 12 um, and this is open.
+The top's worst path at placement is the prefix-sum engine's 32-bit running
+sum (``u_prefix.running[7]`` to ``running[29]``), 24 cells and about 1,000 ps
+of logic against 915 ps. Placement moves it by about 100 ps (-115.9 ps with
+the routed partition views in run T15), so it needs the sum split over two
+cycles in the RTL, which is open.
+
+The top does not route yet. Its global route stops at 380 % in the channel
+between lane 1 and the upper half of the scatter partition (run T15), because
+the scatter partition's entry pins span its 134 um height while the lanes'
+output pins span 16 to 388 um. Lane 0's bus falls about 100 um along that
+12 um channel. Layer settings alone leave 240 % there (run T16). A scatter
+outline or pin order whose entry pins face the lanes' pins is needed, and
+this is open.
 
 Routing layers
 ~~~~~~~~~~~~~~
