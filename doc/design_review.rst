@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review of the
-specification added five cases, and the layout work found one more fault in
+specification added five cases, and the layout work found two more faults in
 the plan's floorplan. Every row below gives the failing case, its severity,
 the fix that the specification now carries (or the reason for none) and the
 test or run that covers it. Testbench runs are named by their ``+test`` value
@@ -116,4 +116,9 @@ Layout review
      - The plan's lane of about 185 x 74 um, with both splitter tables on one shared channel and rows east of the macro row, can't route at 54 %. In the lane as first built (185.38 x 71.55 um) only 24.7 um of rows lie above the 46.8 um macros, every west-to-east net runs there on M2 or M4, and 828 nets must cross x = 99.2 um against 685 tracks, so global route fails (run R5). At 44 % it routes globally, but the 1,040 splitter nets that rise out of one channel mouth leave 2,921 detailed-route violations (run R7).
      - high
      - Each slot's prefix table faces its own splitter table and the counter tables face each other, so no channel takes both splitters. The rows over each channel mouth are cut, the macros are aligned to the routing tracks, and the height is set by the 898 nets that cross the worst cut. The lane is 172.69 x 83.97 um at 54 %, and the top's lane column grows to 371.88 um, which sets the die's height (Specification, Floorplan).
-     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. Run T9 places the top with the new lane on a die of 297.11 x 403.92 um (1:1.36) at -41.7 ps. Its channel between lanes 1 and 2 is 12.15 um, over 12 um, and the top's route is open.
+     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. Run T14 places the top with the new lane on a die of 297.11 x 403.92 um (1:1.36), with every channel within 12 um, at -20.1 ps.
+   * - 15
+     - The scatter partition's 1,280 entry pins span its 134 um height on the east side, while the lanes' output pins span 16 to 388 um of the die. Lane 0's bus must fall about 100 um to the scatter partition's slot 0 and 1 pins through the same 12 um channel as lane 1's bus, and the top's global route stops at 380 % there (run T15). With M6 and M7 at a 10 % capacity adjustment it still stops at 240 % (run T16).
+     - high
+     - None yet. The scatter partition needs an outline or a pin order whose entry pins face the lanes' pins (for example a taller, narrower outline at 50 %, or entry pins that follow the lanes' pin heights), which changes the plan's compact scatter outline.
+     - Open. The top's global and detailed route with no overflow.
