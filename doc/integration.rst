@@ -5,7 +5,7 @@ Cameron-RPT is delivered as one hard block (``rpt``) with its four lanes and
 its scatter partition already placed inside it. You place it with its long
 edges west and east, next to the read fabric on the west side. The write
 fabric is across the die to the east. The block is 297.11 x 403.92 um as
-last placed (run T9). It routes signals on M2 to M7 and carries its supply
+last placed (run T14). It routes signals on M2 to M7 and carries its supply
 straps on M8 and M9 over the whole die. What the ports do is given in the Interface specification, and the sizes
 and budgets behind them in the Specification.
 
