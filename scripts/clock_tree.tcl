@@ -178,6 +178,18 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Report of a pin's arrival as text. OpenROAD's with_output_to_variable
+# leaves the text empty, so its own redirect is taken there.
+proc arrival_text {corner pin} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {$text eq ""} {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 3 $pin
+    set text [sta::redirect_string_end]
+  }
+  return $text
+}
+
 # Clock arrival at every register and macro clock pin of a clock, per
 # corner, as the middle of the early and late arrival in ps
 proc clock_arrivals {clock} {
@@ -190,15 +202,15 @@ proc clock_arrivals {clock} {
   set found {}
   foreach scene [sta::scenes] {
     # OpenROAD lists scenes by name, the layout tool as objects
-    set corner [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+    if {[catch {$scene name} corner]} {
+      set corner $scene
+    }
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
       if {[regexp {^ICG} [get_property $cell ref_name]]} {
         continue
       }
-      sta::redirect_string_begin
-      report_arrival -scene $corner -digits 3 $pin
-      set text [sta::redirect_string_end]
+      set text [arrival_text $corner $pin]
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         continue
