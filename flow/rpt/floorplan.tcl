@@ -202,15 +202,11 @@ set_io_pin_constraint -pin_names [port_names rsp_*] -region top:$east_column-$wi
 set_io_pin_constraint -pin_names [concat [port_names test_mode] [port_names scan_*]] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_min_distance
 
-# Fix each lane's copy of the hold register beside the lane's hold pin,
-# since the lane spends 570 ps behind that pin. Fix the in_ready register
-# beside its port, and the lanes' copies of it beside that at the west end
-# of the middle channel. Their next state comes from the command decoder
-# through stop, and the lane spends only 220 ps behind its in_ready pin, so
-# the copies sit where stop arrives and drive the lanes across the cycle.
-# Copies beside the lanes' own pins missed by up to 260 ps on stop. Each
-# register is fixed with its output inverter. The database keeps the escapes
-# of the netlist's names.
+# Fix each lane's copies of the hold and in_ready registers beside the lane
+# pins that they drive, and the in_ready register beside its port, each with
+# its output inverter. The lane spends 570 ps behind its hold pin, so only a
+# short wire fits in front of it. The database keeps the escapes of the
+# netlist's names.
 set box [lindex [[lindex [[$block findBTerm in_ready] getBPins] 0] getBoxes] 0]
 set ready_x [to_um [$box xMin]]
 set ready_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -220,7 +216,10 @@ foreach inst [$block getInsts] {
   if {[regexp {^u_hold\.hold_q\\?\[([0-9]+)} $name -> index]} {
     fix_register $inst {*}[pin_center [[lindex $lanes $index 1] findITerm hold]]
     incr anchored
-  } elseif {[regexp {^u_hold\.in_ready_q(_lane)?} $name]} {
+  } elseif {[regexp {^u_hold\.in_ready_q_lane\\?\[([0-9]+)} $name -> index]} {
+    fix_register $inst {*}[pin_center [[lindex $lanes $index 1] findITerm in_ready]]
+    incr anchored
+  } elseif {[regexp {^u_hold\.in_ready_q} $name]} {
     fix_register $inst $ready_x $ready_y
     incr anchored
   }
