@@ -10,7 +10,7 @@ SIGNOFF_OUT ?= build/signoff
 # mutants run once, at the top, where every module stands
 SIGNOFF_CI_CHECKS_rpt_lane ?= lock,design,bench
 SIGNOFF_CI_CHECKS_rpt_scatter ?= lock,design,bench
-SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS_rpt ?= lock,design,bench,coverage,mutants
 
 # early input: the placed DEF where the flow made one, else the synthesized netlist
 early_input = $(firstword $(wildcard build/$(1)/place/place.def) build/$(1)/synth/netlist.v)
