@@ -1,0 +1,95 @@
+# Cameron-RPT
+
+Cameron-RPT is the range partitioner of a distributed-sort offload chip. It
+takes 16-byte pairs (a 64-bit key and a 64-bit row ID) eight per cycle from a
+1,024-bit valid/ready stream and sorts them into 256 buckets in two passes. The
+counting pass counts the pairs of every bucket, a prefix-sum engine turns the
+counts into base indices, and the scatter pass sends every pair with its output
+index to four credit-based write ports. Four lane partitions (two pairs per
+cycle each, six SRAM macros each) do the key transform, the lookup, the
+comparison and the counting. A scatter partition routes the pairs to the write
+ports, and the top holds the command decoder, the pipeline hold, the prefix-sum
+engine and the response stream. The design is built in ASAP7 for 1.06 GHz
+(943 ps) at the slow corner.
+
+![Top level as placed: four lanes in the west column, the scatter partition against the east edge](doc/layout/rpt_place.png)
+
+The design is not signed off. The status below lists what is met and what is
+open.
+
+## Targets and results
+
+Figures come from the runs named in the last column. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV derates and 10% on the SRAMs, hold at the
+fast corner. Figures that rest on the SRAMs' typical-only views are estimates.
+The run records are in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Counting throughput | at least 8.0 pairs per cycle | 8.000 | sign-off checks of commit 6660175, workload run |
+| Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same run |
+| Latency of a lone pair | at most 17 cycles | 11 | same run |
+| Line and branch coverage | 90% | 100% and 100% | same run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
+| Lane setup, routed | slack of 0 or more | +25.2 ps, hold +10.1 ps | lane final, 22:15, commit d52dd78 |
+| Scatter setup, routed | slack of 0 or more | -11.6 ps (TNS -73.1 ps), hold +4.2 ps | scatter final, 21:45, commit c79c6f6 |
+| Top setup, placed | within 47 ps of the period | -20.1 ps | top placement T14, `runs/` |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 233.5 to 264.3 ps, skew 30.7 ps; scatter 201.7 to 227.5 ps, skew 25.8 ps | routed partitions |
+| Lane utilization | 54% | 54.0% | lane placement, `make check-rpt_lane` |
+| Scatter utilization | 50% | 51.4% | scatter placement, `make check-rpt_scatter` |
+| SLVT share | at most 28% of cells | 0% at every level | layout checks |
+| Spare groups | within 30 um of any point | 25.3 um (lane), 25.7 um (scatter), 29.0 um (top) | layout checks |
+| Cells | about 111,000 placed | 113,000 placed (16,513 a lane, 33,000 scatter, 13,955 top) | layout checks of the placed levels |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not measured yet | |
+| Full sign-off | SIGNOFF PASS at every level | open | `signoff/pending` |
+
+## Status
+
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference
+model, the RTL of every unit, the self-checking testbench with its throughput
+figures, coverage and mutants, the constraints of every level and mode, the
+floorplans, placement of every level within the placement goal, the clock tree,
+routing and GDS of both partitions, the scan shift simulation and the four-state
+reset simulation.
+
+Open: the top's clock tree and routing (global route congests beside the
+scatter partition's entry pins), the scatter partition's last 11.6 ps of setup,
+whole sign-off runs and flat timing of the routed hierarchy, RTL freeze, and
+revision B. `doc/design_review.rst` lists each review finding with the run that
+covers it.
+
+## Building
+
+The flow needs the tools listed in `tools/README.rst`, OpenROAD (`openroad`,
+`sta`), KLayout, Verilator and Python 3, and the project's sign-off command,
+`signoff`, which judges every level. Only its `SIGNOFF PASS` counts as signed
+off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks, the lane through global placement with its layout checks and equivalence proof, and the early sign-off of every level |
+| `make place-LEVEL` | synthesis, floorplan and placement of `rpt_lane`, `rpt_scatter` or `rpt` |
+| `make final-LEVEL` | clock tree, routing, finishing and GDS |
+| `make handoff-LEVEL` | a partition's LEF, Liberty per corner, GDS, netlist and SPEF for the top |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level, and the project's own checks (scan shift, four-state reset, flat timing, layout checks) |
+| `make fourstate`, `make scan`, `make flat-timing` | the project's own simulations and flat timing |
+
+`build/` holds every product. A stage is redone only when the content of its
+inputs changes.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, package `rpt_pkg` |
+| `sim/` | simulation models of the SRAM macros and of the kit cells that the RTL instantiates |
+| `model/` | the reference model and the throughput cycle model |
+| `tb/` | the top-level testbench and the unit benches |
+| `tests/` | the four-state and scan shift simulations, and test inputs |
+| `constraints/` | SDC per level and mode |
+| `flow/` | the layout flow: a small Tcl library and setup, floorplan and clock files per level |
+| `tools/` | the tool command lines, the synthesis script and hooks |
+| `scripts/` | layout checks, clock tree measures, flat timing, pictures, the GDS merge |
+| `signoff/` | the sign-off configurations, the specification's limits and the pending list |
+| `doc/` | the specification, the interface, the design review and the integration notes |
+| `runs/` | the run table and the run records |
