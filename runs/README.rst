@@ -285,6 +285,16 @@ Layout runs
      - not run
      - as T15
      - trial outside the repository
+   * - T17
+     - top
+     - placement
+     - +29.4
+     - 0
+     - +46.7
+     - not run
+     - not run
+     - not recorded
+     - 3de6e51
    * - R1
      - lane
      - clock tree
@@ -440,21 +450,51 @@ Layout runs
      - finished, extracted
      - -11.6
      - -73.1
-     - not recorded
+     - +4.2
      - none
-     - not recorded
-     - not recorded
-     - before c79c6f6, no post-route repair
+     - 0
+     - 54.8 %
+     - flow of 48bcaba
    * - S2
      - scatter
      - finished, extracted
      - -4.2
      - -5.8
-     - +4.2 to +10.1
+     - +10.1
+     - none
+     - 0
+     - 55.7 %
+     - c79c6f6
+   * - P1
+     - lane
+     - finished, extracted
+     - +6.4
+     - 0
+     - +7.6
+     - none
+     - 0
+     - 58.7 %
+     - flow of 19a8b30
+   * - P2
+     - lane
+     - finished, extracted
+     - +25.3
+     - not recorded
+     - +8.4
      - none
      - not recorded
      - not recorded
-     - c79c6f6
+     - 48bcaba
+   * - P3
+     - lane
+     - sign-off
+     - +25.3 (+28.5 at sign-off)
+     - 0
+     - +10.2 (+8.8 at sign-off)
+     - 348 tracks over derated capacity
+     - 0
+     - 58.1 %
+     - 21:43, e17c103, flow of d52dd78
    * - L1
      - lane
      - global route, failed
@@ -508,7 +548,9 @@ Layout runs
 
 The utilization of a routed or clock-tree run counts the tree, hold and repair
 buffers, so it is higher than the same layout's placed figure. DRC is the
-router's violation count, except in R9, where it is the sign-off DRC item.
+router's violation count after filling, except in R9, where it is the
+sign-off DRC item. Overflow is the global router's count of tracks over the
+derated capacity; "none" means that no gcell edge was short of real tracks.
 
 Verification runs
 -----------------
@@ -545,7 +587,7 @@ Records
    * - Record
      - Runs
    * - Placement runs
-     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T14
+     - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T17
    * - Top clock tree and route
      - T15, T16
    * - Lane clock tree
@@ -554,5 +596,7 @@ Records
      - R5, R7, R8-2 to R8-5, L1 to L4b
    * - Scatter partition route and sign-off
      - R6, R9, R10, R11, S1, S2
+   * - Lane route and sign-off
+     - P1, P2, P3
    * - Mutant runs
      - mutants-1 and mutants-2
