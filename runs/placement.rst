@@ -238,6 +238,12 @@ lane (+47.5 ps) and the scatter partition (+42.8 ps) place as before with the
 second repair. The results do not depend on the thread count (4 and 8 threads
 gave -72.6 ps in T11).
 
+Run T17 (commit 3de6e51) fixed each lane's ``in_ready`` copy beside the
+lane's own ``in_ready`` pin again, with T14's other changes kept. With the
+control region and the second repair in place, the copies no longer miss on
+``stop``, and the top placed at +29.4 ps (TNS 0, hold +46.7 ps), worst path
+``u_prefix.running[15]`` to ``running[31]``.
+
 The worst path of T14 is ``u_prefix.running[7]`` to ``running[29]``, 24 cells
 of full adders and a carry chain, about 1,000 ps of logic against 915 ps. With
 the routed partition views the same netlist placed at -115.9 ps on that path
@@ -275,6 +281,9 @@ cycles), which has not been made yet.
    * - T14
      - -20.1
      - ``u_prefix.running[7]`` to ``running[29]``
+   * - T17
+     - +29.4
+     - ``u_prefix.running[15]`` to ``running[31]``
 
 Not checked
 -----------
