@@ -956,13 +956,14 @@ the whole die and ``stop`` crossed it twice (run T8). A port buffer whose pin
 lies on a region belongs to that region's group.
 
 The top's hold and ``in_ready`` registers are fixed by pin, each with its
-output inverter. Each ``hold_q[i]`` stands beside lane i's ``hold`` pin,
-because the lane spends 570 ps behind that pin. ``in_ready_q`` stands beside
-its port, and the four ``in_ready_q_lane`` copies beside it at the west end of
-the middle channel. Their next state comes from the command decoder through
-``stop``, and a lane spends only 220 ps behind its ``in_ready`` pin, so the
-copies sit where ``stop`` arrives and drive the lanes across the cycle. Copies
-beside the lanes' own pins missed by up to 260 ps on ``stop``.
+output inverter, because each drives one pin. Each ``hold_q[i]`` stands beside
+lane i's ``hold`` pin, because the lane spends 570 ps behind that pin, and each
+``in_ready_q_lane[i]`` beside lane i's ``in_ready`` pin. ``in_ready_q`` stands
+beside its port. The copies' next state comes from the command decoder through
+``stop``, which reaches them in time only with the command decoder and hold
+logic in their region and setup repaired a second time after legalization.
+Before that, copies at the lanes' pins missed by up to 260 ps on ``stop``
+(runs T3 to T8).
 
 .. list-table::
    :header-rows: 1
@@ -1012,15 +1013,15 @@ runs gives the failing paths. Utilization is by this document's definition.
      - +42.7 ps
    * - top
      - top-place-1, -86 ps
-     - T14 (2802975)
+     - T17 (3de6e51)
      - 5.1 % of its own rows in T9 (2,354 of 45,842 um2)
-     - -20.1 ps, the prefix-sum running sum
+     - +29.4 ps
 
 The top's worst path at placement is the prefix-sum engine's 32-bit running
-sum (``u_prefix.running[7]`` to ``running[29]``), 24 cells and about 1,000 ps
-of logic against 915 ps. Placement moves it by about 100 ps (-115.9 ps with
-the routed partition views in run T15), so it needs the sum split over two
-cycles in the RTL, which is open.
+sum (``u_prefix.running[15]`` to ``running[31]`` in T17), 24 cells and about
+1,000 ps of logic against 915 ps. Placement moves it by about 100 ps (-20.1 ps
+in T14, -115.9 ps with the routed partition views in T15), so the sum should
+be split over two cycles in the RTL, which is open.
 
 The top does not route yet. Its global route stops at 380 % in the channel
 between lane 1 and the upper half of the scatter partition (run T15), because
@@ -1129,8 +1130,12 @@ of 6 adds to each lane, and the clock trunk (0.75 mW) in the top.
 The grid is sized for 150 mW, which leaves 23 % above this estimate for the
 clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
 214 mA per rail, or 1.8 uA per um2 over the die of 297.11 x 403.92 um. The
-measured power and drop will come from the sign-off power and ir checks on the
-testbench's workload run.
+measured power and drop come from the sign-off power and ir checks on the
+testbench's activity. The lane's sign-off (run P3) measured 50.9 mW, about
+twice the 26.1 mW estimated here, and its ir check passed. The scatter
+partition and the top have not been measured yet. If they come out as far
+above their estimates, the design draws well over 150 mW, and the top's grid
+and bump currents must be derived again from the measured figures.
 
 Bump array
 ~~~~~~~~~~
