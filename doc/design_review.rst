@@ -55,12 +55,12 @@ Plan review
      - Six macros in one row in a 165 x 68 um lane leave no room for the pin channels of their 1,400 pins on M4, and the cells are squeezed to about 81 % before the hold buffers on the SRAM inputs.
      - high
      - Macros in pairs facing each other across shared pin channels sized from their escaping nets, utilization measured over the placeable rows, and an allowance for hold buffers. After finding 14 the lane is 172.69 x 83.97 um (Specification, Floorplan, Lane).
-     - Run L4, at 54.9 % placed by the layout check, with no gcell edge short of tracks in global route and 0 detailed-route violations. L4b (6cb07ef) gives the same route with setup +3.0 ps and hold +7.6 ps. Finishing and sign-off of the lane are open.
+     - Run L4, at 54.9 % placed by the layout check, with no gcell edge short of tracks in global route and 0 detailed-route violations. L4b (6cb07ef) gives the same route with setup +3.0 ps and hold +7.6 ps. The finished lane (P3) passes 27 sign-off checks, routing and DRC among them, and fails only the record of figures.
    * - 8
      - A scatter outline of 55 x 110 um holds its window and port registers (about 2,400 um2) and crossbar (about 1,700 um2) at 67 %, not 50 %.
      - high
      - The outline is sized from the synthesized scan netlist and the port buffers at 50 %, 80.46 x 134.46 um (Specification, Floorplan).
-     - Runs scatter-place-2 (51.3 %) and scatter-place-3 (51.1 %). R6 and R11 route without overflow and with 0 detailed-route violations, and the sign-off run R9 passed placement, routing, DRC and LVS on R6. Setup (-21.1 ps in R11) is open.
+     - Runs scatter-place-2 (51.3 %) and scatter-place-3 (51.1 %). R6, R11, S1 and S2 route without overflow and with 0 detailed-route violations, and the sign-off run R9 passed placement, routing, DRC and LVS on R6. Setup (-4.2 ps in S2) is open.
 
 Specification review
 --------------------
@@ -116,7 +116,7 @@ Layout review
      - The plan's lane of about 185 x 74 um, with both splitter tables on one shared channel and rows east of the macro row, can't route at 54 %. In the lane as first built (185.38 x 71.55 um) only 24.7 um of rows lie above the 46.8 um macros, every west-to-east net runs there on M2 or M4, and 828 nets must cross x = 99.2 um against 685 tracks, so global route fails (run R5). At 44 % it routes globally, but the 1,040 splitter nets that rise out of one channel mouth leave 2,921 detailed-route violations (run R7).
      - high
      - Each slot's prefix table faces its own splitter table and the counter tables face each other, so no channel takes both splitters. The rows over each channel mouth are cut, the macros are aligned to the routing tracks, and the height is set by the 898 nets that cross the worst cut. The lane is 172.69 x 83.97 um at 54 %, and the top's lane column grows to 371.88 um, which sets the die's height (Specification, Floorplan).
-     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. Run T14 places the top with the new lane on a die of 297.11 x 403.92 um (1:1.36), with every channel within 12 um, at -20.1 ps.
+     - Runs L1 to L4 and L4b: no gcell edge short of tracks and 0 detailed-route violations at 54.9 % and 54.5 % placed. Runs T14 and T17 place the top with the new lane on a die of 297.11 x 403.92 um (1:1.36), with every channel within 12 um, at -20.1 ps and +29.4 ps.
    * - 15
      - The scatter partition's 1,280 entry pins span its 134 um height on the east side, while the lanes' output pins span 16 to 388 um of the die. Lane 0's bus must fall about 100 um to the scatter partition's slot 0 and 1 pins through the same 12 um channel as lane 1's bus, and the top's global route stops at 380 % there (run T15). With M6 and M7 at a 10 % capacity adjustment it still stops at 240 % (run T16).
      - high
