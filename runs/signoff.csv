@@ -1,0 +1,16 @@
+name,figure,value
+rpt_lane,bench_count_pairs_per_cycle,8
+rpt_lane,bench_idle_latency_cycles,11
+rpt_lane,bench_scatter_pairs_per_cycle,6.533
+rpt_lane,cell_area_um2,3478.39
+rpt_lane,core_area_um2,7273.79
+rpt_lane,die_area_um2,14500.9
+rpt_lane,excepted_endpoints,0
+rpt_lane,exceptions,4
+rpt_lane,hold_slack_ns,0.008467
+rpt_lane,period_ns,0.943
+rpt_lane,power_mw,50.7986
+rpt_lane,setup_slack_ns,0.025749
+rpt_lane,synth_cells,15553
+rpt_lane,timed_endpoints,26634
+rpt_lane,wire_length_um,254303
