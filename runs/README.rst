@@ -455,7 +455,7 @@ Layout runs
      - 0
      - 54.8 %
      - flow of 48bcaba
-   * - S2
+   * - S-trial
      - scatter
      - finished, extracted
      - -4.2
@@ -464,7 +464,17 @@ Layout runs
      - none
      - 0
      - 55.7 %
-     - c79c6f6
+     - trial before c79c6f6
+   * - S2
+     - scatter
+     - finished, extracted
+     - +0.1
+     - 0
+     - +10.1
+     - 1,460 tracks over derated capacity, none short
+     - 0
+     - 55.7 % (6,018 of 10,811 um2)
+     - 22:31, c79c6f6
    * - P1
      - lane
      - finished, extracted
@@ -495,6 +505,26 @@ Layout runs
      - 0
      - 58.1 %
      - 21:43, e17c103, flow of d52dd78
+   * - P4, P5
+     - lane
+     - finished, extracted
+     - +25.2
+     - 0
+     - +10.1
+     - 348 tracks over derated capacity, none short
+     - 0
+     - 58.1 % (3,505 of 6,037 um2)
+     - 22:24, a6fdfb9 and cda7edb
+   * - P5 sign-off
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +25.7
+     - 0
+     - +8.5
+     - none
+     - passed
+     - 3,478 um2 of cells
+     - 22:25, checkout 3de6e51, layout of cda7edb
    * - L1
      - lane
      - global route, failed
@@ -548,7 +578,7 @@ Layout runs
 
 The utilization of a routed or clock-tree run counts the tree, hold and repair
 buffers, so it is higher than the same layout's placed figure. DRC is the
-router's violation count after filling, except in R9, where it is the
+router's violation count after filling, except in the sign-off rows, where it is the
 sign-off DRC item. Overflow is the global router's count of tracks over the
 derated capacity; "none" means that no gcell edge was short of real tracks.
 
@@ -595,8 +625,13 @@ Records
    * - Lane floorplan
      - R5, R7, R8-2 to R8-5, L1 to L4b
    * - Scatter partition route and sign-off
-     - R6, R9, R10, R11, S1, S2
+     - R6, R9, R10, R11, S1, S-trial, S2
    * - Lane route and sign-off
-     - P1, P2, P3
+     - P1 to P5
    * - Mutant runs
      - mutants-1 and mutants-2
+
+The sign-off command's own report of each signed-off level is kept in
+``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last
+recorded sign-off run of each level, against which every later run is
+checked.

@@ -1,7 +1,7 @@
 Lane route and sign-off
 =======================
 
-Runs P1 to P3 took the lane of the revised floorplan (172.69 x 83.97 um)
+Runs P1 to P5 took the lane of the revised floorplan (172.69 x 83.97 um)
 from synthesis to its hand-off views in the main build tree, with 4 threads,
 side by side with the scatter partition. Each took about 5 minutes.
 
@@ -87,3 +87,50 @@ Sign-off gives setup +28.5 ps and hold +8.8 ps, with 26,634 timed endpoints
 and a power of 50.9 mW from the testbench's activity. A second run with
 ``--record`` writes the lane's row into ``runs/signoff.csv``, which the record
 check compares every later run with.
+
+P4, P5 and the passing sign-off
+-------------------------------
+
+P4 (a6fdfb9) and P5 (cda7edb) added the scan flops' sizing of c79c6f6 and gave
+the same figures: setup +25.2 ps, TNS 0, hold +10.1 ps in both modes, 0 router
+and antenna violations, 58.1 % (3,505 of 6,037 um2), an insertion of 214.4 to
+237.3 ps and a skew of 22.9 ps at the slow corner, in about 8 minutes from
+synthesis to hand-off. P4's clock reports came out empty, because the clock
+tree measure, changed to run in OpenROAD, read no arrivals in the layout tool.
+Commit cda7edb fixes that, and P5 repeats P4 with the reports.
+
+The sign-off of P5 with ``--record`` (checkout of 3de6e51, 22:25, about
+11 minutes on 4 cores) gives SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 176 s
+   PASS  ir           2 of 2 items passed, 497 s
+   PASS  drc          3 of 3 items passed, 640 s
+   figures: ... cell_area_um2=3478.4 ... power_mw=50.799 ... setup_slack_ns=0.025749 hold_slack_ns=0.008467 ...
+   SIGNOFF PASS rpt_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+   * - P3 (21:43)
+     - FAIL, record only
+     - +28.5
+     - +8.8
+     - 50.9
+   * - P5 (22:25)
+     - PASS
+     - +25.7
+     - +8.5
+     - 50.8
+
+The sign-off's hold of +8.5 ps is below the flow's +10.1 ps. The timing of the
+SRAM paths, the power and the IR drop rest on the macros' typical-only views
+and are estimates. DRC ran on 36 of the lane's 162 windows, and 12,426 markers
+in 10 rules that stock blocks also break were not judged. The full report is
+kept in ``runs/signoff/``.

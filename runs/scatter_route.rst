@@ -135,8 +135,8 @@ extraction (``clknet_leaf_2_clk`` to ``clkbuf_2_2_0_clk``: 29.5 ps estimated,
 assumed. One gated clock net (``clknet_0__06502_``) was also routed 7 fF
 longer than its global route.
 
-S1 and S2, repair on extracted wires
-------------------------------------
+S1, S-trial and S2, repair on extracted wires
+---------------------------------------------
 
 The fix is a repair of setup, hold and limits on extracted wires after
 detailed routing, with the changes routed again. Scan flops were also left
@@ -157,18 +157,82 @@ the post-route repair moved hold from +8.4 to +10.2 ps.
      - -11.6
      - -73.1
      - +4.2
-   * - S2
-     - both (c79c6f6)
+   * - S-trial
+     - both, trial
      - -4.2
      - -5.8
      - +10.1
+   * - S2
+     - both, the flow of c79c6f6
+     - +0.1
+     - 0
+     - +10.1
 
-In S2, 811 of the 6,494 flops are upsized. The worst path is
+In S-trial, 811 of the 6,494 flops are upsized. The worst path is
 ``g_port[0]``'s ``index_high_q[2]`` to ``wr_index[6]``: the SDFHx2's QN takes
 108 ps and an INVx1 driving 14.2 fF another 106 ps before the port buffer,
 because the write port registers stand far from their east-edge pins. Both
-runs end with 0 router violations, at 54.8 % (S1) and 55.7 % (S2) after
-routing, and S2's hold is +10.1 ps in both modes.
+runs end with 0 router violations, at 54.8 % (S1) and 55.7 % (S-trial) after
+routing, and S-trial's hold is +10.1 ps in both modes.
+
+Run S2 repeated the flow of c79c6f6 from synthesis in the main build tree, in
+about 35 minutes. Global route and its repair left -76.7 ps (TNS -1,111 ps) on
+the write port registers to the ``wr_data`` pins. Detailed route took 25
+iterations and 27 minutes (117 violations at iteration 22, 0 at the end).
+Extracted right after routing, setup was -224.8 ps (TNS -456 ps), and the
+repair on extracted wires took three rounds (-224.8, -64.9, +1.2 ps). The
+finished layout meets setup by +0.1 ps with hold +10.1 ps in both modes, 0
+router and antenna violations, 55.7 % (6,018 of 10,811 um2), an insertion of
+195.4 to 228.2 ps and a skew of 32.8 ps at the slow corner. Its hand-off views
+were written at 22:31.
+
+Its ten worst paths all run from write port registers to ``wr_data`` and
+``wr_index`` pins. The register's QN drives 15 to 45 fF of wire to the output
+inverter and port buffer at the east edge:
+
+.. code-block:: text
+
+   g_port[0].u_write_port.wr_data[27]: QN 129.5 ps into 23 fF,
+   INVx3 87.9 ps into 15.1 fF, port buffer 60.7 ps
+
+The output budget leaves 300 ps after the mean clock arrival, and these
+registers are clocked 5 to 40 ps after the mean. A placement region for the
+write ports along the east edge, beside their pins, would give the margin
+back, and has not been tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS, fast (ps)
+     - Router DRC
+     - Utilization
+   * - R11
+     - -21.1
+     - -44.9
+     - +4.7
+     - 0
+     - 57.6 %
+   * - S1
+     - -11.6
+     - -73.1
+     - +4.2
+     - 0
+     - 54.8 %
+   * - S-trial
+     - -4.2
+     - -5.8
+     - +10.1
+     - 0
+     - 55.7 %
+   * - S2
+     - +0.1
+     - 0
+     - +10.1
+     - 0
+     - 55.7 %
 
 Budget of the lane-to-scatter transfer
 --------------------------------------
@@ -179,4 +243,6 @@ launching side's 150 ps by 101 to 105 ps. Commit a987240 gives the launching
 side 250 ps (output delay 665 ps) and the receiving side 515 ps (input delay
 400 ps), still above the 350 ps of the window's enable logic.
 
-Not run: a whole sign-off on a layout after R6.
+Not run: a whole sign-off on a layout after R6. The scatter partition's
+margin of +0.1 ps leaves nothing for the difference between the flow's
+timing and sign-off's.
