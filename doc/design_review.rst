@@ -55,12 +55,12 @@ Plan review
      - Six macros in one row in a 165 x 68 um lane leave no room for the pin channels of their 1,400 pins on M4, and the cells are squeezed to about 81 % before the hold buffers on the SRAM inputs.
      - high
      - Macros in pairs facing each other across shared pin channels sized from their escaping nets, utilization measured over the placeable rows, and an allowance for hold buffers. After finding 14 the lane is 172.69 x 83.97 um (Specification, Floorplan, Lane).
-     - Run L4, at 54.9 % placed by the layout check, with no gcell edge short of tracks in global route and 0 detailed-route violations. L4b (6cb07ef) gives the same route with setup +3.0 ps and hold +7.6 ps. The finished lane (P3) passes 27 sign-off checks, routing and DRC among them, and fails only the record of figures.
+     - Run L4, at 54.9 % placed by the layout check, with no gcell edge short of tracks in global route and 0 detailed-route violations. L4b (6cb07ef) gives the same route with setup +3.0 ps and hold +7.6 ps. The finished lane (P5) signs off (SIGNOFF PASS, routing and DRC among the 27 checks).
    * - 8
      - A scatter outline of 55 x 110 um holds its window and port registers (about 2,400 um2) and crossbar (about 1,700 um2) at 67 %, not 50 %.
      - high
      - The outline is sized from the synthesized scan netlist and the port buffers at 50 %, 80.46 x 134.46 um (Specification, Floorplan).
-     - Runs scatter-place-2 (51.3 %) and scatter-place-3 (51.1 %). R6, R11, S1 and S2 route without overflow and with 0 detailed-route violations, and the sign-off run R9 passed placement, routing, DRC and LVS on R6. Setup (-4.2 ps in S2) is open.
+     - Runs scatter-place-2 (51.3 %) and scatter-place-3 (51.1 %). R6, R11, S1 and S2 route with no gcell edge short of tracks and with 0 detailed-route violations, and the sign-off run R9 passed placement, routing, DRC and LVS on R6. S2 meets setup by +0.1 ps. A sign-off run on S2 is open.
 
 Specification review
 --------------------

@@ -649,18 +649,21 @@ so about 250 ps of the 290 ps (estimate). The port budgets count from the mean
 clock arrival at the port registers, so the skew among port registers is part
 of each port budget.
 
-.. list-table:: Partition trees on their final layouts (``make clock-tree-LEVEL``, commit a6fdfb9)
+.. list-table:: Partition trees on their final layouts (``make clock-tree-LEVEL``)
    :header-rows: 1
 
    * - Level
+     - Run
      - Insertion (ps)
      - Skew (ps)
    * - lane
+     - P5
      - 214.4 to 237.4
      - 22.9
    * - scatter
-     - 202.5 to 232.1
-     - 29.6
+     - S2
+     - 195.3 to 228.2
+     - 32.8
 
 The clock tree measure reads every clock pin of the final layout with its
 parasitics at both corners, in ``func`` and in ``shift``, and fails where the
@@ -1131,7 +1134,7 @@ The grid is sized for 150 mW, which leaves 23 % above this estimate for the
 clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
 214 mA per rail, or 1.8 uA per um2 over the die of 297.11 x 403.92 um. The
 measured power and drop come from the sign-off power and ir checks on the
-testbench's activity. The lane's sign-off (run P3) measured 50.9 mW, about
+testbench's activity. The lane's sign-off (run P5) measured 50.8 mW, about
 twice the 26.1 mW estimated here, and its ir check passed. The scatter
 partition and the top have not been measured yet. If they come out as far
 above their estimates, the design draws well over 150 mW, and the top's grid
