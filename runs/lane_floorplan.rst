@@ -167,6 +167,7 @@ synthesis:
 Global route of L4 still counts 419 tracks over the derated capacity on 384
 gcell edges (464 on 442 in L4b), none of them short of real tracks.
 
-Not run on this floorplan: finishing, extraction-based sign-off and the top
-with the new lane outline. The lane column of the top grows from 322.2 um to
-4 x 83.97 + 3 x 12 = 371.9 um.
+The lane column of the top grows from 322.2 um to 4 x 83.97 + 3 x 12 =
+371.88 um. The finished lane and its sign-off on this floorplan are in Lane
+route and sign-off, and the top with the new outline in Placement runs (T1 to
+T17).

@@ -291,4 +291,5 @@ Not checked
 Placement slack uses ideal clocks, so these runs say nothing of the skew
 between the top's hold and ``in_ready`` copies and the lane registers that
 they feed. The top's runs read the partitions' placed timing views, not the
-routed ones. The top has not been through the clock tree or routing.
+routed ones. The top's first clock tree and route are in Top clock tree and
+route.
