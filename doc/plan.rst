@@ -896,9 +896,11 @@ Setup is at the slow corner and hold at the fast corner, at the end of
 detailed routing. L4 missed on the lane FIFO's output registers to the
 ``out_entry`` pins. L4b adds the lane FIFO's head select, the launching budget
 of 250 ps (Port budgets) and port buffering at placement, and meets setup. Its
-hold slack is below the 10 ps that repair aims for. The layout check passes on the placement of L4 (four scan chains
-of 1,475 flops, ten spare groups within 26.1 um of every row point). The lane
-has not yet been finished, extracted and signed off on this floorplan.
+hold slack is below the 10 ps that repair aims for, which the repair on
+extracted wires after routing restores (+10.1 ps in run P5). The layout check
+passes on the placement of L4 (four scan chains of 1,475 flops, ten spare
+groups within 26.1 um of every row point). The finished lane of this
+floorplan signs off (run P5: SIGNOFF PASS, setup +25.7 ps, hold +8.5 ps).
 
 Scatter partition
 ~~~~~~~~~~~~~~~~~
