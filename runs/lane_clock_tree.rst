@@ -9,14 +9,14 @@ must keep its own insertion at or under 300 ps and its skew at or under 50 ps
 R1, insertion over the partition's share
 ----------------------------------------
 
-A tree of RVT buffers in clusters of 24 gave a latency of 312.6 to 327.4 ps
-(CTS-0901), over the 300 ps share. The tree had nine levels for 5,887 sinks.
+A tree of RVT buffers in clusters of 24 gave a latency of 312.6 to 327.4 ps,
+over the 300 ps share. The tree had nine levels for 5,887 sinks.
 The next runs used LVT buffers (BUFx8 to BUFx24) and clusters of 32.
 
 R2, hold repair with the test pins free
 ---------------------------------------
 
-Hold repair inserted 3,599 buffers, hit its cap (RSZ-0508) and left hold at
+Hold repair inserted 3,599 buffers, hit its cap and left hold at
 -47 ps. With ``scan_en`` free at 943 ps, its 5,887 SE pins and every input port
 counted as hold endpoints, although ``scan_en`` is a constant in both sign-off
 modes. Hold is now repaired in the functional mode with the test pins held,

@@ -9,13 +9,9 @@ R5, global route fails
 ----------------------
 
 Run R5 took the lane of the clock-tree runs (185.38 x 71.55 um, 54.5 % placed,
-57.6 % with the tree) into global route, which stopped:
-
-.. code-block:: text
-
-   [WARNING GRT-1285] 1036 nets must cross the edge of the area from (74.1, 0.0)
-   to (99.2, 41.0) um, but at these settings the router counts 852 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+57.6 % with the tree) into global route. The router counted 1,036 nets that
+must cross the edge of the splitter channel from (74.1, 0.0) to
+(99.2, 41.0) um against 852 tracks, and stopped with congestion.
 
 With a smaller capacity adjustment on M3 and M5 that cut passed, and the next
 one failed: 828 nets must cross x = 99.2 um from y = 0 to 71.5 um against 685

@@ -37,11 +37,8 @@ scatter partition of 21:19), with ``PARTITION_VIEWS=views`` in
 Clock tree
 ----------
 
-.. code-block:: text
-
-   CTS-0901: Latency 481.9 - 505.1 ps, skew 23.2 ps
-
-The top's own tree has 10 levels for 2,414 sinks. Each partition's clock pin
+The tree builder reported a latency of 481.9 to 505.1 ps and a skew of
+23.2 ps. The top's own tree has 10 levels for 2,414 sinks. Each partition's clock pin
 hangs on one BUFx24 at the root, and the partitions' own trees add 229 to
 260 ps (lane) and about 200 to 228 ps (scatter partition). The partitions'
 flops therefore arrive about 200 ps before the top's, over the 100 ps skew
@@ -56,12 +53,8 @@ top's tree to the 3 or 4 levels that 2,414 sinks need. Neither has been made.
 Global route
 ------------
 
-.. code-block:: text
-
-   3% of the die asks for more than detailed routing can fill, up to 380% near
-   (200.6, 256.5) um
-
-Of the 17,584 congested gcell edges in the congestion report, 3,929 lie in
+Global route stopped with 3 % of the die asking for more tracks than detailed
+routing can fill, up to 380 % near (200.6, 256.5) um. Of the 17,584 congested gcell edges in the congestion report, 3,929 lie in
 x 180 to 220 um, y 220 to 300 um. That is the channel between lane 1 and the
 upper half of the scatter partition, and the scatter partition's north-west
 corner. The scatter partition's 1,280 entry pins span its 134 um height, while
@@ -73,7 +66,7 @@ north-east region.
 Run T16 repeated the global route on the same clock tree with M6 and M7 at a
 10 % capacity adjustment, on a copy of the route script outside the
 repository. The overflow fell to 2 tracks on 2 gcell edges, but the router
-still stopped (GRT-0232) with 240 % near (200.6, 253.1) um, and 1,132
+still stopped, with 240 % near (200.6, 253.1) um, and 1,132
 congested gcells lie in x 180 to 200 um, y 240 to 260 um. Layer settings alone
 do not close it. A scatter outline whose entry pins face the lanes' pins, for
 example a taller and narrower one, or entry pins that follow the lanes' pin
