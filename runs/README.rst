@@ -293,8 +293,18 @@ Layout runs
      - +46.7
      - not run
      - not run
-     - not recorded
+     - 4.9 % of the top's rows (2,240 of 45,842 um2)
      - 3de6e51
+   * - T18
+     - top
+     - global route, failed
+     - -270.2 (global route)
+     - -238,785 (global route)
+     - -6.1 (global route)
+     - 1,143 tracks on 937 gcell edges, 314 % peak after repair
+     - not run
+     - 5.7 % of the top's rows after the tree
+     - partitions rebuilt with the rules of a6fdfb9
    * - R1
      - lane
      - clock tree
@@ -619,7 +629,7 @@ Records
    * - Placement runs
      - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T17
    * - Top clock tree and route
-     - T15, T16
+     - T15, T16, T18
    * - Lane clock tree
      - R1 to R4
    * - Lane floorplan

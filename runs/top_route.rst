@@ -72,4 +72,44 @@ do not close it. A scatter outline whose entry pins face the lanes' pins, for
 example a taller and narrower one, or entry pins that follow the lanes' pin
 heights, is needed, and neither has been tried.
 
+T18, on partitions rebuilt from their rules
+-------------------------------------------
+
+Run T18 rebuilt both partitions to their hand-off views with the rules of
+a6fdfb9 (lane +25.2 ps and +10.1 ps, scatter partition +0.1 ps and +10.1 ps)
+and took the top of 3de6e51 on them as far as global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+   * - placement
+     - -25.4 (``u_prefix.port_stage[9]`` to ``scan_out[25]``)
+     - -39.1
+     - +47.6 (slow)
+     - not run
+   * - clock tree
+     - -324.3 (``in_cfg`` to ``u_hold.in_ready_q_lane[0]``)
+     - -92,548
+     - +10.0 (fast)
+     - not run
+   * - global route
+     - -270.2
+     - -238,785
+     - -6.1 (fast)
+     - 1,143 tracks on 937 gcell edges, then 314 % near (200.6, 257.6) um after repair
+
+The tree builder reported 455.6 to 509.7 ps with a skew of 54.1 ps, and the
+clock tree measure, which now reads the top's layout, found 865.7 to
+1,076.7 ps with a skew of 211.0 ps over the top's 2,419 sinks at the slow
+corner (400.3 to 482.1 ps, 81.8 ps at the fast corner), against 590 ps and
+100 ps, so it failed. The partitions' own trees (214 to 237 ps and 195 to
+228 ps) are not balanced against it. After the tree, the input ports miss by
+-324.3 ps, because their budgets count from a clock that now arrives late.
+The congestion beside the scatter partition is the same as in T15.
+
 Not run: detailed route, extraction and sign-off of the top.
