@@ -679,7 +679,9 @@ each partition's clock pin gets a buffer of its own on the root net, ahead of
 the top's register tree, because the partition's own tree adds 200 to 260 ps
 behind the pin. The top's first tree (run T15) reached 481.9 to 505.1 ps over
 10 levels for its own 2,414 sinks, so the partitions' flops arrive about
-200 ps before the top's, over the 100 ps across the levels. The partitions'
+200 ps before the top's, over the 100 ps across the levels. In run T18 the
+clock tree measure found 865.7 to 1,076.7 ps with a skew of 211.0 ps over the
+top's 2,419 sinks at the slow corner, against 590 ps and 100 ps. The partitions'
 taps must be delayed to their measured latency, or the top's own tree cut to
 the 3 or 4 levels that its sinks need, and this is open. The insertion and
 skew across the levels come from flat timing of the routed hierarchy, because
