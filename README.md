@@ -31,16 +31,17 @@ The run records are in `runs/`.
 | Latency of a lone pair | at most 17 cycles | 11 | same run |
 | Line and branch coverage | 90% | 100% and 100% | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
-| Lane setup, routed | slack of 0 or more | +25.2 ps, hold +10.1 ps | lane final, 22:15, commit d52dd78 |
-| Scatter setup, routed | slack of 0 or more | -11.6 ps (TNS -73.1 ps), hold +4.2 ps | scatter final, 21:45, commit c79c6f6 |
-| Top setup, placed | within 47 ps of the period | -20.1 ps | top placement T14, `runs/` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +25.7 ps, hold +8.5 ps, 27 checks | run P5, checkout 3de6e51, layout of cda7edb (`runs/signoff/rpt_lane.txt`) |
+| Scatter setup and hold, routed | slack of 0 or more | +0.1 ps, hold +10.1 ps, 0 router violations | run S2, commit c79c6f6 |
+| Top setup, placed | within 47 ps of the period | +29.4 ps | run T17, commit 3de6e51 |
+| Top clock tree and routing | 590 ps insertion, 100 ps skew, no overflow | 866 to 1,077 ps, skew 211 ps; global route stops at 314% beside the scatter partition | runs T15 to T18 |
 | Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 233.5 to 264.3 ps, skew 30.7 ps; scatter 201.7 to 227.5 ps, skew 25.8 ps | routed partitions |
 | Lane utilization | 54% | 54.0% | lane placement, `make check-rpt_lane` |
 | Scatter utilization | 50% | 51.4% | scatter placement, `make check-rpt_scatter` |
 | SLVT share | at most 28% of cells | 0% at every level | layout checks |
 | Spare groups | within 30 um of any point | 25.3 um (lane), 25.7 um (scatter), 29.0 um (top) | layout checks |
 | Cells | about 111,000 placed | 113,000 placed (16,513 a lane, 33,000 scatter, 13,955 top) | layout checks of the placed levels |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | not measured yet | |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within its 1.0% (sign-off ir check passes); top not measured | run P5 |
 | Full sign-off | SIGNOFF PASS at every level | open | `signoff/pending` |
 
 ## Status
@@ -49,13 +50,15 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference
 model, the RTL of every unit, the self-checking testbench with its throughput
 figures, coverage and mutants, the constraints of every level and mode, the
 floorplans, placement of every level within the placement goal, the clock tree,
-routing and GDS of both partitions, the scan shift simulation and the four-state
-reset simulation.
+routing and GDS of both partitions, the lane's whole sign-off (SIGNOFF PASS),
+the scan shift simulation and the four-state reset simulation.
 
-Open: the top's clock tree and routing (global route congests beside the
-scatter partition's entry pins), the scatter partition's last 11.6 ps of setup,
-whole sign-off runs and flat timing of the routed hierarchy, RTL freeze, and
-revision B. `doc/design_review.rst` lists each review finding with the run that
+Open: the top's clock tree (not yet balanced to the partitions' latencies) and
+routing (global route congests in the channel beside the scatter partition,
+whose entry pins span 134 um against the lanes' 372 um), the scatter
+partition's whole sign-off on its latest layout, flat timing of the routed
+hierarchy, RTL freeze, and revision B. `signoff/pending` lists what the
+sign-off command still fails. `doc/design_review.rst` lists each review finding with the run that
 covers it.
 
 ## Building
