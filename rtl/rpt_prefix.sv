@@ -33,9 +33,12 @@ module rpt_prefix
   step_t                 port_stage;
   step_t                 read_stage;
   step_t                 data_stage;
+  step_t                 count_stage;
   step_t                 sum_stage;
   logic [INDEX_BITS-1:0] first_count;
   logic [INDEX_BITS-1:0] second_count;
+  logic [INDEX_BITS-1:0] pair_first;
+  logic [INDEX_BITS-1:0] pair_sum;
   logic [INDEX_BITS-1:0] running;
 
   // issue buckets in bucket-major, slot-minor order
@@ -72,12 +75,14 @@ module rpt_prefix
       port_stage.valid <= 1'b0;
       read_stage.valid <= 1'b0;
       data_stage.valid <= 1'b0;
+      count_stage.valid <= 1'b0;
       sum_stage.valid <= 1'b0;
     end else begin
       port_stage.valid <= issued.valid;
       read_stage.valid <= port_stage.valid;
       data_stage.valid <= read_stage.valid;
-      sum_stage.valid <= data_stage.valid;
+      count_stage.valid <= data_stage.valid;
+      sum_stage.valid <= count_stage.valid;
     end
   end
 
@@ -88,14 +93,23 @@ module rpt_prefix
     read_stage.lane <= port_stage.lane;
     data_stage.bucket <= read_stage.bucket;
     data_stage.lane <= read_stage.lane;
-    sum_stage.bucket <= data_stage.bucket;
-    sum_stage.lane <= data_stage.lane;
+    count_stage.bucket <= data_stage.bucket;
+    count_stage.lane <= data_stage.lane;
+    sum_stage.bucket <= count_stage.bucket;
+    sum_stage.lane <= count_stage.lane;
   end
 
   // take the two counts of the lane
   always_ff @(posedge clk) begin
     first_count <= table_read_data[SLOTS_PER_LANE*INDEX_BITS*data_stage.lane +: INDEX_BITS];
     second_count <= table_read_data[SLOTS_PER_LANE*INDEX_BITS*data_stage.lane + INDEX_BITS +: INDEX_BITS];
+  end
+
+  // Add the lane's two counts a stage ahead of the running sum, so that each sum is a
+  // two-operand add. A three-operand running sum misses the clock at placement.
+  always_ff @(posedge clk) begin
+    pair_first <= first_count;
+    pair_sum <= first_count + second_count;
   end
 
   // write both bases and advance the running sum
@@ -111,13 +125,13 @@ module rpt_prefix
     if (start) begin
       running <= '0;
     end else if (sum_stage.valid) begin
-      running <= running + first_count + second_count;
+      running <= running + pair_sum;
     end
   end
 
   always_ff @(posedge clk) begin
     table_write_bucket <= sum_stage.bucket;
-    table_write_data <= {running + first_count, running};
+    table_write_data <= {running + pair_first, running};
   end
 
   // Signal the end when the last base is at the counter table's pins, a cycle after it leaves

@@ -118,6 +118,40 @@ module rpt_top_tb;
     end
   end
 
+  // check that done marks the last base at the counter table's pins and that no beat is taken while
+  // the engine writes
+  logic [LANES-1:0] engine_write;
+  int               engine_writes = 0;
+  int               sums_done = 0;
+  logic             summed = 1'b0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_engine_write
+    assign engine_write[lane] = u_dut.g_lane[lane].u_lane.table_write_q;
+  end
+
+  always @(negedge clk) begin
+    if (!u_dut.rst) begin
+      logic writing;
+      logic last_base;
+      writing = engine_write != '0;
+      last_base = u_dut.g_lane[LANES-1].u_lane.table_write_q && u_dut.g_lane[LANES-1].u_lane.table_write_bucket_q == 8'hFF;
+      if (u_dut.prefix_start) summed = 1'b0;
+      if (writing) engine_writes++;
+      if (u_dut.prefix_done !== last_base) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: prefix done %b with the last base at the table %b", $time, u_dut.prefix_done, last_base);
+      end
+      if (writing && (summed || in_ready)) begin
+        errors++;
+        if (errors < 10) $display("ERROR %0t: engine write after done or with in_ready high", $time);
+      end
+      if (u_dut.prefix_done) begin
+        summed = 1'b1;
+        sums_done++;
+      end
+    end
+  end
+
   task automatic send(logic cfg, logic [SLOTS*PAIR_BITS-1:0] data);
     @(negedge clk);
     in_valid = 1'b1;
@@ -211,6 +245,37 @@ module rpt_top_tb;
     expected_words.push_back(64'h0000_0000_0000_0104);
     command(OP_STATUS_READ, 8'd1);
     repeat (200) @(posedge clk);
+
+    $display("top bench: prefix sum over random counts");
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      logic [SLOTS*PAIR_BITS-1:0] beat;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        counts[slot][bucket] = $urandom;
+        beat[PAIR_BITS*slot +: PAIR_BITS] = record(OP_COUNTER_WRITE, 8'(bucket), 8'd0, 64'(counts[slot][bucket]));
+      end
+      send(1'b1, beat);
+    end
+    begin
+      logic [INDEX_BITS-1:0] sum;
+      sum = '0;
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          bases[slot][bucket] = sum;
+          sum += counts[slot][bucket];
+        end
+      end
+    end
+    command(OP_PREFIX_SUM, 8'd0);
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      for (int slot = 0; slot < SLOTS; slot++) expected_words.push_back({32'd0, bases[slot][bucket]});
+      same_record(OP_COUNTER_READ, 8'(bucket), 64'd0);
+    end
+    repeat (200) @(posedge clk);
+    if (sums_done != 2 || engine_writes != 2 * LANES * BUCKETS) begin
+      errors++;
+      $display("ERROR: %0d prefix sums done with %0d engine writes", sums_done, engine_writes);
+    end
+
     $display("top bench: %0d pairs written, %0d response words, %0d held cycles, %0d errors", written, words, held, errors);
     if (errors != 0 || written != SLOTS * BEATS || expected_index.size() != 0 || expected_words.size() != 0) begin
       $fatal(1, "top bench: FAIL (%0d pairs and %0d words missing)", expected_index.size(), expected_words.size());
