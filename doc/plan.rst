@@ -210,9 +210,16 @@ Every lane registers its table port (``table_enable``, ``table_read_bucket``,
 keep the top's wires off the counter table's address, mask and data pins. An
 engine read therefore returns one cycle later, and the engine has one more
 stage (``port_stage``). Its ``done`` is registered and is 1 in the cycle in
-which the last base reaches the counter table's pins. A prefix sum takes two
-cycles more than without the register (3,783 to 3,785 cycles for the whole
-``workload`` run, seed 1, in the simulator).
+which the last base reaches the counter table's pins.
+
+The running sum is split over two cycles, because a three-input 32-bit sum
+was about 24 cells deep and swung between +29 and -116 ps from one top
+placement to the next. The engine first registers the sum of a lane's two
+counts (``pair_sum``) and the first count, then adds ``pair_sum`` to the
+running sum and writes the bases ``running + pair_first`` and ``running``, so
+every adder has two operands from registers. A prefix sum therefore takes
+three cycles more than an engine without the port register and the split, and
+the whole ``workload`` run (seed 1) takes 3,788 cycles in the simulator.
 
 The response queue (``RESPONSE_QUEUE_DEPTH`` = 4 entries) holds the reads of
 one beat per entry, up to eight words, or a status word alone, and words leave
@@ -1027,8 +1034,9 @@ runs gives the failing paths. Utilization is by this document's definition.
 The top's worst path at placement is the prefix-sum engine's 32-bit running
 sum (``u_prefix.running[15]`` to ``running[31]`` in T17), 24 cells and about
 1,000 ps of logic against 915 ps. Placement moves it by about 100 ps (-20.1 ps
-in T14, -115.9 ps with the routed partition views in T15), so the sum should
-be split over two cycles in the RTL, which is open.
+in T14, -115.9 ps with the routed partition views in T15). The sum is now
+split over two cycles in the RTL (commit fbeac75), and the top has not been
+placed again since.
 
 The top does not route yet. Its global route stops at 380 % in the channel
 between lane 1 and the upper half of the scatter partition (run T15), because
