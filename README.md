@@ -42,7 +42,8 @@ The run records are in `runs/`.
 | Spare groups | within 30 um of any point | 25.3 um (lane), 25.7 um (scatter), 29.0 um (top) | layout checks |
 | Cells | about 111,000 placed | 113,000 placed (16,513 a lane, 33,000 scatter, 13,955 top) | layout checks of the placed levels |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within its 1.0% (sign-off ir check passes); top not measured | run P5 |
-| Full sign-off | SIGNOFF PASS at every level | open | `signoff/pending` |
+| Scatter sign-off | SIGNOFF PASS | every check passes on the layout of c79c6f6 except the timing audit (clocks, sdc, constrained, exceptions), which had not ended after 44 minutes | `runs/signoff/rpt_scatter.txt`, `signoff/pending` |
+| Top sign-off | SIGNOFF PASS | not run: the top is not routed | |
 
 ## Status
 
@@ -58,7 +59,17 @@ routing (global route congests in the channel beside the scatter partition,
 whose entry pins span 134 um against the lanes' 372 um), the scatter
 partition's whole sign-off on its latest layout, flat timing of the routed
 hierarchy, RTL freeze, and revision B. `signoff/pending` lists what the
-sign-off command still fails. `doc/design_review.rst` lists each review finding with the run that
+sign-off command still fails.
+
+The sign-off command's timing audit does not end on the scatter partition's
+2,598 ports: it takes one port at a time on one thread and had passed 335 of
+them after 44 minutes. Its four checks stand in `signoff/pending` as rows that
+begin with `tool:`. Until the audit can run, the project's own checks stand in:
+the clock tree measure (`make clock-tree-rpt_scatter`, 195.3 to 228.2 ps and
+32.8 ps of skew at the slow corner in both modes), the flow's `check_setup` on
+the final layout, which finds no unconstrained endpoint and no unclocked
+register but the spare flops, and the early sign-off of the same SDC, which
+passes in CI. `doc/design_review.rst` lists each review finding with the run that
 covers it.
 
 ## Building
