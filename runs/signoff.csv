@@ -14,3 +14,15 @@ rpt_lane,setup_slack_ns,0.025749
 rpt_lane,synth_cells,15553
 rpt_lane,timed_endpoints,26634
 rpt_lane,wire_length_um,254303
+rpt_scatter,bench_count_pairs_per_cycle,8
+rpt_scatter,bench_idle_latency_cycles,11
+rpt_scatter,bench_scatter_pairs_per_cycle,6.533
+rpt_scatter,cell_area_um2,5967.01
+rpt_scatter,core_area_um2,10811.4
+rpt_scatter,die_area_um2,10811.4
+rpt_scatter,hold_slack_ns,0.008576
+rpt_scatter,period_ns,0.943
+rpt_scatter,power_mw,6.39919
+rpt_scatter,setup_slack_ns,0.012941
+rpt_scatter,synth_cells,28567
+rpt_scatter,wire_length_um,554563
