@@ -32,7 +32,7 @@ The run records are in `runs/`.
 | Line and branch coverage | 90% | 100% and 100% | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +25.7 ps, hold +8.5 ps, 27 checks | run P5, checkout 3de6e51, layout of cda7edb (`runs/signoff/rpt_lane.txt`) |
-| Scatter setup and hold, routed | slack of 0 or more | +0.1 ps, hold +10.1 ps, 0 router violations | run S2, commit c79c6f6 |
+| Scatter setup and hold, routed | slack of 0 or more | +0.1 ps, hold +10.1 ps in the flow's own extraction, 0 router violations | run S2, commit c79c6f6 |
 | Top setup, placed | within 47 ps of the period | +29.4 ps | run T17, commit 3de6e51 |
 | Top clock tree and routing | 590 ps insertion, 100 ps skew, no overflow | 866 to 1,077 ps, skew 211 ps; global route stops at 314% beside the scatter partition | runs T15 to T18 |
 | Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 233.5 to 264.3 ps, skew 30.7 ps; scatter 201.7 to 227.5 ps, skew 25.8 ps | routed partitions |
@@ -42,7 +42,7 @@ The run records are in `runs/`.
 | Spare groups | within 30 um of any point | 25.3 um (lane), 25.7 um (scatter), 29.0 um (top) | layout checks |
 | Cells | about 111,000 placed | 113,000 placed (16,513 a lane, 33,000 scatter, 13,955 top) | layout checks of the placed levels |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within its 1.0% (sign-off ir check passes); top not measured | run P5 |
-| Scatter sign-off | SIGNOFF PASS | every check passes on the layout of c79c6f6 except the timing audit (clocks, sdc, constrained, exceptions), which had not ended after 44 minutes | `runs/signoff/rpt_scatter.txt`, `signoff/pending` |
+| Scatter sign-off | SIGNOFF PASS | 25 checks pass (setup +12.9 ps, hold +8.6 ps); clocks fails on clock pin slew, 66.1 ps against 60 ps at 9 of 6,494 pins | layout of c79c6f6, checkout a299545 (`runs/signoff/rpt_scatter.txt`, `signoff/pending`) |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | |
 
 ## Status
@@ -57,20 +57,14 @@ the scan shift simulation and the four-state reset simulation.
 Open: the top's clock tree (not yet balanced to the partitions' latencies) and
 routing (global route congests in the channel beside the scatter partition,
 whose entry pins span 134 um against the lanes' 372 um), the scatter
-partition's whole sign-off on its latest layout, flat timing of the routed
+partition's clock pin slew, flat timing of the routed
 hierarchy, RTL freeze, and revision B. `signoff/pending` lists what the
 sign-off command still fails.
 
-The sign-off command's timing audit does not end on the scatter partition's
-2,598 ports: it takes one port at a time on one thread and had passed 335 of
-them after 44 minutes. Its four checks stand in `signoff/pending` as rows that
-begin with `tool:`. Until the audit can run, the project's own checks stand in:
-the clock tree measure (`make clock-tree-rpt_scatter`, 195.3 to 228.2 ps and
-32.8 ps of skew at the slow corner in both modes), the flow's `check_setup` on
-the final layout, which finds no unconstrained endpoint and no unclocked
-register but the spare flops, and the early sign-off of the same SDC, which
-passes in CI. `doc/design_review.rst` lists each review finding with the run that
-covers it.
+The scatter partition's one open item is the clock pin slew behind its window
+entry clock gates: a gated leaf buffer drives a long leaf wire, and the far pins
+reach 66.1 ps at the typical corner. The tree aims its slew at the buffers, so
+the gated leaves need smaller clusters and the partition another route.
 
 ## Building
 
