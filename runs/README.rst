@@ -305,6 +305,16 @@ Layout runs
      - not run
      - 5.7 % of the top's rows after the tree
      - partitions rebuilt with the rules of a6fdfb9
+   * - T19
+     - top
+     - placement
+     - -11.2
+     - -30.0
+     - +49.8
+     - not run
+     - not run
+     - not recorded
+     - 23:45, e0849b0 (running sum split, fbeac75)
    * - R1
      - lane
      - clock tree

@@ -33,7 +33,7 @@ The run records are in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +25.7 ps, hold +8.5 ps, 27 checks | run P5, checkout 3de6e51, layout of cda7edb (`runs/signoff/rpt_lane.txt`) |
 | Scatter setup and hold, routed | slack of 0 or more | +0.1 ps, hold +10.1 ps in the flow's own extraction, 0 router violations | run S2, commit c79c6f6 |
-| Top setup, placed | within 47 ps of the period | +29.4 ps | run T17, commit 3de6e51 |
+| Top setup, placed | within 47 ps of the period | -11.2 ps (rsp_ready to the response queue count); +29.4 ps before the running-sum split | run T19, commit e0849b0; run T17, commit 3de6e51 |
 | Top clock tree and routing | 590 ps insertion, 100 ps skew, no overflow | 866 to 1,077 ps, skew 211 ps; global route stops at 314% beside the scatter partition | runs T15 to T18 |
 | Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 233.5 to 264.3 ps, skew 30.7 ps; scatter 201.7 to 227.5 ps, skew 25.8 ps | routed partitions |
 | Lane utilization | 54% | 54.0% | lane placement, `make check-rpt_lane` |
