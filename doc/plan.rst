@@ -1035,8 +1035,10 @@ The top's worst path at placement is the prefix-sum engine's 32-bit running
 sum (``u_prefix.running[15]`` to ``running[31]`` in T17), 24 cells and about
 1,000 ps of logic against 915 ps. Placement moves it by about 100 ps (-20.1 ps
 in T14, -115.9 ps with the routed partition views in T15). The sum is now
-split over two cycles in the RTL (commit fbeac75), and the top has not been
-placed again since.
+split over two cycles in the RTL (commit fbeac75). Placed again on that RTL
+(run T19, commit e0849b0), the top's worst setup slack is -11.2 ps, on
+``rsp_ready`` to the response queue's count and on the scan ports, and the
+running sum is no longer among the worst paths.
 
 The top does not route yet. Its global route stops at 380 % in the channel
 between lane 1 and the upper half of the scatter partition (run T15), because
