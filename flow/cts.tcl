@@ -26,8 +26,12 @@ lassign [split_partition_clocks $macro_clocks $clock_partitions] partition_clock
 
 # Build the tree, with its wires estimated on the layer where it is routed
 set_wire_rc -clock -layer $clock_wire_layer
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
+  -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
+  {*}$clock_tree_options
 connect_macro_clocks $macro_clocks $clock_macro_buffer
 if {[llength $partition_clocks] > 0} {
   connect_partition_clocks $partition_clocks $clock_partition_buffer

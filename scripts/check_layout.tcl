@@ -12,7 +12,9 @@ source [file dirname [info script]]/../flow/$level/setup.tcl
 # Targets of the plan for each level: utilization in percent, the lowest
 # and top signal layers, the top supply layer, the edge of each group of
 # pins, and at the top the widest channel between partitions in um and the
-# die's height over its width
+# die's height over its width. The scatter partition takes lane 0's slots
+# (entry bits 0 to 319) on its north edge and lane 3's (960 to 1279) on its
+# south edge.
 set targets {
   rpt_lane {
     utilization 54 signal_bottom M2 signal_top M5 supply_top M5
@@ -20,7 +22,11 @@ set targets {
   }
   rpt_scatter {
     utilization 50 signal_bottom M2 signal_top M6 supply_top M6
-    sides {{in_* clk rst_n test_mode scan_*} left {wr_*} right {credit_error* drained} top}
+    sides {
+      {in_entry\\[?\\] in_entry\\[??\\] in_entry\\[[12]??\\] in_entry\\[3[01]?\\] in_valid\\[[01]\\] in_credit\\[[01]\\]} top
+      {in_entry\\[9[6-9]?\\] in_entry\\[1[0-2]??\\] in_valid\\[[67]\\] in_credit\\[[67]\\]} bottom
+      {in_* clk rst_n test_mode scan_*} left {wr_*} right {credit_error* drained} top
+    }
   }
   rpt {
     utilization {} signal_bottom M2 signal_top M7 supply_top M9

@@ -48,13 +48,13 @@ foreach entry $lanes {
 }
 
 # Centre the scatter partition on the east edge, so that its write ports
-# face the die edge. Mirror it about x, because its entry pins run from
-# slot 0 at its south end and the lanes from slot 0 at the north. Upright,
-# every lane's bus crossed the channel for 100 um or more, and the channel
-# has no rows for the repeaters.
+# face the die edge. Its entry pins face the lanes that drive them, lane 0
+# on its north edge, lanes 1 and 2 on its west edge and lane 3 on its south
+# edge, so the outer lanes' buses run over the open rows north and south of
+# it rather than along the channel beside it.
 set scatter_x [expr {floor(($width - $edge_inset - $scatter_width) / $site_width) * $site_width}]
 set scatter_y [expr {floor(($height - $scatter_height) / 2 / $row_height) * $row_height}]
-fix_macro $scatter $scatter_x $scatter_y MX
+fix_macro $scatter $scatter_x $scatter_y R0
 lappend keepouts [list [expr {$scatter_x - $partition_halo}] [expr {$scatter_y - $partition_halo}] \
   [expr {$scatter_x + $scatter_width + $partition_halo}] [expr {$scatter_y + $scatter_height + $partition_halo}]]
 carve_rows $keepouts $min_row_width

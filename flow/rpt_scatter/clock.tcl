@@ -12,6 +12,11 @@ set clock_max_slew 50
 set clock_max_skew 25
 set clock_sink_cluster 32
 
+# Aim the slew at the register pins and keep leaf clusters small. A gated
+# window leaf of 32 pins on one BUFx12f took its far pins to 66 ps at the
+# typical corner, because the tree had aimed only at the buffer's output.
+set clock_tree_options {-max_sink_slew 50 -sink_clustering_max_diameter 30}
+
 # limits held at the end of the stage
 set clock_insertion_limit 300
 set clock_skew_limit 50

@@ -32,16 +32,38 @@ add_pdn_connect -grid scatter -layers {M2 M5}
 add_pdn_connect -grid scatter -layers {M5 M6}
 pdngen
 
-# Place the pins: entries from the lanes, clock, reset and scan on the west
-# edge, write ports on the east edge and the status to the top on the north
-# edge. The buses keep their bit order, so that the top's buses don't cross.
-set west_pins [concat [port_names in_*] [port_names clk] [port_names rst_n] [port_names test_mode] [port_names scan_*]]
+# Place the pins by the lane that drives them: lane 0's slots on the north
+# edge, lane 3's on the south edge and lanes 1 and 2 on the west edge, so
+# that the outer lanes' buses reach the partition over the open rows north
+# and south of it instead of all falling through the one channel beside it.
+# Clock, reset and scan stay on the west edge, write ports on the east edge
+# and the status to the top on the north edge. The west buses keep their
+# bit order. The north and south buses can't, because a group must sit on
+# one layer without a gap, and the M5 straps cut the north and south edges
+# every 5.4 um.
+set slots [llength [port_names in_valid*]]
+set entry_bits [expr {[llength [port_names in_entry*]] / $slots}]
+set slot_pins [dict create]
+foreach port [lsort -dictionary [concat [port_names in_entry*] [port_names in_valid*] [port_names in_credit*]]] {
+  regexp {\[([0-9]+)\]$} $port -> bit
+  set slot [expr {[string match in_entry* $port] ? $bit / $entry_bits : $bit}]
+  dict lappend slot_pins $slot $port
+}
+set north_entries [concat [dict get $slot_pins 0] [dict get $slot_pins 1]]
+set west_entries {}
+for {set slot [expr {$slots - 3}]} {$slot >= 2} {incr slot -1} {
+  set west_entries [concat $west_entries [dict get $slot_pins $slot]]
+}
+set south_entries [concat [dict get $slot_pins [expr {$slots - 2}]] [dict get $slot_pins [expr {$slots - 1}]]]
+set west_pins [concat $west_entries [port_names clk] [port_names rst_n] [port_names test_mode] [port_names scan_*]]
 set east_pins [port_names wr_*]
 set north_pins [concat [port_names credit_error*] [port_names drained]]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -pin_names [lsort -dictionary [port_names in_entry*]] -group -order
+set_io_pin_constraint -pin_names $north_entries -region top:*
+set_io_pin_constraint -pin_names $south_entries -region bottom:*
+set_io_pin_constraint -pin_names $west_entries -group -order
 foreach bus {wr_data wr_index} {
   set_io_pin_constraint -pin_names [lsort -dictionary [port_names $bus*]] -group -order
 }
