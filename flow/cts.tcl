@@ -16,13 +16,14 @@ hook post_read
 hook pre_repair
 
 # Take the SRAM clock pins off the clock, since the tree builder would give
-# them a tree of their own that arrives far earlier than the registers'
-set macro_clocks [macro_clock_pins]
-disconnect_macro_clocks $macro_clocks
+# them a tree of their own that arrives far earlier than the registers'.
+# A hardened partition's clock pin stays on as a sink, which the tree
+# builder balances by the latency of the partition's own tree in its view.
 if {![info exists clock_partitions]} {
   set clock_partitions {}
 }
-lassign [split_partition_clocks $macro_clocks $clock_partitions] partition_clocks macro_clocks
+lassign [split_partition_clocks [macro_clock_pins] $clock_partitions] partition_clocks macro_clocks
+disconnect_macro_clocks $macro_clocks
 
 # Build the tree, with its wires estimated on the layer where it is routed
 set_wire_rc -clock -layer $clock_wire_layer
@@ -33,9 +34,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
   {*}$clock_tree_options
 connect_macro_clocks $macro_clocks $clock_macro_buffer
-if {[llength $partition_clocks] > 0} {
-  connect_partition_clocks $partition_clocks $clock_partition_buffer
-}
 detailed_placement
 global_connect
 

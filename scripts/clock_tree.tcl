@@ -37,28 +37,6 @@ proc split_partition_clocks {pins partitions} {
   return [list $partition_pins $other_pins]
 }
 
-# Give each partition's clock pin a buffer of its own beside the pin, fed
-# from the net that fed it before the tree was built
-proc connect_partition_clocks {pins master_name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set index 0
-  foreach entry $pins {
-    lassign $entry inst pin root
-    lassign [pin_center [$inst findITerm $pin]] px py
-    set buffer [odb::dbInst_create $block $master clkbuf_partition_$index]
-    set net [odb::dbNet_create $block clknet_partition_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $root]
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm $pin] connect $net
-    $buffer setLocation [nearest_site_x $px] [nearest_row_y $py]
-    $buffer setPlacementStatus PLACED
-    stage_log [format "clock: %s on clkbuf_partition_%d, fed from %s" [$inst getName] $index $root]
-    incr index
-  }
-}
-
 # Take the macro clock pins off their nets before the tree is built
 proc disconnect_macro_clocks {pins} {
   foreach entry $pins {
@@ -190,6 +168,59 @@ proc arrival_text {corner pin} {
   return $text
 }
 
+# Latency of a hardened partition's own tree at one corner, from its timing
+# view: the min and max clock tree path of the clock pin at the pin's slew
+proc partition_latency {master pin corner slew} {
+  global partition_views
+  set libraries [env_list [expr {$corner eq "fast" ? "LEVEL_FAST_LIBS" : "LEVEL_LIBS"}]]
+  foreach library $libraries {
+    if {![info exists partition_views($library)]} {
+      set file [open $library]
+      set partition_views($library) [read $file]
+      close $file
+    }
+    set text $partition_views($library)
+    set cell_at [string first "cell (\"$master\")" $text]
+    if {$cell_at < 0} {
+      continue
+    }
+    set pin_at [string first "pin(\"$pin\")" $text $cell_at]
+    set pin_end [string first "pin(" $text [expr {$pin_at + 4}]]
+    set group [string range $text $pin_at $pin_end]
+    set latency {}
+    foreach kind {min max} {
+      set table_at [string first "timing_type : ${kind}_clock_tree_path;" $group]
+      if {$table_at < 0 || ![regexp -start $table_at {cell_rise\((\w+)\)[^"]*"([^"]*)"} $group -> template values]} {
+        error "no ${kind}_clock_tree_path on $master/$pin in $library"
+      }
+      set index {0}
+      if {$template ne "scalar"} {
+        set template_at [string first "lu_table_template($template)" $text]
+        regexp -start $template_at {index_1\("([^"]*)"} $text -> index_text
+        set index [split $index_text ,]
+      }
+      lappend latency [interpolate $index [split $values ,] $slew]
+    }
+    return $latency
+  }
+  error "no timing view of $master at the $corner corner"
+}
+
+proc interpolate {index values at} {
+  if {[llength $index] == 1 || $at <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set x1 [lindex $index $i]
+    if {$at <= $x1 || $i == [llength $index] - 1} {
+      set x0 [lindex $index [expr {$i - 1}]]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      return [expr {$y0 + ($y1 - $y0) * (min($at, $x1) - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
 # Clock arrival at every register and macro clock pin of a clock, per
 # corner, as the middle of the early and late arrival in ps
 proc clock_arrivals {clock} {
@@ -215,7 +246,18 @@ proc clock_arrivals {clock} {
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
         continue
       }
-      dict set found $corner [get_full_name $pin] [expr {($early + $late) / 2}]
+      set arrival [expr {($early + $late) / 2}]
+
+      # A partition's clock pin stands for its earliest and latest register
+      set master [get_property $cell ref_name]
+      if {[info exists ::clock_partitions] && $master in $::clock_partitions} {
+        lassign [partition_latency $master [get_property $pin lib_pin_name] $corner \
+          [get_property $pin slew_max]] fastest slowest
+        dict set found $corner "[get_full_name $pin] earliest" [expr {$arrival + $fastest}]
+        dict set found $corner "[get_full_name $pin] latest" [expr {$arrival + $slowest}]
+        continue
+      }
+      dict set found $corner [get_full_name $pin] $arrival
     }
   }
   return $found

@@ -12,12 +12,13 @@ set clock_max_slew 50
 set clock_max_skew 25
 set clock_sink_cluster 32
 
-# Feed each partition's clock pin from the root through a buffer of its
-# own, since the partition's own tree adds 200 to 260 ps behind the pin
+# Keep the partitions' clock pins on the tree as sinks. The tree builder
+# then lands each pin early by the latency that the partition's view gives
+# its own tree (200 to 260 ps), so that its registers meet the top's.
 set clock_partitions {rpt_lane rpt_scatter}
-set clock_partition_buffer BUFx24_ASAP7_75t_L
 
-# limits held at the end of the stage, over the top's own sinks
+# limits held at the end of the stage, across all levels, a partition's
+# registers by its pin and its view's latency
 set clock_insertion_limit 590
 set clock_skew_limit 100
 
