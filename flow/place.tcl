@@ -12,8 +12,11 @@ load_stage $::env(STAGE_IN)
 source $flow_dir/$level/setup.tcl
 hook pre_place
 
-# Place globally with the pins fixed where the floorplan put them
-global_placement -timing_driven -density $place_density -skip_io
+# Place globally with the pins where the floorplan put them
+if {![info exists place_options]} {
+  set place_options {-skip_io}
+}
+global_placement -timing_driven -density $place_density {*}$place_options
 
 # Stitch the chains along the placed flops
 stitch_scan_chains $scan_band

@@ -13,6 +13,7 @@ set grid_pin_layer M6
 
 # placement
 set place_density 0.58
+set place_options {-routability_driven}
 set scan_band 10.0
 set spare_pitch 42.0
 set spare_reach 30.0
