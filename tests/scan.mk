@@ -33,3 +33,22 @@ flat-timing:
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
+
+# Spare map of a finished level for the metal-only changes, written into
+# eco/spares. SPARE_DB_LEVEL names another database, such as a placed one.
+SPARE_OUT ?= build/spares
+
+define spare_map_rules
+SPARE_DB_$(1) ?= $$(BUILD)/$(1)/final/final.odb
+
+.PHONY: spare-map-$(1)
+spare-map-$(1): PNR_THREADS = 1
+spare-map-$(1):
+	@mkdir -p $$(SPARE_OUT) eco/spares
+	@test -f $$(SPARE_DB_$(1)) || { echo "spare_map: FAIL $(1), no database $$(SPARE_DB_$(1))"; exit 1; }
+	$$(call layout,scripts/spare_map.tcl,$$(SPARE_OUT)/$(1).log,LEVEL=$(1) SPARE_DB=$$(SPARE_DB_$(1)) \
+	  SPARE_MAP=eco/spares/$(1).csv SPARE_DB_HASH=$$$$(sha256sum $$(SPARE_DB_$(1)) | cut -c1-16))
+	@grep "^spare_map:" $$(SPARE_OUT)/$(1).log
+endef
+
+$(foreach level,rpt_lane rpt_scatter rpt,$(eval $(call spare_map_rules,$(level))))
