@@ -9,8 +9,8 @@ figures before and after.
 Every figure comes from the run's own summary files
 (``build/LEVEL/STAGE/*.summary*``), its sign-off report or the commit message
 that landed its result. A cell reads "not recorded" where the run kept no such
-figure, and "not run" where the run stopped before that stage. All runs are
-from 2026-12-25, and times are UTC.
+figure, and "not run" where the run stopped before that stage. Runs up to S2,
+P5 and T19 are from 2026-12-25 and later runs from 2026-12-26. Times are UTC.
 
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
 fast corner, both with the SDC's derates. At placement the clocks are ideal
@@ -495,6 +495,26 @@ Layout runs
      - 0
      - 55.7 % (6,018 of 10,811 um2)
      - 22:31, c79c6f6
+   * - S3
+     - scatter
+     - global route, failed
+     - +43.5 at placement
+     - 0 at placement
+     - not run
+     - 63 % of the die over capacity, 149 % peak
+     - not run
+     - 51.9 % placed
+     - 00:04, 7a1ac5e
+   * - S4
+     - scatter
+     - finished, extracted
+     - +29.3
+     - 0
+     - +10.2
+     - 1 track, 117 % peak
+     - 0
+     - 54.6 % (5,904 of 10,811 um2)
+     - 00:19, e160e49
    * - P1
      - lane
      - finished, extracted
@@ -645,7 +665,7 @@ Records
    * - Lane floorplan
      - R5, R7, R8-2 to R8-5, L1 to L4b
    * - Scatter partition route and sign-off
-     - R6, R9, R10, R11, S1, S-trial, S2
+     - R6, R9, R10, R11, S1, S-trial, S2, S3, S4
    * - Lane route and sign-off
      - P1 to P5
    * - Mutant runs

@@ -246,3 +246,80 @@ side 250 ps (output delay 665 ps) and the receiving side 515 ps (input delay
 Not run: a whole sign-off on a layout after R6. The scatter partition's
 margin of +0.1 ps leaves nothing for the difference between the flow's
 timing and sign-off's.
+
+S3 and S4, entry pins on three edges
+------------------------------------
+
+The top's global route stopped in the 12 um channel beside the scatter
+partition (Top clock tree and route, T15 and T18), because every lane's bus
+had to reach entry pins that spanned only the partition's 134 um west edge.
+Commit 7a1ac5e moves lane 0's slots (entry bits 0 to 319 with their valid and
+credit pins) to the north edge and lane 3's (bits 960 to 1,279) to the south
+edge, and the top places the partition upright. The north and south pins are
+not kept in bit order, because a pin group must sit on one layer without a
+gap and the M5 straps cut those edges every 5.4 um (PPL-0093 with the group).
+
+Run S3 (00:04 UTC on 2026-12-26, commit 7a1ac5e) placed the partition at
++43.5 ps but failed global route:
+
+.. code-block:: text
+
+   [WARNING GRT-9012] 63% of the die asks for more than detailed routing can
+   fill, up to 149% near (75.2, 65.0) um ...
+   [ERROR GRT-0232] Routing congestion too high.
+
+The placement log showed why this layout had routed at all before. The
+placer was run with ``-skip_io``, which in this tool also turns off the
+timing and routability aims: the run reported no timing-driven area
+(GPL-1013, +0.00 %) and no routing estimate. Every level had been placed for
+wire length alone. Run S4 (commit e160e49) places the scatter partition with
+``-routability_driven`` and without ``-skip_io``. The pins stay where the
+floorplan put them (their DEF coordinates are unchanged), the placer now
+inflates cells where the routing estimate is high, and timing-driven
+placement sizes cells as it goes. The lane and the top keep ``-skip_io``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S2
+     - S3
+     - S4
+   * - Setup WNS at placement (ps)
+     - +42.7
+     - +43.5
+     - +46.1
+   * - Utilization at placement
+     - 51.4 %
+     - 51.9 %
+     - 50.2 %
+   * - Die over detailed-route capacity, peak
+     - 57 %, 132 %
+     - 63 %, 149 %, failed
+     - 10.2 %, 117 %
+   * - Setup WNS, finished (ps)
+     - +0.1
+     - not run
+     - +29.3
+   * - Hold WNS, fast, finished (ps)
+     - +10.1
+     - not run
+     - +10.2
+   * - Router violations
+     - 0
+     - not run
+     - 0
+   * - Insertion, skew, slow (ps)
+     - 195.4 to 228.2, 32.8
+     - not run
+     - 195.1 to 226.3, 31.2
+   * - Utilization, finished
+     - 55.7 %
+     - not run
+     - 54.6 % (5,904 of 10,811 um2)
+
+S4 also builds the tree with ``-max_sink_slew 50`` and leaf clusters within
+30 um, for the clock pin slew that S2 failed at sign-off. Its layout passes
+``make check-routed-rpt_scatter`` (pins on their planned edges, no signal
+wire under M2, 8 chains of 805 to 812 flops, spares within 26.2 um).
+
