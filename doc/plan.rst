@@ -945,15 +945,19 @@ rows towards the clock trunk in the middle channel. The lane column is centred
 on the die, so the middle channel lies at mid-height beside the clock pins,
 and the lanes are stepped by whole rows, so that every channel stays within
 12 um (11.88 um between lanes, 11.93 um at most to the scatter partition).
-The scatter partition is centred on the east edge and mirrored (MX), because
-its entry pins run from slot 0 at its south end and the lanes run from slot 0
-at the north. Upright, every lane's bus crossed the channel for 100 um or more
-(run T1). Every partition has a 2 um halo. The top's rows fill the channels,
+The scatter partition is centred on the east edge, upright. Its entry pins
+face the lane that drives them: lane 0's two slots on its north edge, lane 3's
+on its south edge, and lanes 1 and 2 on its west edge in slot order, slot 2
+at the north. With all eight slots on the west edge, which spans only 134 um
+of the lanes' 372 um, lane 0's and lane 3's buses fell about 100 um along the
+12 um channel beside the partition, and the top's global route stopped at up
+to 380 % there (runs T15 and T18). The outer lanes' buses now run over the
+top's open rows north and south of the partition. Every partition has a 2 um
+halo. The top's rows fill the channels,
 the margins and the east column, and row pieces down to 7 um are kept, so that
 the 8 um between the halos in the channel beside the scatter partition hold
 the repeaters of the lanes' buses. The eight 160-bit pair buses run east
-through the channels and converge on the scatter partition's west edge, and
-lanes 0 and 3 have the longest run.
+through the channels, and lanes 0 and 3 have the longest run.
 
 The prefix-sum engine and the response queue are kept in a square region at
 the north-east corner, under the response pins, sized for their cells plus
@@ -1007,6 +1011,12 @@ read addresses, a hold and an ``in_ready`` register per lane, record headers
 registered in the lanes) and into the port budgets. The run record Placement
 runs gives the failing paths. Utilization is by this document's definition.
 
+The scatter partition is placed with the placer's routability aim, which
+inflates cells where the routing estimate runs high. The crossbar's wiring
+fills most of the partition, and with the entry pins on three edges a
+placement for wire length alone left 63 % of the partition over what detailed
+routing fills (run S3). The lane and the top route without it.
+
 .. list-table::
    :header-rows: 1
 
@@ -1022,9 +1032,9 @@ runs gives the failing paths. Utilization is by this document's definition.
      - +45.9 ps
    * - scatter
      - scatter-place-1, -14.4 ps
-     - scatter-place-3 (d71e8cb)
-     - 51.1 % (5,524 of 10,819 um2)
-     - +42.7 ps
+     - S4 (e160e49)
+     - 50.2 % (5,431 of 10,811 um2)
+     - +46.1 ps
    * - top
      - top-place-1, -86 ps
      - T17 (3de6e51)
