@@ -11,25 +11,31 @@ scan:
 scan-run:
 	$(call simulate,$(SCAN_LIST),$(SCAN_TOP),$(SCAN_SEED),$(SCAN_LOG))
 
-# Flat timing of the routed hierarchy, one session per corner: setup at the
-# slow corner, hold at the fast corner
+# Flat timing of the routed hierarchy, one session per mode and corner:
+# setup at the slow corner, hold at the fast corner, and the clock arrival
+# at every flop and SRAM clock pin at both. The two corners of a mode run
+# side by side.
 FLAT_OUT ?= build/flat_timing
 FLAT_THREADS ?= 2
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
-	@echo "flat-timing: slow and fast sessions, logs in $(FLAT_OUT)"
+	@echo "flat-timing: func and shift modes at the slow and fast corners, logs in $(FLAT_OUT)"
 	@status=0; \
-	FLAT_CORNER=slow FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" \
-	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/slow.log 2>&1 & slow=$$!; \
-	FLAT_CORNER=fast FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,FF) $(MACRO_LIBS)" \
-	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/fast.log 2>&1 & fast=$$!; \
-	wait $$slow || status=1; \
-	wait $$fast || status=1; \
-	for corner in slow fast; do \
-	  grep -hE "^(flat_timing|FLAT TIMING)|Error" $(FLAT_OUT)/$$corner.log || true; \
-	  grep -q "^FLAT TIMING PASS" $(FLAT_OUT)/$$corner.log || status=1; \
+	for mode in func shift; do \
+	  echo "flat-timing: $$mode mode"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=slow FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,SS) $(MACRO_LIBS)" \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.slow.log 2>&1 & slow=$$!; \
+	  FLAT_MODE=$$mode FLAT_CORNER=fast FLAT_OUT=$(FLAT_OUT) FLAT_LIBS="$(call corner_libs,FF) $(MACRO_LIBS)" \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$$mode.fast.log 2>&1 & fast=$$!; \
+	  wait $$slow || status=1; \
+	  wait $$fast || status=1; \
+	  for corner in slow fast; do \
+	    grep -hE "^(flat_timing|FLAT TIMING|FLAT CLOCK)|Error" $(FLAT_OUT)/$$mode.$$corner.log || true; \
+	    grep -q "^FLAT TIMING PASS" $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
+	    grep -q "^FLAT CLOCK PASS" $(FLAT_OUT)/$$mode.$$corner.log || status=1; \
+	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
