@@ -12,6 +12,11 @@ set clock_max_slew 50
 set clock_max_skew 25
 set clock_sink_cluster 32
 
+# Build the tree for balance alone. Left to look at the data paths, the
+# tree builder spent skew on them and took the latest register from 547 to
+# 628 ps on the same placement, over the 590 ps limit.
+set clock_tree_options {-no_timing}
+
 # Keep the partitions' clock pins on the tree as sinks. The tree builder
 # then lands each pin early by the latency that the partition's view gives
 # its own tree (200 to 260 ps), so that its registers meet the top's.

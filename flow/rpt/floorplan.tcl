@@ -28,6 +28,19 @@ stage_log [format "die %.2f x %.2f um, lane column %.2f um tall" $width $height 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
+# Place a partition near (x, y) and fix it, then return its corner. The
+# macro placer moves it by up to one track, so that every pin of the
+# partition lies on a routing track of its layer, which the router needs to
+# reach it.
+proc place_partition {inst x y orient} {
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  stage_log [format "partition %s at (%.3f, %.3f) %s" [$inst getName] [to_um $x] [to_um $y] $orient]
+  return [list [to_um $x] [to_um $y]]
+}
+
 # Stack the lanes in the west column, lane 0 at the north, centred on the
 # die's middle channel, every second lane mirrored so that lanes 1 and 2
 # turn their cell rows towards the clock trunk in the middle channel
@@ -42,9 +55,9 @@ set keepouts {}
 foreach entry $lanes {
   lassign $entry index inst
   set y [expr {$top_lane_y - $index * $lane_pitch}]
-  fix_macro $inst $lane_x $y [expr {$index % 2 ? "MX" : "R0"}]
-  lappend keepouts [list [expr {$lane_x - $partition_halo}] [expr {$y - $partition_halo}] \
-    [expr {$lane_x + $lane_width + $partition_halo}] [expr {$y + $lane_height + $partition_halo}]]
+  lassign [place_partition $inst $lane_x $y [expr {$index % 2 ? "MX" : "R0"}]] x y
+  lappend keepouts [list [expr {$x - $partition_halo}] [expr {$y - $partition_halo}] \
+    [expr {$x + $lane_width + $partition_halo}] [expr {$y + $lane_height + $partition_halo}]]
 }
 
 # Centre the scatter partition on the east edge, so that its write ports
@@ -54,7 +67,7 @@ foreach entry $lanes {
 # it rather than along the channel beside it.
 set scatter_x [expr {floor(($width - $edge_inset - $scatter_width) / $site_width) * $site_width}]
 set scatter_y [expr {floor(($height - $scatter_height) / 2 / $row_height) * $row_height}]
-fix_macro $scatter $scatter_x $scatter_y R0
+lassign [place_partition $scatter $scatter_x $scatter_y R0] scatter_x scatter_y
 lappend keepouts [list [expr {$scatter_x - $partition_halo}] [expr {$scatter_y - $partition_halo}] \
   [expr {$scatter_x + $scatter_width + $partition_halo}] [expr {$scatter_y + $scatter_height + $partition_halo}]]
 carve_rows $keepouts $min_row_width
@@ -156,15 +169,7 @@ define_pdn_grid -name scatter -voltage_domains CORE -macro -cells rpt_scatter -h
 add_pdn_connect -grid scatter -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
-# Keep the clock root's named cells beside the clock pins in the middle channel
 set middle [expr {$height / 2}]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *u_clock_mux* [$inst getName]]} {
-    $inst setLocation [um 1.0] [um [expr {floor($middle / $row_height) * $row_height}]]
-    $inst setPlacementStatus PLACED
-    set_dont_touch [get_cells [$inst getName]]
-  }
-}
 
 # Place the stream and write port pins level with the partition pins that
 # they feed, on the die edges, so that each wire runs straight across the inset
@@ -201,6 +206,18 @@ set_io_pin_constraint -pin_names [concat [port_names in_valid] [port_names in_cf
 set_io_pin_constraint -pin_names [port_names rsp_*] -region top:$east_column-$width
 set_io_pin_constraint -pin_names [concat [port_names test_mode] [port_names scan_*]] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance $pin_min_distance
+
+# Fix the clock root's named cells beside the clk pin. Left free, placement
+# moved the multiplexer 28 um down the edge, and its AO22x1 then drove the
+# wire to the tree's root buffer.
+set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_y [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+foreach inst [$block getInsts] {
+  if {[string match u_clock_mux.* [$inst getName]]} {
+    fix_near $inst 0.0 $clock_y
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # Fix each lane's copies of the hold and in_ready registers beside the lane
 # pins that they drive, and the in_ready register beside its port, each with
