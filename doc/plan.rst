@@ -1602,6 +1602,16 @@ repository. Every test was run at seed 1 in Verilator, and the table gives the r
    * - ``in_ready`` set by reset
      - all nine tests
 
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit fbeac75, the split of the prefix-sum
+running sum over two cycles. Both partitions were routed on that RTL (runs P5
+and S4), and the top placed on it within the placement goal (+26.7 ps in run
+T25), so no layout run called for another RTL change. A later change to
+``rtl/`` must name in its commit the report, review finding or failing test
+that calls for it. Revision B's RTL changes stand apart as patches in ``eco/``.
+
 Revision B
 ----------
 
