@@ -263,18 +263,16 @@ puts [format "flat_timing: worst %s slack %.1f ps, total %.1f ps" $kind $worst $
 report_checks -path_delay $check -group_path_count 5 -format end -digits 1
 puts "flat_timing: $spef_warnings SPEF warnings, $unannotated loaded drivers without parasitics, $partial partly annotated, $constraint_faults constraint warnings"
 
-# Collect the clock sinks: the clock pins of every edge-triggered register,
-# clock gates and spare flops aside, and every clock pin of the SRAM macros,
-# since the timer lists a macro's clock pin as a register's only where the
-# macro has a check on it
+# Collect the clock sinks: the clock pins of every edge-triggered register
+# but the clock gates, and every clock pin of the SRAM macros, since the
+# timer lists a macro's clock pin as a register's only where the macro has
+# a check on it
 progress "measuring the clock arrivals"
 set sinks {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
-  set pin_name [get_full_name $pin]
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] || [string match *spare_*_flop/CLK $pin_name]} {
-    continue
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set sinks [get_full_name $pin] $pin
   }
-  dict set sinks $pin_name $pin
 }
 set srams [get_cells -hierarchical -quiet -filter "ref_name =~ fake*" *]
 set sram_pins 0
@@ -301,13 +299,20 @@ set arrivals {}
 set grouped {}
 set late_arrivals {}
 set unclocked {}
+set idle_spares 0
 dict for {pin_name pin} $sinks {
   sta::redirect_string_begin
   report_arrival -digits 3 $pin
   set text [sta::redirect_string_end]
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    lappend unclocked $pin_name
+    # A spare flop stays off the tree until an ECO joins it to a leaf,
+    # and is measured from then on
+    if {[string match *spare_*_flop/CLK $pin_name]} {
+      incr idle_spares
+    } else {
+      lappend unclocked $pin_name
+    }
     continue
   }
   set group [lindex [split $pin_name /] 0]
@@ -351,11 +356,12 @@ if {[dict size $arrivals] > 0} {
   foreach pin_name $over {
     puts $clock_report [format "%9.1f %s" [dict get $arrivals $pin_name] $pin_name]
   }
-  set summary [format "%d sinks (%d SRAM clock pins of %d SRAMs), insertion %.1f to %.1f ps, skew %.1f ps, latest late arrival %.1f ps" \
-    [dict size $arrivals] $sram_pins [llength $srams] $insertion_low $insertion_high $skew $latest_late]
+  set summary [format "%d sinks (%d SRAM clock pins of %d SRAMs), insertion %.1f to %.1f ps, skew %.1f ps, latest late arrival %.1f ps, %d spare flops off the tree" \
+    [dict size $arrivals] $sram_pins [llength $srams] $insertion_low $insertion_high $skew $latest_late $idle_spares]
   puts "flat_timing: clock $clock_name: $summary"
 }
-puts $clock_report "\n[llength $unclocked] sinks without a clock arrival"
+puts $clock_report "\n$idle_spares spare flops off the tree"
+puts $clock_report "[llength $unclocked] sinks without a clock arrival"
 foreach pin_name $unclocked {
   puts $clock_report "  $pin_name"
 }
