@@ -49,6 +49,7 @@ puts "flat_timing: $mode mode, $corner corner, [expr {$check eq "max" ? "setup" 
 # Print a step with the seconds since the start
 proc progress {text} {
   puts "flat_timing: $text ([expr {[clock seconds] - $::started}] s)"
+  flush stdout
 }
 
 # Pick each input, routed by default; FLAT_NETLIST_LEVEL or FLAT_SPEF_LEVEL
