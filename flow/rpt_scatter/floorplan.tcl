@@ -10,7 +10,12 @@ set width [snap_up [expr {sqrt($needed / $aspect)}] $site_width]
 set height [snap_up [expr {$needed / $width}] $row_height]
 stage_log [format "scatter %.2f x %.2f um for %.0f um2 of rows" $width $height $needed]
 
-initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# Keep one row height free along the north and south edges. The M5 straps
+# reach 0.023 um past the outermost rails, and at the outline that put their
+# ends, and the abstract's obstructions, over the entry pins on those edges.
+set edge_margin $row_height
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width [expr {$height + 2 * $edge_margin}]] \
+  -core_area [list 0 $edge_margin $width [expr {$height + $edge_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Insert tap and end cells
