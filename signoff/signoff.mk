@@ -53,7 +53,8 @@ signoff-rpt: signoff-power-sources
 # when any part failed. The top reads the partitions' hand-off views.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_PARTS ?= $(addprefix signoff-,$(SIGNOFF_LEVELS)) fourstate scan flat-timing \
-  $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix clock-tree-,$(SIGNOFF_LEVELS))
+  $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
+  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS))
 
 .PHONY: signoff signoff-early signoff-ci
 signoff:
