@@ -48,18 +48,22 @@ signoff-power-sources:
 signoff-rpt: signoff-power-sources
 
 # Whole sign-off: every level built to GDS from the sources, the partitions
-# first, then the sign-off command on each level, one at a time, and the
-# project's own checks. Every part runs, and the target fails at the end
-# when any part failed. The top reads the partitions' hand-off views.
+# first, then the sign-off command on the three levels side by side, each
+# with its own cores and log, while the project's own checks run. Every part
+# runs, and the target fails at the end when any part failed. The top reads
+# the partitions' hand-off views.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
-SIGNOFF_PARTS ?= $(addprefix signoff-,$(SIGNOFF_LEVELS)) fourstate scan flat-timing \
+SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
   $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS))
+SIGNOFF_CORES_rpt_lane ?= 3
+SIGNOFF_CORES_rpt_scatter ?= 4
+SIGNOFF_CORES_rpt ?= 5
 
 .PHONY: signoff signoff-early signoff-ci
 signoff:
 	@failed=0; \
-	for part in $(SIGNOFF_BUILD) $(SIGNOFF_PARTS); do \
+	for part in $(SIGNOFF_BUILD); do \
 	  echo "signoff part: $$part"; \
 	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
 	    echo "signoff result: PASS $$part"; \
@@ -67,6 +71,30 @@ signoff:
 	    echo "signoff result: FAIL $$part"; \
 	    failed=1; \
 	  fi; \
+	done; \
+	mkdir -p $(SIGNOFF_OUT); \
+	runs=""; \
+	$(foreach level,$(SIGNOFF_LEVELS),echo "signoff part: signoff-$(level), $(SIGNOFF_CORES_$(level)) cores, log $(SIGNOFF_OUT)/$(level).log"; \
+	  $(MAKE) --no-print-directory signoff-$(level) PARTITION_VIEWS=views SIGNOFF_CORES=$(SIGNOFF_CORES_$(level)) \
+	    > $(SIGNOFF_OUT)/$(level).log 2>&1 & runs="$$runs $$!:$(level)";) \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "signoff part: $$part"; \
+	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
+	    echo "signoff result: PASS $$part"; \
+	  else \
+	    echo "signoff result: FAIL $$part"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	for run in $$runs; do \
+	  level=$${run#*:}; \
+	  if wait $${run%%:*}; then \
+	    echo "signoff result: PASS signoff-$$level"; \
+	  else \
+	    echo "signoff result: FAIL signoff-$$level"; \
+	    failed=1; \
+	  fi; \
+	  grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/$$level.log || true; \
 	done; \
 	exit $$failed
 
