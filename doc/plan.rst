@@ -691,8 +691,13 @@ clock tree measure found 865.7 to 1,076.7 ps with a skew of 211.0 ps over the
 top's 2,419 sinks at the slow corner, against 590 ps and 100 ps. The partitions'
 taps must be delayed to their measured latency, or the top's own tree cut to
 the 3 or 4 levels that its sinks need, and this is open. The insertion and
-skew across the levels come from flat timing of the routed hierarchy, because
-the top's own clock report sees each partition only at its pin.
+skew across the levels come from flat timing of the routed hierarchy
+(``make flat-timing``), because the top's own clock report sees each partition
+only at its pin. It reads the arrival from the clock's source port at every
+flop and SRAM clock pin of every level, clock gates aside, as the mean of the
+early and late arrival, in func (``clk``) and shift (``test_clk``) at the slow
+and fast corners, and holds every pin to 590 ps and their spread to 100 ps at
+both corners.
 
 Reset
 -----
