@@ -352,7 +352,7 @@ if {[info exists ::env(CLOCK_TREE_DEF)]} {
       if {[regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]] || [string match spare_* $name]} {
         continue
       }
-      if {![dict exists $arrivals $corner $name]} {
+      if {![dict exists $arrivals $corner $name] && ![dict exists $arrivals $corner "$name earliest"]} {
         lappend missing $name
       }
     }

@@ -24,3 +24,9 @@ set place_density 0.6
 set scan_band 20.0
 set spare_pitch 42.0
 set spare_reach 30.0
+
+# repair
+# Keep the repairs against neighbours' noise off. No limit asks for them, and
+# their 10,600 buffers on the nets into and over the partitions filled the
+# channel beside lane 1, where global routing then stopped.
+set noise_cures 0
