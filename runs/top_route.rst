@@ -1,115 +1,193 @@
 Top clock tree and route
 ========================
 
-Run T15 took the top of commit 2802975 through the clock tree and into global
-route on the partitions' routed hand-off views (lane of 21:41, setup +25.3 ps;
-scatter partition of 21:19), with ``PARTITION_VIEWS=views`` in
-``build/top-flow/hv``. It stopped at global route.
+The top reached GDS in run T30: routed with no router or antenna violations,
+setup +9.3 ps at the slow corner and hold +10.4 ps at the fast corner in the
+flow's own extraction, and a clock tree of 478.0 to 557.0 ps with 79.0 ps of
+skew across all levels. It read the lane's hand-off views of cda7edb and the
+scatter partition's of c6e39f8, in ``build/top2`` with
+``PARTITION_VIEWS=views``. Runs T15 to T18 had stopped at global route, and
+runs T20 to T29 found and removed the causes one at a time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
+   * - Run
+     - Stage reached
      - Setup WNS, slow (ps)
      - TNS (ps)
-     - Hold WNS (ps)
+     - Hold WNS, fast (ps)
      - Overflow
+     - Router violations
      - Own cell area
-   * - placement
-     - -115.9
-     - -1,181.6
-     - +36.8 (slow)
+   * - T18
+     - global route, failed
+     - -270.2
+     - -238,785
+     - -6.1
+     - 314 % after repair
      - not run
-     - 2,354 um2
-   * - clock tree
-     - -395.0
-     - -121,964
-     - +9.8 (fast)
+     - 5.7 % of rows
+   * - T20 (trial views)
+     - global route
+     - -88.0
+     - -689.5
+     - -9.4
+     - 17 tracks on 16 gcell edges, 122 % peak
      - not run
-     - 2,588 um2, 4,259 hold buffers
-   * - global route
+     - 5.0 % of rows, placed
+   * - T26
+     - detailed route, failed
+     - -24.2 (global route)
+     - -26.9
+     - +10.8
+     - 2 gcell edges
+     - 2,203
+     - not recorded
+   * - T29
+     - global route, failed
      - not run
      - not run
      - not run
-     - 1,053 tracks on 770 gcell edges after 18 of 100 extra iterations
-     - as the clock tree
+     - 216 % after repair
+     - not run
+     - not recorded
+   * - T30
+     - GDS
+     - +9.3
+     - 0
+     - +10.4
+     - 1 gcell edge, 117 % peak
+     - 0 (0 antenna)
+     - 2,366 um2, 5.2 % of rows
+
+Figures at the routed stages come from the flow's extraction. T20 was timed
+on global routes before repair. The full records are in the run notes of
+the top, runs T20 to T30.
+
+Global route and the scatter partition's pins
+---------------------------------------------
+
+With the scatter partition's entry pins for lane 0 on its north edge and for
+lane 3 on its south edge (commit 7a1ac5e), the global route of T20 finished
+where T15 to T18 had stopped. The first routes were 202,683 tracks over, and
+after 48 extra iterations 17 tracks on 16 gcell edges remained over the
+derated capacity. The tightest area was 122 % at (192.7, 207.5) um, and 1.1 %
+of the die stood above 100 %, at lane 1's east pins and the scatter
+partition's clock pin.
+
+The detailed route of T22 then stopped because 6,181 partition pins lay off
+the routing tracks. The partitions stood on site multiples, which put lane
+0's M4 pins 0.006 um off their tracks and the scatter partition's M5 pins
+half a pitch off. The floorplan now places each partition with the macro
+placer, which moves it by up to one track. The channels stay within
+11.96 um.
+
+In T26 the detailed route left 2,203 violations, 1,281 of them shorts, at the
+scatter partition's north and south edges. Its M5 straps ran 0.023 um past
+both edges, and its abstract covered M1 to M6 over the bounding box of all
+shapes, so every entry pin of slots 0, 1, 6 and 7 was shut in by 0.023 um of
+obstruction. Commit c6e39f8 keeps a row free along both edges, and the
+scatter partition grew from 134.46 to 135.0 um.
+
+The last cause was the router's repair against crosstalk. On the global
+routes it buffered every net into or over a partition, 10,613 buffers on
+9,208 nets in T29, which filled the channel beside lane 1:
+
+.. code-block:: text
+
+   1784 nets must cross the edge of the area from (188.1, 208.1) to
+   (201.2, 235.4) um, but at these settings the router counts 1498 tracks
+
+No limit asks for that repair, so the top turns it off (``noise_cures`` in
+its settings). In T30 repair on the global routes added 110 buffers, and the
+detailed route went from 2,216 violations to none in its first call.
 
 Clock tree
 ----------
 
-The tree builder reported a latency of 481.9 to 505.1 ps and a skew of
-23.2 ps. The top's own tree has 10 levels for 2,414 sinks. Each partition's clock pin
-hangs on one BUFx24 at the root, and the partitions' own trees add 229 to
-260 ps (lane) and about 200 to 228 ps (scatter partition). The partitions'
-flops therefore arrive about 200 ps before the top's, over the 100 ps skew
-allowed across the levels. The clock tree stage's worst setup path runs from
-``rsp_ready`` to ``u_response.taken[5]``, and its cause was not traced. The
-clock report
-printed "no clock arrivals found" at both corners and judged nothing, so the
-cross-level figures above come from the partitions' own reports. The fix is
-to balance the partitions' taps against their measured latency, or to cut the
-top's tree to the 3 or 4 levels that 2,414 sinks need. Neither has been made.
+Earlier, each partition's clock pin hung on a buffer of its own, fed straight
+from the clock multiplexer. The multiplexer's AO22x1 then drove 90.8 fF across
+the die at a slew of 1,458 ps, and the tree measured 863.2 to 1,072.1 ps. Now
+the partitions' clock pins stay on the tree as sinks. The tree builder
+balances each one by the clock tree path of the partition's timing view,
+which lands the pins ahead of the top's registers by the latency of the
+partition's own tree.
 
-Global route
-------------
-
-Global route stopped with 3 % of the die asking for more tracks than detailed
-routing can fill, up to 380 % near (200.6, 256.5) um. Of the 17,584 congested gcell edges in the congestion report, 3,929 lie in
-x 180 to 220 um, y 220 to 300 um. That is the channel between lane 1 and the
-upper half of the scatter partition, and the scatter partition's north-west
-corner. The scatter partition's 1,280 entry pins span its 134 um height, while
-the lanes' output pins span 16 to 388 um. Lane 0's bus (pins at y 340 to
-388 um) must fall about 100 um to the slot 0 and 1 pins (y 236 to 269 um)
-through the same 12 um channel as lane 1's bus and the lanes' nets to the
-north-east region.
-
-Run T16 repeated the global route on the same clock tree with M6 and M7 at a
-10 % capacity adjustment, on a copy of the route script outside the
-repository. The overflow fell to 2 tracks on 2 gcell edges, but the router
-still stopped, with 240 % near (200.6, 253.1) um, and 1,132
-congested gcells lie in x 180 to 200 um, y 240 to 260 um. Layer settings alone
-do not close it. A scatter outline whose entry pins face the lanes' pins, for
-example a taller and narrower one, or entry pins that follow the lanes' pin
-heights, is needed, and neither has been tried.
-
-T18, on partitions rebuilt from their rules
--------------------------------------------
-
-Run T18 rebuilt both partitions to their hand-off views with the rules of
-a6fdfb9 (lane +25.2 ps and +10.1 ps, scatter partition +0.1 ps and +10.1 ps)
-and took the top of 3de6e51 on them as far as global route.
+On one placement, with the partitions measured by their views, the tree
+builder's own timing mode cost 80 ps of insertion:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Setup WNS, slow (ps)
-     - TNS (ps)
-     - Hold WNS (ps)
-     - Overflow
-   * - placement
-     - -25.4 (``u_prefix.port_stage[9]`` to ``scan_out[25]``)
-     - -39.1
-     - +47.6 (slow)
-     - not run
-   * - clock tree
-     - -324.3 (``in_cfg`` to ``u_hold.in_ready_q_lane[0]``)
-     - -92,548
-     - +10.0 (fast)
-     - not run
-   * - global route
-     - -270.2
-     - -238,785
-     - -6.1 (fast)
-     - 1,143 tracks on 937 gcell edges, then 314 % near (200.6, 257.6) um after repair
+   * - Tree
+     - Latest register, slow (ps)
+     - Skew (ps)
+   * - timing-driven
+     - 628.2
+     - 53.5
+   * - built for balance alone
+     - 546.7
+     - 60.7
 
-The tree builder reported 455.6 to 509.7 ps with a skew of 54.1 ps, and the
-clock tree measure, which now reads the top's layout, found 865.7 to
-1,076.7 ps with a skew of 211.0 ps over the top's 2,419 sinks at the slow
-corner (400.3 to 482.1 ps, 81.8 ps at the fast corner), against 590 ps and
-100 ps, so it failed. The partitions' own trees (214 to 237 ps and 195 to
-228 ps) are not balanced against it. After the tree, the input ports miss by
--324.3 ps, because their budgets count from a clock that now arrives late.
-The congestion beside the scatter partition is the same as in T15.
+The tree is now built for balance alone. Wider buffers, larger clusters and
+shorter buffer distances all gave later trees. The clock multiplexer also
+stands fixed beside ``clk`` now, since placement had moved it 28 um down the
+edge.
 
-Not run: detailed route, extraction and sign-off of the top.
+The clock measure (``make clock-tree-rpt``) counts each partition's clock pin
+as its earliest and latest register, by the min and max clock tree path in its
+timing view. Flat timing across the routed hierarchy (``make flat-timing``
+with the views' netlists and parasitics) measures every register and SRAM
+clock pin directly, and the two agree within 9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T30, func mode
+     - Slow corner (ps)
+     - Skew (ps)
+     - Fast corner (ps)
+     - Skew (ps)
+   * - clock measure, partitions by their views
+     - 478.0 to 557.0
+     - 79.0
+     - 290.6 to 358.6
+     - 68.1
+   * - flat timing, 32,619 sinks
+     - 482.2 to 557.0
+     - 74.8
+     - 296.0 to 367.3
+     - 71.3
+
+Both pass the limits of 590 ps and 100 ps. In the shift mode flat timing
+measured 452.1 to 526.9 ps (skew 74.8 ps) at the slow corner and 278.1 to
+349.4 ps (skew 71.3 ps) at the fast corner, and the clock measure 447.9 to
+526.9 ps and 273.2 to 341.2 ps. Flat timing read setup +25.3 ps at the slow
+corner and hold +1.2 ps at the fast corner in the func mode (``rsp_ready`` to
+``u_response.rsp_data[43]``, where the flow's own timing on the views reads
++10.4 ps), and setup +785.6 ps and hold +2.2 ps in the shift mode.
+
+Setup
+-----
+
+The placement's worst path of T19, ``rsp_ready`` to ``u_response.count``, is
+logic depth. The port has 500 ps outside the block, and ten cells follow it,
+all within 30 um of the pin. In T30 it stands at +19.2 ps. A change of the
+response queue that lets ``rsp_ready`` select between two precomputed counts
+would take it off the adder. The worst path of T30 is ``u_scatter`` to
+``wr_data[340]`` at +9.3 ps. Hold repair had turned that
+port's buffer into an HB1xp67 and put two more ahead of it, which now drive
+the port at a slew of 231.6 ps. The port's hold slack is +105.4 ps, so those
+cells no longer serve.
+
+Not run or open
+---------------
+
+- ``make check-routed-rpt`` fails its scan-chain check on ``scan_in[0]``,
+  whose net runs through two CKINVDCx20 repeaters that the check does not
+  follow. Every other check passes.
+- Sign-off of the top has not run on T30.
+- Flat hold at the fast corner has 1.2 ps in hand, against 10 ps in the
+  flow's own timing, whose hold repair keeps that margin on the partitions'
+  views.
