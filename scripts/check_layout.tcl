@@ -482,7 +482,7 @@ proc chain_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal]} {
             lappend queue [$out getNet]
@@ -513,7 +513,7 @@ foreach bterm [$block getBTerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} {
         set partition 1
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
