@@ -120,5 +120,5 @@ Layout review
    * - 15
      - The scatter partition's 1,280 entry pins span its 134 um height on the east side, while the lanes' output pins span 16 to 388 um of the die. Lane 0's bus must fall about 100 um to the scatter partition's slot 0 and 1 pins through the same 12 um channel as lane 1's bus, and the top's global route stops at 380 % there (run T15). With M6 and M7 at a 10 % capacity adjustment it still stops at 240 % (run T16).
      - high
-     - None yet. The scatter partition needs an outline or a pin order whose entry pins face the lanes' pins (for example a taller, narrower outline at 50 %, or entry pins that follow the lanes' pin heights), which changes the plan's compact scatter outline.
-     - Open. The top's global and detailed route with no overflow.
+     - The scatter partition's entry pins face the lanes that drive them: lane 0's slots on its north edge, lane 3's on its south edge, lanes 1 and 2 on its west edge. The outer lanes' buses run over the top's open rows north and south of the partition. The partition is placed with the placer's routability aim (its crossbar did not route otherwise with pins on three edges, run S3), keeps one row height free along its north and south edges so that its straps and abstract stop at the outline, and the top's noise repairs are off.
+     - Run T30: the top's global route peaks at 117 % with one gcell edge over its tracks, and detailed route ends with 0 violations. The scatter partition routes with 0 violations at +27.6 ps (commit c6e39f8).

@@ -515,6 +515,46 @@ Layout runs
      - 0
      - 54.6 % (5,904 of 10,811 um2)
      - 00:19, e160e49
+   * - T20
+     - top
+     - global route (trial scatter views)
+     - -88.0 (global route, before repair)
+     - -689.5
+     - -9.4
+     - 17 tracks on 16 gcell edges, 122 % peak
+     - not run
+     - 5.0 % of rows, placed
+     - 00:15, 7a1ac5e
+   * - T26
+     - top
+     - detailed route, failed
+     - -24.2 (global route)
+     - -26.9
+     - +10.8
+     - 2 gcell edges
+     - 2,203
+     - not recorded
+     - 00:35, 9538771, scatter views of 00:20
+   * - T29
+     - top
+     - global route, failed
+     - not run
+     - not run
+     - not run
+     - 216 % after repair
+     - not run
+     - not recorded
+     - 01:10, scatter views of c6e39f8
+   * - T30
+     - top
+     - finished, extracted, GDS
+     - +9.3
+     - 0
+     - +10.4
+     - 1 gcell edge, 117 % peak
+     - 0
+     - 2,366 um2, 5.2 % of rows
+     - 01:20, f0baf3d, build/top2
    * - P1
      - lane
      - finished, extracted
@@ -659,7 +699,7 @@ Records
    * - Placement runs
      - lane-place-1 and 2, scatter-place-1 to 3, top-place-1 to 6, T1 to T17
    * - Top clock tree and route
-     - T15, T16, T18
+     - T15, T16, T18, T20 to T30
    * - Lane clock tree
      - R1 to R4
    * - Lane floorplan
