@@ -681,16 +681,19 @@ Both partitions stay inside their 300 ps and 50 ps. The partitions' trees use
 LVT buffers, because the lane's first tree of RVT buffers reached 312.6 to
 327.4 ps (run R1). Each SRAM clock pin has a buffer of its own at the
 registers' depth, because two register file clock pins on one register leaf
-gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). At the top,
-each partition's clock pin gets a buffer of its own on the root net, ahead of
-the top's register tree, because the partition's own tree adds 200 to 260 ps
-behind the pin. The top's first tree (run T15) reached 481.9 to 505.1 ps over
-10 levels for its own 2,414 sinks, so the partitions' flops arrive about
-200 ps before the top's, over the 100 ps across the levels. In run T18 the
-clock tree measure found 865.7 to 1,076.7 ps with a skew of 211.0 ps over the
-top's 2,419 sinks at the slow corner, against 590 ps and 100 ps. The partitions'
-taps must be delayed to their measured latency, or the top's own tree cut to
-the 3 or 4 levels that its sinks need, and this is open. The insertion and
+gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). At the top, each
+partition's clock pin is a sink of the top's tree, and the tree builder
+balances it by the clock tree path of the partition's timing view, so the
+pin is reached ahead of the top's registers by the latency of the partition's
+own tree. The tree is built for balance alone, because the builder's timing
+mode added 80 ps of insertion (628.2 against 546.7 ps at the latest register
+in run T24). The clock multiplexer stands fixed beside ``clk``. An earlier
+tree with each partition's pin on a buffer of its own, fed straight from the
+multiplexer, measured 865.7 to 1,076.7 ps with a skew of 211.0 ps (run T18),
+because the multiplexer's AO22x1 drove 90.8 fF across the die. In run T30
+flat timing measured 482.2 to 557.0 ps (skew 74.8 ps) at the slow corner and
+296.0 to 367.3 ps (skew 71.3 ps) at the fast corner over 32,619 clock pins
+of all levels in the func mode, within 590 ps and 100 ps. The insertion and
 skew across the levels come from flat timing of the routed hierarchy
 (``make flat-timing``), because the top's own clock report sees each partition
 only at its pin. It reads the arrival from the clock's source port at every
@@ -1055,13 +1058,15 @@ split over two cycles in the RTL (commit fbeac75). Placed again on that RTL
 ``rsp_ready`` to the response queue's count and on the scan ports, and the
 running sum is no longer among the worst paths.
 
-The top does not route yet. Its global route stops at 380 % in the channel
-between lane 1 and the upper half of the scatter partition (run T15), because
-the scatter partition's entry pins span its 134 um height while the lanes'
-output pins span 16 to 388 um. Lane 0's bus falls about 100 um along that
-12 um channel. Layer settings alone leave 240 % there (run T16). A scatter
-outline or pin order whose entry pins face the lanes' pins is needed, and
-this is open.
+The top routes with the scatter partition's entry pins on three edges (see
+Floorplan). In run T30 its global route peaks at 117 % with one gcell edge
+over its tracks, and detailed route ends with 0 violations. Two further causes
+had to go first. The partitions are placed on routing tracks (the macro
+placer moves each by up to one track), because 6,181 partition pins stood off
+their tracks (run T22). The router's repair against crosstalk is turned off
+at the top, because it buffered every net into or over a partition (10,613
+buffers on 9,208 nets in run T29), which filled the channel beside lane 1,
+and no sign-off limit asks for it.
 
 Routing layers
 ~~~~~~~~~~~~~~
