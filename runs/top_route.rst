@@ -60,6 +60,14 @@ runs T20 to T29 found and removed the causes one at a time.
      - 1 gcell edge, 117 % peak
      - 0 (0 antenna)
      - 2,366 um2, 5.2 % of rows
+   * - T31 (not kept)
+     - GDS
+     - +14.1
+     - 0
+     - +11.1 (flat -1.9)
+     - as T30
+     - 0
+     - not recorded
 
 Figures at the routed stages come from the flow's extraction. T20 was timed
 on global routes before repair. The full records are in the run notes of
@@ -131,7 +139,11 @@ builder's own timing mode cost 80 ps of insertion:
      - 60.7
 
 The tree is now built for balance alone. Wider buffers, larger clusters and
-shorter buffer distances all gave later trees. The clock multiplexer also
+shorter buffer distances all gave later trees. Leaf clusters held within
+30 um (T31) took the latest register to 514 ps, but after routing the lanes'
+clock pins arrived 10 to 25 ps earlier than at the tree stage, as they do in
+T30. Flat timing then read 82.7 ps of skew and hold -1.9 ps at the fast corner
+from ``rsp_ready`` to ``u_response.read_pointer[0]``, so T31 was not kept. The clock multiplexer also
 stands fixed beside ``clk`` now, since placement had moved it 28 um down the
 edge.
 
@@ -188,6 +200,9 @@ Not run or open
   whose net runs through two CKINVDCx20 repeaters that the check does not
   follow. Every other check passes.
 - Sign-off of the top has not run on T30.
+- The tree is balanced on estimated wires, and after routing the partitions'
+  clock pins arrive 10 to 25 ps earlier than the tree stage reported. A
+  repair of the tree on the routed wires has not been tried.
 - Flat hold at the fast corner has 1.2 ps in hand, against 10 ps in the
   flow's own timing, whose hold repair keeps that margin on the partitions'
   views.
