@@ -90,7 +90,7 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 
 # power
 # Feed points on the M9 straps under the bump array, as the top's floorplan writes them for its die
-# (286.36 x 372.33 um). The sign-off target stops when the floorplan's list differs from this one.
+# (297.11 x 403.92 um). The sign-off target stops when the floorplan's list differs from this one.
 [power]
-sources.VDD = [["M9", 21.52, 26.16], ["M9", 21.52, 106.16], ["M9", 21.52, 186.16], ["M9", 21.52, 266.16], ["M9", 21.52, 346.16], ["M9", 61.52, 66.16], ["M9", 61.52, 146.16], ["M9", 61.52, 226.16], ["M9", 61.52, 306.16], ["M9", 101.52, 26.16], ["M9", 101.52, 106.16], ["M9", 101.52, 186.16], ["M9", 101.52, 266.16], ["M9", 101.52, 346.16], ["M9", 141.52, 66.16], ["M9", 141.52, 146.16], ["M9", 141.52, 226.16], ["M9", 141.52, 306.16], ["M9", 181.52, 26.16], ["M9", 181.52, 106.16], ["M9", 181.52, 186.16], ["M9", 181.52, 266.16], ["M9", 181.52, 346.16], ["M9", 221.52, 66.16], ["M9", 221.52, 146.16], ["M9", 221.52, 226.16], ["M9", 221.52, 306.16], ["M9", 261.52, 26.16], ["M9", 261.52, 106.16], ["M9", 261.52, 186.16], ["M9", 261.52, 266.16], ["M9", 261.52, 346.16]]
-sources.VSS = [["M9", 24.72, 66.16], ["M9", 24.72, 146.16], ["M9", 24.72, 226.16], ["M9", 24.72, 306.16], ["M9", 64.72, 26.16], ["M9", 64.72, 106.16], ["M9", 64.72, 186.16], ["M9", 64.72, 266.16], ["M9", 64.72, 346.16], ["M9", 104.72, 66.16], ["M9", 104.72, 146.16], ["M9", 104.72, 226.16], ["M9", 104.72, 306.16], ["M9", 144.72, 26.16], ["M9", 144.72, 106.16], ["M9", 144.72, 186.16], ["M9", 144.72, 266.16], ["M9", 144.72, 346.16], ["M9", 184.72, 66.16], ["M9", 184.72, 146.16], ["M9", 184.72, 226.16], ["M9", 184.72, 306.16], ["M9", 224.72, 26.16], ["M9", 224.72, 106.16], ["M9", 224.72, 186.16], ["M9", 224.72, 266.16], ["M9", 224.72, 346.16], ["M9", 264.72, 66.16], ["M9", 264.72, 146.16], ["M9", 264.72, 226.16], ["M9", 264.72, 306.16]]
+sources.VDD = [["M9", 26.88, 21.92], ["M9", 26.88, 101.92], ["M9", 26.88, 181.92], ["M9", 26.88, 261.92], ["M9", 26.88, 341.92], ["M9", 66.88, 61.92], ["M9", 66.88, 141.92], ["M9", 66.88, 221.92], ["M9", 66.88, 301.92], ["M9", 66.88, 381.92], ["M9", 106.88, 21.92], ["M9", 106.88, 101.92], ["M9", 106.88, 181.92], ["M9", 106.88, 261.92], ["M9", 106.88, 341.92], ["M9", 146.88, 61.92], ["M9", 146.88, 141.92], ["M9", 146.88, 221.92], ["M9", 146.88, 301.92], ["M9", 146.88, 381.92], ["M9", 186.88, 21.92], ["M9", 186.88, 101.92], ["M9", 186.88, 181.92], ["M9", 186.88, 261.92], ["M9", 186.88, 341.92], ["M9", 226.88, 61.92], ["M9", 226.88, 141.92], ["M9", 226.88, 221.92], ["M9", 226.88, 301.92], ["M9", 226.88, 381.92], ["M9", 266.88, 21.92], ["M9", 266.88, 101.92], ["M9", 266.88, 181.92], ["M9", 266.88, 261.92], ["M9", 266.88, 341.92]]
+sources.VSS = [["M9", 30.08, 61.92], ["M9", 30.08, 141.92], ["M9", 30.08, 221.92], ["M9", 30.08, 301.92], ["M9", 30.08, 381.92], ["M9", 70.08, 21.92], ["M9", 70.08, 101.92], ["M9", 70.08, 181.92], ["M9", 70.08, 261.92], ["M9", 70.08, 341.92], ["M9", 110.08, 61.92], ["M9", 110.08, 141.92], ["M9", 110.08, 221.92], ["M9", 110.08, 301.92], ["M9", 110.08, 381.92], ["M9", 150.08, 21.92], ["M9", 150.08, 101.92], ["M9", 150.08, 181.92], ["M9", 150.08, 261.92], ["M9", 150.08, 341.92], ["M9", 190.08, 61.92], ["M9", 190.08, 141.92], ["M9", 190.08, 221.92], ["M9", 190.08, 301.92], ["M9", 190.08, 381.92], ["M9", 230.08, 21.92], ["M9", 230.08, 101.92], ["M9", 230.08, 181.92], ["M9", 230.08, 261.92], ["M9", 230.08, 341.92], ["M9", 270.08, 61.92], ["M9", 270.08, 141.92], ["M9", 270.08, 221.92], ["M9", 270.08, 301.92], ["M9", 270.08, 381.92]]
