@@ -18,6 +18,45 @@ def macro_names(lef_files):
     return names
 
 
+def block_sizes(lef_files):
+    sizes = {}
+    for path in lef_files:
+        name = None
+        block = False
+        with open(path) as lef:
+            for line in lef:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    name = match.group(1)
+                    block = False
+                    continue
+                if name and re.match(r"\s*CLASS\s+BLOCK\b", line):
+                    block = True
+                match = re.match(r"\s*SIZE\s+(\S+)\s+BY\s+(\S+)", line)
+                if name and block and match:
+                    sizes[name] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+ORIENTATIONS = {
+    "N": db.DTrans.R0, "W": db.DTrans.R90, "S": db.DTrans.R180, "E": db.DTrans.R270,
+    "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M135, "FE": db.DTrans.M45,
+}
+
+
+def block_placements(def_file, sizes):
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    section = re.search(r"\nCOMPONENTS\s+\d+\s*;(.*?)\nEND COMPONENTS", text, re.S).group(1)
+    placements = []
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match and match.group(2) in sizes:
+            name, master, x, y, orient = match.groups()
+            placements.append((name, master, int(x) / units, int(y) / units, orient))
+    return placements
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -41,6 +80,25 @@ def main():
     layout.read(args.def_file, options)
     top = layout.top_cell()
     print(f"merge_gds: read {args.def_file}, top cell {top.name}, {layout.cells()} cells")
+
+    # Place the hardened blocks and SRAMs again from the DEF, with each
+    # orientation taken about the block's own outline. The reader put a
+    # mirrored block (FS, FN) at its DEF point without the shift by its
+    # height or width, so a mirrored lane landed 84 um below its place.
+    sizes = block_sizes(args.lefs)
+    placements = block_placements(args.def_file, sizes)
+    for master in {entry[1] for entry in placements}:
+        cell = layout.cell(master)
+        for instance in list(top.each_inst()):
+            if instance.cell_index == cell.cell_index():
+                instance.delete()
+    for name, master, x, y, orient in placements:
+        width, height = sizes[master]
+        rotation = db.DTrans(ORIENTATIONS[orient], 0, 0)
+        box = rotation * db.DBox(0, 0, width, height)
+        placement = db.DTrans(ORIENTATIONS[orient], x - box.left, y - box.bottom)
+        top.insert(db.DCellInstArray(layout.cell(master).cell_index(), placement))
+    print(f"merge_gds: {len(placements)} blocks placed from the DEF")
 
     # Empty the cells that stand for LEF macros and mark them as ghosts, so
     # that the GDS files fill them and nothing else
