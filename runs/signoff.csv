@@ -22,10 +22,10 @@ rpt_scatter,core_area_um2,10811.4
 rpt_scatter,die_area_um2,10811.4
 rpt_scatter,excepted_endpoints,0
 rpt_scatter,exceptions,4
-rpt_scatter,hold_slack_ns,0.008576
+rpt_scatter,hold_slack_ns,0.011846
 rpt_scatter,period_ns,0.943
-rpt_scatter,power_mw,6.40011
-rpt_scatter,setup_slack_ns,0.012941
+rpt_scatter,power_mw,5.82948
+rpt_scatter,setup_slack_ns,0.038185
 rpt_scatter,synth_cells,28567
 rpt_scatter,timed_endpoints,28624
-rpt_scatter,wire_length_um,554563
+rpt_scatter,wire_length_um,435608
