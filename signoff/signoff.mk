@@ -48,17 +48,19 @@ signoff-power-sources:
 signoff-rpt: signoff-power-sources
 
 # Whole sign-off: every level built to GDS from the sources, the partitions
-# first, then the sign-off command on the three levels side by side, each
-# with its own cores and log, while the project's own checks run. Every part
-# runs, and the target fails at the end when any part failed. The top reads
-# the partitions' hand-off views.
+# first, then the sign-off command on both partitions side by side, each with
+# its own cores and log, while the project's own checks run, and then on the
+# top. The top comes last because its levels check needs each partition's GDS
+# judged by that partition's own run. Every part runs, and the target fails
+# at the end when any part failed. The top reads the partitions' hand-off
+# views.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
   $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS))
 SIGNOFF_CORES_rpt_lane ?= 3
-SIGNOFF_CORES_rpt_scatter ?= 4
-SIGNOFF_CORES_rpt ?= 5
+SIGNOFF_CORES_rpt_scatter ?= 6
+SIGNOFF_CORES_rpt ?= 8
 
 .PHONY: signoff signoff-early signoff-ci
 signoff:
@@ -74,7 +76,7 @@ signoff:
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
 	runs=""; \
-	$(foreach level,$(SIGNOFF_LEVELS),echo "signoff part: signoff-$(level), $(SIGNOFF_CORES_$(level)) cores, log $(SIGNOFF_OUT)/$(level).log"; \
+	$(foreach level,$(PARTITIONS),echo "signoff part: signoff-$(level), $(SIGNOFF_CORES_$(level)) cores, log $(SIGNOFF_OUT)/$(level).log"; \
 	  $(MAKE) --no-print-directory signoff-$(level) PARTITION_VIEWS=views SIGNOFF_CORES=$(SIGNOFF_CORES_$(level)) \
 	    > $(SIGNOFF_OUT)/$(level).log 2>&1 & runs="$$runs $$!:$(level)";) \
 	for part in $(SIGNOFF_PARTS); do \
@@ -96,6 +98,14 @@ signoff:
 	  fi; \
 	  grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/$$level.log || true; \
 	done; \
+	echo "signoff part: signoff-rpt, $(SIGNOFF_CORES_rpt) cores, log $(SIGNOFF_OUT)/rpt.log"; \
+	if $(MAKE) --no-print-directory signoff-rpt PARTITION_VIEWS=views SIGNOFF_CORES=$(SIGNOFF_CORES_rpt) > $(SIGNOFF_OUT)/rpt.log 2>&1; then \
+	  echo "signoff result: PASS signoff-rpt"; \
+	else \
+	  echo "signoff result: FAIL signoff-rpt"; \
+	  failed=1; \
+	fi; \
+	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt.log || true; \
 	exit $$failed
 
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
