@@ -1,4 +1,20 @@
 name,figure,value
+rpt,bench_count_pairs_per_cycle,8
+rpt,bench_idle_latency_cycles,11
+rpt,bench_scatter_pairs_per_cycle,6.533
+rpt,cell_area_um2,2094.8
+rpt,core_area_um2,120008
+rpt,die_area_um2,120008
+rpt,excepted_endpoints,4
+rpt,exceptions,12
+rpt,hold_slack_ns,0.010105
+rpt,max_delays_ns,0.943
+rpt,period_ns,0.943
+rpt,power_mw,205.584
+rpt,setup_slack_ns,0.024673
+rpt,synth_cells,5186
+rpt,timed_endpoints,18136
+rpt,wire_length_um,502965
 rpt_lane,bench_count_pairs_per_cycle,8
 rpt_lane,bench_idle_latency_cycles,11
 rpt_lane,bench_scatter_pairs_per_cycle,6.533
@@ -9,7 +25,7 @@ rpt_lane,excepted_endpoints,0
 rpt_lane,exceptions,4
 rpt_lane,hold_slack_ns,0.008467
 rpt_lane,period_ns,0.943
-rpt_lane,power_mw,50.7986
+rpt_lane,power_mw,50.8296
 rpt_lane,setup_slack_ns,0.025749
 rpt_lane,synth_cells,15553
 rpt_lane,timed_endpoints,26634
@@ -17,9 +33,9 @@ rpt_lane,wire_length_um,254303
 rpt_scatter,bench_count_pairs_per_cycle,8
 rpt_scatter,bench_idle_latency_cycles,11
 rpt_scatter,bench_scatter_pairs_per_cycle,6.533
-rpt_scatter,cell_area_um2,5967.01
+rpt_scatter,cell_area_um2,5876.37
 rpt_scatter,core_area_um2,10811.4
-rpt_scatter,die_area_um2,10811.4
+rpt_scatter,die_area_um2,10854.8
 rpt_scatter,excepted_endpoints,0
 rpt_scatter,exceptions,4
 rpt_scatter,hold_slack_ns,0.011846
