@@ -12,10 +12,12 @@ ports, and the top holds the command decoder, the pipeline hold, the prefix-sum
 engine and the response stream. The design is built in ASAP7 for 1.06 GHz
 (943 ps) at the slow corner.
 
-![Top level as placed: four lanes in the west column, the scatter partition against the east edge](doc/layout/rpt_place.png)
+![Top level as routed: four lanes in the west column, the scatter partition against the east edge, the lanes' buses over the rows north and south of it](doc/layout/rpt_route.png)
 
-The design is not signed off. The status below lists what is met and what is
-open.
+The lane and the scatter partition are signed off. The top passes every check
+of the sign-off command but its static IR drop, which `signoff/pending` lists,
+so the design is not signed off yet. The status below gives what is met and
+what is open.
 
 ## Targets and results
 
@@ -31,40 +33,40 @@ The run records are in `runs/`.
 | Latency of a lone pair | at most 17 cycles | 11 | same run |
 | Line and branch coverage | 90% | 100% and 100% | same run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, setup +25.7 ps, hold +8.5 ps, 27 checks | run P5, checkout 3de6e51, layout of cda7edb (`runs/signoff/rpt_lane.txt`) |
-| Scatter setup and hold, routed | slack of 0 or more | +0.1 ps, hold +10.1 ps in the flow's own extraction, 0 router violations | run S2, commit c79c6f6 |
-| Top setup, placed | within 47 ps of the period | -11.2 ps (rsp_ready to the response queue count); +29.4 ps before the running-sum split | run T19, commit e0849b0; run T17, commit 3de6e51 |
-| Top clock tree and routing | 590 ps insertion, 100 ps skew, no overflow | 866 to 1,077 ps, skew 211 ps; global route stops at 314% beside the scatter partition | runs T15 to T18 |
-| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 233.5 to 264.3 ps, skew 30.7 ps; scatter 201.7 to 227.5 ps, skew 25.8 ps | routed partitions |
-| Lane utilization | 54% | 54.0% | lane placement, `make check-rpt_lane` |
-| Scatter utilization | 50% | 51.4% | scatter placement, `make check-rpt_scatter` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_lane.txt`) |
+| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, setup +38.2 ps, hold +11.8 ps, 5.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_scatter.txt`) |
+| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass (setup +24.7 ps, hold +10.1 ps, 205.6 mW for the design); ir fails (below, `signoff/pending`), and levels failed only because the top ran beside the scatter partition's own run | `make signoff` at f97dc95 (`runs/signoff/rpt.txt`) |
+| Setup and hold, routed, in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +27.6 ps and +13.5 ps, top +9.3 ps and +10.4 ps; 0 router violations at every level | runs P5, S4 (c6e39f8) and T30 |
+| Flat timing across the levels | slack of 0 or more | setup +25.3 ps (func, slow), hold +1.2 ps (func, fast), +785.6 ps and +2.2 ps in shift | `make signoff` at f97dc95, `make flat-timing` |
+| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 482.2 to 557.0 ps, skew 74.8 ps (func, slow); 296.0 to 367.3 ps, skew 71.3 ps (fast); shift 452.1 to 526.9 ps | same run |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.3 ps, skew 22.9 ps; scatter 200.8 to 227.8 ps, skew 27.0 ps | routed partitions, slow corner |
+| Top placement | within 47 ps of the period | +44.9 ps | run T30 |
+| Lane utilization | 54% | 54.4% | `make check-rpt_lane` in `make signoff` at f97dc95 |
+| Scatter utilization | 50% | 50.3% | `make check-rpt_scatter` in `make signoff` at f97dc95 |
+| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (297.11 x 403.92 um) | `make check-rpt` |
 | SLVT share | at most 28% of cells | 0% at every level | layout checks |
-| Spare groups | within 30 um of any point | 25.3 um (lane), 25.7 um (scatter), 29.0 um (top) | layout checks |
-| Cells | about 111,000 placed | 113,000 placed (16,513 a lane, 33,000 scatter, 13,955 top) | layout checks of the placed levels |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane within its 1.0% (sign-off ir check passes); top not measured | run P5 |
-| Scatter sign-off | SIGNOFF PASS | 25 checks pass (setup +12.9 ps, hold +8.6 ps); clocks fails on clock pin slew, 66.1 ps against 60 ps at 9 of 6,494 pins | layout of c79c6f6, checkout a299545 (`runs/signoff/rpt_scatter.txt`, `signoff/pending`) |
-| Top sign-off | SIGNOFF PASS | not run: the top is not routed | |
+| Spare groups | within 30 um of any point | 26.1 um (lane), 26.4 um (scatter), 27.5 um (top); maps in `eco/spares/` | layout checks, `make spare-map-LEVEL` |
+| Cells | about 111,000 placed | 115,255 placed, taps aside (17,468 a lane, 34,813 scatter, 10,570 top) | layout checks of the placed levels |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | partitions within their 1.0% (sign-off ir checks pass); top 4.53% (VDD) and 4.32% (VSS) at the lanes' terminals, 1.3% and 1.4% at its own cells, so over its 2.0% | `make signoff` at f97dc95 |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the reference
-model, the RTL of every unit, the self-checking testbench with its throughput
-figures, coverage and mutants, the constraints of every level and mode, the
-floorplans, placement of every level within the placement goal, the clock tree,
-routing and GDS of both partitions, the lane's whole sign-off (SIGNOFF PASS),
-the scan shift simulation and the four-state reset simulation.
+Every level is routed to GDS, the top's GDS is merged with the partitions',
+and `make signoff` rebuilds all three levels from a clean checkout and runs the
+sign-off command and the project's own checks on them. The RTL is frozen at
+commit fbeac75 (see the specification's RTL freeze section), and CI runs
+coverage and mutants on every change.
 
-Open: the top's clock tree (not yet balanced to the partitions' latencies) and
-routing (global route congests in the channel beside the scatter partition,
-whose entry pins span 134 um against the lanes' 372 um), the scatter
-partition's clock pin slew, flat timing of the routed
-hierarchy, RTL freeze, and revision B. `signoff/pending` lists what the
-sign-off command still fails.
-
-The scatter partition's one open item is the clock pin slew behind its window
-entry clock gates: a gated leaf buffer drives a long leaf wire, and the far pins
-reach 66.1 ps at the typical corner. The tree aims its slew at the buffers, so
-the gated leaves need smaller clusters and the partition another route.
+Open: the top's static IR drop, which the sign-off command reads as 4.5% at
+the lanes' supply terminals against the top's 2.0% (`signoff/pending`). The
+check loads each lane on the centre-line nodes of its M5 pin straps, and about
+23 of the 31.7 mV fall along those 0.12 um straps between the top's nearest M6
+straps and that line. The top's own cells see 1.3%. The design draws 206 mW at
+the typical corner, against the 150 mW for which the top's grid and bumps were
+sized, and almost all of it is in the lanes. The grid must feed the lanes'
+straps nearer their centre lines and be sized again from the measured power.
+Flat hold at the fast corner has 1.2 ps in hand (`rsp_ready` to the response
+data register). Revision B is not started.
 
 ## Building
 
@@ -79,8 +81,11 @@ off.
 | `make place-LEVEL` | synthesis, floorplan and placement of `rpt_lane`, `rpt_scatter` or `rpt` |
 | `make final-LEVEL` | clock tree, routing, finishing and GDS |
 | `make handoff-LEVEL` | a partition's LEF, Liberty per corner, GDS, netlist and SPEF for the top |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level, and the project's own checks (scan shift, four-state reset, flat timing, layout checks) |
-| `make fourstate`, `make scan`, `make flat-timing` | the project's own simulations and flat timing |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level (both partitions side by side, then the top), and the project's own checks (scan shift, four-state reset, flat timing, layout checks, clock trees, spare maps) |
+| `make fourstate`, `make scan` | the four-state reset simulation and the scan shift simulation through every chain |
+| `make flat-timing` | setup and hold across the routed hierarchy, and the clock insertion and skew at every flop and SRAM of every level, in both modes at the slow and fast corners |
+| `make clock-tree-LEVEL`, `make check-routed-LEVEL` | a finished level's clock tree measure and layout checks |
+| `make spare-map-LEVEL` | `eco/spares/LEVEL.csv`, the spare cells of a finished level |
 
 `build/` holds every product. A stage is redone only when the content of its
 inputs changes.
@@ -99,5 +104,6 @@ inputs changes.
 | `tools/` | the tool command lines, the synthesis script and hooks |
 | `scripts/` | layout checks, clock tree measures, flat timing, pictures, the GDS merge |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
+| `eco/` | the spare maps that the flow writes |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the run table and the run records |
