@@ -1168,11 +1168,17 @@ The grid is sized for 150 mW, which leaves 23 % above this estimate for the
 clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
 214 mA per rail, or 1.8 uA per um2 over the die of 297.11 x 403.92 um. The
 measured power and drop come from the sign-off power and ir checks on the
-testbench's activity. The lane's sign-off (run P5) measured 50.8 mW, about
-twice the 26.1 mW estimated here, and its ir check passed. The scatter
-partition and the top have not been measured yet. If they come out as far
-above their estimates, the design draws well over 150 mW, and the top's grid
-and bump currents must be derived again from the measured figures.
+testbench's activity. In ``make signoff`` at f97dc95 the lane measured
+50.8 mW, about twice the 26.1 mW estimated here, the scatter partition 5.8 mW
+and the whole design 205.6 mW. Both partitions' ir checks pass. The top's ir
+check reads 4.53 % (VDD) and 4.32 % (VSS) at the lanes' supply terminals,
+against its 2.0 %, while the top's own cells see 1.3 % and 1.4 %. The check
+loads each lane on the nodes of its M5 pin straps at the lane's centre line,
+and about 23 of the 31.7 mV fall along those 0.12 um straps between the top's
+nearest M6 straps and that line (up to 1.24 mA over 4.8 um). The top's grid
+must feed the lanes' straps nearer their centre lines and be sized again for
+the measured 206 mW, and this is open. Spreading each bump's feed points over
+16 um of its strap lowered the figure only to 4.34 % (trial).
 
 Bump array
 ~~~~~~~~~~
