@@ -1178,7 +1178,8 @@ and about 23 of the 31.7 mV fall along those 0.12 um straps between the top's
 nearest M6 straps and that line (up to 1.24 mA over 4.8 um). The top's grid
 must feed the lanes' straps nearer their centre lines and be sized again for
 the measured 206 mW, and this is open. Spreading each bump's feed points over
-16 um of its strap lowered the figure only to 4.34 % (trial).
+16 um of its strap lowered the figure only to 4.34 %, and an M6 pair on each
+lane's centre line to 3.28 % on VDD and 2.38 % on VSS (run record Top IR drop).
 
 Bump array
 ~~~~~~~~~~

@@ -710,6 +710,8 @@ Records
      - P1 to P5
    * - Mutant runs
      - mutants-1 and mutants-2
+   * - Top IR drop
+     - IR-1 to IR-3
 
 The sign-off command's own report of each signed-off level is kept in
 ``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last
