@@ -1170,14 +1170,14 @@ clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
 measured power and drop come from the sign-off power and ir checks on the
 testbench's activity. In ``make signoff`` at f97dc95 the lane measured
 50.8 mW, about twice the 26.1 mW estimated here, the scatter partition 5.8 mW
-and the whole design 205.6 mW. Both partitions' ir checks pass. The top's ir
+and the whole design 211.4 mW. Both partitions' ir checks pass. The top's ir
 check reads 4.53 % (VDD) and 4.32 % (VSS) at the lanes' supply terminals,
 against its 2.0 %, while the top's own cells see 1.3 % and 1.4 %. The check
 loads each lane on the nodes of its M5 pin straps at the lane's centre line,
 and about 23 of the 31.7 mV fall along those 0.12 um straps between the top's
 nearest M6 straps and that line (up to 1.24 mA over 4.8 um). The top's grid
 must feed the lanes' straps nearer their centre lines and be sized again for
-the measured 206 mW, and this is open. Spreading each bump's feed points over
+the measured 211 mW, and this is open. Spreading each bump's feed points over
 16 um of its strap lowered the figure only to 4.34 %, and an M6 pair on each
 lane's centre line to 3.28 % on VDD and 2.38 % on VSS (run record Top IR drop).
 

@@ -9,8 +9,9 @@ apart from the levels check that ran too early:
    fail drop/VDD: 4.5347 % (at most 2), 31.7 mV at g_lane[3].u_lane (104.438, 38.782)
    fail drop/VSS: 4.318 % (at most 2), 30.2 mV at g_lane[3].u_lane (104.444, 38.807)
 
-The design draws 205.6 mW at the typical corner, 50.8 mW in each lane, against
-the 150 mW that sized the top's grid. The top's own cells see at most 9.1 mV
+The design draws 211.4 mW at the typical corner, 50.8 mW in each lane, against
+the 150 mW that sized the top's grid (205.6 mW in that run, which counted the
+scatter partition at 0 mW because its own run had not ended). The top's own cells see at most 9.1 mV
 (1.3 %) on VDD and 9.6 mV (1.4 %) on VSS, so the drop is in the way into the
 lanes. The check's current file (``ir/VDD.current.csv``) shows where. Lane
 3's 73.8 mA enters through 744 M5-M6 vias, and all 72.6 mA of its load leaves
@@ -46,5 +47,5 @@ Two trials used the same check alone (``signoff run --only ir``):
 The feed points matter little, and the M6 pairs at the lanes' centre lines
 matter most, in proportion to how far each strap lies from the line. Neither
 trial meets the top's 2 %, and neither is in the flow. The grid must be
-derived again for the measured 206 mW with the lanes fed at their centre
+derived again for the measured 211 mW with the lanes fed at their centre
 lines, and the top laid out and signed off again on it.

@@ -35,7 +35,7 @@ The run records are in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_lane.txt`) |
 | Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, setup +38.2 ps, hold +11.8 ps, 5.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_scatter.txt`) |
-| Top sign-off | SIGNOFF PASS | not signed off: 26 checks pass (setup +24.7 ps, hold +10.1 ps, 205.6 mW for the design); ir fails (below, `signoff/pending`), and levels failed only because the top ran beside the scatter partition's own run | `make signoff` at f97dc95 (`runs/signoff/rpt.txt`) |
+| Top sign-off | SIGNOFF PASS | not signed off: 27 checks pass (setup +24.7 ps, hold +10.1 ps, 211.4 mW for the design), ir open (below, `signoff/pending`) | `make signoff` at f97dc95, top rerun after the partitions' runs at b5ece2c (`runs/signoff/rpt.txt`) |
 | Setup and hold, routed, in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +27.6 ps and +13.5 ps, top +9.3 ps and +10.4 ps; 0 router violations at every level | runs P5, S4 (c6e39f8) and T30 |
 | Flat timing across the levels | slack of 0 or more | setup +25.3 ps (func, slow), hold +1.2 ps (func, fast), +785.6 ps and +2.2 ps in shift | `make signoff` at f97dc95, `make flat-timing` |
 | Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 482.2 to 557.0 ps, skew 74.8 ps (func, slow); 296.0 to 367.3 ps, skew 71.3 ps (fast); shift 452.1 to 526.9 ps | same run |
@@ -61,7 +61,7 @@ Open: the top's static IR drop, which the sign-off command reads as 4.5% at
 the lanes' supply terminals against the top's 2.0% (`signoff/pending`). The
 check loads each lane on the centre-line nodes of its M5 pin straps, and about
 23 of the 31.7 mV fall along those 0.12 um straps between the top's nearest M6
-straps and that line. The top's own cells see 1.3%. The design draws 206 mW at
+straps and that line. The top's own cells see 1.3%. The design draws 211 mW at
 the typical corner, against the 150 mW for which the top's grid and bumps were
 sized, and almost all of it is in the lanes. The grid must feed the lanes'
 straps nearer their centre lines and be sized again from the measured power.
