@@ -10,7 +10,7 @@ rpt,exceptions,12
 rpt,hold_slack_ns,0.010105
 rpt,max_delays_ns,0.943
 rpt,period_ns,0.943
-rpt,power_mw,205.584
+rpt,power_mw,211.414
 rpt,setup_slack_ns,0.024673
 rpt,synth_cells,5186
 rpt,timed_endpoints,18136
