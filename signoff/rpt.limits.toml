@@ -51,3 +51,8 @@ min = 5.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 17
+
+# Outline of the partitions with channels of at most 12 um, about 1:1.3 (297.11 x 403.92 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 120500

@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at the specification's 54% utilization (172.69 x 83.97 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 14550

@@ -21,3 +21,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the specification's 50% utilization (80.41 x 135.0 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10900
