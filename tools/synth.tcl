@@ -40,6 +40,12 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 }
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 
+# Keep the nets that a metal-only change must cut, each with a driver of
+# its own
+foreach pattern $::env(SYNTH_KEEP_NETS) {
+  set_dont_touch [get_nets -hierarchical $pattern]
+}
+
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
