@@ -25,6 +25,10 @@ PARTITION_VIEWS ?= views_place
 # Top units that keep their names through synthesis, for placement regions
 KEPT_UNITS_rpt := rpt_command rpt_hold rpt_prefix rpt_response
 
+# Nets that revision B cuts, kept whole by synthesis: each write port's grant
+# test (Design review, review of the closure and revision B work)
+KEPT_NETS_rpt_scatter := g_port*.u_write_port.grant_open
+
 sdc_func = constraints/$(if $(filter rpt,$(1)),rpt,$(1))_func.sdc
 SDC_rpt_lane ?= $(call sdc_func,rpt_lane)
 SDC_rpt_scatter ?= $(call sdc_func,rpt_scatter)
@@ -60,11 +64,11 @@ $(1)_VIEWS_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_PLACE)/place.odb STAGE_OUT=$$
 $(1)_VARIABLES = LEVEL=$(1) LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
 
 $$($(1)_SYNTH)/inputs.sha256: FORCE
-	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$$(VTS) $$(DONT_USE) $$(KEPT_UNITS_$(1)))
+	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$$(VTS) $$(DONT_USE) $$(KEPT_UNITS_$(1)) $$(KEPT_NETS_$(1)))
 
 $$($(1)_SYNTH)/netlist.v: $$($(1)_SYNTH)/inputs.sha256
 	@echo "synthesis of $(1)"
-	$$(call synthesize,$(1),$$($(1)_SYNTH),$$(RTL_FILES),$$(SDC_$(1)),$$($(1)_BOXES),,,$$(KEPT_UNITS_$(1)))
+	$$(call synthesize,$(1),$$($(1)_SYNTH),$$(RTL_FILES),$$(SDC_$(1)),$$($(1)_BOXES),,,$$(KEPT_UNITS_$(1)),$$(KEPT_NETS_$(1)))
 	@grep -h "FLOW-040" $$($(1)_SYNTH)/synth.log || true
 
 $$($(1)_FLOORPLAN)/inputs.sha256: $$($(1)_SYNTH)/netlist.v $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS) FORCE
