@@ -146,6 +146,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Clock tree, routing, finishing and hand-off views
 -include flow/route.mk
 
+# Revision B's sources and benches, its metal-only changes, and the hand-off
+# views of both revisions
+-include eco/revb.mk
+-include flow/revb.mk
+-include flow/handoff.mk
+
 # CI: the lane through global placement and scan stitch, held to its
 # constraints, floorplan and scan targets, then proved equal to the RTL
 CI_OUT := $(BUILD)/rpt_lane/ci
