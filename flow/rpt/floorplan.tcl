@@ -116,44 +116,25 @@ set bump_x0 [expr {floor(($width - $bump_pitch * ($bump_columns - 1)) / 2 / 0.08
 set bump_y0 [expr {floor(($height - $bump_pitch * ($bump_rows - 1)) / 2 / 0.08) * 0.08}]
 stage_log [format "bumps: %d x %d from (%.2f, %.2f)" $bump_columns $bump_rows $bump_x0 $bump_y0]
 
-# Write the bumps' feed points on the M9 strap of their own net, for the
-# drop analysis of sign-off
-set sources {VDD {} VSS {}}
-for {set i 0} {$i < $bump_columns} {incr i} {
-  for {set j 0} {$j < $bump_rows} {incr j} {
-    set x [expr {$bump_x0 + $bump_pitch * $i}]
-    set y [expr {$bump_y0 + $bump_pitch * $j}]
-    if {($i + $j) % 2 == 0} {
-      dict lappend sources VDD [format {["M9", %.2f, %.2f]} [expr {$x - 1.6}] $y]
-    } else {
-      dict lappend sources VSS [format {["M9", %.2f, %.2f]} [expr {$x + 1.6}] $y]
-    }
-  }
-}
-set file [open $::env(STAGE_OUT)/power_sources.toml w]
-puts $file "\[power\]"
-foreach net {VDD VSS} {
-  puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
-}
-close $file
-
-# Build the grid. M9 and M8 carry the current from the bumps in pairs of
-# 2.0 um straps, each bump between a VDD and a VSS strap; M7 and M6 bring it
-# down to the partitions' pins and the top's own M5 straps and rails.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the top's grid. M9 and M8 are as dense as their spacing rule allows,
+# 2.0 um straps 1.0 um apart, so that the current spreads from each bump's
+# pad with little drop. M7 and M6 bring it down to the top's own M5 straps
+# and rails, and to the scatter partition's M6 pins.
 define_pdn_grid -name top -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 0.456 -pitch 10.0 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.456 -pitch 10.0 -offset 2.0
-set strap_offset_x [expr {fmod($bump_x0 - 1.6, 10.0)}]
-set strap_offset_y [expr {fmod($bump_y0 - 1.6, 10.0)}]
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.2 -pitch 10.0 -offset $strap_offset_y -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.2 -pitch 10.0 -offset $strap_offset_x -starts_with POWER
+set strap_offset_x [expr {fmod($bump_x0 - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
+set strap_offset_y [expr {fmod($bump_y0 - ($mesh_width + $mesh_spacing) / 2, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $strap_offset_y -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $strap_offset_x -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -161,13 +142,79 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Join the lanes at their M5 pins from M6, and the scatter partition at its
-# M6 pins from M7
+# Feed each lane where sign-off loads it, on the centre line of its M5 pin
+# straps. A VDD strap of M6 runs on the line and a VSS strap on each side of
+# it, and M7 pairs stand over the lane's own pin pairs, so that the current
+# comes down from M8 to the line through via stacks with almost no lateral
+# run. Further M6 pairs every 10 um feed the rest of the straps' length.
+# Offsets give a strap's centre from the lane's lower left corner.
+set line [expr {$lane_height / 2}]
+set line_vss_offset [expr {$line_vdd_width / 2 + 0.2 + 0.272}]
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells rpt_lane -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_stripe -grid lanes -layer M6 -width $line_vdd_width -nets VDD -number_of_straps 1 -pitch 10.0 -offset $line
+foreach side {-1 1} {
+  add_pdn_stripe -grid lanes -layer M6 -width 0.544 -nets VSS -number_of_straps 1 -pitch 10.0 \
+    -offset [expr {$line + $side * $line_vss_offset}]
+}
+add_pdn_stripe -grid lanes -layer M6 -width 0.544 -spacing 0.456 -number_of_straps 4 -pitch 10.0 \
+  -offset [expr {$line - 40.5}]
+add_pdn_stripe -grid lanes -layer M6 -width 0.544 -spacing 0.456 -number_of_straps 4 -pitch 10.0 \
+  -offset [expr {$line + 9.5}]
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.072 -pitch 5.4 -offset [expr {$lane_vdd_pin_x - 0.616}]
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid lanes -layers {M7 M8}
+
+# Join the scatter partition at its M6 pins from M7
 define_pdn_grid -name scatter -voltage_domains CORE -macro -cells rpt_scatter -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid scatter -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# Write the bumps' feed points for the drop analysis of sign-off: each bump's
+# pad, 16 um across, joins every M9 strap of its own net that runs under it,
+# so the points lie on those straps every 2 um along the pad
+set block [ord::get_db_block]
+set straps {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend straps $net [list [to_um [$box xMin]] [to_um [$box xMax]]]
+      }
+    }
+  }
+}
+set pad_half [expr {$bump_pad / 2}]
+set sources {VDD {} VSS {}}
+for {set i 0} {$i < $bump_columns} {incr i} {
+  for {set j 0} {$j < $bump_rows} {incr j} {
+    set x [expr {$bump_x0 + $bump_pitch * $i}]
+    set y [expr {$bump_y0 + $bump_pitch * $j}]
+    set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+    set fed 0
+    foreach strap [lsort -unique [dict get $straps $net]] {
+      lassign $strap x1 x2
+      if {$x1 < $x - $pad_half || $x2 > $x + $pad_half} {
+        continue
+      }
+      set centre [expr {($x1 + $x2) / 2}]
+      for {set dy [expr {1.0 - $pad_half}]} {$dy < $pad_half} {set dy [expr {$dy + 2.0}]} {
+        dict lappend sources $net [format {["M9", %.3f, %.2f]} $centre [expr {$y + $dy}]]
+      }
+      incr fed
+    }
+    if {$fed == 0} {
+      error [format "bump at (%.2f, %.2f) has no %s strap under its pad" $x $y $net]
+    }
+  }
+}
+set file [open $::env(STAGE_OUT)/power_sources.toml w]
+puts $file "\[power\]"
+foreach net {VDD VSS} {
+  puts $file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+  stage_log [format "power sources: %d points on %s" [llength [dict get $sources $net]] $net]
+}
+close $file
 
 set middle [expr {$height / 2}]
 

@@ -14,6 +14,14 @@ set north_units {u_prefix u_response}
 set region_density 0.5
 set region_allowance 1.3
 
+# power grid
+set mesh_width 2.0
+set mesh_spacing 1.0
+set mesh_pitch 6.0
+set bump_pad 16.0
+set line_vdd_width 0.416
+set lane_vdd_pin_x 2.892
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
