@@ -1,4 +1,4 @@
-# Clock tree, routing, finishing and hand-off views
+# Clock tree, routing, ECO, finishing and hand-off views
 
 # The partitions' own views at the fast corner, for the top's hold repair
 fast_views = $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_FF.lib))
@@ -8,6 +8,7 @@ ROUTE_FILES := scripts/corners.tcl scripts/clock_tree.tcl
 define route_rules
 $(1)_CTS := $(BUILD)/$(1)/cts
 $(1)_ROUTE := $(BUILD)/$(1)/route
+$(1)_ECO := $(BUILD)/$(1)/eco
 $(1)_FINAL := $(BUILD)/$(1)/final
 $(1)_STAGE_VARIABLES = $$($(1)_VARIABLES) FAST_CELL_LIBS="$$(call corner_libs,FF)" LEVEL_FAST_LIBS="$$(call fast_views,$(1))"
 $(1)_STAGE_INPUTS = $$(SDC_$(1)) $$(FLOW_FILES) $$(ROUTE_FILES) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS) $$(call fast_views,$(1))
@@ -28,19 +29,29 @@ $$($(1)_ROUTE)/route.odb: $$($(1)_ROUTE)/inputs.sha256
 	$$(call layout,flow/route.tcl,$$($(1)_ROUTE)/route.log,$$($(1)_STAGE_VARIABLES) \
 	  STAGE_IN=$$($(1)_CTS)/cts.odb STAGE_OUT=$$($(1)_ROUTE))
 
-$$($(1)_FINAL)/inputs.sha256: $$($(1)_ROUTE)/route.odb FORCE
+$$($(1)_ECO)/inputs.sha256: $$($(1)_ROUTE)/route.odb FORCE
+	$$(call hash_inputs,$$@,$$< flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_STAGE_INPUTS),$$(VTS))
+
+$$($(1)_ECO)/eco.odb: $$($(1)_ECO)/inputs.sha256
+	@echo "ECO of $(1)"
+	$$(call layout,flow/eco.tcl,$$($(1)_ECO)/eco.log,$$($(1)_STAGE_VARIABLES) \
+	  STAGE_IN=$$($(1)_ROUTE)/route.odb STAGE_OUT=$$($(1)_ECO))
+	@grep -h "^\[flow\] eco: [0-9]* changes" $$($(1)_ECO)/eco.log
+
+$$($(1)_FINAL)/inputs.sha256: $$($(1)_ECO)/eco.odb FORCE
 	$$(call hash_inputs,$$@,$$< flow/finish.tcl scripts/merge_gds.py $$($(1)_STAGE_INPUTS),$$(VTS))
 
 $$($(1)_FINAL)/final.odb: $$($(1)_FINAL)/inputs.sha256 $$($(1)_GDS_BLOCKS)
 	@echo "finishing of $(1)"
 	$$(call layout,flow/finish.tcl,$$($(1)_FINAL)/finish.log,$$($(1)_STAGE_VARIABLES) \
-	  STAGE_IN=$$($(1)_ROUTE)/route.odb STAGE_OUT=$$($(1)_FINAL))
+	  STAGE_IN=$$($(1)_ECO)/eco.odb STAGE_OUT=$$($(1)_FINAL))
 	@echo "GDS of $(1)"
 	$$(call merge_gds,$$($(1)_FINAL)/final.def,$$($(1)_ABSTRACT_LEFS),$$($(1)_GDS_BLOCKS),$$($(1)_FINAL)/final.gds,$$($(1)_FINAL)/gds.log)
 
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $$($(1)_CTS)/cts.odb
 route-$(1): $$($(1)_ROUTE)/route.odb
+eco-$(1): $$($(1)_ECO)/eco.odb
 final-$(1): $$($(1)_FINAL)/final.odb
 endef
 

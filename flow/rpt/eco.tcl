@@ -1,0 +1,10 @@
+# Top ECO settings
+
+set eco_hold_margin $hold_margin
+set eco_setup_margin 0
+
+# Repair hold 2 ps past the margin and allow a second round. The new hold
+# buffers' nets are priced before they are routed, and on extraction a
+# repair to the margin alone left ends up to 1.1 ps short of it.
+set eco_hold_allowance 2
+set eco_rounds 2
