@@ -50,6 +50,7 @@ help:
 	@echo "make ci-flow     the lane through global placement, its checks and its proof"
 	@echo "make check-LEVEL | picture-LEVEL | prove-LEVEL   floorplan and scan checks, picture, equivalence"
 	@echo "make check-routed-LEVEL | picture-routed-LEVEL   checks with the routing layers, picture, of the finished layout"
+	@echo "make picture-grid-rpt                              the top's supply straps of M6 to M9 over the partitions"
 
 # Stages of one level
 define level_rules
@@ -131,17 +132,22 @@ define check_layout
 	@grep -q "^check_layout: all checks passed" $(4)
 endef
 
-# picture DEF EXTRA_LEFS PNG: drawn in the build folder, then reduced to a
-# 64-colour palette for the repository
+# picture DEF EXTRA_LEFS PNG [VARIABLES]: drawn in the build folder, then
+# reduced to a 64-colour palette for the repository
 define picture
 	@mkdir -p $(dir $(3)) $(BUILD)/pictures
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(2)" \
+	@QT_QPA_PLATFORM=offscreen $(4) PICTURE_DEF=$(1) PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(2)" \
 	  PICTURE_PNG=$(BUILD)/pictures/$(notdir $(3)) PICTURE_RESOLUTION=0.2 PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
 	@python3 scripts/shrink_png.py $(BUILD)/pictures/$(notdir $(3)) $(3)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's supply straps of M6 to M9 over the partitions
+.PHONY: picture-grid-rpt
+picture-grid-rpt: $(BUILD)/rpt/final/final.def
+	$(call picture,$<,$(rpt_ABSTRACT_LEFS),doc/layout/rpt_grid.png,PICTURE_GRID=1)
 
 # Clock tree, routing, finishing and hand-off views
 -include flow/route.mk
