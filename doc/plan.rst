@@ -1118,74 +1118,60 @@ budgets are taken against 0.7 V. The specification's limit on static drop is
 Power estimate
 ~~~~~~~~~~~~~~
 
-Every power figure here is an estimate, from cell counts, typical-corner
-Liberty energies and the macro powers given for IR analysis. A register is
-taken as 1.6 uW at 1.06 GHz: about 0.85 fJ of clock-pin internal energy per
-cycle in the SDFH scan flop (0.9 uW), about 1 fF of clock pin, wire and tree
-buffer switched every cycle at 0.7 V (0.5 uW) and 0.2 uW for data. Every other
-cell is taken as 0.1 uW (about 1 fF at a toggle rate of 0.1, doubled for
-internal energy). Leakage at the typical corner is under 0.1 mW and is left
-out. The grid was first sized from the planned cells, with about 28,300
-registers counted from the pipeline widths, which gave 118 mW. The table below
-uses the first synthesis instead, with the 640 flops that the lane FIFO depth
-of 6 adds to each lane, and the clock trunk (0.75 mW) in the top.
+The grid was first sized from cell counts, at 150 mW for the design (an
+estimate of 121.9 mW from the first synthesis, with 23 % added for the clock
+tree, the hold buffers and the error of the estimate). The sign-off power
+check then measured far more in the lanes, so the grid is now sized from the
+measured figures. They come from the sign-off power check on the testbench's
+activity at the typical corner (``make signoff`` at f97dc95):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
-     - Flops
-     - Logic (mW)
-     - Macros (mW)
-     - Total (mW)
+     - Estimate (mW)
+     - Measured (mW)
+     - Current per rail at 0.7 V (mA)
    * - lane (each)
-     - 14,133
-     - 5,785
-     - 10.1
-     - 16.0
      - 26.1
+     - 50.8
+     - 72.6
    * - scatter
-     - 28,309
-     - 6,494
      - 12.6
-     - 0
-     - 12.6
-   * - top (own cells and clock trunk)
-     - 5,083
-     - 2,440
+     - 5.8
+     - 8.3
+   * - top (own cells)
      - 4.9
-     - 0
-     - 4.9
+     - 1.6
+     - 2.3
    * - design
-     - 89,924
-     - 32,074
-     - 57.9
-     - 64.0
      - 121.9
+     - 211.4
+     - 302
 
-The grid is sized for 150 mW, which leaves 23 % above this estimate for the
-clock tree, the hold buffers and the error of the estimate. At 0.7 V that is
-214 mA per rail, or 1.8 uA per um2 over the die of 297.11 x 403.92 um. The
-measured power and drop come from the sign-off power and ir checks on the
-testbench's activity. In ``make signoff`` at f97dc95 the lane measured
-50.8 mW, about twice the 26.1 mW estimated here, the scatter partition 5.8 mW
-and the whole design 211.4 mW. Both partitions' ir checks pass. The top's ir
-check reads 4.53 % (VDD) and 4.32 % (VSS) at the lanes' supply terminals,
-against its 2.0 %, while the top's own cells see 1.3 % and 1.4 %. The check
-loads each lane on the nodes of its M5 pin straps at the lane's centre line,
-and about 23 of the 31.7 mV fall along those 0.12 um straps between the top's
-nearest M6 straps and that line (up to 1.24 mA over 4.8 um). The top's grid
-must feed the lanes' straps nearer their centre lines and be sized again for
-the measured 211 mW, and this is open. Spreading each bump's feed points over
-16 um of its strap lowered the figure only to 4.34 %, and an M6 pair on each
-lane's centre line to 3.28 % on VDD and 2.38 % on VSS (run record Top IR drop).
+The lanes draw 96 % of the current, all of it in the west column of 172.69 x
+371.88 um, which gives 4.5 uA per um2 there against 2.5 uA per um2 over the
+whole die. The grid is therefore sized for the lane column.
+
+Where the check loads a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off ir check takes a hardened partition as one load. It draws the
+lane's 72.6 mA out of the nodes where the lane's M5 pin straps cross the
+lane's horizontal centre line (the load line), 41.985 um from its lower edge,
+spread over its 32 VDD and 32 VSS straps (2.27 mA a strap on average). Every
+milliampere therefore travels down the top's grid to that line and then along
+the 0.12 um M5 straps, at 3.86 ohm per um, to the node. In the grid of the
+first layout, whose M6 pairs crossed the straps 4.8 um and 5.2 um from the
+line, that last run alone cost about 23 mV, and the check read 4.53 % (VDD)
+and 4.32 % (VSS) against the top's 2.0 %. The grid below brings the feed onto
+the line and lowers the drop of the mesh above it.
 
 Bump array
 ~~~~~~~~~~
 
-The bumps form a square grid of 40 um pitch on M9, with VDD and VSS alternating
-as a checkerboard. Site (i, j), counted from the south-west site, is VDD when
+The bumps form a square grid of 40 um pitch, with VDD and VSS alternating as a
+checkerboard. Site (i, j), counted from the south-west site, is VDD when
 i + j is even and VSS when it is odd. The grid is centred on the die and every
 site lies at least 15 um inside the die edge:
 
@@ -1205,16 +1191,19 @@ site lies at least 15 um inside the die edge:
      - ``y0 = (H - 40 (ny - 1)) / 2``, rounded down to the 0.08 um track grid
      - ``y0 + 40 k``
 
-The die of 297.11 x 403.92 um (run T9) gives 7 columns and 10 rows from
-(28.48, 21.92) um, so 70 sites, 35 VDD and 35 VSS. At 214 mA that is at most
-6.1 mA per bump.
+The die gives 7 columns and 10 rows, so 70 sites, 35 VDD and 35 VSS, and each
+bump of the lane column carries about 14.5 mA (3,200 um2 of its own net at
+4.5 uA per um2).
 
-Each site lies between a VDD and a VSS strap of M9. The bump's feed point,
-which sign-off takes as ``power.sources``, is on the strap of its own net, at
-(x - 1.6, y) for a VDD bump and (x + 1.6, y) for a VSS bump. The floorplan
-script writes the list from the final die size
-(``build/rpt/floorplan/power_sources.toml``), so the sources always match the
-straps.
+Each bump has a pad 16 um across, which joins every M9 strap of its own net
+that runs under it (two or three straps at the M9 pitch below). Sign-off takes
+the bumps as ``power.sources``. The floorplan script finds those straps in the
+built grid and writes one feed point on each of them every 2 um along the
+pad, 640 points a net (``build/rpt/floorplan/power_sources.toml``), which is
+copied into ``signoff/rpt.toml``. ``make signoff`` stops when the two lists
+differ. A single point a bump, as in the first layout, leaves the current to
+spread from a contact of about 1 um, which costs three times the drop of the
+pad (8.2 mV against 2.4 mV in the estimate below).
 
 Top grid
 ~~~~~~~~
@@ -1228,50 +1217,82 @@ Top grid
      - Where
    * - M9
      - vertical
-     - VDD and VSS pairs 2.0 um wide and 1.2 um apart, pair pitch 10 um, VDD centres at ``x0 - 1.6 + 10 k`` and VSS at ``x0 + 1.6 + 10 k``
+     - 2.0 um wide, 1.0 um apart, VDD and VSS alternating (one of each net every 6 um), a VDD strap centred 1.5 um west of the first bump column
      - whole die
    * - M8
      - horizontal
-     - the same pattern in y, from ``y0``
+     - the same pattern in y, from the first bump row
      - whole die
    * - M7
      - vertical
-     - VDD and VSS pairs 0.544 um wide, pair pitch 10 um
-     - whole die, landing on the scatter partition's M6 pins
+     - over each lane: a VDD strap 0.544 um wide centred on every VDD pin strap of the lane (every 5.4 um), and a VSS strap 0.072 um west of it; elsewhere VDD and VSS pairs 0.544 um wide every 10 um
+     - lanes; whole die elsewhere, landing on the scatter partition's M6 pins
    * - M6
      - horizontal
-     - VDD and VSS pairs 0.544 um wide, pair pitch 10 um
-     - over the lanes and the top's own rows, never over the scatter partition, landing on the lanes' M5 pins
+     - over each lane: a VDD strap 0.416 um wide centred on the load line, a VSS strap 0.544 um wide 0.2 um to each side of it (centres 0.68 um from the line), and VDD and VSS pairs every 10 um, 10 to 40 um from the line; elsewhere pairs 0.544 um wide every 10 um
+     - lanes and the top's own rows, never over the scatter partition
    * - M5, M2, M1
      - as in the partitions
      - straps and followpins
      - the top's own rows
 
-The 10 um pair pitch puts four pairs under every bump column and row, so every
-bump lands on a strap of its own net. The M9 and M8 straps are 2.0 um wide, the
-widest that the layers allow, because they carry the whole current sideways
-between bumps. They take 40 % of each layer, which is free because the top
-routes no signal above M7. The top's core inset must stay under 12 um so that
-the outer M9 straps lie inside the core.
+The top routes no signal above M7, so M8 and M9 are given to the grid at the
+widest strap (2.0 um) and the closest spacing of wide metal (1.0 um) that the
+rules allow, 67 % of each layer. The lanes' M6 and M7 straps belong to a grid
+of each lane instance, so they follow the lane's pins in both orientations,
+and the top's own M6 and M7 pairs stop at the lane's 2 um halo. The layout
+tool leaves 0.2 um between the line's VDD strap and its VSS neighbours, not the
+0.072 um of the spacing rule, because their via arrays to M5 need it.
 
-The platform files give no sheet resistance for M8 and M9, so the estimate uses
-M7's from the platform's RC table (12.5 ohm per um at 0.032 um width, about
-0.4 ohm per square). One 2.0 um strap per net every 10 um gives a mesh of
-0.4 x 10 / 2 = 2.0 ohm per square in each direction. Each bump feeds
-2 x 40 x 40 = 3,200 um2 of its own net, a disc of radius R = 31.9 um, and with
-a contact radius a of 1 um the drop at the edge of the disc is
+The top's 14.0 mV are shared out by segment for VSS, the net that can't sit on
+the load line. Each estimate takes a lane's average strap current of 2.27 mA.
+The check spreads a lane's load unevenly over its straps, so each share keeps
+some room above its estimate.
 
-.. math::
+.. list-table::
+   :header-rows: 1
 
-   \Delta V \approx \frac{J R^2 R_s}{4} \left(2 \ln \frac{R}{a} - 1\right) = 5.4\ \mathrm{mV}
+   * - Segment
+     - Share (mV)
+     - Estimate (mV)
+     - How it is met
+   * - bump pad, M9 and M8 mesh
+     - 4.0
+     - 2.4
+     - a mesh of 0.401 x 6 / 2 = 1.2 ohm per square on each net, each bump feeding a disc of radius R = 31.9 um from its pad (a = 8 um): ``I Rs / 2 pi (ln(R / a) - 1/2)`` at I = 14.5 mA
+   * - M7 down to the load line
+     - 3.5
+     - 2.5
+     - the M8 straps of each net cross every lane M7 strap every 6 um, so the line lies at most 3 um from a crossing on either side: 0.737 ohm per um x 3 um, two paths in parallel, at 2.27 mA
+   * - via stacks M8 to M6
+     - 1.0
+     - 0.4
+     - V7 arrays of 182 cuts and V6 arrays of 28 to 49 cuts, at 8.2 ohm a cut
+   * - M6 to the pin strap
+     - 0.5
+     - 0.3
+     - VSS runs 0.42 um along its M6 straps from the M7 strap to the pin strap, half the current on each side; VDD meets its pin strap under the M7 strap
+   * - V5 and the M5 pin strap to the load node
+     - 5.0
+     - 3.8
+     - V5 arrays of 16 cuts (12 on the line's VDD strap) at 11.8 ohm a cut; VSS runs 0.68 um of M5 from each neighbour to the node (3.86 ohm per um), VDD none
+   * - total
+     - 14.0
+     - 9.4 (VSS), 7.7 (VDD)
+     -
 
-at J = 1.8 uA per um2 (estimate). That leaves 8.6 mV of the top's 14.0 mV for
-M7, M6 and the via stacks. A lane draws about 46 mA at the 150 mW sizing
-(26.1 mW x 150 / 121.9 at 0.7 V), spread over about 150 crossings of M6 and M7
-(8 or 9 M6 pairs over its 83.97 um height and 17 or 18 M7 pairs over its
-172.69 um width). An M6 segment of at most 5 um between an M7 strap and a lane
-pin then carries about 0.31 mA through 0.4 x 5 / 0.544 = 3.7 ohm and drops
-about 0.6 mV (estimate).
+Trial IR-4 laid the top out on this grid and read 0.98 % (6.9 mV) on VDD and
+1.15 % (8.1 mV) on VSS, under the estimate (run record Top IR drop). These
+choices were weighed and left out:
+
+- Denser bumps: the 40 um pitch is kept. Spreading each bump's feed over its
+  pad gains more, because the drop grows with the logarithm of the contact's
+  size.
+- Wider M5 pin straps in the lane: they would shorten the last segment, but
+  the lane would be rebuilt and signed off again, and the total is met
+  without it.
+- M7 over the lanes at 10 um: the line's straps would carry the current up
+  to 5 um sideways on M6 (0.70 ohm per um), about 2 mV more.
 
 Partition grids
 ~~~~~~~~~~~~~~~
@@ -1282,22 +1303,22 @@ Partition grids
    * - Level
      - Grid
      - Pins
-     - Current with margin
+     - Measured current per rail
    * - lane
      - M1 and M2 followpins, vertical M5 straps 0.12 um wide (one VDD and one VSS every 5.4 um) over the rows and the macros, joined to the macros' M4 supply pins
      - every M5 strap
-     - 46 mA
+     - 72.6 mA
    * - scatter
      - M1 and M2 followpins, M5 straps as in the lane, horizontal M6 straps 0.288 um wide (a pair every 5.4 um)
      - every M6 strap
-     - 22 mA
+     - 8.3 mA
 
 A partition is fed at all pins on its top layer, so the drop inside it is the
 rail drop between straps. With a strap of each net every 5.4 um, no cell is
 more than 2.7 um from one along its rails. The lane's cells draw about
-3.0 uA per um2 of its 6,036 um2 of rows (run L4b) at the 150 mW sizing, so a
-rail pair (M1 and M2 in parallel, about 28 ohm per um) carries about 0.8 uA per
-um and drops under 0.1 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
+8.2 uA per um2 of its 6,036 um2 of rows (run L4b) at the measured 50.8 mW less
+its macros' 16 mW, so a rail pair (M1 and M2 in parallel, about 28 ohm per um)
+carries about 2.2 uA per um and drops about 0.2 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
 whose top-layer straps cover the whole partition. The macros draw their power through their own
 supply pins, so the M5 straps must cross every macro and connect to its pins.
 
