@@ -13,6 +13,10 @@ configuration records, the write ports and their credits, the response stream,
 the status word and reset. All signals are sampled on the rising edge of
 ``clk``. A bit or field that is not described is written as 0 and reads as 0.
 
+Revisions A and B of the block have the same ports. Revision B keeps one
+credit of every write port back for the fabric and sets the status bit
+``NEAR_WRAP`` (Credits, Status word). Everything else is the same in both.
+
 Ports
 -----
 
@@ -335,14 +339,39 @@ beat.
 Credits
 -------
 
-Every port has a pool of 12 credits, and each port beat spends one. The port
-sends a beat only while it holds at least one credit. The fabric returns each
-credit by a one-cycle pulse on ``wr_credit[p]`` and at most one credit per port
-in a cycle.
+Every port has a pool of 12 credits, and each port beat spends one. The fabric
+returns each credit by a one-cycle pulse on ``wr_credit[p]`` and at most one
+credit per port in a cycle. The two revisions differ in how many credits a port
+must hold to send a beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Port behaviour
+     - Revision A
+     - Revision B
+   * - Sends a beat while it holds
+     - 1 or more credits
+     - 2 or more credits
+   * - Credits out at most
+     - 12
+     - 11
+   * - Beats sent from a full pool while the fabric withholds every credit
+     - 12
+     - 11
+
+Revision B keeps the last credit of every port for the fabric's flush writes.
+The port never spends it, so the fabric always has one free entry per port for
+a flush write of its own, and the fabric returns no credit for that write. A
+revision B port that holds one credit and has pairs to send waits until a
+credit returns, and then sends one beat and holds one credit again.
 
 The fabric must return every credit within 10 cycles of the beat that spent it.
 A pool of 12 then covers the round trip, so a port with a full pool can send a
-beat in every cycle.
+beat in every cycle in revision A. In revision B the same port sends at most 11
+beats in any 12 cycles when the credits come back after 10 cycles, and a beat
+in every cycle when each credit comes back in the cycle after its beat.
 
 A port's credit counter resets to the pool. Credits that arrive while the block
 is in reset are dropped. A credit that arrives when the counter already holds
@@ -378,7 +407,7 @@ Status word
      - Sticky. A bad record was received
    * - 1
      - ``NEAR_WRAP``
-     - Reserved in revision A, reads 0. Revision B: sticky, set when the prefix-sum engine reads a count with bit 31 set
+     - Revision A: always 0. Revision B: sticky, a count that ``PREFIX_SUM`` read had bit 31 set
    * - 2
      - ``IDLE``
      - No pair is inside the block and every port holds its full pool of credits
@@ -402,6 +431,18 @@ on their way to the write ports, so the end of a scatter pass is the first
 status word with ``IDLE`` set. Poll the status until it is set before you reset
 the block or use the output array. With ``argument[0]`` = 1, the sticky bits
 that the word reports are cleared, and a bit set in the same cycle stays set.
+
+In revision B, ``NEAR_WRAP`` warns that a counter nears wrap. It is set when
+``PREFIX_SUM`` reads a count with bit 31 set (0x8000_0000 or more) in any slot
+and bucket. Only the counts that the engine reads set it. A running sum or a
+base index with bit 31 set does not, nor does a counter that pairs or
+``COUNTER_WRITE`` raise that far until a ``PREFIX_SUM`` reads it. A second
+``PREFIX_SUM`` with no new counts reads the bases of the first, so it sets the
+bit when one of them has bit 31 set. ``in_ready`` stays 0 until the engine has
+written its last base, so the status word of every later beat reports the bit.
+It stays set across status reads until a ``STATUS_READ`` with ``argument[0]`` =
+1 returns it, or until reset. Revision A never sets it, so a host that runs on
+both revisions can take it only as a warning.
 
 Reset
 -----

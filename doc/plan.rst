@@ -403,6 +403,13 @@ in every 13 with the slowest fabric. The counter resets to the pool. A credit on
 dropped and pulses ``credit_error`` to the top, which keeps the sticky
 ``CREDIT_ERROR`` bit.
 
+Revision B's grant test passes at two credits instead of one (``GRANT_CREDITS``
+in ``rpt_write_port``). A port whose credits are all withheld then stops after
+11 beats with one credit in its counter, which the fabric keeps for its flush
+writes, and each credit returned after that lets exactly one beat out. With the
+slowest fabric the 11 usable credits cover 11 of the 12 cycles of the round
+trip (Scatter throughput).
+
 Clocks and modes
 ----------------
 
@@ -1522,11 +1529,11 @@ These checks run in every cycle of every run, whatever the stimulus:
    * - Write ports
      - Every pair leaves on port ``index[3:2]``, with its own pair data and the model's index, exactly once. A pair that the model does not expect, or one never written, fails. A beat has one or two pairs.
    * - Credits
-     - A port sends a beat only while it holds a credit, counted from a pool of 12. The fabric returns one credit per port per cycle, by default in the cycle after the beat, and in some runs after 1 to 10 cycles.
+     - A port sends a beat only while it holds a credit (two in revision B), counted from a pool of 12. The fabric returns one credit per port per cycle, by default in the cycle after the beat, and in some runs after 1 to 10 cycles.
    * - Responses
      - Words match the model in order, ``rsp_data`` holds while a word waits, and ``rsp_valid`` falls only after the word is taken (except in reset).
    * - Status
-     - Every bit except ``IDLE`` is predicted. A word with ``IDLE`` set fails if a pair of an earlier beat has not been written or its credit has not returned.
+     - Every bit except ``IDLE`` is predicted, ``NEAR_WRAP`` as the model's revision gives it. A word with ``IDLE`` set fails if a pair of an earlier beat has not been written or its credit has not returned.
    * - Reset
      - From the 5th rising edge after ``rst_n`` falls to its release, ``in_ready``, ``wr_valid`` and ``rsp_valid`` are 0. They stay 0 until ``in_ready`` rises, which must happen within 8 cycles of the release. The fabric owes no credit at the release.
    * - Clock
@@ -1564,14 +1571,17 @@ Runs
      - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat. A ``COUNTER_READ`` of slot 2 alone directly ahead of a ``STATUS_READ``, of a ``PREFIX_SUM`` and in the same beat as a ``STATUS_READ``, first with the response stream held and then with it random.
      - Design review 2, 4, 9 and 10
    * - ``errors``
-     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats with its credits withheld. A ``STATUS_READ`` in position 0 with a bad record in each of positions 1 to 7 and a ``COUNTER_READ`` in another position, with and without clear, each between two status reads. The word must report ``BAD_RECORD``, and a clearing word must leave it clear.
-     - Bad records, design review 5
+     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats (11 in revision B) with its credits withheld. A ``STATUS_READ`` in position 0 with a bad record in each of positions 1 to 7 and a ``COUNTER_READ`` in another position, with and without clear, each between two status reads. The word must report ``BAD_RECORD``, and a clearing word must leave it clear. Prefix sums over counts written by ``COUNTER_WRITE``: 0x7FFF_FFFF in every third bucket of every slot, whose sums pass bit 31, and then a single count with bit 31 set in the engine's first read (slot 0, bucket 0), its last (slot 7, bucket 255) and a random slot and bucket. ``NEAR_WRAP`` must never read 1 in revision A. In revision B it must stay 0 for the counts below 0x8000_0000, read 1 after each count with bit 31 set, stay 1 across a second status read and in the clearing read that returns it, and read 0 after that read and after a reset.
+     - Bad records, design review 5, ``NEAR_WRAP`` in both revisions (design review 16)
    * - ``resets`` (2 seeds)
-     - Power-up from a random state, then a reset with the block idle (tables must keep their contents), in a counting pass with reads held, in a scatter pass with credits out and stray credits during reset, in a prefix sum, and with table writes in flight. Each reset holds ``rst_n`` low for exactly 16 rising edges and offers a status read from the release on, once offered only in the first cycle with ``in_ready`` high. After the scatter-pass reset, a port must send exactly 12 beats with its credits withheld.
+     - Power-up from a random state, then a reset with the block idle (tables must keep their contents), in a counting pass with reads held, in a scatter pass with credits out and stray credits during reset, in a prefix sum, and with table writes in flight. Each reset holds ``rst_n`` low for exactly 16 rising edges and offers a status read from the release on, once offered only in the first cycle with ``in_ready`` high. After the scatter-pass reset, a port must send exactly 12 beats (11 in revision B) with its credits withheld.
      - Design review 5
    * - ``regroup``
      - Double keys with random tables, counted in full beats, then scattered in shuffled, sparse beats with gaps, every pair in its own slot.
      - Design review 11
+   * - ``reserve`` (revision B only)
+     - Each port in turn with its credits withheld and 64 pairs for it. It must stop after 11 beats with pairs still waiting and send nothing for 300 cycles, and then send exactly one beat for each of two credits returned one at a time. Then all four ports are held at one credit, the fabric makes a flush write into each port's free entry (which fails when a port has all 12 credits out), no port may send for 100 cycles, and the fabric returns every credit back to back. Every pair must leave, and the status must show ``IDLE`` with no ``CREDIT_ERROR``.
+     - Revision B's credit reserve, design review 17
 
 Not covered by the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1583,8 +1593,7 @@ outputs are 0 in reset. The four-state reset simulation (``tests/fourstate``,
 with the macro models from unknown registers, with ``rst_n`` low for the 16
 edges of the minimum reset, and fails when ``in_ready``, ``rsp_valid``,
 ``wr_valid``, ``wr_mask`` or ``scan_out`` is unknown at any edge from the
-fifth edge of reset on. Design review 7, 8 and 13 are physical. The status bit
-``NEAR_WRAP`` is expected to read 0 (revision A).
+fifth edge of reset on. Design review 7, 8 and 13 are physical.
 
 Withholding credits for longer than 10 cycles breaks the fabric's side of the
 credit contract on purpose. The block must then only stop sending, and no reset
@@ -1671,16 +1680,18 @@ B RTL. The revision B RTL is a patch in ``eco/``.
      - 4 per port (NOR2, INV, NAND2, AO22), 16 in all
    * - Sticky ``NEAR_WRAP`` status bit, set when ``rpt_prefix`` reads a count with bit 31 set
      - ``rpt_prefix`` and ``rpt_response`` in the top
-     - a set term, a clear on a clearing ``STATUS_READ``, a hold term and status bit 1
-     - 1 spare flop and about 5 gates
+     - the set term alone: a valid count read with bit 31 set in either of its two counts. Revision A's netlist already holds ``near_wrap_sticky`` with its clear on a clearing ``STATUS_READ``, its hold term and status bit 1
+     - about 3 gates, no flop
 
 Revision A grants while the counter plus the returned credit is at least one.
 Revision B needs counter bits 3 to 1 ORed (NOR2 and the INV of bit 1 into a
 NAND2), and that term ORed with bit 0 and the returned credit in an AO22 whose
 first pair is tied together. The change sits on the crossbar's grant path, so
-its spare gates are taken from the groups nearest each write port. The second
-change's flop joins the top's clock leaf and scan chain nearest to
-``rpt_response``. In revision A the status bit reads 0. With the slow fabric, revision B lowers the scatter rate at
+its spare gates are taken from the groups nearest each write port. The
+second change needs no flop, because synthesis keeps ``near_wrap_sticky`` in
+revision A (every register is kept), on an ungated leaf of the top's tree and
+in a scan chain, with its set input tied to 0. In revision A the status bit
+reads 0. With the slow fabric, revision B lowers the scatter rate at
 the lane FIFO depth of 6 from 6.67 to 6.18 pairs per cycle (Scatter throughput).
 
 Layers through M1 stay identical and no cell moves. Every spare input is tied
@@ -1690,3 +1701,115 @@ configuration with the same limits, a ``[frozen]`` table that holds the base
 layers and the placement of revision A, and its own targets. The hand-off is
 complete when both revisions sign off and a layer XOR of revision B against
 revision A is empty through M1.
+
+Revision B verification
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B's RTL, reference model and testbench are revision A's files with
+three patches applied: ``eco/revb/rtl.patch``, ``eco/revb/model.patch`` and
+``eco/revb/bench.patch``. ``make revb-src`` copies ``rtl/``, ``sim/``,
+``model/`` and ``tb/`` to ``build/revb/src`` and patches the copy, and it does
+so again only when the content of those files or patches changes. The design
+files ``designs/rpt_revb.json`` and ``designs/rpt_scatter_revb.json`` name the
+copy, so revision A's files still build revision A. ``make signoff-ci-revb``
+runs the bench of both revision B configurations and the coverage and mutants
+of the top.
+
+The model patch gives the model revision B's behaviour. Every count with bit 31
+set that a ``PREFIX_SUM`` reads sets ``NEAR_WRAP``, and every port keeps one
+credit back (``MODEL_RESERVE``). A prefix sum over a count that the model does
+not know fails as bad stimulus in revision B, because the bit would then be
+unknown. The bench patch makes every credit check follow the reserve. A beat
+sent with one credit left fails, and the pool checks of ``errors`` and
+``resets`` expect 11 beats. It also adds the ``reserve`` run as the twelfth run.
+The ``NEAR_WRAP`` part of ``errors`` belongs to revision A's testbench and takes
+its expectation from the model, so in revision A the same run checks that the
+bit is never set.
+
+The figures below come from ``signoff run signoff/rpt_revb.toml --only
+lock,design,bench,coverage,mutants -j 2`` on the sources of this section, and
+revision A's from the sign-off checks of commit 6660175. The ``workload`` run returns
+every credit in the cycle after its beat, so a revision B port never falls
+below two credits and the figures equal revision A's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Revision A
+     - Revision B
+   * - ``count_pairs_per_cycle``
+     - 8.0 or more
+     - 8.000
+     - 8.000
+   * - ``scatter_pairs_per_cycle``
+     - 5.0 or more
+     - 6.533
+     - 6.533
+   * - ``idle_latency_cycles``
+     - 17 or fewer
+     - 11
+     - 11
+   * - Line and branch coverage
+     - 90 %
+     - 100 % and 100 %
+     - 100 % (472 lines) and 100 % (194 branches)
+   * - Mutants caught
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+Mutants 12 and 92 survive as in revision A (Known weaknesses). The third
+survivor, mutant 104, removes the reset of ``count_stage.valid`` in
+``rpt_prefix``, which the ``NEAR_WRAP`` set term reads in revision B. The stage
+takes ``data_stage.valid``, which is reset, so it is 0 from the second cycle of
+any reset. ``near_wrap_sticky`` is held in reset in the same cycles, so the
+mutant differs only after a reset shorter than two cycles, which the minimum
+reset of 16 edges rules out.
+
+Each check of revision B was seen to fail once. The benches and faults below
+were run in Verilator on copies outside the repository, each run at the seed of
+its first entry in the design file, and the table gives the runs that failed
+with the messages that show the cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Bench and RTL
+     - Runs that failed
+     - Messages
+   * - Revision A's bench on revision B's RTL
+     - tables, formats, errors, resets
+     - ``near wrap, first read: NEAR_WRAP 1, expected 0``, ``resets: port 1 sent 11 beats on a full pool of 12``
+   * - Revision B's bench on revision A's RTL
+     - tables, formats, holds, errors, resets, reserve
+     - ``port 0 sent a beat with 1 of 12 credits left``, ``reserve: port 0 sent 12 beats with its credits withheld, expected 11``
+   * - Revision B's ``reserve`` run from the flush on, on revision A's RTL
+     - reserve
+     - ``port 0 left no buffer slot for the fabric's flush write``
+   * - Revision B, ``GRANT_CREDITS`` of 3
+     - errors, resets, reserve
+     - ``reserve: port 0 sent 10 beats with its credits withheld, expected 11``
+   * - Revision B, flag set by the running sum
+     - formats, errors
+     - ``near wrap, counts below 2^31: NEAR_WRAP 1, expected 0``
+   * - Revision B, flag set by bit 30
+     - errors
+     - ``near wrap, counts below 2^31: NEAR_WRAP 1, expected 0``
+   * - Revision B, flag not held
+     - tables, formats, errors
+     - ``near wrap, first read: NEAR_WRAP 0, expected 1``
+   * - Revision B, flag cleared by every status read
+     - formats, errors
+     - ``near wrap, second status read: NEAR_WRAP 0, expected 1``
+   * - Revision B, clearing read keeps the flag
+     - errors
+     - ``near wrap, after the clear: NEAR_WRAP 1, expected 0``
+   * - Revision B, reset keeps the flag
+     - errors
+     - ``near wrap, after reset: NEAR_WRAP 1, expected 0``
+
+The gate-level simulation, the four-state reset simulation, the scan shift
+simulation and the unit benches have not been run on revision B.

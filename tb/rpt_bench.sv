@@ -1067,6 +1067,63 @@ package rpt_bench;
       response_mode = 0;
     endtask
 
+    // Read the status alone and hold NEAR_WRAP to what the model's revision gives. A count
+    // with bit 31 set sets it in revision B, and revision A never sets it.
+    task expect_near_wrap(string what, bit clear, bit flagged);
+      bit expected;
+      expected = flagged && model.near_wrap_enabled;
+      status_beat(clear);
+      wait_responses(what);
+      if (last_status[NEAR_WRAP] !== expected)
+        fail($sformatf("%s: NEAR_WRAP %b, expected %b", what, last_status[NEAR_WRAP], expected));
+    endtask
+
+    // Write one slot's counter of one bucket
+    task write_counter(int slot, int bucket, bit [31:0] value);
+      push_beat(1, 8'(1 << slot), 1024'(make_record(COUNTER_WRITE, 8'(bucket), 0, 64'(value))) << (128 * slot));
+    endtask
+
+    // Let the prefix-sum engine read counts preloaded by configuration beats
+    task check_near_wrap();
+      int slot;
+      int bucket;
+
+      note("errors: near wrap, counts just below 2^31 whose sums pass it");
+      expect_near_wrap("near wrap start", 1, 0);
+      clear_counters();
+      for (int b = 0; b < 256; b += 3)
+        push_all(make_record(COUNTER_WRITE, 8'(b), 0, 64'h7FFF_FFFF));
+      prefix_sum_beat();
+      expect_near_wrap("near wrap, counts below 2^31", 0, 0);
+
+      note("errors: near wrap, bit 31 in the engine's first read, held and cleared");
+      clear_counters();
+      write_counter(0, 0, 32'h8000_0000);
+      prefix_sum_beat();
+      expect_near_wrap("near wrap, first read", 0, 1);
+      expect_near_wrap("near wrap, second status read", 0, 1);
+      expect_near_wrap("near wrap, clearing status read", 1, 1);
+      expect_near_wrap("near wrap, after the clear", 0, 0);
+
+      note("errors: near wrap, bit 31 in the engine's last read, cleared by reset");
+      clear_counters();
+      write_counter(7, 255, 32'hFFFF_FFFF);
+      prefix_sum_beat();
+      expect_near_wrap("near wrap, last read", 0, 1);
+      request_reset(0);
+      wait_responses("near wrap reset");
+      expect_near_wrap("near wrap, after reset", 0, 0);
+
+      slot = random_below(8);
+      bucket = random_below(256);
+      note($sformatf("errors: near wrap, bit 31 in slot %0d bucket %0d", slot, bucket));
+      clear_counters();
+      write_counter(slot, bucket, 32'h8000_0000 | 32'(random64()));
+      prefix_sum_beat();
+      expect_near_wrap("near wrap, one count", 1, 1);
+      expect_near_wrap("near wrap, after the clear", 0, 0);
+    endtask
+
     task run_errors();
       beat_t beats[$];
       note("errors: bad records one at a time");
@@ -1135,6 +1192,8 @@ package rpt_bench;
       push_all(make_record(NOP, 8'h44, 8'hFF, '1));
       status_beat(0);
       wait_responses("empty beats");
+
+      check_near_wrap();
 
       note("errors: an extra credit on every port");
       for (int p = 0; p < 4; p++) begin
