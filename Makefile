@@ -25,9 +25,12 @@ PARTITION_VIEWS ?= views_place
 # Top units that keep their names through synthesis, for placement regions
 KEPT_UNITS_rpt := rpt_command rpt_hold rpt_prefix rpt_response
 
-# Nets that revision B cuts, kept whole by synthesis: each write port's grant
-# test (Design review, review of the closure and revision B work)
-KEPT_NETS_rpt_scatter := g_port*.u_write_port.grant_open
+# Keep each write port's grant test as a net of its own with one driver, where
+# revision B cuts in (Design review, review of the closure and revision B
+# work). Flat, synthesis copies the test into the arbiter, and repair in layout
+# rebuilds it, so the write port stays a unit and the layout holds the nets.
+KEPT_UNITS_rpt_scatter := rpt_write_port
+KEPT_NETS_rpt_scatter := grant_open*
 
 sdc_func = constraints/$(if $(filter rpt,$(1)),rpt,$(1))_func.sdc
 SDC_rpt_lane ?= $(call sdc_func,rpt_lane)
@@ -62,7 +65,7 @@ $(1)_VIEWS := $(BUILD)/$(1)/views_place
 $(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(PARTITION_VIEWS)/$(p)_SS.lib))
 $(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(PARTITION_VIEWS)/$(p).lef))
 $(1)_VIEWS_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_PLACE)/place.odb STAGE_OUT=$$($(1)_VIEWS) VIEW_SDC=constraints/$(1)_views.sdc
-$(1)_VARIABLES = LEVEL=$(1) LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
+$(1)_VARIABLES = LEVEL=$(1) KEPT_NETS="$$(KEPT_NETS_$(1))" LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
 
 $$($(1)_SYNTH)/inputs.sha256: FORCE
 	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$$(VTS) $$(DONT_USE) $$(KEPT_UNITS_$(1)) $$(KEPT_NETS_$(1)))

@@ -11,6 +11,15 @@ read_verilog $::env(STAGE_IN)
 link_design $level
 read_constraints
 hook post_read
+
+# Hold the nets that a metal-only change cuts, so that no repair buffers,
+# removes or rebuilds them
+foreach pattern $::env(KEPT_NETS) {
+  foreach net [get_nets $pattern] {
+    set_dont_touch $net
+    stage_log "held net [get_full_name $net]"
+  }
+}
 source $flow_dir/$level/setup.tcl
 
 # Swap in the scan flops first, so that the outline is sized for them
