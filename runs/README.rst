@@ -555,6 +555,26 @@ Layout runs
      - 0
      - 2,366 um2, 5.2 % of rows
      - 01:20, f0baf3d, build/top2
+   * - T32
+     - top
+     - finished, extracted, GDS
+     - +40.5
+     - 0
+     - +16.1
+     - 6 tracks on 5 gcell edges, 1 edge short of tracks
+     - 0
+     - 2,226 um2, 4.9 % of rows
+     - 05:33, grid of ee708e3 on the scatter views of f97dc95, trial IR-4
+   * - T33
+     - top
+     - finished, extracted, GDS
+     - +9.7
+     - 0
+     - +16.2
+     - 3 tracks on 2 gcell edges, 2 edges short of tracks
+     - 0
+     - 2,242 um2, 4.9 % of rows
+     - 06:00, ee708e3 on the scatter views of f3a3f25
    * - P1
      - lane
      - finished, extracted
