@@ -12,44 +12,15 @@ and budgets behind them in the Specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into ``build/``, one
-folder per level. ``make views-place-LEVEL`` writes a level's LEF and its
-Liberty at the slow, typical and fast corners from the placed database into
-``build/LEVEL/views_place/``. ``make final-LEVEL`` takes a level through the
-clock tree, routing and finishing into ``build/LEVEL/final/``, and for a
-partition ``make handoff-LEVEL`` collects the routed views (abstract, one
-timing view per corner from the final SPEF, GDS, netlist and SPEF) into
-``build/LEVEL/views/``, where the top reads them. The block's routed views
-come from ``make final-rpt``, which has not yet been run, and revision B's
-will have a folder of their own.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-     - Location
-   * - LEF
-     - the block's abstract: outline, pins on their edges, obstructions and the M8 and M9 supply straps
-     - ``build/rpt/views_place/rpt.lef``
-   * - Liberty
-     - one timing view per corner (``SS``, ``TT``, ``FF``), in the ``func`` mode
-     - ``build/rpt/views_place/rpt_CORNER.lib``
-   * - GDS
-     - the merged layout of the top and its partitions, with the SRAM macros as black boxes
-     - ``build/rpt/final/final.gds``
-   * - netlist
-     - the routed Verilog netlist, scan chains and spare cells included
-     - ``build/rpt/final/final.v``
-   * - SPEF
-     - parasitics of the routed top, and of each partition in ``build/LEVEL/views/LEVEL.spef``
-     - ``build/rpt/final/final.spef``
-   * - SDC
-     - the block's constraints per mode
-     - ``constraints/rpt_func.sdc``, ``constraints/rpt_shift.sdc``
-
-The LEF and Liberty in ``views_place`` come from the placed database with
-estimated wires, so use them for floorplanning only until the top is routed.
+``make handoff`` builds the block's views for both revisions from the finished
+databases into ``build/handoff/revA/`` and ``build/handoff/revB/``: the merged
+GDS, the abstract LEF, Liberty at the slow, typical and fast corners, the
+netlists and SPEF of the top and its partitions, the DEF, the SDC of each
+mode, the scan chains and the spare maps. The Hand-off views guide lists every
+file with its checksum and states the corners and assumptions behind it. For
+floorplanning before the top is finished, ``make views-place-LEVEL`` writes a
+level's LEF and Liberty from its placed database into
+``build/LEVEL/views_place/``, with estimated wires.
 
 Timing figures that rest on the SRAM macros are estimates, because the macros'
 Liberty is typical only.
