@@ -1,0 +1,1546 @@
+# Metal-only change procedures
+
+proc eco_log {text} {
+  puts "eco: $text"
+  flush stdout
+}
+
+proc eco_stop {text} {
+  puts "eco: FAIL $text"
+  flush stdout
+  exit 1
+}
+
+proc eco_um {value} {
+  return [format %.3f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# Stop unless the spare map was written from this very database, because
+# a map of another layout names cells that may have moved or gone
+proc eco_check_spare_map {map database} {
+  if {![file readable $map]} {
+    eco_stop "no spare map $map"
+  }
+  set file [open $map]
+  gets $file header
+  close $file
+  if {![regexp {from (\S+) \(block (\S+), sha256 ([0-9a-f]+)\)} $header -> source block hash]} {
+    eco_stop "$map names no database in its first line"
+  }
+  set actual [string range [lindex [exec sha256sum $database] 0] 0 [expr {[string length $hash] - 1}]]
+  if {$actual ne $hash || $block ne [[ord::get_db_block] getName]} {
+    eco_stop "$map was written from $source (block $block, sha256 $hash), not from $database (block [[ord::get_db_block] getName], sha256 $actual)"
+  }
+  eco_log "spare map $map names this database (sha256 $hash)"
+}
+
+# Instance and net lookups that stop when the name is missing
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    eco_stop "no instance $name"
+  }
+  return $inst
+}
+
+proc eco_iterm {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    eco_stop "[$inst getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc eco_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_net_name {net} {
+  return [expr {$net eq "NULL" ? "(open)" : [$net getName]}]
+}
+
+# Output net of a cell with one output
+proc eco_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# A net by its name, with or without the escapes of its brackets. A
+# missing net stops the change, or gives NULL where it may be missing.
+proc eco_net {name {required 1}} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL" && $required} {
+    eco_stop "no net $name"
+  }
+  return $net
+}
+
+# The output pin that drives a net
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Registers found by a name pattern, exactly one expected. The pattern
+# sees names without the escapes of their brackets.
+proc eco_register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    eco_stop "[llength $found] instances match $pattern, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Follow a net back through buffers and inverters to the register or port
+# that starts it. Returns {kind name inversions}, kind register, port or gate.
+proc eco_trace_back {net} {
+  set inversions 0
+  while {1} {
+    if {[llength [$net getBTerms]] > 0 && [eco_driver $net] eq "NULL"} {
+      return [list port [[lindex [$net getBTerms] 0] getName] $inversions]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return [list open [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      if {$pin eq "QN"} {
+        incr inversions
+      }
+      return [list register [$inst getName] $inversions]
+    }
+    if {[regexp {^(BUF|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list gate [$inst getName] $inversions]
+    }
+  }
+}
+
+# The gates that serve a net alone: its driver, and every gate behind it
+# whose output reaches nothing but these gates. Registers and blocks stop
+# the search.
+proc eco_exclusive_cone {net} {
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set cone [list [$driver getInst]]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach inst $cone {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set source [eco_driver [$iterm getNet]]
+        if {$source eq "NULL"} {
+          continue
+        }
+        set gate [$source getInst]
+        set master [$gate getMaster]
+        if {[lsearch -exact $cone $gate] >= 0 || [$master isBlock] || [regexp {^(SDF|DFF|TIE)} [$master getName]]} {
+          continue
+        }
+        set alone 1
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal] && [lsearch -exact $cone [$load getInst]] < 0} {
+            set alone 0
+          }
+        }
+        if {$alone && [llength [[$iterm getNet] getBTerms]] == 0} {
+          lappend cone $gate
+          set grown 1
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+# Registers and ports that a net depends on, through any gates
+proc eco_support {net} {
+  set found {}
+  set seen {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# A plain gate (AND, OR, NAND, NOR) that reads two registers alone, through
+# buffers and inverters. Such a gate gives the same as revision B's
+# c0 & q when both registers read as one value x, if it gives 0 at x = 0
+# and 1 at x = 1, or its inverse when the other way round. Returns 1 for
+# the same, 0 for the inverse, or "" when the gate is of another kind.
+proc eco_pair_gate {net registers} {
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(AND|OR|NAND|NOR)[0-9]x} [[$inst getMaster] getName] -> kind]} {
+    return ""
+  }
+  set parities {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [eco_trace_back [$iterm getNet]] source name inversions
+    if {$source ne "register" || $name ni $registers} {
+      return ""
+    }
+    lappend parities [expr {$inversions % 2}]
+  }
+  set results {}
+  foreach x {0 1} {
+    set inputs {}
+    foreach parity $parities {
+      lappend inputs [expr {$x ^ $parity}]
+    }
+    set all [expr {[lsearch -exact $inputs 0] < 0}]
+    set any [expr {[lsearch -exact $inputs 1] >= 0}]
+    switch $kind {
+      AND { lappend results $all }
+      OR { lappend results $any }
+      NAND { lappend results [expr {!$all}] }
+      NOR { lappend results [expr {!$any}] }
+    }
+  }
+  if {[lindex $results 0] == [lindex $results 1]} {
+    return ""
+  }
+  return [lindex $results 1]
+}
+
+# A NAND2 or NOR2 that reads registers alone, through buffers and
+# inverters, and among them c0 or q, can be copied on a spare whose pins
+# that read c0 or q read c0 & q. Returns {role inputs}, each input even or
+# odd (c0 & q or its inverse) or {net NET}, or "" for any other gate.
+proc eco_copy_gate {net pair registers} {
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(NAND|NOR)2x} [[$inst getMaster] getName] -> kind]} {
+    return ""
+  }
+  set inputs {}
+  set reads_pair 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [eco_trace_back [$iterm getNet]] source name inversions
+    if {$source ne "register" || $name ni $registers} {
+      return ""
+    }
+    if {$name in $pair} {
+      lappend inputs [expr {$inversions % 2 ? "odd" : "even"}]
+      set reads_pair 1
+    } else {
+      lappend inputs [list net [$iterm getNet]]
+    }
+  }
+  if {!$reads_pair} {
+    return ""
+  }
+  return [list [string tolower $kind] $inputs]
+}
+
+# Scan inputs and output ports that a net reaches through buffers and
+# inverters
+proc eco_scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach bterm [$net getBTerms] {
+      lappend found [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [eco_pin_name $iterm]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set output [eco_output_net $inst]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The register of one bit of a bus, by its RTL name; top takes the
+# highest bit found
+proc eco_bus_register {bus bit} {
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$bus\[" $name] != 0} {
+      continue
+    }
+    if {![regexp {^\[([0-9]+)\]} [string range $name [string length $bus] end] -> index]} {
+      continue
+    }
+    if {$bit eq "top" ? ($best eq "" || $index > [lindex $best 0]) : $index == $bit} {
+      set best [list $index $inst]
+    }
+  }
+  if {$best eq ""} {
+    eco_stop "no register of $bus bit $bit"
+  }
+  return [lindex $best 1]
+}
+
+# Shapes of a pin on one layer, in the layout's coordinates
+proc eco_pin_boxes {iterm layer} {
+  set transform [[$iterm getInst] getTransform]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc eco_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# Area of a box that a set of boxes leaves uncovered, by cutting the box
+# along every edge of the set
+proc eco_uncovered_area {box boxes} {
+  lassign $box x1 y1 x2 y2
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  foreach other $boxes {
+    lassign $other ox1 oy1 ox2 oy2
+    foreach x [list $ox1 $ox2] {
+      if {$x > $x1 && $x < $x2} {
+        lappend xs $x
+      }
+    }
+    foreach y [list $oy1 $oy2] {
+      if {$y > $y1 && $y < $y2} {
+        lappend ys $y
+      }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set cx [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2.0}]
+      set cy [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2.0}]
+      set covered 0
+      foreach other $boxes {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$cx > $ox1 && $cx < $ox2 && $cy > $oy1 && $cy < $oy2} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        set area [expr {$area + ([lindex $xs [expr {$i + 1}]] - [lindex $xs $i]) * ([lindex $ys [expr {$j + 1}]] - [lindex $ys $j])}]
+      }
+    }
+  }
+  return $area
+}
+
+# Box of a tech via's shape on one layer, placed at (x, y)
+proc eco_via_box {via layer x y} {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return {}
+}
+
+# The vias from M1 to M2 of a net's wire, each as {x y via}
+proc eco_wire_pin_vias {net} {
+  set vias {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] || [$shape getTechVia] eq "NULL"} {
+      continue
+    }
+    set via [$shape getTechVia]
+    if {[[$via getBottomLayer] getName] eq "M1"} {
+      lappend vias [concat [$shape getViaXY] [list $via]]
+    }
+  }
+  return [lsort -unique $vias]
+}
+
+# The M1-to-M2 vias of a net that stand on a pin, each as {x y via}
+proc eco_pin_stubs {iterm net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  set pin_boxes [eco_pin_boxes $iterm M1]
+  set stubs {}
+  foreach entry [eco_wire_pin_vias $net] {
+    lassign $entry x y via
+    set box [eco_via_box $via M1 $x $y]
+    foreach pin_box $pin_boxes {
+      if {[eco_overlap $box $pin_box]} {
+        lappend stubs $entry
+        break
+      }
+    }
+  }
+  return $stubs
+}
+
+# Fixed M2 shapes of a pin: its own M2 and the M2 of its vias
+proc eco_pin_m2 {iterm net} {
+  if {[info exists ::eco_m2_cache($iterm,$net)]} {
+    return $::eco_m2_cache($iterm,$net)
+  }
+  set shapes [eco_pin_boxes $iterm M2]
+  foreach stub [eco_pin_stubs $iterm $net] {
+    lassign $stub x y via
+    lappend shapes [eco_via_box $via M2 $x $y]
+  }
+  set ::eco_m2_cache($iterm,$net) $shapes
+  return $shapes
+}
+
+# Two M2 shapes that only one net may own: on one track with their ends
+# closer than the end-to-end rule, or on neighbouring tracks with their
+# corners closer than the corner rule
+proc eco_bonded {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+  set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+  if {$gap_y < 0 && $gap_x < 31} {
+    return 1
+  }
+  if {$gap_x < 0 && $gap_y < 18} {
+    return 1
+  }
+  if {$gap_x >= 0 && $gap_y >= 0 && $gap_x < 20 && $gap_y < 20} {
+    return 1
+  }
+  return 0
+}
+
+# M2 of other nets near each spare group: wires, vias and cell pins, each
+# as {x1 y1 x2 y2 net}, gathered once for all groups within margin of a
+# group's cells
+proc eco_foreign_m2 {groups margin} {
+  set windows {}
+  dict for {group roles} $groups {
+    set x1 {}
+    dict for {role inst} $roles {
+      set box [$inst getBBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    dict set windows $group [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+  }
+  return [eco_m2_in_windows $windows]
+}
+
+# M2 of every net's wire within each window of a dict of windows, each
+# shape as {x1 y1 x2 y2 net}
+proc eco_m2_in_windows {windows} {
+  set found {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set box [$wire getBBox]
+    if {$box eq "NULL"} {
+      continue
+    }
+    set near {}
+    dict for {group window} $windows {
+      if {[eco_overlap $window [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        lappend near $group
+      }
+    }
+    if {[llength $near] == 0} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          continue
+        }
+        lassign [$shape getViaXY] x y
+        set m2 [eco_via_box $via M2 $x $y]
+        if {$m2 eq ""} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+        set m2 [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        continue
+      }
+      foreach group $near {
+        if {[eco_overlap [dict get $windows $group] $m2]} {
+          dict lappend found $group [concat $m2 [list [$net getName]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Check that an M2 shape of a pin may stand alone: no shape of another net
+# in front of its ends closer than the end-of-line rules, and no corner
+# closer than the corner rule. Returns the offending net or "".
+proc eco_alone_fault {box net_name foreign} {
+  lassign $box x1 y1 x2 y2
+  foreach other $foreign {
+    lassign $other ox1 oy1 ox2 oy2 other_net
+    if {$other_net eq $net_name} {
+      continue
+    }
+    set gap_x [expr {max($ox1 - $x2, $x1 - $ox2)}]
+    set gap_y [expr {max($oy1 - $y2, $y1 - $oy2)}]
+    if {$gap_x < 0 && $gap_y < 0} {
+      return $other_net
+    }
+    if {$gap_y < 0 && $gap_x < 31} {
+      return $other_net
+    }
+    if {$gap_x >= 0 && $gap_x < 18 && $gap_y < 20} {
+      return $other_net
+    }
+    if {$gap_x >= 0 && $gap_y >= 0 && $gap_x < 20 && $gap_y < 20} {
+      return $other_net
+    }
+  }
+  return ""
+}
+
+# A group whose tie net is cut leaves every via on its pins alone. Such a
+# group serves only where every one may stand alone.
+proc eco_group_clear {groups group} {
+  if {![info exists ::eco_foreign]} {
+    set ::eco_foreign [eco_foreign_m2 $groups 200]
+  }
+  if {[info exists ::eco_clear($group)]} {
+    return $::eco_clear($group)
+  }
+  set tie_net [eco_output_net [dict get $groups $group tie]]
+  set foreign [expr {[dict exists $::eco_foreign $group] ? [dict get $::eco_foreign $group] : {}}]
+  set clear 1
+  foreach iterm [$tie_net getITerms] {
+    foreach stub [eco_pin_stubs $iterm $tie_net] {
+      lassign $stub x y via
+      set fault [eco_alone_fault [eco_via_box $via M2 $x $y] [$tie_net getName] $foreign]
+      if {$fault ne ""} {
+        eco_log "spare group $group: the via of [eco_pin_name $iterm] would stand too near $fault once its tie is cut"
+        set clear 0
+      }
+    }
+  }
+  set ::eco_clear($group) $clear
+  return $clear
+}
+
+# Spare cells
+
+# Spare groups by query: cells named spare_GROUP_ROLE, as a dict of
+# group -> role -> instance, with each group's tie net
+proc eco_spare_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_([0-9]+)_([a-z_]+)$} [$inst getName] -> group role]} {
+      dict set groups $group $role $inst
+    }
+  }
+  if {[dict size $groups] == 0} {
+    eco_stop "no spare cells in the design"
+  }
+  return $groups
+}
+
+# A spare is free when every input sits on its group's tie net and its
+# output is open
+proc eco_spare_free {inst tie_net} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne $tie_net} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Input pins of each role, in pairs where the function lets them swap
+set eco_pin_pairs {
+  inverter {{A}}
+  mux_inverter {{A}}
+  nand {{A B}}
+  nor {{A B}}
+  aoi {{A1 A2} {B1 B2}}
+  mux {{A1 A2} {B1 B2}}
+}
+
+# Every order of a gate's signals onto its pins that keeps the function,
+# each as a list of pin signal pairs. A pair of pins may swap, and for
+# AOI22 and AO22 the two pairs may swap too.
+proc eco_pin_orders {role signals} {
+  set pairs [dict get $::eco_pin_pairs $role]
+  set orders {}
+  if {[llength $pairs] == 1} {
+    set pins [lindex $pairs 0]
+    if {[llength $pins] == 1} {
+      return [list [list [lindex $pins 0] [lindex $signals 0]]]
+    }
+    lassign $signals a b
+    return [lsort -unique [list [list [lindex $pins 0] $a [lindex $pins 1] $b] [list [lindex $pins 0] $b [lindex $pins 1] $a]]]
+  }
+  lassign $signals first second
+  foreach {one two} [list $first $second $second $first] {
+    foreach a [list $one [lreverse $one]] {
+      foreach b [list $two [lreverse $two]] {
+        lappend orders [list A1 [lindex $a 0] A2 [lindex $a 1] B1 [lindex $b 0] B2 [lindex $b 1]]
+      }
+    }
+  }
+  return [lsort -unique $orders]
+}
+
+# Choose spare cells for one change. Each alternative is a list of gates
+# {role signals output reference ?weight?}: signals are names in the order
+# of eco_pin_orders, low keeps a pin on the tie net, reference is the point
+# {x y} that the cell should stand near, and weight, 1 by default, scales
+# its distance for a gate on a late path. Every pin left over keeps
+# the tie net. A choice holds only where every two bonded M2 shapes of a
+# group get one signal, because the tie net's wire joined them in the start
+# database and they cannot part. Of all choices, the one with the least sum
+# of weighted distances from each cell to its reference wins, where every
+# gate also counts as gate_cost um of wire and a group's further cells as
+# eco_group_cost each. Returns {alternative gates}, each gate as
+# {inst pin-signal-pairs output}.
+proc eco_choose_spares {alternatives {gate_cost 10.0}} {
+  set groups [eco_spare_groups]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  set index 0
+  foreach gates $alternatives {
+
+    # candidates per gate: free cells of its role, nearest first
+    set candidates {}
+    foreach gate $gates {
+      lassign $gate role signals output reference weight
+      if {$weight eq ""} {
+        set weight 1.0
+      }
+      lassign $reference rx ry
+      set options {}
+      dict for {group roles} $groups {
+        if {![dict exists $roles $role] || ![dict exists $roles tie]} {
+          continue
+        }
+        set inst [dict get $roles $role]
+        set tie_net [eco_output_net [dict get $roles tie]]
+        if {[lsearch -exact $::eco_used $inst] >= 0 || ![eco_spare_free $inst $tie_net] || ![eco_group_clear $groups $group]} {
+          continue
+        }
+        lassign [eco_centre $inst] x y
+        set distance [expr {$weight * hypot($x - $rx, $y - $ry) / $dbu}]
+        foreach order [eco_pin_orders $role $signals] {
+          lappend options [list $distance $group $inst $order]
+        }
+      }
+      lappend candidates [lsort -real -index 0 $options]
+    }
+
+    # least distance over the choices whose bonds hold
+    set ::eco_search_best [expr {$best eq "" ? 1e12 : [lindex $best 0] - $gate_cost * [llength $gates]}]
+    set ::eco_search_choice ""
+    set ::eco_search_nodes 0
+    eco_search_spares $groups $candidates {} 0.0
+    if {$::eco_search_choice ne ""} {
+      set cost [expr {$::eco_search_best + $gate_cost * [llength $gates]}]
+      set best [list $cost $index $::eco_search_choice]
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    eco_stop "no alternative fits the free spares with every bonded M2 shape on one net"
+  }
+  lassign $best cost index choice
+  set result {}
+  foreach entry $choice gate [lindex $alternatives $index] {
+    lassign $entry distance group inst order
+    lappend ::eco_used $inst
+    dict incr ::eco_group_use $group
+    lappend result [list $inst $order [lindex $gate 2]]
+  }
+  eco_log [format "spares: alternative %d of %d, %d gates, %.1f um from their places in all" \
+    [expr {$index + 1}] [llength $alternatives] [llength $result] [expr {$cost - $gate_cost * [llength $result]}]]
+  return [list $index $result]
+}
+
+# Branch and bound over the candidates of each gate in turn
+proc eco_search_spares {groups candidates chosen cost} {
+  if {[incr ::eco_search_nodes] > 200000} {
+    return
+  }
+  if {[llength $chosen] == [llength $candidates]} {
+    set ::eco_search_best $cost
+    set ::eco_search_choice $chosen
+    return
+  }
+  foreach option [lindex $candidates [llength $chosen]] {
+    lassign $option distance group inst order
+    if {$cost + $distance >= $::eco_search_best} {
+      return
+    }
+    set taken 0
+    foreach entry $chosen {
+      if {[lindex $entry 2] eq $inst} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      continue
+    }
+    set trial [concat $chosen [list $option]]
+    set crowding 0.0
+    foreach entry $chosen {
+      if {[lindex $entry 1] eq $group} {
+        set crowding [expr {$crowding + $::eco_group_cost}]
+      }
+    }
+    if {[dict exists $::eco_group_use $group]} {
+      set crowding [expr {$crowding + $::eco_group_cost * [dict get $::eco_group_use $group]}]
+    }
+    if {[eco_bonds_hold $groups $trial $group]} {
+      eco_search_spares $groups $candidates $trial [expr {$cost + $distance + $crowding}]
+    }
+  }
+}
+
+# Check one group: every input pin gets its signal from the trial, or
+# the tie net, and bonded M2 shapes must share a signal
+proc eco_bonds_hold {groups trial group} {
+  set roles [dict get $groups $group]
+  set tie_net [eco_output_net [dict get $roles tie]]
+  set pins {}
+  foreach iterm [$tie_net getITerms] {
+    dict set pins $iterm [list low [eco_pin_m2 $iterm $tie_net]]
+  }
+  foreach entry $trial {
+    lassign $entry distance entry_group inst order
+    if {$entry_group ne $group} {
+      continue
+    }
+    foreach {pin signal} $order {
+      set iterm [$inst findITerm $pin]
+      dict set pins $iterm [list $signal [eco_pin_m2 $iterm $tie_net]]
+    }
+  }
+  set items [dict values $pins]
+  for {set i 0} {$i < [llength $items]} {incr i} {
+    lassign [lindex $items $i] signal_a shapes_a
+    for {set j [expr {$i + 1}]} {$j < [llength $items]} {incr j} {
+      lassign [lindex $items $j] signal_b shapes_b
+      if {$signal_a eq $signal_b} {
+        continue
+      }
+      foreach a $shapes_a {
+        foreach b $shapes_b {
+          if {[eco_bonded $a $b]} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+set eco_used {}
+
+# Cells already taken from each group, and the price in um of wire of each
+# further cell from one group, since every new net on a group's pins
+# crowds the router there
+set eco_group_use {}
+set eco_group_cost 8.0
+
+# Netlist edits, each pin with the net it leaves, so that its vias can
+# go with it
+set eco_moves {}
+
+proc eco_connect {iterm net} {
+  set old [$iterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  lappend ::eco_moves [list $iterm $old $net]
+
+  # Lift dont_touch from the spare cell and the tie net for the move only
+  set held {}
+  foreach object [list [$iterm getInst] $old $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+  eco_log "  [eco_pin_name $iterm]: [eco_net_name $old] -> [$net getName]"
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    eco_stop "net $name exists already"
+  }
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  lappend ::eco_new_nets $name
+  return $net
+}
+set eco_new_nets {}
+
+# Wire the chosen spare cells, with each signal name looked up in a dict
+# of nets. A name that the dict lacks gets a new net, named after the
+# change's prefix.
+proc eco_wire_spares {gates nets prefix} {
+  foreach gate $gates {
+    lassign $gate inst order output
+    foreach name [concat [dict values $order] [list $output]] {
+      if {$name ne "low" && ![dict exists $nets $name]} {
+        dict set nets $name [eco_new_net $prefix$name]
+      }
+    }
+    eco_log "spare [$inst getName] ([[$inst getMaster] getName])"
+    foreach {pin name} $order {
+      if {$name ne "low"} {
+        eco_connect [eco_iterm $inst $pin] [dict get $nets $name]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        eco_connect $iterm [dict get $nets $output]
+      }
+    }
+  }
+  return $nets
+}
+
+# M2 shapes of a net's wire, each as {x1 y1 x2 y2 patch}, where patch is
+# 1 for the router's patches and 0 for segments with their ends
+proc eco_wire_m2_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+      lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$iterator isPatch]]
+    }
+  }
+  return $shapes
+}
+
+# Number of wire segments and patches of a net on M1
+proc eco_wire_m1 {net} {
+  set count 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Least area of M2 in square database units (0.000666 um2)
+set eco_min_area 666
+
+# Cut the wire of every net that the edits touched down to the M1-to-M2
+# vias on its pins and their patches. They stay where they stood, so M1 is
+# unchanged, and the router joins them above. Writes the touched nets and
+# their kept vias to a file.
+proc eco_cut_wires {file} {
+  set tech [[ord::get_db] getTech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+
+  # vias of each pin in the start database, before any wire changes
+  set touched {}
+  set moved_stubs {}
+  foreach move $::eco_moves {
+    lassign $move iterm old new
+    dict set moved_stubs $iterm [list $old [eco_pin_stubs $iterm $old]]
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] $old
+    }
+    dict set touched [$new getName] $new
+  }
+
+  # Stop where a pin leaves a net beside a pin that stays, closer than
+  # M2 allows between two nets
+  foreach move $::eco_moves {
+    lassign $move iterm old new
+    if {$old eq "NULL"} {
+      continue
+    }
+    foreach other [$old getITerms] {
+      foreach a [eco_pin_m2 $iterm $old] {
+        foreach b [eco_pin_m2 $other $old] {
+          if {[eco_bonded $a $b]} {
+            eco_stop "[eco_pin_name $iterm] leaves [$old getName] too close to [eco_pin_name $other] on M2"
+          }
+        }
+      }
+    }
+  }
+
+  # each net's pin vias, from the net that held them in the start database
+  set stubs {}
+  dict for {name net} $touched {
+    set net_stubs {}
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_stubs $iterm]} {
+        lassign [dict get $moved_stubs $iterm] source pin_stubs
+      } else {
+        set source $net
+        set pin_stubs [eco_pin_stubs $iterm $net]
+      }
+      foreach stub $pin_stubs {
+        lassign $stub x y via
+        lappend net_stubs [list $x $y $via [eco_pin_name $iterm] [$source getName]]
+      }
+    }
+    dict set stubs $name $net_stubs
+  }
+
+  # Stop where a start wire holds M1 that no kept via accounts for, since
+  # dropping it would change M1
+  dict for {name net} $touched {
+    foreach entry [eco_wire_pin_vias $net] {
+      lassign $entry x y via
+      set kept 0
+      dict for {other net_stubs} $stubs {
+        foreach stub $net_stubs {
+          if {[lindex $stub 0] == $x && [lindex $stub 1] == $y && [lindex $stub 4] eq $name} {
+            set kept 1
+          }
+        }
+      }
+      if {!$kept} {
+        eco_stop "net $name has a via onto M1 at ([eco_um $x], [eco_um $y]) on none of its pins"
+      }
+    }
+    if {[eco_wire_m1 $net] > 0} {
+      eco_stop "net $name has wire on M1"
+    }
+  }
+
+  # Keep each patch of a start wire that touches the vias of one net only,
+  # so that a via's M2 keeps the shape that the router gave it. A pin left
+  # alone on its net keeps the segments at its via too, since a via's M2
+  # alone is under the least area.
+  set pads {}
+  dict for {name net_stubs} $stubs {
+    foreach stub $net_stubs {
+      lassign $stub x y via pin source
+      dict lappend pads $source [list $name $x $y [eco_via_box $via M2 $x $y]]
+    }
+  }
+  set kept {}
+  dict for {source source_pads} $pads {
+    foreach entry [eco_wire_m2_shapes [dict get $touched $source]] {
+      set shape [lrange $entry 0 3]
+      set owners {}
+      set first ""
+      foreach pad $source_pads {
+        lassign $pad name x y box
+        if {[eco_touch [concat M2 $box] [concat M2 $shape]]} {
+          if {[lsearch -exact $owners $name] < 0} {
+            lappend owners $name
+          }
+          if {$first eq ""} {
+            set first "$name $x $y"
+          }
+        }
+      }
+      if {[llength $owners] != 1} {
+        continue
+      }
+      if {[lindex $entry 4] || [llength [[dict get $touched [lindex $owners 0]] getITerms]] == 1} {
+        dict lappend kept $first $shape
+      }
+    }
+  }
+  dict for {name net_stubs} $stubs {
+    set with_shapes {}
+    foreach stub $net_stubs {
+      lassign $stub x y via pin source
+      set shapes [expr {[dict exists $kept "$name $x $y"] ? [dict get $kept "$name $x $y"] : {}}]
+      if {[llength [[dict get $touched $name] getITerms]] == 1} {
+        set area 0
+        foreach box [eco_merge_rows [concat [list [eco_via_box $via M2 $x $y]] $shapes]] {
+          lassign $box x1 y1 x2 y2
+          set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+        }
+        if {$area < $::eco_min_area} {
+          eco_stop "the via of $pin, alone on $name, keeps $area nm2 of M2, under the least area"
+        }
+      }
+      lappend with_shapes [list $x $y $via $pin $shapes]
+    }
+    dict set stubs $name $with_shapes
+  }
+
+  # cut the wires and put the vias back
+  set out [open $file w]
+  dict for {name net} $touched {
+    if {[llength [$net getBTerms]] > 0} {
+      eco_stop "net $name reaches a port, which this change does not reroute"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach stub [dict get $stubs $name] {
+      lassign $stub x y via pin stub_patches
+      $encoder newPath $m1 ROUTED
+      $encoder addPoint $x $y
+      $encoder addTechVia $via
+      foreach patch $stub_patches {
+        lassign $patch x1 y1 x2 y2
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+      }
+      puts $out [list via $name $x $y [$via getName] $pin $stub_patches]
+    }
+    $encoder end
+    puts $out [list net $name [llength [$net getITerms]] [llength [dict get $stubs $name]]]
+    eco_log "net $name: [llength [$net getITerms]] pins, wire cut to [llength [dict get $stubs $name]] pin vias"
+  }
+  close $out
+  return [dict keys $touched]
+}
+
+proc eco_touch {a b} {
+  lassign $a layer_a ax1 ay1 ax2 ay2
+  lassign $b layer_b bx1 by1 bx2 by2
+  return [expr {$layer_a eq $layer_b && $ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# Wire records
+
+# A net's wire as a list of steps that eco_append_wire plays back
+proc eco_wire_steps {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set steps {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 { lappend steps [list path [[$decoder getLayer] getName] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      4 { lappend steps [concat point [$decoder getPoint] [$decoder getJunctionId]] }
+      5 { lappend steps [concat point_ext [$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 { lappend steps [list via [[$decoder getVia] getName] [$decoder getJunctionId]] }
+      7 { lappend steps [list tech_via [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
+      8 { lappend steps [concat rect [$decoder getRect]] }
+      9 - 10 { }
+      11 { lappend steps [list rule [[$decoder getRule] getName]] }
+      12 { break }
+      default { eco_stop "net [$net getName]: wire step $opcode is not handled" }
+    }
+  }
+  return $steps
+}
+
+# Add wire steps to a net's wire
+proc eco_append_wire {net steps} {
+  set tech [[ord::get_db] getTech]
+  set wire [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+  } else {
+    $encoder append $wire
+  }
+  set ids {}
+  for {set i 0} {$i < [llength $steps]} {incr i} {
+    set step [lindex $steps $i]
+    switch [lindex $step 0] {
+      path {
+        lassign $step kind layer type
+        if {[lindex $steps [expr {$i + 1}] 0] eq "rule"} {
+          eco_stop "net [$net getName]: wires with their own rule are not handled"
+        }
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      junction {
+        lassign $step kind id layer type
+        $encoder newPath [dict get $ids $id] $type
+      }
+      point {
+        lassign $step kind x y id
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $step kind x y ext id
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      tech_via {
+        lassign $step kind name id
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      via {
+        eco_stop "net [$net getName]: block via [lindex $step 1] is not handled"
+      }
+      rect {
+        lassign $step kind x1 y1 x2 y2
+        $encoder addRect $x1 $y1 $x2 $y2
+      }
+    }
+  }
+  $encoder end
+}
+
+# Hold a net's wire as special wiring, which the router keeps and routes
+# around
+proc eco_hold_net {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        if {[$shape getTechVia] ne "NULL"} {
+          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+}
+
+# Write the spare cells that the change uses, each with its pins' nets
+proc eco_report_spares {file} {
+  set out [open $file w]
+  set functions {inverter INV nand NAND2 nor NOR2 aoi AOI22 mux "MUX2 (AO22)" mux_inverter "MUX2 (INV)" flop "scan flop"}
+  foreach inst $::eco_used {
+    regexp {^spare_[0-9]+_([a-z_]+)$} [$inst getName] -> role
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+        lappend pins "[[$iterm getMTerm] getName]=[eco_net_name [$iterm getNet]]"
+      }
+    }
+    lassign [$inst getLocation] x y
+    set line [list [$inst getName] [dict get $functions $role] [[$inst getMaster] getName] \
+      "([eco_um $x], [eco_um $y])" [join $pins " "]]
+    puts $out [join $line ,]
+    eco_log "uses [join $line {, }]"
+  }
+  close $out
+  eco_log "[llength $::eco_used] spare cells used"
+}
+
+# Boxes that share their lower and upper edge and overlap, joined, so that
+# a via's M2 and the patch beside it make one shape as they do in the wire
+proc eco_merge_rows {boxes} {
+  set merged {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box x1 y1 x2 y2
+    set joined 0
+    for {set i 0} {$i < [llength $merged]} {incr i} {
+      lassign [lindex $merged $i] mx1 my1 mx2 my2
+      if {$my1 == $y1 && $my2 == $y2 && $x1 <= $mx2 && $mx1 <= $x2} {
+        lset merged $i [list [expr {min($x1, $mx1)}] $y1 [expr {max($x2, $mx2)}] $y2]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend merged $box
+    }
+  }
+  return $merged
+}
+
+# Give the router each kept pin via of a touched net as a pin of the block
+# on the via's M2 and its patches, and take the cell pin under it off the
+# net, so that the router joins the via from above and never enters that
+# cell pin again. The touched nets' wires are dropped. Returns the number
+# of pins made.
+proc eco_prepare_routing {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m2 [$tech findLayer M2]
+  set input [open $file]
+  set index 0
+  while {[gets $input line] >= 0} {
+    switch [lindex $line 0] {
+      net {
+        set wire [[$block findNet [lindex $line 1]] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      via {
+        lassign $line kind name x y via_name pin patches
+        set net [$block findNet $name]
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        if {[$iterm getNet] eq $net} {
+          $iterm disconnect
+        }
+        set bterm [odb::dbBTerm_create $net "eco_via_$index"]
+        $bterm setSigType SIGNAL
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box [eco_merge_rows [concat [list [eco_via_box [$tech findVia $via_name] M2 $x $y]] $patches]] {
+          lassign $box x1 y1 x2 y2
+          odb::dbBox_create $bpin $m2 $x1 $y1 $x2 $y2
+        }
+        $bpin setPlacementStatus FIRM
+        incr index
+      }
+    }
+  }
+  close $input
+  return $index
+}
+
+# Check the M1-to-M2 vias of the touched nets: every kept via still
+# stands, and every other one lies inside the M1 of the pin it lands on.
+# Returns the number of faults.
+proc eco_check_pin_vias {file} {
+  set block [ord::get_db_block]
+  set kept {}
+  set nets {}
+  set input [open $file]
+  while {[gets $input line] >= 0} {
+    switch [lindex $line 0] {
+      via { dict set kept "[lindex $line 1] [lindex $line 2] [lindex $line 3]" [lindex $line 5] }
+      net { lappend nets [lindex $line 1] }
+    }
+  }
+  close $input
+  set faults 0
+  set standing 0
+  set inside 0
+  set found {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach entry [eco_wire_pin_vias $net] {
+      lassign $entry x y via
+      set key "$name $x $y"
+      if {[dict exists $kept $key]} {
+        dict set found $key 1
+        incr standing
+        continue
+      }
+      set box [eco_via_box $via M1 $x $y]
+      set pin ""
+      foreach iterm [$net getITerms] {
+        set pin_boxes [eco_pin_boxes $iterm M1]
+        foreach pin_box $pin_boxes {
+          if {[eco_overlap $box $pin_box]} {
+            set pin $iterm
+          }
+        }
+        if {$pin ne ""} {
+          break
+        }
+      }
+      if {$pin eq ""} {
+        eco_log "new via at ([eco_um $x], [eco_um $y]) on $name lands on no pin of the net"
+        incr faults
+      } elseif {[eco_uncovered_area $box [eco_pin_boxes $pin M1]] > 0} {
+        eco_log "new via at ([eco_um $x], [eco_um $y]) on [eco_pin_name $pin] stands outside the pin's M1"
+        incr faults
+      } else {
+        eco_log "new via at ([eco_um $x], [eco_um $y]) lies inside the M1 of [eco_pin_name $pin]"
+        incr inside
+      }
+    }
+  }
+  dict for {key pin} $kept {
+    if {![dict exists $found $key]} {
+      eco_log "kept via of $pin at $key is gone"
+      incr faults
+    }
+  }
+  eco_log "pin vias: $standing of [dict size $kept] kept vias stand, $inside new vias inside their pins, $faults faults"
+  return $faults
+}
+
+# Points where a router's wire steps end on M2: path points on M2 and the
+# points of vias that leave M2, each as {x y}
+proc eco_m2_points {steps} {
+  set tech [[ord::get_db] getTech]
+  set points {}
+  set layer ""
+  set point {}
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path { set layer [lindex $step 1] }
+      junction { set layer [lindex $step 2] }
+      point - point_ext {
+        set point [lrange $step 1 2]
+        if {$layer eq "M2"} {
+          lappend points $point
+        }
+      }
+      tech_via {
+        set via [$tech findVia [lindex $step 1]]
+        if {[[$via getBottomLayer] getName] eq "M2" || [[$via getTopLayer] getName] eq "M2"} {
+          lappend points $point
+        }
+        set layer [expr {[[$via getBottomLayer] getName] eq $layer ? [[$via getTopLayer] getName] : [[$via getBottomLayer] getName]}]
+      }
+    }
+  }
+  return [lsort -unique $points]
+}
+
+# Bring the router's M2 wire ends that fall on a kept via's M2 to the via's
+# centre, and drop the short pieces that then have no length. The router
+# reaches a fixed pin at a point of its own, which leaves a few nm of wire
+# ending inside the via's M2. Returns the new steps.
+proc eco_snap_steps {steps pads} {
+  set tech [[ord::get_db] getTech]
+  set groups {}
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path { lappend groups [list $step] }
+      junction { eco_stop "the router's wire has a branch, which is not handled" }
+      default { lset groups end [concat [lindex $groups end] [list $step]] }
+    }
+  }
+  set result {}
+  foreach group $groups {
+    set layer [lindex $group 0 1]
+    if {$layer ne "M2" || [llength $group] != 3 || [lindex $group 1 0] ne "point" || [lindex $group 2 0] ne "point"} {
+      set result [concat $result $group]
+      continue
+    }
+    set ends {}
+    foreach step [lrange $group 1 2] {
+      lassign $step kind x y id
+      foreach pad $pads {
+        lassign $pad cx cy x1 y1 x2 y2
+        if {$y == $cy && $x >= $x1 && $x <= $x2} {
+          set x $cx
+        }
+      }
+      lappend ends [list point $x $y $id]
+    }
+    if {[lrange [lindex $ends 0] 1 2] eq [lrange [lindex $ends 1] 1 2]} {
+      continue
+    }
+    set result [concat $result [list [lindex $group 0]] $ends]
+  }
+  return $result
+}
+
+# Kept via pads of each net from the touched list, each as
+# {x y x1 y1 x2 y2} with the box of the via's M2 and its patches
+proc eco_kept_pads {file} {
+  set tech [[ord::get_db] getTech]
+  set pads {}
+  set input [open $file]
+  while {[gets $input line] >= 0} {
+    if {[lindex $line 0] ne "via"} {
+      continue
+    }
+    lassign $line kind name x y via_name pin patches
+    foreach box [eco_merge_rows [concat [list [eco_via_box [$tech findVia $via_name] M2 $x $y]] $patches]] {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        dict lappend pads $name [concat $x $y $box]
+      }
+    }
+  }
+  close $input
+  return $pads
+}
+
+# Join each kept pin via to the new wire by an M2 segment along its track,
+# from the via to the nearest point where the new wire ends on the via's M2.
+# The segment lies within the via's M2 and the new wire's own, so it adds no
+# metal, but the wire then meets the via at a point instead of overlapping
+# it, as the router's own joints do. Returns the number of vias that no new
+# wire reaches.
+proc eco_join_vias {file wires} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m2 [$tech findLayer M2]
+  set input [open $file]
+  set missing 0
+  set joined 0
+  while {[gets $input line] >= 0} {
+    if {[lindex $line 0] ne "via"} {
+      continue
+    }
+    lassign $line kind name x y via_name pin
+    if {[llength [dict get $wires $name]] == 0} {
+      continue
+    }
+    set points [eco_m2_points [dict get $wires $name]]
+    if {[lsearch -exact $points [list $x $y]] >= 0} {
+      continue
+    }
+    lassign [eco_via_box [$tech findVia $via_name] M2 $x $y] x1 y1 x2 y2
+    set best ""
+    foreach point $points {
+      lassign $point px py
+      if {$py != $y || $px < $x1 - 14 || $px > $x2 + 14} {
+        continue
+      }
+      if {$best eq "" || abs($px - $x) < abs([lindex $best 0] - $x)} {
+        set best [list $px $py]
+      }
+    }
+    if {$best eq ""} {
+      eco_log "kept via of $pin at ([eco_um $x], [eco_um $y]) meets no new wire on its track"
+      incr missing
+      continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append [[$block findNet $name] getWire]
+    $encoder newPath $m2 ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [lindex $best 0] $y
+    $encoder end
+    incr joined
+  }
+  close $input
+  eco_log "$joined kept vias joined to the new wire by M2 along their track, $missing not reached"
+  return $missing
+}
