@@ -19,20 +19,25 @@ read_db $eco/edit.odb
 read_mode_constraints func
 hook post_read
 
-# Add the router's wires to the kept pin vias
+# Add the router's wires to the kept wire and pin vias
 set pads [eco_kept_pads $eco/touched.txt]
 set file [open $eco/wires.tcl]
 set wires {}
+set trims 0
 while {[gets $file line] >= 0} {
   lassign $line name steps
   if {[dict exists $pads $name]} {
     set steps [eco_snap_steps $steps [dict get $pads $name]]
   }
-  eco_append_wire [[ord::get_db_block] findNet $name] $steps
+  set net [[ord::get_db_block] findNet $name]
+  set steps [eco_split_steps $steps [eco_wire_steps $net]]
+  lassign [eco_trim_steps $steps [eco_wire_steps $net]] steps trimmed
+  incr trims $trimmed
+  eco_append_wire $net $steps
   dict set wires $name $steps
 }
 close $file
-eco_log "new wires of [dict size $wires] nets added"
+eco_log "new wires of [dict size $wires] nets added, $trims segments cut back to the kept wire"
 set faults [eco_join_vias $eco/touched.txt $wires]
 
 # Check the pin vias, the wiring and the antennas

@@ -140,6 +140,32 @@ proc eco_trace_back {net} {
   }
 }
 
+# The output of an inverter that a net drives, the one nearest its
+# driver, or NULL
+proc eco_true_net {net} {
+  set driver [eco_driver $net]
+  set best NULL
+  set best_distance 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(INV|CKINV)} [[$inst getMaster] getName]] || [regexp {^spare_} [$inst getName]]} {
+      continue
+    }
+    set output [eco_output_net $inst]
+    if {$output eq "NULL" || $driver eq "NULL"} {
+      continue
+    }
+    lassign [eco_centre $inst] x y
+    lassign [eco_centre [$driver getInst]] dx dy
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # The gates that serve a net alone: its driver, and every gate behind it
 # whose output reaches nothing but these gates. Registers and blocks stop
 # the search.
@@ -601,29 +627,26 @@ proc eco_alone_fault {box net_name foreign} {
   return ""
 }
 
-# A group whose tie net is cut leaves every via on its pins alone. Such a
-# group serves only where every one may stand alone.
-proc eco_group_clear {groups group} {
+# A spare pin that leaves its group's tie net keeps its via alone on the
+# new net. Such a pin serves only where that via may stand alone.
+proc eco_pin_clear {groups group iterm tie_net} {
   if {![info exists ::eco_foreign]} {
     set ::eco_foreign [eco_foreign_m2 $groups 200]
   }
-  if {[info exists ::eco_clear($group)]} {
-    return $::eco_clear($group)
+  if {[info exists ::eco_clear($iterm)]} {
+    return $::eco_clear($iterm)
   }
-  set tie_net [eco_output_net [dict get $groups $group tie]]
   set foreign [expr {[dict exists $::eco_foreign $group] ? [dict get $::eco_foreign $group] : {}}]
   set clear 1
-  foreach iterm [$tie_net getITerms] {
-    foreach stub [eco_pin_stubs $iterm $tie_net] {
-      lassign $stub x y via
-      set fault [eco_alone_fault [eco_via_box $via M2 $x $y] [$tie_net getName] $foreign]
-      if {$fault ne ""} {
-        eco_log "spare group $group: the via of [eco_pin_name $iterm] would stand too near $fault once its tie is cut"
-        set clear 0
-      }
+  foreach stub [eco_pin_stubs $iterm $tie_net] {
+    lassign $stub x y via
+    set fault [eco_alone_fault [eco_via_box $via M2 $x $y] [$tie_net getName] $foreign]
+    if {$fault ne ""} {
+      eco_log "spare group $group: the via of [eco_pin_name $iterm] would stand too near $fault once it leaves the tie"
+      set clear 0
     }
   }
-  set ::eco_clear($group) $clear
+  set ::eco_clear($iterm) $clear
   return $clear
 }
 
@@ -733,7 +756,7 @@ proc eco_choose_spares {alternatives {gate_cost 10.0}} {
         }
         set inst [dict get $roles $role]
         set tie_net [eco_output_net [dict get $roles tie]]
-        if {[lsearch -exact $::eco_used $inst] >= 0 || ![eco_spare_free $inst $tie_net] || ![eco_group_clear $groups $group]} {
+        if {[lsearch -exact $::eco_used $inst] >= 0 || ![eco_spare_free $inst $tie_net]} {
           continue
         }
         lassign [eco_centre $inst] x y
@@ -828,6 +851,9 @@ proc eco_bonds_hold {groups trial group} {
     }
     foreach {pin signal} $order {
       set iterm [$inst findITerm $pin]
+      if {$signal ne "low" && ![eco_pin_clear $groups $group $iterm $tie_net]} {
+        return 0
+      }
       dict set pins $iterm [list $signal [eco_pin_m2 $iterm $tie_net]]
     }
   }
@@ -848,7 +874,40 @@ proc eco_bonds_hold {groups trial group} {
       }
     }
   }
-  return 1
+  return [eco_tie_clear $tie_net $pins]
+}
+
+# The pins that leave a tie net must stand clear of the wire that the tie
+# net keeps for the pins that stay
+proc eco_tie_clear {tie_net pins} {
+  set staying {}
+  set leaving {}
+  dict for {iterm entry} $pins {
+    if {[lindex $entry 0] eq "low"} {
+      foreach stub [eco_pin_stubs $iterm $tie_net] {
+        lappend staying [lrange $stub 0 1]
+      }
+    } else {
+      lappend leaving $iterm
+    }
+  }
+  set key [list [$tie_net getName] [lsort $leaving]]
+  if {[info exists ::eco_tie_cache($key)]} {
+    return $::eco_tie_cache($key)
+  }
+  set wire [eco_steps_m2 [eco_trunk_steps $tie_net $staying]]
+  set clear 1
+  foreach iterm $leaving {
+    foreach a [lindex [dict get $pins $iterm] 1] {
+      foreach b $wire {
+        if {[eco_overlap $a $b] || [eco_bonded $a $b]} {
+          set clear 0
+        }
+      }
+    }
+  }
+  set ::eco_tie_cache($key) $clear
+  return $clear
 }
 
 set eco_used {}
@@ -1097,26 +1156,78 @@ proc eco_cut_wires {file} {
           eco_stop "the via of $pin, alone on $name, keeps $area nm2 of M2, under the least area"
         }
       }
-      lappend with_shapes [list $x $y $via $pin $shapes]
+      lappend with_shapes [list $x $y $via $pin $shapes $source]
     }
     dict set stubs $name $with_shapes
   }
 
-  # cut the wires and put the vias back
-  set out [open $file w]
+  # Prune the wire of each net that had one back to the pins that stay on
+  # it, so that their vias keep the wire they had and no new line end
+  # stands at them. Only the branches to pins that left are cut, back to
+  # their last branch point.
+  set trunks {}
   dict for {name net} $touched {
     if {[llength [$net getBTerms]] > 0} {
       eco_stop "net $name reaches a port, which this change does not reroute"
     }
+    set staying {}
+    foreach stub [dict get $stubs $name] {
+      lassign $stub x y via pin stub_patches source
+      if {$source eq $name} {
+        lappend staying [list $x $y]
+      }
+    }
+    set anchors {}
+    foreach iterm [$net getITerms] {
+      if {![dict exists $moved_stubs $iterm]} {
+        set anchors [concat $anchors [eco_pin_boxes $iterm M2]]
+      }
+    }
+    dict set trunks $name [eco_trunk_steps $net $staying $anchors]
+  }
+  dict for {name net} $touched {
+    foreach stub [dict get $stubs $name] {
+      lassign $stub x y via pin stub_patches source
+      if {$source eq $name} {
+        continue
+      }
+      set pad [eco_merge_rows [concat [list [eco_via_box $via M2 $x $y]] $stub_patches]]
+      foreach shape [eco_steps_m2 [dict get $trunks $source]] {
+        foreach box $pad {
+          if {[eco_overlap $box $shape] || [eco_bonded $box $shape]} {
+            eco_stop "the via of $pin leaves $source too close to the wire that $source keeps"
+          }
+        }
+      }
+    }
+  }
+
+  # Write each net's trunk and the vias of the pins that joined it
+  set out [open $file w]
+  dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    set wire [odb::dbWire_create $net]
+    set trunk [dict get $trunks $name]
+    if {[llength $trunk] > 0} {
+      eco_append_wire $net $trunk
+    }
+    set joined 0
+    set wire [$net getWire]
     set encoder [odb::dbWireEncoder]
-    $encoder begin $wire
+    if {$wire eq "NULL"} {
+      set wire [odb::dbWire_create $net]
+      $encoder begin $wire
+    } else {
+      $encoder append $wire
+    }
     foreach stub [dict get $stubs $name] {
-      lassign $stub x y via pin stub_patches
+      lassign $stub x y via pin stub_patches source
+      if {$source eq $name} {
+        puts $out [list trunk $name $x $y [$via getName] $pin]
+        continue
+      }
       $encoder newPath $m1 ROUTED
       $encoder addPoint $x $y
       $encoder addTechVia $via
@@ -1127,13 +1238,208 @@ proc eco_cut_wires {file} {
         $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
       }
       puts $out [list via $name $x $y [$via getName] $pin $stub_patches]
+      incr joined
     }
     $encoder end
     puts $out [list net $name [llength [$net getITerms]] [llength [dict get $stubs $name]]]
-    eco_log "net $name: [llength [$net getITerms]] pins, wire cut to [llength [dict get $stubs $name]] pin vias"
+    eco_log "net $name: [llength [$net getITerms]] pins, [expr {[llength [dict get $stubs $name]] - $joined}] on the pruned wire, $joined joined by their vias alone"
   }
   close $out
   return [dict keys $touched]
+}
+
+# A net's wire pruned to the tree that joins its M1-to-M2 vias at the
+# given points and the M2 pin shapes given as anchors, as steps for
+# eco_append_wire. Every other via onto M1 is dropped, then every wire
+# piece that ends nowhere, until none is left.
+proc eco_trunk_steps {net staying {anchors {}}} {
+  set tech [[ord::get_db] getTech]
+  set edges {}
+  set patches {}
+  set layer ""
+  set type ROUTED
+  set point ""
+  set ext ""
+  foreach step [eco_wire_steps $net] {
+    switch [lindex $step 0] {
+      path {
+        lassign $step kind layer type
+        set point ""
+      }
+      junction {
+        lassign $step kind id layer type
+        set point ""
+      }
+      point - point_ext {
+        if {[lindex $step 0] eq "point"} {
+          lassign $step kind x y id
+          set new_ext ""
+        } else {
+          lassign $step kind x y new_ext id
+        }
+        if {$point ne "" && $point ne [list $x $y]} {
+          lappend edges [list segment $layer $type $point $ext [list $x $y] $new_ext]
+        }
+        set point [list $x $y]
+        set ext $new_ext
+      }
+      tech_via {
+        set via [$tech findVia [lindex $step 1]]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
+        lappend edges [list via $bottom $type $point [$via getName] $top]
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+        set ext ""
+      }
+      rect {
+        lappend patches [list $layer $type $point [lrange $step 1 4]]
+      }
+    }
+  }
+
+  # nodes of each edge, with the pin vias that stay as fixed ends
+  set kept {}
+  set fixed {}
+  set left {}
+  foreach edge $edges {
+    if {[lindex $edge 0] eq "via" && [lindex $edge 1] eq "M1"} {
+      if {[lsearch -exact $staying [lindex $edge 3]] < 0} {
+        lappend left "[lindex $edge 3] M2"
+        continue
+      }
+      dict set fixed "[lindex $edge 3] M1" 1
+      dict set fixed "[lindex $edge 3] M2" 1
+    }
+    lappend kept $edge
+  }
+  foreach edge $kept {
+    foreach node [eco_edge_nodes $edge] {
+      lassign $node x y layer
+      foreach box $anchors {
+        lassign $box x1 y1 x2 y2
+        if {$layer eq "M2" && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          dict set fixed $node 1
+        }
+      }
+    }
+  }
+
+  # Where the wire runs on through the via of a pin that left, take out
+  # the pieces that meet at it. Both sides are pruned like any other end,
+  # and the router joins what is left.
+  foreach node $left {
+    set others {}
+    foreach edge $kept {
+      if {$node ni [eco_edge_nodes $edge]} {
+        lappend others $edge
+      }
+    }
+    set kept $others
+  }
+
+  while {1} {
+    set degree {}
+    foreach edge $kept {
+      foreach node [eco_edge_nodes $edge] {
+        dict incr degree $node
+      }
+    }
+    set pruned {}
+    foreach edge $kept {
+      set loose 0
+      foreach node [eco_edge_nodes $edge] {
+        if {[dict get $degree $node] == 1 && ![dict exists $fixed $node]} {
+          set loose 1
+        }
+      }
+      if {!$loose} {
+        lappend pruned $edge
+      }
+    }
+    if {[llength $pruned] == [llength $kept]} {
+      break
+    }
+    set kept $pruned
+  }
+
+  # steps of the kept edges, each as a path of its own
+  set steps {}
+  set nodes {}
+  foreach edge $kept {
+    foreach node [eco_edge_nodes $edge] {
+      dict set nodes $node 1
+    }
+    if {[lindex $edge 0] eq "segment"} {
+      lassign $edge kind layer type from from_ext to to_ext
+      lappend steps [list path $layer $type]
+      foreach end [list $from $to] end_ext [list $from_ext $to_ext] {
+        if {$end_ext eq ""} {
+          lappend steps [concat point $end -1]
+        } else {
+          lappend steps [concat point_ext $end $end_ext -1]
+        }
+      }
+    } else {
+      lassign $edge kind bottom type point name top
+      lappend steps [list path $bottom $type] [concat point $point -1] [list tech_via $name -1]
+    }
+  }
+  foreach patch $patches {
+    lassign $patch layer type point box
+    if {[dict exists $nodes "$point $layer"]} {
+      lappend steps [list path $layer $type] [concat point $point -1] [concat rect $box]
+    }
+  }
+  return $steps
+}
+
+proc eco_edge_nodes {edge} {
+  if {[lindex $edge 0] eq "segment"} {
+    return [list "[lindex $edge 3] [lindex $edge 1]" "[lindex $edge 5] [lindex $edge 1]"]
+  }
+  return [list "[lindex $edge 3] [lindex $edge 1]" "[lindex $edge 3] [lindex $edge 5]"]
+}
+
+# M2 boxes of wire steps, segments at the M2 width with their extension
+proc eco_steps_m2 {steps} {
+  set tech [[ord::get_db] getTech]
+  set half [expr {[[$tech findLayer M2] getWidth] / 2}]
+  set boxes {}
+  set layer ""
+  set point ""
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path {
+        set layer [lindex $step 1]
+        set point ""
+      }
+      point - point_ext {
+        set next [lrange $step 1 2]
+        if {$layer eq "M2" && $point ne ""} {
+          lassign $point x1 y1
+          lassign $next x2 y2
+          lappend boxes [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+        }
+        set point $next
+      }
+      tech_via {
+        set via [$tech findVia [lindex $step 1]]
+        set box [eco_via_box $via M2 {*}$point]
+        if {$box ne ""} {
+          lappend boxes $box
+        }
+      }
+      rect {
+        if {$layer eq "M2"} {
+          lassign $point x y
+          lassign [lrange $step 1 4] x1 y1 x2 y2
+          lappend boxes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+        }
+      }
+    }
+  }
+  return $boxes
 }
 
 proc eco_touch {a b} {
@@ -1292,48 +1598,128 @@ proc eco_merge_rows {boxes} {
   return $merged
 }
 
-# Give the router each kept pin via of a touched net as a pin of the block
-# on the via's M2 and its patches, and take the cell pin under it off the
-# net, so that the router joins the via from above and never enters that
-# cell pin again. The touched nets' wires are dropped. Returns the number
-# of pins made.
+# Give the router each connected piece of a touched net's wire, the
+# pruned wire that the net keeps or a kept pin via alone, as a pin of the
+# block on its metal above M1, and take the cell pins under its vias off
+# the net, so that the router joins the pieces from above and never enters
+# those cell pins again. The touched nets' wires are dropped. Returns the
+# number of pins made.
 proc eco_prepare_routing {file} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set m2 [$tech findLayer M2]
   set input [open $file]
   set index 0
   while {[gets $input line] >= 0} {
     switch [lindex $line 0] {
       net {
-        set wire [[$block findNet [lindex $line 1]] getWire]
+        set net [$block findNet [lindex $line 1]]
+        foreach piece [eco_wire_pieces $net] {
+          set bterm [odb::dbBTerm_create $net "eco_pin_$index"]
+          $bterm setSigType SIGNAL
+          $bterm setIoType INOUT
+          set bpin [odb::dbBPin_create $bterm]
+          dict for {layer boxes} $piece {
+            foreach box [eco_merge_rows $boxes] {
+              lassign $box x1 y1 x2 y2
+              odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            }
+          }
+          $bpin setPlacementStatus FIRM
+          incr index
+        }
+        set wire [$net getWire]
         if {$wire ne "NULL"} {
           odb::dbWire_destroy $wire
         }
       }
-      via {
-        lassign $line kind name x y via_name pin patches
+      via - trunk {
+        set name [lindex $line 1]
+        set pin [lindex $line 5]
         set net [$block findNet $name]
         regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
         set iterm [[$block findInst $inst_name] findITerm $pin_name]
         if {[$iterm getNet] eq $net} {
           $iterm disconnect
         }
-        set bterm [odb::dbBTerm_create $net "eco_via_$index"]
-        $bterm setSigType SIGNAL
-        $bterm setIoType INOUT
-        set bpin [odb::dbBPin_create $bterm]
-        foreach box [eco_merge_rows [concat [list [eco_via_box [$tech findVia $via_name] M2 $x $y]] $patches]] {
-          lassign $box x1 y1 x2 y2
-          odb::dbBox_create $bpin $m2 $x1 $y1 $x2 $y2
-        }
-        $bpin setPlacementStatus FIRM
-        incr index
       }
     }
   }
   close $input
   return $index
+}
+
+# Connected pieces of a net's wire, each as a dict of routing layer ->
+# boxes, without M1
+proc eco_wire_pieces {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set items {}
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    set boxes {}
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      foreach box [[$shape getTechVia] getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni {M1 V1}} {
+          lappend boxes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {[[$shape getTechLayer] getName] ne "M1"} {
+      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    if {[llength $boxes] > 0} {
+      lappend items $boxes
+    }
+  }
+
+  # join items whose boxes touch on one layer
+  set count [llength $items]
+  set owner {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend owner $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set touch 0
+      foreach a [lindex $items $i] {
+        foreach b [lindex $items $j] {
+          if {[eco_touch $a $b]} {
+            set touch 1
+            break
+          }
+        }
+        if {$touch} {
+          break
+        }
+      }
+      if {$touch} {
+        set from [eco_root $owner $j]
+        set to [eco_root $owner $i]
+        lset owner $from $to
+      }
+    }
+  }
+  set pieces {}
+  for {set i 0} {$i < $count} {incr i} {
+    set root [eco_root $owner $i]
+    foreach box [lindex $items $i] {
+      dict set pieces $root [lindex $box 0] [concat [expr {[dict exists $pieces $root [lindex $box 0]] ? [dict get $pieces $root [lindex $box 0]] : {}}] [list [lrange $box 1 4]]]
+    }
+  }
+  return [dict values $pieces]
+}
+
+proc eco_root {owner i} {
+  while {[lindex $owner $i] != $i} {
+    set i [lindex $owner $i]
+  }
+  return $i
 }
 
 # Check the M1-to-M2 vias of the touched nets: every kept via still
@@ -1346,7 +1732,7 @@ proc eco_check_pin_vias {file} {
   set input [open $file]
   while {[gets $input line] >= 0} {
     switch [lindex $line 0] {
-      via { dict set kept "[lindex $line 1] [lindex $line 2] [lindex $line 3]" [lindex $line 5] }
+      via - trunk { dict set kept "[lindex $line 1] [lindex $line 2] [lindex $line 3]" [lindex $line 5] }
       net { lappend nets [lindex $line 1] }
     }
   }
@@ -1476,7 +1862,7 @@ proc eco_kept_pads {file} {
   set pads {}
   set input [open $file]
   while {[gets $input line] >= 0} {
-    if {[lindex $line 0] ne "via"} {
+    if {[lindex $line 0] ni {via trunk}} {
       continue
     }
     lassign $line kind name x y via_name pin patches
@@ -1543,4 +1929,197 @@ proc eco_join_vias {file wires} {
   close $input
   eco_log "$joined kept vias joined to the new wire by M2 along their track, $missing not reached"
   return $missing
+}
+
+# Segments of wire steps on one layer and track, as a dict of
+# "layer axis track" -> intervals {low high}
+proc eco_step_tracks {steps} {
+  set tracks {}
+  set layer ""
+  set point ""
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path {
+        set layer [lindex $step 1]
+        set point ""
+      }
+      junction {
+        set layer [lindex $step 2]
+        set point ""
+      }
+      point - point_ext {
+        set next [lrange $step 1 2]
+        if {$point ne ""} {
+          lassign $point x1 y1
+          lassign $next x2 y2
+          if {$x1 == $x2 && $y1 != $y2} {
+            dict lappend tracks "$layer x $x1" [list [expr {min($y1, $y2)}] [expr {max($y1, $y2)}]]
+          } elseif {$y1 == $y2 && $x1 != $x2} {
+            dict lappend tracks "$layer y $y1" [list [expr {min($x1, $x2)}] [expr {max($x1, $x2)}]]
+          }
+        }
+        set point $next
+      }
+      tech_via {
+        set point ""
+      }
+    }
+  }
+  return $tracks
+}
+
+# Cut back the router's segments that run along a kept wire of their net
+# on its own track to start where the kept wire ends, so that they meet
+# it at a point instead of lying over it. Returns the new steps.
+proc eco_trim_steps {steps kept} {
+  set tracks [eco_step_tracks $kept]
+  set tech [[ord::get_db] getTech]
+  set groups {}
+  foreach step $steps {
+    if {[lindex $step 0] in {path junction}} {
+      lappend groups [list $step]
+    } else {
+      lset groups end [concat [lindex $groups end] [list $step]]
+    }
+  }
+  set vias {}
+  foreach group $groups {
+    if {[lindex $group end 0] eq "tech_via"} {
+      lappend vias [lrange [lindex $group end-1] 1 2]
+    }
+  }
+  set result {}
+  set trimmed 0
+  foreach group $groups {
+    if {[lindex $group 0 0] ne "path" || [llength $group] != 3 || [lindex $group 1 0] ne "point" || [lindex $group 2 0] ne "point"} {
+      set result [concat $result $group]
+      continue
+    }
+    set layer [lindex $group 0 1]
+    lassign [lindex $group 1] kind x1 y1 id1
+    lassign [lindex $group 2] kind x2 y2 id2
+    if {$x1 == $x2} {
+      set key "$layer x $x1"
+      set from $y1
+      set to $y2
+    } elseif {$y1 == $y2} {
+      set key "$layer y $y1"
+      set from $x1
+      set to $x2
+    } else {
+      set result [concat $result $group]
+      continue
+    }
+    if {![dict exists $tracks $key]} {
+      set result [concat $result $group]
+      continue
+    }
+    set low [expr {min($from, $to)}]
+    set high [expr {max($from, $to)}]
+    set ext [expr {[[$tech findLayer $layer] getWidth] / 2}]
+    set drop 0
+    foreach interval [lsort -integer -index 0 [dict get $tracks $key]] {
+      lassign $interval a b
+      set inside_low [expr {$low >= $a - $ext}]
+      set inside_high [expr {$high <= $b + $ext}]
+      if {!($inside_low && $inside_high) && ($low >= $b || $high <= $a)} {
+        continue
+      }
+      if {$inside_low && $inside_high} {
+        if {$high > $b && [eco_track_point $key $high] in $vias} {
+          set low $b
+        } elseif {$low < $a && [eco_track_point $key $low] in $vias} {
+          set high $a
+        } else {
+          set drop 1
+        }
+      } elseif {$inside_low} {
+        set low $b
+      } elseif {$inside_high} {
+        set high $a
+      }
+    }
+    if {!$drop && $low == min($from, $to) && $high == max($from, $to)} {
+      set result [concat $result $group]
+      continue
+    }
+    incr trimmed
+    if {$drop || $low >= $high} {
+      continue
+    }
+    if {$x1 == $x2} {
+      set ends [list [list point $x1 $low -1] [list point $x1 $high -1]]
+    } else {
+      set ends [list [list point $low $y1 -1] [list point $high $y1 -1]]
+    }
+    set result [concat $result [list [lindex $group 0]] $ends]
+  }
+
+  return [list $result $trimmed]
+}
+
+# Split the router's segments where they pass over a point of the kept
+# wire on their layer. Returns the new steps.
+proc eco_split_steps {steps kept} {
+  set tech [[ord::get_db] getTech]
+  set result $steps
+  set points {}
+  set layer ""
+  set point ""
+  foreach step $kept {
+    switch [lindex $step 0] {
+      path { set layer [lindex $step 1] }
+      point - point_ext {
+        set point [lrange $step 1 2]
+        dict lappend points $layer $point
+      }
+      tech_via {
+        set via [$tech findVia [lindex $step 1]]
+        dict lappend points [[$via getBottomLayer] getName] $point
+        dict lappend points [[$via getTopLayer] getName] $point
+      }
+    }
+  }
+  set split {}
+  set groups {}
+  foreach step $result {
+    if {[lindex $step 0] in {path junction}} {
+      lappend groups [list $step]
+    } else {
+      lset groups end [concat [lindex $groups end] [list $step]]
+    }
+  }
+  foreach group $groups {
+    set layer [lindex $group 0 1]
+    if {[lindex $group 0 0] ne "path" || [llength $group] != 3 || [lindex $group 2 0] ne "point" || ![dict exists $points $layer]} {
+      set split [concat $split $group]
+      continue
+    }
+    lassign [lindex $group 1] kind x1 y1
+    lassign [lindex $group 2] kind x2 y2
+    set cuts {}
+    foreach point [lsort -unique [dict get $points $layer]] {
+      lassign $point x y
+      if {($x == $x1 && $x1 == $x2 && $y > min($y1, $y2) && $y < max($y1, $y2))
+          || ($y == $y1 && $y1 == $y2 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        lappend cuts $point
+      }
+    }
+    if {[llength $cuts] == 0} {
+      set split [concat $split $group]
+      continue
+    }
+    set chain [concat [list [list $x1 $y1]] $cuts [list [list $x2 $y2]]]
+    set chain [lsort -integer -index [expr {$x1 == $x2 ? 1 : 0}] $chain]
+    for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+      lappend split [lindex $group 0] [concat point [lindex $chain $i] -1] [concat point [lindex $chain [expr {$i + 1}]] -1]
+    }
+  }
+  return $split
+}
+
+# The point {x y} at a place along a track key "layer axis track"
+proc eco_track_point {key place} {
+  lassign $key layer axis track
+  return [expr {$axis eq "x" ? [list $track $place] : [list $place $track]}]
 }

@@ -115,6 +115,47 @@ foreach port {0 1 2 3} {
       {{nor {c0 q} grant_pair} {nand {c3 c2} grant_upper} {aoi {{grant_upper grant_upper} {grant_pair grant_pair}} grant_rest} {nand {grant_rest c1} grant_test}}
       {{nor {c0 q} grant_pair} {nand {c3 c2} grant_upper} {nor {grant_upper grant_pair} grant_rest} {nand {grant_rest c1} grant_test}}
     }}]
+  } elseif {[llength $copies] == 1 && [llength $odd] == 0 && [llength $even] > 0
+            && [lindex $copies 0 1 0] eq "nand" && [llength [lsearch -all -index 0 [lindex $copies 0 1 1] net]] == 1
+            && [llength [lsearch -all [lindex $copies 0 1 1] odd]] == 1} {
+
+    # A shared NAND2 gives cX | c0 (or cX | q) and a pin reads the other
+    # bit true. One AOI22 of the inverted outputs gives cX | (c0 & q) for
+    # both pins, or two spares side by side give c0 & q on the first pin
+    # and cX on the second, which keeps a single spare on each path.
+    set cx_net [lindex [lsearch -inline -index 0 [lindex $copies 0 1 1] net] 1]
+    dict set nets cx $cx_net
+    set alternatives {
+      {{aoi {{cx c0} {cx q}} grant_lower}}
+      {{nor {c0 q} grant_lower} {inverter {cx} grant_upper}}
+      {{nor {c0 q} grant_lower} {mux_inverter {cx} grant_upper}}
+      {{aoi {{c0 c0} {q q}} grant_lower} {inverter {cx} grant_upper}}
+    }
+    set copies [list [list [lindex $copies 0 0] lower]]
+    foreach iterm $even {
+      lappend copies [list $iterm upper]
+    }
+    set even {}
+  } elseif {[llength $copies] == 0 && [llength $even] == 0} {
+
+    # Every pin reads c0 or q inverted, so one spare gives c0n | qn, a
+    # NAND2 where inverters of both registers' outputs stand already
+    set alternatives {}
+    set c0_true [eco_true_net [dict get $nets c0]]
+    set q_true [eco_true_net [dict get $nets q]]
+    if {$c0_true ne "NULL" && $q_true ne "NULL"} {
+      dict set nets c0_true $c0_true
+      dict set nets q_true $q_true
+      lappend alternatives {{nand {c0_true q_true} two_low_credits_inverse}}
+    }
+    lappend alternatives {*}{
+      {{mux {{c0 c0} {q q}} two_low_credits_inverse}}
+      {{nor {c0 q} two_low_credits} {inverter {two_low_credits} two_low_credits_inverse}}
+      {{nor {c0 q} two_low_credits} {mux_inverter {two_low_credits} two_low_credits_inverse}}
+      {{aoi {{c0 c0} {q q}} two_low_credits} {inverter {two_low_credits} two_low_credits_inverse}}
+      {{aoi {{c0 c0} {q q}} two_low_credits} {mux_inverter {two_low_credits} two_low_credits_inverse}}
+      {{nor {c0 q} two_low_credits} {nand {two_low_credits two_low_credits} two_low_credits_inverse}}
+    }
   } else {
     set copy_gates {}
     set inverse_needed [expr {[llength $odd] > 0}]
@@ -179,7 +220,13 @@ foreach port {0 1 2 3} {
   }
   set index 0
   foreach entry $copies {
-    eco_connect [lindex $entry 0] [dict get $nets grant_copy_$index]
+    if {[lindex $entry 1] eq "upper" && ![dict exists $nets grant_upper]} {
+      eco_connect [lindex $entry 0] [dict get $nets grant_lower]
+    } elseif {[lindex $entry 1] in {lower upper}} {
+      eco_connect [lindex $entry 0] [dict get $nets grant_[lindex $entry 1]]
+    } else {
+      eco_connect [lindex $entry 0] [dict get $nets grant_copy_$index]
+    }
     incr index
   }
 }
