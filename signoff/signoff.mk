@@ -53,7 +53,7 @@ signoff-rpt: signoff-power-sources
 # top. The top comes last because its levels check needs each partition's GDS
 # judged by that partition's own run. Every part runs, and the target fails
 # at the end when any part failed. The top reads the partitions' hand-off
-# views.
+# views. Revision B follows, on the finished revision A databases.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
@@ -106,6 +106,51 @@ signoff:
 	  failed=1; \
 	fi; \
 	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt.log || true; \
+	echo "signoff part: revision B"; \
+	$(MAKE) --no-print-directory signoff-revb || failed=1; \
+	exit $$failed
+
+# Revision B after revision A: its metal-only changes on revision A's
+# finished databases, the scatter partition's whole sign-off and then the
+# top's, which reads the revision B scatter partition's run, and the
+# project's own checks of revision B (layer XOR, gate counts, scan shift,
+# flat timing, spare maps). Every part runs, and the target fails at the end
+# when any part failed.
+SIGNOFF_REVB_PARTS ?= xor-revb-rpt_scatter xor-revb-rpt gate-count-revb-rpt_scatter gate-count-revb-rpt \
+  scan-revb flat-timing-revb spare-map-revb-rpt_scatter spare-map-revb-rpt
+
+.PHONY: signoff-revb
+signoff-revb:
+	@failed=0; \
+	echo "signoff part: revb"; \
+	if $(MAKE) --no-print-directory revb PARTITION_VIEWS=views; then \
+	  echo "signoff result: PASS revb"; \
+	else \
+	  echo "signoff result: FAIL revb"; \
+	  failed=1; \
+	fi; \
+	mkdir -p $(SIGNOFF_OUT); \
+	for level in rpt_scatter_revb rpt_revb; do \
+	  cores=$$( [ $$level = rpt_revb ] && echo $(SIGNOFF_CORES_rpt) || echo $(SIGNOFF_CORES_rpt_scatter) ); \
+	  echo "signoff part: signoff-$$level, $$cores cores, log $(SIGNOFF_OUT)/$$level.log"; \
+	  if signoff run signoff/$$level.toml -j $$cores $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
+	      > $(SIGNOFF_OUT)/$$level.log 2>&1; then \
+	    echo "signoff result: PASS signoff-$$level"; \
+	  else \
+	    echo "signoff result: FAIL signoff-$$level"; \
+	    failed=1; \
+	  fi; \
+	  grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/$$level.log || true; \
+	done; \
+	for part in $(SIGNOFF_REVB_PARTS); do \
+	  echo "signoff part: $$part"; \
+	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
+	    echo "signoff result: PASS $$part"; \
+	  else \
+	    echo "signoff result: FAIL $$part"; \
+	    failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 signoff-early: $(addprefix signoff-early-,$(SIGNOFF_LEVELS))
