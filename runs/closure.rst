@@ -1,0 +1,101 @@
+Closure of revision A
+=====================
+
+Revision A was closed by whole runs of ``make signoff``, each in a fresh clone
+placed beside the locked limits (so the lock check compares them) with an empty
+build folder. A run builds every level to GDS, runs the two partitions'
+sign-offs side by side with the project's own checks, and then the top's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdicts
+     - Top: setup, hold, drop
+     - Flat hold, fast corner
+     - Outcome
+   * - W2
+     - 775a3bc
+     - SIGNOFF PASS at all three levels (28, 27 and 29 checks)
+     - +32.7 ps, +15.4 ps, 0.98 % (VDD) and 1.15 % (VSS)
+     - +10.0 ps
+     - revision B's grant change missed setup on its spares
+   * - W3
+     - 13bd420
+     - stopped during the partitions' sign-off
+     - not run
+     - +4.5 ps
+     - flat hold under 5 ps
+
+W2 started at 06:18 UTC and ended at 08:14. Every own part passed (four-state
+reset, scan shift through all 32 chains, flat timing and flat clock in both
+modes at both corners, the placed and routed layout checks, the clock trees
+and the spare maps), and the ECO stage reported 0 changes at every level. The
+top's global route ended at 5 tracks over on 4 gcell edges, 2 of them short
+of real tracks, and the router left 0 violations.
+
+The grant test
+--------------
+
+Revision B cuts in where each write port tests its credits. In the first
+synthesis of the scatter partition kept flat, ``grant_open`` of three ports
+was a net of its own but the test was also copied into the arbiter, and for
+port 0 repair in layout removed the net's driver and rebuilt the test from
+new cells, so the routed netlist held no ``grant_open`` for it. Commit d6e1039
+keeps the write port as a unit in synthesis, which leaves one net
+``grant_open[N]`` with one driver per port, read by the arbiter alone, and the
+layout holds those nets (dont_touch) from the floorplan on. The partition then
+routed at +20.9 ps setup and +13.8 ps hold.
+
+Spares by the write ports
+-------------------------
+
+On W2's scatter partition, revision B's grant change closed every check but
+setup: 0 router violations, the M1 XOR empty, 5 spares, the proof equal to
+the revision B RTL, but setup at -133.6 ps. The credit registers and grant
+gates stand at x 10 to 47 um and y 105 to 111 um, and the nearest spare groups
+lay 13 to 37 um away. Each 1x spare with its wires added 87 to 161 ps on a path
+that had 78 to 120 ps in hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Slack in revision A (ps)
+     - Slack with the change (ps)
+     - Spare on the path
+   * - 0
+     - +120.0
+     - -114.7
+     - NAND2, 33 um away
+   * - 1
+     - +78.2
+     - -41.9
+     - AOI22, 25 um away
+   * - 2
+     - +106.1
+     - -94.2
+     - NAND2, about 25 um away
+   * - 3
+     - +108.9
+     - -133.6
+     - AO22, 46 um away
+
+Commit 498500a places a spare group at the centroid of each write port's
+credit registers before the grid groups. In W3 those groups stood 1 to 4 um
+from the registers, and revision B's script took spares 3.7 to 14.6 um from
+their pins.
+
+Hold at the top
+---------------
+
+W3 changed the scatter partition's placement and with it the clock arrivals
+that flat timing averages. The top's flow repaired hold to its 16 ps margin
+(+16.0 ps at the fast corner), while flat timing read +4.5 ps from
+``rsp_ready`` into ``u_response.rsp_data[23]``, 11.5 ps less, and +4.9 ps into
+lane 0's ``record_opcode[1]``. Flat timing counts the port budgets from the
+mean arrival over every level's registers, which lies earlier than the mean
+that the top sees through the partitions' views (9 ps in W2 and the trials,
+11.5 ps in W3). W3 was stopped, and commit 4c6f97c repairs the top's hold to
+22 ps.
