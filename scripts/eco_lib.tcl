@@ -895,7 +895,7 @@ proc eco_tie_clear {tie_net pins} {
   if {[info exists ::eco_tie_cache($key)]} {
     return $::eco_tie_cache($key)
   }
-  set wire [eco_steps_m2 [eco_trunk_steps $tie_net $staying]]
+  set wire [eco_steps_m2 [eco_trunk_steps $tie_net $staying {} 0]]
   set clear 1
   foreach iterm $leaving {
     foreach a [lindex [dict get $pins $iterm] 1] {
@@ -1251,8 +1251,9 @@ proc eco_cut_wires {file} {
 # A net's wire pruned to the tree that joins its M1-to-M2 vias at the
 # given points and the M2 pin shapes given as anchors, as steps for
 # eco_append_wire. Every other via onto M1 is dropped, then every wire
-# piece that ends nowhere, until none is left.
-proc eco_trunk_steps {net staying {anchors {}}} {
+# piece that ends nowhere, until none is left. Report 0 keeps the log
+# quiet for trial cuts.
+proc eco_trunk_steps {net staying {anchors {}} {report 1}} {
   set tech [[ord::get_db] getTech]
   set edges {}
   set patches {}
@@ -1362,6 +1363,58 @@ proc eco_trunk_steps {net staying {anchors {}}} {
     set kept $pruned
   }
 
+  # Grow the metal that stays at the end of a cut segment where it is
+  # under the layer's least area, by a patch along the cut segment. A via
+  # stack whose wire was cut keeps only its via pads there, and the router
+  # cannot grow them, since they reach it as fixed pins. A patch is used
+  # rather than a piece of the segment, because the wiring check takes a
+  # loose segment end for a dead end. The layout tool gives the least area
+  # in square database units.
+  foreach edge $edges {
+    if {[lindex $edge 0] ne "segment" || [lsearch -exact $kept $edge] >= 0} {
+      continue
+    }
+    lassign $edge kind layer type from from_ext to to_ext
+    set kept_nodes {}
+    foreach other $kept {
+      foreach node [eco_edge_nodes $other] {
+        dict set kept_nodes $node 1
+      }
+    }
+    set start ""
+    if {[dict exists $kept_nodes "$from $layer"] && ![dict exists $kept_nodes "$to $layer"]} {
+      lassign [list $from $to] start end
+    } elseif {[dict exists $kept_nodes "$to $layer"] && ![dict exists $kept_nodes "$from $layer"]} {
+      lassign [list $to $from] start end
+    }
+    if {$start eq ""} {
+      continue
+    }
+    set least [expr {round([[$tech findLayer $layer] getArea])}]
+    set area [eco_node_area $kept $patches $layer $start]
+    if {$least <= 0 || $area >= $least} {
+      continue
+    }
+    set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+    lassign $start x1 y1
+    lassign $end x2 y2
+    set dx [expr {$x2 > $x1 ? 1 : ($x2 < $x1 ? -1 : 0)}]
+    set dy [expr {$y2 > $y1 ? 1 : ($y2 < $y1 ? -1 : 0)}]
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    for {set step 1} {$step <= $length} {incr step} {
+      set box [list [expr {min(0, $dx * $step) - $half}] [expr {min(0, $dy * $step) - $half}] \
+        [expr {max(0, $dx * $step) + $half}] [expr {max(0, $dy * $step) + $half}]]
+      set patch [list $layer $type $start $box]
+      if {[eco_node_area $kept [concat $patches [list $patch]] $layer $start] >= $least} {
+        break
+      }
+    }
+    lappend patches $patch
+    if {$report} {
+      eco_log "net [$net getName]: $area nm2 of $layer at ([eco_um $x1], [eco_um $y1]) after the cut, grown by [eco_um [expr {min($step, $length)}]] um along the cut wire"
+    }
+  }
+
   # steps of the kept edges, each as a path of its own
   set steps {}
   set nodes {}
@@ -1391,6 +1444,98 @@ proc eco_trunk_steps {net staying {anchors {}}} {
     }
   }
   return $steps
+}
+
+# Area of the metal on one layer that a set of edges and patches joins to
+# a node, segments with their extensions and vias with their pads
+proc eco_node_area {edges patches layer node} {
+  set tech [[ord::get_db] getTech]
+  set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+  set boxes {}
+  foreach edge $edges {
+    if {[lindex $edge 0] eq "segment"} {
+      lassign $edge kind edge_layer type from from_ext to to_ext
+      if {$edge_layer ne $layer} {
+        continue
+      }
+      lassign $from x1 y1
+      lassign $to x2 y2
+      set from_ext [expr {$from_ext eq "" ? $half : $from_ext}]
+      set to_ext [expr {$to_ext eq "" ? $half : $to_ext}]
+      if {$x1 > $x2 || $y1 > $y2} {
+        lassign [list $x2 $y2 $to_ext $x1 $y1 $from_ext] x1 y1 from_ext x2 y2 to_ext
+      }
+      if {$y1 == $y2} {
+        lappend boxes [list [expr {$x1 - $from_ext}] [expr {$y1 - $half}] [expr {$x2 + $to_ext}] [expr {$y2 + $half}]]
+      } else {
+        lappend boxes [list [expr {$x1 - $half}] [expr {$y1 - $from_ext}] [expr {$x2 + $half}] [expr {$y2 + $to_ext}]]
+      }
+    } else {
+      lassign $edge kind bottom type point name top
+      if {$bottom eq $layer || $top eq $layer} {
+        set box [eco_via_box [$tech findVia $name] $layer {*}$point]
+        if {$box ne ""} {
+          lappend boxes $box
+        }
+      }
+    }
+  }
+  set nodes {}
+  foreach edge $edges {
+    foreach edge_node [eco_edge_nodes $edge] {
+      dict set nodes $edge_node 1
+    }
+  }
+  foreach patch $patches {
+    lassign $patch patch_layer type point box
+    if {$patch_layer eq $layer && [dict exists $nodes "$point $layer"]} {
+      lassign $point x y
+      lassign $box x1 y1 x2 y2
+      lappend boxes [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+
+  # grow the piece from the boxes at the node
+  lassign $node x y
+  set piece {}
+  set rest {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      lappend piece $box
+    } else {
+      lappend rest $box
+    }
+  }
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set left {}
+    foreach box $rest {
+      set joined 0
+      foreach member $piece {
+        if {[eco_touch [concat $layer $box] [concat $layer $member]]} {
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        lappend piece $box
+        set grown 1
+      } else {
+        lappend left $box
+      }
+    }
+    set rest $left
+  }
+
+  set area 0
+  set counted {}
+  foreach box $piece {
+    set area [expr {$area + [eco_uncovered_area $box $counted]}]
+    lappend counted $box
+  }
+  return $area
 }
 
 proc eco_edge_nodes {edge} {
@@ -1596,6 +1741,25 @@ proc eco_merge_rows {boxes} {
     }
   }
   return $merged
+}
+
+# Whether a box on one layer lies within the kept wire of a net, which
+# reaches the router as the shapes of the net's block pins
+proc eco_on_kept_wire {net layer box} {
+  lassign $box x1 y1 x2 y2
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[[$shape getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {$x1 >= [$shape xMin] && $x2 <= [$shape xMax] && $y1 >= [$shape yMin] && $y2 <= [$shape yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
 }
 
 # Give the router each connected piece of a touched net's wire, the

@@ -53,14 +53,44 @@ detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_laye
   -top_routing_layer $top_layer -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
 
 # Count every violation but Apart, which the router gives where a kept
-# wire, a pin here, spans several layers. The finishing step checks the
-# joined wiring in full.
+# wire, a pin here, spans several layers, and an Overlap or Tie of one net
+# that lies on its own kept wire. The router can lay a copy of a kept wire
+# over it, which the finishing step cuts back before it checks the joined
+# wiring in full.
 set violations [router_violations $out/route.drc.rpt]
+set apart 0
+set own 0
+set dbu [$block getDbUnitsPerMicron]
 set file [open $out/route.drc.rpt]
-set apart [regexp -all {violation type: Apart} [read $file]]
+set type ""
+set sources {}
+while {[gets $file line] >= 0} {
+  if {[regexp {violation type: (\S+)} $line -> type]} {
+    set sources {}
+    if {$type eq "Apart"} {
+      incr apart
+    }
+  } elseif {[regexp {srcs: (.*)} $line -> text]} {
+    set sources [regexp -all -inline {net:\S+} $text]
+  } elseif {$type ne "Apart" && [regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
+      $line -> x1 y1 x2 y2 layer]} {
+    if {$type ni {Overlap Tie} || [llength $sources] != 1} {
+      continue
+    }
+    set net [$block findNet [string range [lindex $sources 0] 4 end]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [list [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    if {[eco_on_kept_wire $net $layer $box]} {
+      incr own
+      eco_log "$type of [$net getName] on $layer at ($x1, $y1) lies on its own kept wire"
+    }
+  }
+}
 close $file
-set violations [expr {$violations - $apart}]
-eco_log "router violations: $violations, and $apart pieces of kept wire apart"
+set violations [expr {$violations - $apart - $own}]
+eco_log "router violations: $violations, and $apart pieces of kept wire apart, $own on a net's own kept wire"
 
 # Write the new wires of the touched nets for the finishing step
 set file [open $out/wires.tcl w]
