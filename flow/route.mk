@@ -37,6 +37,7 @@ $$($(1)_ECO)/eco.odb: $$($(1)_ECO)/inputs.sha256
 	$$(call layout,flow/eco.tcl,$$($(1)_ECO)/eco.log,$$($(1)_STAGE_VARIABLES) \
 	  STAGE_IN=$$($(1)_ROUTE)/route.odb STAGE_OUT=$$($(1)_ECO))
 	@grep -h "^\[flow\] eco: [0-9]* changes" $$($(1)_ECO)/eco.log
+	@touch $$@
 
 $$($(1)_FINAL)/inputs.sha256: $$($(1)_ECO)/eco.odb FORCE
 	$$(call hash_inputs,$$@,$$< flow/finish.tcl scripts/merge_gds.py $$($(1)_STAGE_INPUTS),$$(VTS))
