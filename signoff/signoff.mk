@@ -123,7 +123,7 @@ SIGNOFF_REVB_PARTS ?= xor-revb-rpt_scatter xor-revb-rpt gate-count-revb-rpt_scat
 signoff-revb:
 	@failed=0; \
 	echo "signoff part: revb"; \
-	if $(MAKE) --no-print-directory revb-src revb PARTITION_VIEWS=views; then \
+	if $(MAKE) --no-print-directory revb-src synth-revb-rpt_scatter synth-revb-rpt revb PARTITION_VIEWS=views; then \
 	  echo "signoff result: PASS revb"; \
 	else \
 	  echo "signoff result: FAIL revb"; \
