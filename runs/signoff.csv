@@ -2,19 +2,19 @@ name,figure,value
 rpt,bench_count_pairs_per_cycle,8
 rpt,bench_idle_latency_cycles,11
 rpt,bench_scatter_pairs_per_cycle,6.533
-rpt,cell_area_um2,2094.8
-rpt,core_area_um2,120008
-rpt,die_area_um2,120008
+rpt,cell_area_um2,1979.42
+rpt,core_area_um2,119812
+rpt,die_area_um2,119812
 rpt,excepted_endpoints,4
 rpt,exceptions,12
-rpt,hold_slack_ns,0.010105
+rpt,hold_slack_ns,0.015418
 rpt,max_delays_ns,0.943
 rpt,period_ns,0.943
-rpt,power_mw,211.414
-rpt,setup_slack_ns,0.024673
+rpt,power_mw,211.546
+rpt,setup_slack_ns,0.032702
 rpt,synth_cells,5186
 rpt,timed_endpoints,18136
-rpt,wire_length_um,502965
+rpt,wire_length_um,517567
 rpt_lane,bench_count_pairs_per_cycle,8
 rpt_lane,bench_idle_latency_cycles,11
 rpt_lane,bench_scatter_pairs_per_cycle,6.533
@@ -33,15 +33,15 @@ rpt_lane,wire_length_um,254303
 rpt_scatter,bench_count_pairs_per_cycle,8
 rpt_scatter,bench_idle_latency_cycles,11
 rpt_scatter,bench_scatter_pairs_per_cycle,6.533
-rpt_scatter,cell_area_um2,5876.37
-rpt_scatter,core_area_um2,10811.4
-rpt_scatter,die_area_um2,10854.8
+rpt_scatter,cell_area_um2,5841.84
+rpt_scatter,core_area_um2,10659.7
+rpt_scatter,die_area_um2,10702.9
 rpt_scatter,excepted_endpoints,0
 rpt_scatter,exceptions,4
-rpt_scatter,hold_slack_ns,0.011846
+rpt_scatter,hold_slack_ns,0.012706
 rpt_scatter,period_ns,0.943
-rpt_scatter,power_mw,5.82948
-rpt_scatter,setup_slack_ns,0.038185
-rpt_scatter,synth_cells,28567
+rpt_scatter,power_mw,5.95942
+rpt_scatter,setup_slack_ns,0.031707
+rpt_scatter,synth_cells,28333
 rpt_scatter,timed_endpoints,28624
-rpt_scatter,wire_length_um,435608
+rpt_scatter,wire_length_um,435560
