@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, by working concrete cases through it. A second review of the
 specification added five cases, and the layout work found two more faults in
-the plan's floorplan. Every row below gives the failing case, its severity,
+the plan's floorplan. A third review, of the closure of revision A and the
+cutting of revision B, added five more (rows 16 to 20), and the work on
+revision B found one (row 21). Every row below gives the failing case, its severity,
 the fix that the specification now carries (or the reason for none) and the
 test or run that covers it. Testbench runs are named by their ``+test`` value
 and layout runs as in the run table (Runs).
@@ -98,7 +100,7 @@ Specification review
      - A spare tie or a net routed on M1 makes revision B change M1, which breaks the rule that layers through M1 stay identical.
      - high
      - M2 is the lowest signal routing layer at every level, so spare ties and revision B's nets carry no routed M1 (Specification, Routing layers).
-     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every level to M2 as the lowest signal layer. On a routed level ``make check-routed-LEVEL`` fails on any signal wire or patch under M2. It fails on a copy with one M2 segment moved to M1, and passes on every routed level in ``make signoff`` (commit f97dc95): the lane, the scatter partition and the top (21,255, 41,153 and 19,140 routed signal nets). Open: the layer XOR of revision B against revision A through M1.
+     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every level to M2 as the lowest signal layer. On a routed level ``make check-routed-LEVEL`` fails on any signal wire or patch under M2. It fails on a copy with one M2 segment moved to M1, and passes on every routed level in ``make signoff`` (commit f97dc95): the lane, the scatter partition and the top (21,255, 41,153 and 19,140 routed signal nets). The layer XOR of revision B against revision A through M1 is empty at both levels and for the merged top in run B1 (row 18).
 
 Layout review
 -------------
@@ -122,3 +124,46 @@ Layout review
      - high
      - The scatter partition's entry pins face the lanes that drive them: lane 0's slots on its north edge, lane 3's on its south edge, lanes 1 and 2 on its west edge. The outer lanes' buses run over the top's open rows north and south of the partition. The partition is placed with the placer's routability aim (its crossbar did not route otherwise with pins on three edges, run S3), keeps one row height free along its north and south edges so that its straps and abstract stop at the outline, and the top's noise repairs are off.
      - Run T30: the top's global route peaks at 117 % with one gcell edge over its tracks, and detailed route ends with 0 violations. The scatter partition routes with 0 violations at +27.6 ps (commit c6e39f8).
+
+Closure and revision B review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 28 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The flag's register already exists. Revision A's RTL holds ``near_wrap_sticky`` in ``rpt_response`` with its clear and hold terms, and only its set term is tied to 0 in ``rpt_prefix``. A revision B that builds a second register from a spare flop leaves the named register unset, so equivalence with the revision B RTL fails and the flag never reads 1. A spare flop on a gated queue-entry leaf would also miss the engine's reads.
+     - high
+     - Synthesis keeps every register, so ``near_wrap_sticky`` is in revision A's netlist, on a leaf without a clock gate and in a scan chain. Change 2 is its set term alone, from 2 spare gates (an AOI22 and the AO22 of a spare mux); the script stops if the register is missing.
+     - ``errors`` in both revisions (the flag never set in revision A; set by bit 31 in the engine's first, last and a random read, held across status reads, cleared by a clearing read and by reset in revision B), and the proof of the revision B top against the revision B RTL (equivalent) in run B1.
+   * - 17
+     - The testbench's credit pool checks expect exactly the pool (12 beats) while the fabric withholds credits. In revision B a port stops at 11, so the errors and resets runs fail and neither revision B configuration can pass bench.
+     - high
+     - The revision B patches make the reference model (``MODEL_RESERVE``) and every credit check follow the revision: a beat sent with one credit left fails, and the pool checks of ``errors`` and ``resets`` expect 11 beats. The Interface states both revisions.
+     - Bench of both revision B configurations (12 runs pass; 8.000, 6.533 and 11) and the ``reserve`` run. Revision B's bench fails on revision A's RTL (``port 0 sent 12 beats with its credits withheld, expected 11``), and revision A's fails on revision B's RTL (``resets: port 1 sent 11 beats on a full pool of 12``).
+   * - 18
+     - Rerouting a touched net removes the VIA12 on each rewired pin. Its M1 shape (0.018 x 0.022 um) stands outside a pin arm 0.018 um tall, so M1 changes and the XOR through M1 is not empty.
+     - high
+     - The scripts keep every existing VIA12 on a touched pin as a fixed pin shape for the router and cut and rejoin the net above it, and place a new VIA12 only on a spare's output pin, inside the pin's own M1.
+     - The flattened layer XOR through M1 of run B1: 19 layers of the scatter partition and 20 of the merged top identical. It was also run after a single rewired pin during development. The sign-off command's frozen check still counts each new VIA12 as an M1 change (pending, marked tool).
+   * - 19
+     - The committed spare maps come from databases that closure replaces (the top laid out again for its grid, an ECO stage that legalizes cells), so spares move or go, and scripts written from the maps point at cells that are no longer there.
+     - medium
+     - The final revision A run writes every level's spare map from its finished database, and each map names that database by its sha256. The revision B scripts find spares, leaves, chain neighbours and nets by query and stop when the map names another database.
+     - ``make signoff`` at 775a3bc (W2) wrote the three maps (``spare-map-LEVEL``, all passing) from the finished databases that the sign-off command judged. The revision B scripts stopped on maps of earlier databases until maps of their start databases were written.
+   * - 20
+     - A routability bar of "no overflow" rejects even the routed top of run T30 (one gcell edge over at 117 % peak with 0 router violations), so every grid design would fail it and the IR row would stay pending.
+     - medium
+     - The bar is 0 router violations, a passing routing check and global-route overflow no worse than T30's, with the figure recorded. T30's own route log ends at 14 tracks over the derated capacity on 13 gcell edges, 2 of them short of real tracks.
+     - The grid runs T32 and T33 (Runs) and the top of W2: 0 router violations, the sign-off routing check passing, and global route ending at 6 tracks on 5 gcell edges (1 short of real tracks), 3 on 2 (2 short) and 5 on 4 (2 short).
+   * - 21
+     - Revision B's grant test on two credits needs spares near the write ports' grant gates, but the scatter partition's spare grid put the nearest groups 13 to 37 um away. A 1x spare with that wire adds 87 to 161 ps to a path with 78 to 120 ps in hand, and change 1 misses setup by 133.6 ps on W2's layout.
+     - high
+     - A spare group beside each write port's credit registers (commit 498500a). Revision A must be closed again with it; the top's port-register skew (54.0 ps against 47.15 ps in run W4) must be mended first.
+     - Open. Run W4 with the groups: change 1 takes 6 spares, routes clean, is proved equal and meets setup at +18.9 ps.

@@ -27,8 +27,15 @@ sign-offs side by side with the project's own checks, and then the top's.
      - not run
      - +4.5 ps
      - flat hold under 5 ps
+   * - W4
+     - 4c6f97c
+     - SIGNOFF PASS for the lane (28) and the scatter partition (27); the top FAIL on one item of clocks (28 checks pass)
+     - +15.8 ps, +20.4 ps, drop passing
+     - +9.0 ps
+     - port-register skew 54.0 ps against 47.15 ps
 
-W2 started at 06:18 UTC and ended at 08:14. Every own part passed (four-state
+W2 started at 06:18 UTC and ended at 08:14, and it is the run that signs off
+revision A. Every own part passed (four-state
 reset, scan shift through all 32 chains, flat timing and flat clock in both
 modes at both corners, the placed and routed layout checks, the clock trees
 and the spare maps), and the ECO stage reported 0 changes at every level. The
@@ -99,3 +106,18 @@ mean arrival over every level's registers, which lies earlier than the mean
 that the top sees through the partitions' views (9 ps in W2 and the trials,
 11.5 ps in W3). W3 was stopped, and commit 4c6f97c repairs the top's hold to
 22 ps.
+
+W4 gave the top +9.0 ps of flat hold, but its clocks check failed one item:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 1188 s
+           fail port_skew/func/SS/clk: 0.054024 ns (at most 0.04715), u_hold.in_ready_q_lane[3]$_SDFF_PP0_/CLK at 0.437, mean 0.4911; 2 of 98 port registers over
+
+The same item read 39.9 ps in W2. The top's tree is balanced to the
+partitions' clock pins by their views' latencies, and the spare groups by the
+write ports changed the scatter partition's view, so the top's port registers
+spread wider. Commit c96ce09 took the spare groups by the write ports and the
+22 ps margin out again, so that the repository builds W2's signed-off layout.
+They return when revision A is closed again for revision B, once the top's
+port registers are balanced within 47.15 ps.

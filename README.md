@@ -14,59 +14,83 @@ engine and the response stream. The design is built in ASAP7 for 1.06 GHz
 
 ![Top level as routed: four lanes in the west column, the scatter partition against the east edge, the lanes' buses over the rows north and south of it](doc/layout/rpt_route.png)
 
-The lane and the scatter partition are signed off. The top passes every check
-of the sign-off command but its static IR drop, which `signoff/pending` lists,
-so the design is not signed off yet. The status below gives what is met and
-what is open.
+Revision A is signed off: `make signoff` at commit 775a3bc (run W2), from a
+clean checkout beside the locked limits with an empty build folder, gave
+SIGNOFF PASS for the lane, the scatter partition and the top, and every check
+of the project's own passed. Later commits change no revision A layout script.
+Revision B, a metal-only change of revision A, is not signed off (Status).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Slack is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV derates and 10% on the SRAMs, hold at the
-fast corner. Figures that rest on the SRAMs' typical-only views are estimates.
-The run records are in `runs/`.
+Figures come from the runs named in the last column. W2 is `make signoff` at
+775a3bc (Runs, Closure of revision A). Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV derates and 10% on the SRAMs, hold at the fast corner.
+Figures that rest on the SRAMs' typical-only views are estimates. The run
+records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Counting throughput | at least 8.0 pairs per cycle | 8.000 | sign-off checks of commit 6660175, workload run |
-| Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same run |
-| Latency of a lone pair | at most 17 cycles | 11 | same run |
-| Line and branch coverage | 90% | 100% and 100% | same run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | same run |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_lane.txt`) |
-| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, setup +38.2 ps, hold +11.8 ps, 5.8 mW | `make signoff` at f97dc95 (`runs/signoff/rpt_scatter.txt`) |
-| Top sign-off | SIGNOFF PASS | not signed off: 27 checks pass (setup +24.7 ps, hold +10.1 ps, 211.4 mW for the design), ir open (below, `signoff/pending`) | `make signoff` at f97dc95, top rerun after the partitions' runs at b5ece2c (`runs/signoff/rpt.txt`) |
-| Setup and hold, routed, in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +27.6 ps and +13.5 ps, top +9.3 ps and +10.4 ps; 0 router violations at every level | runs P5, S4 (c6e39f8) and T30 |
-| Flat timing across the levels | slack of 0 or more | setup +25.3 ps (func, slow), hold +1.2 ps (func, fast), +785.6 ps and +2.2 ps in shift | `make signoff` at f97dc95, `make flat-timing` |
-| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 482.2 to 557.0 ps, skew 74.8 ps (func, slow); 296.0 to 367.3 ps, skew 71.3 ps (fast); shift 452.1 to 526.9 ps | same run |
-| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.3 ps, skew 22.9 ps; scatter 200.8 to 227.8 ps, skew 27.0 ps | routed partitions, slow corner |
-| Top placement | within 47 ps of the period | +44.9 ps | run T30 |
-| Lane utilization | 54% | 54.4% | `make check-rpt_lane` in `make signoff` at f97dc95 |
-| Scatter utilization | 50% | 50.3% | `make check-rpt_scatter` in `make signoff` at f97dc95 |
-| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (297.11 x 403.92 um) | `make check-rpt` |
-| SLVT share | at most 28% of cells | 0% at every level | layout checks |
-| Spare groups | within 30 um of any point | 26.1 um (lane), 26.4 um (scatter), 27.5 um (top); maps in `eco/spares/` | layout checks, `make spare-map-LEVEL` |
-| Cells | about 111,000 placed | 115,255 placed, taps aside (17,468 a lane, 34,813 scatter, 10,570 top) | layout checks of the placed levels |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | partitions within their 1.0% (sign-off ir checks pass); top 4.53% (VDD) and 4.32% (VSS) at the lanes' terminals, 1.3% and 1.4% at its own cells, so over its 2.0% | `make signoff` at f97dc95 |
+| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W2, bench check at every level |
+| Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same |
+| Latency of a lone pair | at most 17 cycles | 11 | same |
+| Line and branch coverage | 90% | 100% and 100% | W2, top |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | W2, top |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | W2 (`runs/signoff/rpt_lane.txt`) |
+| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +31.7 ps, hold +12.7 ps, 6.0 mW | W2 (`runs/signoff/rpt_scatter.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +32.7 ps, hold +15.4 ps, 211.6 mW for the design | W2 (`runs/signoff/rpt.txt`) |
+| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,810 um2 (goals check passing) | W2 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | partitions within their 1.0%; top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W2, ir checks |
+| Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +20.9 ps and +13.8 ps, top +29.4 ps and +16.1 ps; 0 router violations; the ECO stage found nothing to repair at any level (0 changes) | W2 |
+| Top global route | 0 router violations, overflow no worse than run T30 | 5 tracks over the derated capacity on 4 gcell edges (T30 14 on 13), 2 edges short of real tracks (T30 2) | W2 |
+| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +21.8 ps (func, slow), hold +10.0 ps (func, fast), +804.8 ps and +10.0 ps in shift | W2, `make flat-timing` |
+| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 499.6 ps at most, skew 55.4 ps (func, slow); 304.4 ps, skew 36.1 ps (fast); shift 469.2 ps, skew 55.4 ps | same |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.4 ps, skew 22.9 ps; scatter 201.7 to 227.9 ps, skew 26.3 ps | W2, `make clock-tree-LEVEL` |
+| Lane utilization | 54% | 54.4% | W2, `make check-rpt_lane` |
+| Scatter utilization | 50% | 50.4% | W2, `make check-rpt_scatter` |
+| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W2, `make check-rpt` |
+| SLVT share | at most 28% of cells | 0% at every level | W2, layout checks |
+| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter), 27.3 um (top); maps in `eco/spares/` | W2, layout checks and spare maps |
+| Cells | about 111,000 placed | 115,272 placed, taps aside (17,468 a lane, 34,828 scatter, 10,572 top) | W2, layout checks |
+| Revision B changes | at most 30 spare gates each | 6 (grant on two credits) and 2 (NEAR_WRAP set term), no cell added, moved or resized | run B1, `make gate-count-revb-LEVEL` |
+| Revision B layers through M1 | identical to revision A | flattened XOR empty on 19 layers (scatter partition) and 20 (merged top) | run B1, `make xor-revb-LEVEL` |
+| Revision B bench | the same goals as revision A | 8.000, 6.533 and 11; 100 % coverage; 29 of 30 mutants (survivors 12, 92, 104) | `make signoff-ci-revb` |
 
 ## Status
 
-Every level is routed to GDS, the top's GDS is merged with the partitions',
-and `make signoff` rebuilds all three levels from a clean checkout and runs the
-sign-off command and the project's own checks on them. The RTL is frozen at
-commit fbeac75 (see the specification's RTL freeze section), and CI runs
-coverage and mutants on every change.
+Revision A is routed to GDS at every level, the top's GDS is merged with the
+partitions', and `make signoff` rebuilds all three levels from a clean checkout
+and runs the sign-off command and the project's own checks on them (run W2).
+The top's power grid was derived again for the measured 211 mW, with each
+lane fed on the line where the check loads it and each bump fed over its pad
+(Specification, Power grid and bumps, and run record Top IR drop). An ECO stage
+after routing repairs in place what misses on the extracted wires, and found
+nothing at any level. The RTL is frozen at commit fbeac75 (Specification, RTL
+freeze), and CI runs coverage and mutants of both revisions on every change.
 
-Open: the top's static IR drop, which the sign-off command reads as 4.5% at
-the lanes' supply terminals against the top's 2.0% (`signoff/pending`). The
-check loads each lane on the centre-line nodes of its M5 pin straps, and about
-23 of the 31.7 mV fall along those 0.12 um straps between the top's nearest M6
-straps and that line. The top's own cells see 1.3%. The design draws 211 mW at
-the typical corner, against the 150 mW for which the top's grid and bumps were
-sized, and almost all of it is in the lanes. The grid must feed the lanes'
-straps nearer their centre lines and be sized again from the measured power.
-Flat hold at the fast corner has 1.2 ps in hand (`rsp_ready` to the response
-data register). Revision B is not started.
+Revision B's RTL, model and testbench are patches in `eco/revb/`, and its
+bench passes at both levels. Its two changes are scripts on revision A's
+finished databases (`make revb`). The NEAR_WRAP set term takes 2 spares at the
+top, proved equal to the revision B RTL, with revision A's slack kept. The
+grant on two credits closes only with spares beside the write ports. On W2's
+layout the nearest spares lie 13 to 37 um from the grant gates and the change
+misses setup by 133.6 ps. With a spare group beside each write port's credit
+registers (run W4) it takes 6 spares, routes with 0 violations, leaves the
+layers through M1 identical, is proved equal and meets setup at +18.9 ps. In W4
+the top then failed one sign-off item, the skew of its port registers
+(54.0 ps against 47.15 ps at 2 of 98 registers), so revision A stays at W2's
+layout. Revision B's sign-off runs on W4's databases are recorded as run B1
+(Runs, Closure of revision A).
+
+Open:
+
+- Revision A must be closed again with the spare groups by the write ports
+  (commit 498500a, taken out again in c96ce09) and the top's port registers
+  balanced within 47.15 ps, before revision B is cut from it.
+- The sign-off command's frozen check counts a new VIA12 whose M1 shape lies
+  inside the cell pin's M1 as a change of M1. The project's flattened XOR
+  through M1 stands in (`signoff/pending`, rows marked tool).
+- The hand-off views of the release (`make handoff`, Hand-off views guide)
+  and release 1.0 wait for revision B.
 
 ## Building
 
@@ -77,15 +101,20 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks, the lane through global placement with its layout checks and equivalence proof, and the early sign-off of every level |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks of both revisions, the lane through global placement with its layout checks and equivalence proof, and the early sign-off of every level |
 | `make place-LEVEL` | synthesis, floorplan and placement of `rpt_lane`, `rpt_scatter` or `rpt` |
-| `make final-LEVEL` | clock tree, routing, finishing and GDS |
+| `make final-LEVEL` | clock tree, routing, the ECO stage (`make eco-LEVEL`: repairs in place what misses on the extracted wires, and passes the routed database on unchanged where nothing misses), finishing and GDS |
 | `make handoff-LEVEL` | a partition's LEF, Liberty per corner, GDS, netlist and SPEF for the top |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level (both partitions side by side, then the top), and the project's own checks (scan shift, four-state reset, flat timing, layout checks, clock trees, spare maps) |
 | `make fourstate`, `make scan` | the four-state reset simulation and the scan shift simulation through every chain |
 | `make flat-timing` | setup and hold across the routed hierarchy, and the clock insertion and skew at every flop and SRAM of every level, in both modes at the slow and fast corners |
 | `make clock-tree-LEVEL`, `make check-routed-LEVEL` | a finished level's clock tree measure and layout checks |
 | `make spare-map-LEVEL` | `eco/spares/LEVEL.csv`, the spare cells of a finished level |
+| `make revb-src` | revision B's RTL, model and testbench: revision A's files with the patches in `eco/revb/`, in `build/revb/src` |
+| `make revb` | revision B's metal-only changes, each a script on the finished revision A database of its level, into `build/revb/` |
+| `make xor-revb-rpt_scatter`, `make xor-revb-rpt` | the layer XOR of revision B against revision A through M1 |
+| `make gate-count-revb-rpt_scatter`, `make gate-count-revb-rpt` | the spare gates that each change uses, from the netlists of both revisions |
+| `make handoff` | the hand-off views of both revisions for chip integration, described in `doc/handoff.rst` |
 
 `build/` holds every product. A stage is redone only when the content of its
 inputs changes.
@@ -104,6 +133,6 @@ inputs changes.
 | `tools/` | the tool command lines, the synthesis script and hooks |
 | `scripts/` | layout checks, clock tree measures, flat timing, pictures, the GDS merge |
 | `signoff/` | the sign-off configurations, the specification's limits and the pending list |
-| `eco/` | the spare maps that the flow writes |
-| `doc/` | the specification, the interface, the design review and the integration notes |
+| `eco/` | revision B's RTL, model and testbench patches, and the spare maps that the flow writes |
+| `doc/` | the specification, the interface, the design review, the integration notes and the hand-off guide |
 | `runs/` | the run table and the run records |
