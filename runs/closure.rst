@@ -114,10 +114,12 @@ W4 gave the top +9.0 ps of flat hold, but its clocks check failed one item:
    FAIL  clocks       9 of 10 items passed, 1188 s
            fail port_skew/func/SS/clk: 0.054024 ns (at most 0.04715), u_hold.in_ready_q_lane[3]$_SDFF_PP0_/CLK at 0.437, mean 0.4911; 2 of 98 port registers over
 
-The same item read 39.9 ps in W2. The top's tree is balanced to the
-partitions' clock pins by their views' latencies, and the spare groups by the
-write ports changed the scatter partition's view, so the top's port registers
-spread wider. Commit c96ce09 took the spare groups by the write ports and the
+The same item read 39.9 ps in W2. On W3's top, with the spare groups by the
+write ports and the 16 ps margin, ``signoff run --only clocks`` read 51.8 ps
+at the same register, so the spread comes from the scatter partition's changed
+view and not from the hold margin. The top's tree is balanced to the
+partitions' clock pins by their views' latencies, and the top's port
+registers then spread wider. Commit c96ce09 took the spare groups by the write ports and the
 22 ps margin out again, so that the repository builds W2's signed-off layout.
 They return when revision A is closed again for revision B, once the top's
 port registers are balanced within 47.15 ps.
