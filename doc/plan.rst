@@ -1602,9 +1602,9 @@ falls in those stretches.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-The mutant check at the top catches 29 of 30 mutants and 19 of 20 control
-mutants (run mutants-2). The two survivors are weaknesses that no test can
-remove:
+The mutant check at the top catches 29 of 30 mutants and 18 of 20 control
+mutants (``make signoff`` at 775a3bc). The three survivors are weaknesses that
+no test can remove:
 
 - Mutant 92 (``rpt_arbiter.sv``, ``first != '0`` stuck at 1 in port 2's pointer
   update) is equivalent to the RTL. When ``first`` is 0, ``last`` is 0 too and
@@ -1616,6 +1616,10 @@ remove:
   ``PREFIX_SUM`` behind a read of slot 2, and the Interface specification
   gives no bound on how long ``in_ready`` stays 0 after a global command. The
   term is redundant for ordering.
+- Mutant 104 (``rpt_prefix.sv``, the reset of ``count_stage`` left out) differs
+  only after a reset shorter than two cycles, because the stage takes
+  ``data_stage.valid``, which is reset, and the minimum reset of 16 edges rules
+  that out (Revision B verification).
 
 The fairness bound of the write ports is shown for the ``holds`` load only,
 not proved for every load.

@@ -34,7 +34,7 @@ records are in `runs/`.
 | Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same |
 | Latency of a lone pair | at most 17 cycles | 11 | same |
 | Line and branch coverage | 90% | 100% and 100% | W2, top |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors 12 and 92, see the specification's Verification section) | W2, top |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 12, 92 and 104, see the specification's Known weaknesses) | W2, top |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | W2 (`runs/signoff/rpt_lane.txt`) |
 | Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +31.7 ps, hold +12.7 ps, 6.0 mW | W2 (`runs/signoff/rpt_scatter.txt`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +32.7 ps, hold +15.4 ps, 211.6 mW for the design | W2 (`runs/signoff/rpt.txt`) |
