@@ -123,3 +123,43 @@ registers then spread wider. Commit c96ce09 took the spare groups by the write p
 22 ps margin out again, so that the repository builds W2's signed-off layout.
 They return when revision A is closed again for revision B, once the top's
 port registers are balanced within 47.15 ps.
+
+Revision B on W4's databases (run B1)
+-------------------------------------
+
+Run B1 cut revision B from W4's finished databases, which hold the spare groups
+by the write ports, with ``make signoff-revb SIGNOFF_FLAGS=--record`` at
+commit 61fcba3 in a clone whose build folder links W4's revision A levels. It
+shows what revision B gives once revision A is closed with those spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change 1, scatter partition
+     - Change 2, top
+   * - Spares used (``make gate-count-revb-LEVEL``)
+     - 6: ``spare_0_nor``, ``spare_0_nand``, ``spare_1_aoi``, ``spare_1_inverter``, ``spare_2_nand``, ``spare_3_nand``; 4 gates of revision A rewired
+     - 2: ``spare_51_aoi`` (the set term) and ``spare_52_mux`` (the flag's next state)
+   * - Cells added, removed, resized or moved
+     - none
+     - none
+   * - Router and antenna violations
+     - 0 and 0; 118 kept VIA12 stand, 6 new ones inside their pins
+     - 0 and 0; 65 kept VIA12 stand, 3 new ones inside their pins
+   * - Layers through M1 (``make xor-revb-LEVEL``)
+     - 19 layers identical
+     - 20 layers of the merged top identical
+   * - Proof against the revision B RTL
+     - equivalent
+     - equivalent
+   * - Sign-off
+     - SIGNOFF OPEN, 27 checks pass, frozen open under the pending row marked tool
+     - SIGNOFF FAIL: the same port-register skew as W4's top (54.2 ps against 47.15 ps at 2 of 98 registers), frozen open under the pending row marked tool, every other check passing
+
+Scan shift through every chain of the revision B hierarchy passed, and flat
+timing across it read +19.3 ps of setup and +8.5 ps of hold in the functional
+mode (+791.9 ps and +10.0 ps in shift), with insertion at most 506.8 ps and
+skew 65.4 ps. The sign-off command's frozen check counts each new VIA12 as a
+change of M1, although its M1 shape lies inside the pin's own M1 and the
+flattened XOR finds M1 unchanged, so that item is listed as a tool row.
