@@ -45,3 +45,34 @@ rpt_scatter,setup_slack_ns,0.031707
 rpt_scatter,synth_cells,28333
 rpt_scatter,timed_endpoints,28624
 rpt_scatter,wire_length_um,435560
+rpt_revb,bench_count_pairs_per_cycle,8
+rpt_revb,bench_idle_latency_cycles,11
+rpt_revb,bench_scatter_pairs_per_cycle,6.533
+rpt_revb,cell_area_um2,2102.71
+rpt_revb,core_area_um2,119812
+rpt_revb,die_area_um2,119812
+rpt_revb,excepted_endpoints,4
+rpt_revb,exceptions,12
+rpt_revb,hold_slack_ns,0.020259
+rpt_revb,max_delays_ns,0.943
+rpt_revb,period_ns,0.943
+rpt_revb,power_mw,211.527
+rpt_revb,setup_slack_ns,0.015712
+rpt_revb,synth_cells,5169
+rpt_revb,timed_endpoints,18136
+rpt_revb,wire_length_um,501885
+rpt_scatter_revb,bench_count_pairs_per_cycle,8
+rpt_scatter_revb,bench_idle_latency_cycles,11
+rpt_scatter_revb,bench_scatter_pairs_per_cycle,6.533
+rpt_scatter_revb,cell_area_um2,5822.06
+rpt_scatter_revb,core_area_um2,10659.7
+rpt_scatter_revb,die_area_um2,10702.9
+rpt_scatter_revb,excepted_endpoints,0
+rpt_scatter_revb,exceptions,4
+rpt_scatter_revb,hold_slack_ns,0.011899
+rpt_scatter_revb,period_ns,0.943
+rpt_scatter_revb,power_mw,5.92338
+rpt_scatter_revb,setup_slack_ns,0.02741
+rpt_scatter_revb,synth_cells,28439
+rpt_scatter_revb,timed_endpoints,28624
+rpt_scatter_revb,wire_length_um,435153
