@@ -78,8 +78,10 @@ registers (run W4) it takes 6 spares, routes with 0 violations, leaves the
 layers through M1 identical, is proved equal and meets setup at +18.9 ps. In W4
 the top then failed one sign-off item, the skew of its port registers
 (54.0 ps against 47.15 ps at 2 of 98 registers), so revision A stays at W2's
-layout. Revision B's sign-off runs on W4's databases are recorded as run B1
-(Runs, Closure of revision A).
+layout. Revision B cut from W4's databases (run B1, Runs, Closure of revision
+A) gives SIGNOFF OPEN for `rpt_scatter_revb`, where only the frozen item is
+open under a tool row, and SIGNOFF FAIL for `rpt_revb` on the same
+port-register skew (54.2 ps).
 
 Open:
 
