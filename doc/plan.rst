@@ -479,6 +479,13 @@ Budgets count from the mean clock arrival at the registers, so a port budget
 does not change when the clock tree grows. The minimum delay is 0 ps on every
 port.
 
+Across the hierarchy that mean takes in every level's registers, and it lies
+9 to 11.5 ps earlier than the mean that the top's own layout sees through the
+partitions' views (``make signoff`` at f97dc95, 775a3bc and 13bd420). An input
+path of the top therefore has that much less hold in flat timing than in the
+top's flow, so the top repairs hold to 22 ps, where the partitions repair to
+10 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -1435,6 +1442,12 @@ from its corners, so a reach of 30 um needs p of at most 42.4 um. The grid is
 level's extent L and offset half a space from its edges, so the corners of the
 standard-cell area are covered as well as the middle.
 
+The scatter partition also holds a group beside each write port's credit
+registers, placed first at their centroid, because revision B rebuilds the
+grant test from those registers. The nearest grid groups lay 13 to 37 um from
+the grant gates, and a 1x spare with that much wire on each side costs 150 to
+240 ps on a path with 78 to 120 ps in hand.
+
 A grid point that falls on a macro, a halo or a pin channel moves to the
 nearest row, and a point within 10 um of another group is dropped. Groups are
 then added at any row point still farther than 30 um from every group. The
@@ -1457,11 +1470,11 @@ nearest group, and a level passes only at 30 um or less.
      - 10 per lane
      - 26.1 um
    * - scatter
-     - scatter-place-2
-     - 78.95 x 132.03
-     - 2 x 4
-     - 8
-     - 25.7 um
+     - ``make signoff`` at 13bd420
+     - 79.92 x 133.92
+     - 2 x 4, and one beside each write port
+     - 11 (one grid point fell within 10 um of a write port's group)
+     - within 30 um (placed layout check passing)
    * - top
      - T9
      - 297.11 x 403.92, own rows only
@@ -1469,9 +1482,8 @@ nearest group, and a level passes only at 30 um or less.
      - 62
      - 27.7 um
 
-The design then holds 110 groups, so 110 spare flops and 660 spare gates.
-The scatter partition's grid stays 2 x 4 on its outline of 80.46 x 134.46 um,
-and its reach there has not been recorded. The top needs many groups
+The design then holds 113 groups, so 113 spare flops and 678 spare gates.
+The top needs many groups
 for its area because its rows are long, narrow channels between the
 partitions.
 

@@ -83,7 +83,7 @@ detailed_placement
 # Add the spare groups once repair is done, because repair moves tie
 # cells towards their loads and drags whole groups away. Legalize them,
 # then fix them where they are.
-insert_spares $spare_pitch $spare_reach
+insert_spares $spare_pitch $spare_reach [expr {[info exists spare_anchors] ? $spare_anchors : {}}]
 global_connect
 detailed_placement
 fix_spares

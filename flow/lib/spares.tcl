@@ -97,9 +97,10 @@ proc create_spare_group {index x y} {
   set_dont_touch [get_nets spare_${index}_low]
 }
 
-# Put groups on a square grid of at most pitch um over the die, each moved to
-# the nearest row, then add groups until every row site is within reach
-proc insert_spares {pitch reach} {
+# Put a group beside each set of anchor cells (a name pattern each), then
+# groups on a square grid of at most pitch um over the die, each moved to the
+# nearest row, then add groups until every row site is within reach
+proc insert_spares {pitch reach {anchors {}}} {
   set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
@@ -115,6 +116,24 @@ proc insert_spares {pitch reach} {
   set step_y [expr {double($height) / $lines}]
 
   set groups {}
+  foreach pattern $anchors {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "spares: no cell matches the anchor $pattern"
+    }
+    lappend groups [nearest_row_point $rows [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+  }
+  set anchor_groups [llength $groups]
   for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $lines} {incr j} {
       set point [nearest_row_point $rows [expr {round(($i + 0.5) * $step_x)}] [expr {round(($j + 0.5) * $step_y)}]]
@@ -151,7 +170,7 @@ proc insert_spares {pitch reach} {
     create_spare_group $index {*}$group
     incr index
   }
-  stage_log "spares: $index groups, $grid_groups on the $columns x $lines grid"
+  stage_log "spares: $index groups, $anchor_groups beside anchors, [expr {$grid_groups - $anchor_groups}] on the $columns x $lines grid"
   return $index
 }
 

@@ -27,8 +27,8 @@ set clock_partitions {rpt_lane rpt_scatter}
 set clock_insertion_limit 590
 set clock_skew_limit 100
 
-# Keep 16 ps of hold in hand at the fast corner. Flat timing counts the
+# Keep 22 ps of hold in hand at the fast corner. Flat timing counts the
 # port budgets from the mean clock arrival over every level's registers,
-# which lies about 9 ps earlier than the top's own, so the top's input
-# paths need that much more than the partitions' 10 ps.
-set hold_margin 16
+# which lay 9 to 11.5 ps earlier than the top's own in the layouts so far,
+# so the top's input paths need that much more than the partitions' 10 ps.
+set hold_margin 22

@@ -17,3 +17,11 @@ set place_options {-routability_driven}
 set scan_band 10.0
 set spare_pitch 42.0
 set spare_reach 30.0
+
+# Put a spare group beside each write port's credit registers, where
+# revision B's grant test is rebuilt. A spare 13 to 37 um away from the
+# grant gates cost 150 to 240 ps on that path, which has 78 to 120 ps.
+set spare_anchors {}
+foreach port {0 1 2 3} {
+  lappend spare_anchors "g_port*$port*.u_write_port.credit_*"
+}
