@@ -2,13 +2,14 @@
 
 source [file dirname [info script]]/lib/flow.tcl
 source $flow_dir/../scripts/corners.tcl
+source $flow_dir/../scripts/clock_tree.tcl
 set level $::env(LEVEL)
 set out $::env(STAGE_OUT)
 
 # Time the extracted wires in both modes and list what misses the level's
 # margins: setup and hold at each corner, and the slew, load and fanout limits
 proc eco_misses {name} {
-  global eco_setup_margin eco_hold_margin
+  global eco_setup_margin eco_hold_margin eco_clock_window
   set misses {}
   foreach mode {shift func} {
     read_mode_constraints $mode
@@ -24,6 +25,12 @@ proc eco_misses {name} {
       }
     }
   }
+  if {[info exists eco_clock_window]} {
+    set early [early_registers]
+    if {[dict size $early] > 0} {
+      lappend misses "[dict size $early] registers clocked over $eco_clock_window ps before the mean"
+    }
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_OUT)/$name.limits.rpt
   foreach limit {slew capacitance fanout} {
     set count [sta::max_${limit}_violation_count]
@@ -35,6 +42,79 @@ proc eco_misses {name} {
     stage_log "$name: $miss"
   }
   return $misses
+}
+
+# The level's own registers whose clock arrives more than eco_clock_window
+# ps before the mean arrival of every sink (registers, macros, and the
+# partitions' earliest and latest registers by their views) at some corner,
+# in the functional mode, each with the arrival it lacks at its worst
+# corner. Sign-off holds the registers on port paths within 5 % of the
+# period of their mean. A register that stands alone by a partition's pins
+# sits on a leaf of its own, which the tree builder balances coarsely: in
+# run W4 six such registers of the top came 40 to 54 ps early.
+proc early_registers {} {
+  global eco_clock_window eco_clock_mean
+  set early [dict create]
+  set eco_clock_mean [dict create]
+  dict for {corner pins} [clock_arrivals clk] {
+    set times [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set eco_clock_mean $corner $mean
+    dict for {pin time} $pins {
+      if {[string match "* earliest" $pin] || [string match "* latest" $pin]} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [get_name [get_cells -of_objects [get_pins $pin]]]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set short [expr {$mean - $eco_clock_window - $time}]
+      if {$short > 0 && (![dict exists $early $pin] || $short > [dict get $early $pin])} {
+        dict set early $pin $short
+      }
+    }
+  }
+  dict for {pin short} $early {
+    stage_log [format "clock: %s %.1f ps short of the window" $pin $short]
+  }
+  return $early
+}
+
+# Delay each early register's clock by buffers placed beside it, one at a
+# time, until it reaches the middle of the window at every corner. The new
+# buffer's own net is timed without wire, which a buffer beside its
+# register leaves at a micron or two.
+proc delay_early_registers {early} {
+  global eco_clock_window eco_clock_mean eco_clock_buffer eco_clock_buffers_max
+  set block [ord::get_db_block]
+  set count 0
+  dict for {pin short} $early {
+    set inst [$block findInst [get_name [get_cells -of_objects [get_pins $pin]]]]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $eco_clock_buffers_max} {incr k} {
+      set lacking 0
+      dict for {corner mean} $eco_clock_mean {
+        set text [arrival_text $corner [get_pins $pin]]
+        set head "(clk ^) r "
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+          error "no clock arrival at $pin at the $corner corner"
+        }
+        if {($early + $late) / 2 < $mean - $eco_clock_window / 2.0} {
+          set lacking 1
+        }
+      }
+      if {!$lacking} {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $eco_clock_buffer -load_pins [get_pins $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name clkbuf_eco_delay -net_name clknet_eco_delay]
+      incr count
+    }
+    stage_log "clock: $pin delayed by $k buffers"
+  }
+  return $count
 }
 
 # Extract the routed wires and hand them to the timer
@@ -147,8 +227,13 @@ while {[llength $misses] > 0 && $round < $eco_rounds} {
   set limits [expr {[lsearch -glob $misses "* max *"] >= 0}]
   set setup [expr {[lsearch -glob $misses "* setup *"] >= 0}]
   set hold [expr {[lsearch -glob $misses "* hold *"] >= 0}]
+  set clock [expr {[lsearch -glob $misses "* clocked over *"] >= 0}]
   global_route -start_incremental
   read_mode_constraints func
+  if {$clock} {
+    set early [early_registers]
+    stage_log "clock: [delay_early_registers $early] buffers inserted ahead of [dict size $early] registers"
+  }
   if {$limits} {
     repair_design
   }

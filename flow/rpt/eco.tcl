@@ -8,3 +8,11 @@ set eco_setup_margin 0
 # repair to the margin alone left ends up to 1.1 ps short of it.
 set eco_hold_allowance 2
 set eco_rounds 2
+
+# Hold the top's own registers within 30 ps of the mean clock arrival at
+# both corners, and delay an early one by up to three clock buffers beside
+# it, aiming at the middle of that window. Sign-off allows 47.15 ps (5 % of
+# the period) from the mean of the registers on port paths.
+set eco_clock_window 30
+set eco_clock_buffer BUFx2_ASAP7_75t_L
+set eco_clock_buffers_max 3
