@@ -1,6 +1,10 @@
 # Top ECO settings
 
-set eco_hold_margin $hold_margin
+# The ECO repairs hold below 18 ps, 4 ps under the route's 22: delaying a
+# lone register's clock moves the fast corner's hold by a tenth of a ps, and
+# a repair then pads hundreds of scan inputs in the shift mode that sit
+# between 22 and 24 ps (346 buffers and 4 slew misses on W4's layout)
+set eco_hold_margin [expr {$hold_margin - 4}]
 set eco_setup_margin 0
 
 # Repair hold 2 ps past the margin and allow a second round. The new hold
