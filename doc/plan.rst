@@ -716,6 +716,21 @@ early and late arrival, in func (``clk``) and shift (``test_clk``) at the slow
 and fast corners, and holds every pin to 590 ps and their spread to 100 ps at
 both corners.
 
+Sign-off holds every register on a port path within 5 % of the period
+(47.15 ps) of their mean clock arrival. The top's registers that stand alone
+by a lane's pins (``u_hold``: the hold stage and the ``in_ready`` registers)
+each sit on a leaf of their own, which the tree builder balances coarsely: on
+the routed layout of run W4 six of them came 40 to 54 ps before the mean, and
+the top failed that item at 54.0 ps. The top's ECO stage therefore times the
+extracted wires and holds each of the top's own registers within 30 ps of the
+mean arrival of every sink (registers, SRAMs and each partition's earliest
+and latest register by its view) at both corners; a register that comes
+earlier gets clock buffers (``BUFx2_ASAP7_75t_L``, at most three) beside
+its clock pin, one at a time, until it reaches the middle of that window,
+and the changed nets are routed again. On W4's routed top it inserted two
+buffers ahead of each of the six registers (12 in all), with 0 router
+violations and no register left outside the window.
+
 Reset
 -----
 

@@ -80,17 +80,54 @@ proc early_registers {} {
   return $early
 }
 
+# Worst slack in ps of the paths of one kind (min or max) that end at a pin,
+# at one corner, or an empty string where none ends there
+proc pin_slack {pin kind corner} {
+  set ends [find_timing_paths -path_delay $kind -to [get_pins $pin] -scenes $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Data pins of a register: its inputs other than the clock
+proc register_data_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne "CLK" && [$iterm getNet] ne "NULL"} {
+      lappend pins [$inst getName]/$name
+    }
+  }
+  return $pins
+}
+
 # Delay each early register's clock by buffers placed beside it, one at a
 # time, until it reaches the middle of the window at every corner. The new
 # buffer's own net is timed without wire, which a buffer beside its
 # register leaves at a micron or two.
+#
+# A later clock takes the same time from the hold of every path into the
+# register. Where that leaves a data pin under eco_clock_hold_floor ps at the
+# fast corner, and under its hold before the delay, hold delay cells go in
+# front of the pin, one at a time, up to the lesser of the two, while the
+# pin's setup at the slow corner stays at the ECO's setup margin or more.
+# The floor stands above the top's hold margin because flat timing counts
+# the port budgets from a reference that arrived 22 ps earlier than the
+# top's own in run W5 (scan_in[24] into u_hold.hold_q[3], 21.9 ps at the top
+# and -0.5 ps flat after its clock was delayed by 22 ps).
 proc delay_early_registers {early} {
   global eco_clock_window eco_clock_mean eco_clock_buffer eco_clock_buffers_max
+  global eco_clock_hold_floor eco_clock_hold_cell eco_setup_margin
   set block [ord::get_db_block]
   set count 0
   dict for {pin short} $early {
     set inst [$block findInst [get_name [get_cells -of_objects [get_pins $pin]]]]
     lassign [$inst getLocation] x y
+    set hold_before [dict create]
+    foreach data [register_data_pins $inst] {
+      dict set hold_before $data [pin_slack $data min fast]
+    }
     for {set k 0} {$k < $eco_clock_buffers_max} {incr k} {
       set lacking 0
       dict for {corner mean} $eco_clock_mean {
@@ -113,6 +150,30 @@ proc delay_early_registers {early} {
       incr count
     }
     stage_log "clock: $pin delayed by $k buffers"
+
+    # Give back hold that the delay took from the paths into the register
+    dict for {data before} $hold_before {
+      if {$before eq ""} {
+        continue
+      }
+      set target [expr {min($before, $eco_clock_hold_floor)}]
+      for {set k 0} {$k < 3} {incr k} {
+        set hold [pin_slack $data min fast]
+        if {$hold >= $target} {
+          break
+        }
+        set cell [insert_buffer -buffer_cell $eco_clock_hold_cell -load_pins [get_pins $data] \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name hold_eco_delay -net_name net_eco_delay]
+        set setup [pin_slack $data max slow]
+        if {$setup ne "" && $setup < $eco_setup_margin} {
+          error [format "ECO: a hold cell on %s would leave setup at %.1f ps" $data $setup]
+        }
+        incr count
+      }
+      stage_log [format "clock: %s hold %.1f ps before the delay, %.1f ps after, %d hold cells" \
+        $data $before [pin_slack $data min fast] $k]
+    }
   }
   return $count
 }

@@ -20,3 +20,8 @@ set eco_rounds 2
 set eco_clock_window 30
 set eco_clock_buffer BUFx2_ASAP7_75t_L
 set eco_clock_buffers_max 3
+
+# Give back, up to 32 ps, the hold that a clock delay takes from the paths
+# into its register, with the kit's hold delay cell
+set eco_clock_hold_floor 32
+set eco_clock_hold_cell HB1xp67_ASAP7_75t_R
