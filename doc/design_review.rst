@@ -166,4 +166,9 @@ Closure and revision B review
      - Revision B's grant test on two credits needs spares near the write ports' grant gates, but the scatter partition's spare grid put the nearest groups 13 to 37 um away. A 1x spare with that wire adds 87 to 161 ps to a path with 78 to 120 ps in hand, and change 1 misses setup by 133.6 ps on W2's layout.
      - high
      - A spare group beside each write port's credit registers (commit 498500a). Revision A must be closed again with it; the top's port-register skew (54.0 ps against 47.15 ps in run W4) must be mended first.
-     - Open. Run W4 with the groups: change 1 takes 6 spares, routes clean, is proved equal and meets setup at +18.9 ps.
+     - Run W4 with the groups: change 1 takes 6 spares, routes clean, is proved equal and meets setup at +18.9 ps. Closed with row 22 in ``make signoff`` W6 (commit 8dc481a), where revision A passes at every level with the groups and revision B is cut from it.
+   * - 22
+     - The top's registers that stand alone by a lane's pins (``u_hold``) sit on clock leaves of their own, which the tree builder balances coarsely. On W4's routed top six of them arrived 40 to 54 ps before the mean arrival of the registers on port paths, against 47.15 ps (5 % of the period), and the top's clocks check failed.
+     - high
+     - The top's ECO stage times the extracted wires, holds each of the top's registers within 30 ps of the mean arrival at both corners, and delays an early one by clock buffers beside its clock pin (commit c7152e2). Hold that a delay takes from the paths into the register is given back, up to 32 ps, by hold delay cells (commit 8dc481a), because flat timing read -0.5 ps into ``u_hold.hold_q[3]`` without them (run W5).
+     - ``make signoff`` W6 (commit 8dc481a): the ECO put 12 clock buffers ahead of the six registers and one hold cell, and the top's clocks check passed with a port-register skew of 15.7 ps (SS), 15.1 ps (TT) and 16.4 ps (FF). Flat hold read +8.3 ps (func, fast).

@@ -161,20 +161,21 @@ derates, for a rising ``clk`` with a 20 ps transition at the pin.
      - Flat timing, all levels (ps)
      - Timing view (ps)
    * - ``SS``
-     - 482.2 to 557.0, skew 74.8
-     - 467.8 to 561.2
+     - 441.4 to 506.8, skew 65.4
+     - 427.0 to 511.6
    * - ``TT``
      - not measured
-     - 355.9 to 442.6
+     - 322.1 to 390.4
    * - ``FF``
-     - 296.0 to 367.3, skew 71.3
-     - 290.3 to 372.3
+     - 266.1 to 316.8, skew 50.7
+     - 260.5 to 320.8
 
-The flat timing figures come from ``make flat-timing`` in ``make signoff``
-at f97dc95, over 32,619 clock pins in the functional mode. The views' figures
-come from ``make handoff-reva`` on the databases of that run. Flat timing has
-no typical corner. Both sets of figures are from the layout of f97dc95, and
-the release run's databases will give their own.
+The flat timing figures come from ``make flat-timing`` in ``make signoff`` W6
+(the release run, commit 8dc481a), over 32,619 clock pins in the functional
+mode. The views' figures come from ``make handoff-reva`` on the databases of
+that run, read at a 20 ps transition. Flat timing has no typical corner.
+Revision B keeps revision A's clock tree, so its views give the same
+latencies to within the rounding of the tables.
 
 Assumptions
 -----------

@@ -727,8 +727,17 @@ mean arrival of every sink (registers, SRAMs and each partition's earliest
 and latest register by its view) at both corners; a register that comes
 earlier gets clock buffers (``BUFx2_ASAP7_75t_L``, at most three) beside
 its clock pin, one at a time, until it reaches the middle of that window,
-and the changed nets are routed again. On W4's routed top it inserted two
-buffers ahead of each of the six registers (12 in all), with 0 router
+and the changed nets are routed again. A later clock takes the same time from
+the hold of every path into the register, and flat timing counts the port
+budgets from a reference that arrived 22 ps before the top's own in run W5,
+where the delayed ``u_hold.hold_q[3]`` read 21.9 ps of hold from
+``scan_in[24]`` at the top and -0.5 ps flat. So where a delay leaves a data
+pin of the register under 32 ps of hold at the fast corner, and under its hold
+before the delay, the stage puts hold delay cells (``HB1xp67_ASAP7_75t_R``)
+in front of the pin up to the lesser of the two, and stops if the pin's setup
+would fall under 0. On the routed top of run W4 the stage inserted two
+buffers ahead of each of the six registers and one hold cell at
+``u_hold.hold_q[3]/SI`` (21.9 to 33.9 ps), 13 cells in all, with 0 router
 violations and no register left outside the window.
 
 Reset

@@ -33,9 +33,22 @@ sign-offs side by side with the project's own checks, and then the top's.
      - +15.8 ps, +20.4 ps, drop passing
      - +9.0 ps
      - port-register skew 54.0 ps against 47.15 ps
+   * - W5
+     - 3174d27
+     - stopped during the partitions' sign-off
+     - not run
+     - -0.5 ps
+     - the ECO's clock delay took the hold of a port path
+   * - W6
+     - 8dc481a
+     - SIGNOFF PASS at all three levels (28, 27 and 29 checks)
+     - +15.6 ps, +20.4 ps, 0.98 % (VDD) and 1.15 % (VSS)
+     - +8.3 ps
+     - the release run of revision A and B
 
-W2 started at 06:18 UTC and ended at 08:14, and it is the run that signs off
-revision A. Every own part passed (four-state
+W6 is the release run (Release 1.0 below). W2 started at 06:18 UTC and ended
+at 08:14, and it signed off revision A before the spare groups by the write
+ports. Every own part passed (four-state
 reset, scan shift through all 32 chains, flat timing and flat clock in both
 modes at both corners, the placed and routed layout checks, the clock trees
 and the spare maps), and the ECO stage reported 0 changes at every level. The
@@ -123,6 +136,40 @@ registers then spread wider. Commit c96ce09 took the spare groups by the write p
 22 ps margin out again, so that the repository builds W2's signed-off layout.
 They return when revision A is closed again for revision B, once the top's
 port registers are balanced within 47.15 ps.
+
+Port-register skew
+------------------
+
+The six registers that failed in W4 are ``u_hold.hold_q[3]``,
+``u_hold.in_ready_q`` and the four ``u_hold.in_ready_q_lane`` registers. Each
+stands alone beside a lane's pins and is the only sink of its leaf buffer, 19
+um away for lane 3's. The flow's own clock report on W4's route read them 40 to
+50 ps before a mean of 492.7 ps, within 5 ps of the sign-off command's
+figures, so the routed database is the place to mend them. Commit c7152e2
+gives the top's ECO stage a clock window of 30 ps about the mean arrival of
+every sink, and delays a register that comes earlier by ``BUFx2_ASAP7_75t_L``
+buffers beside it until it reaches the middle of the window. On W4's route it
+added two buffers to each register and ``signoff run --only clocks`` read:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 580 s
+   port_skew/func/SS/clk 0.015671 ns (at most 0.04715), u_hold.in_ready_q_lane[3]$_SDFF_PP0_/CLK at 0.4755, mean 0.4911; 0 of 98 port registers over
+
+W5 (commit 3174d27) then failed flat hold at the fast corner:
+
+.. code-block:: text
+
+   FLAT TIMING FAIL: hold -0.5 ps in func at the fast corner; negative hold slack -0.5 ps
+
+The path runs from ``scan_in[24]`` to ``u_hold.hold_q[3]/SI``, whose clock
+the ECO had delayed by 22 ps. The top read 21.9 ps on it, so flat timing's
+reference arrived 22.4 ps earlier than the top's. W5 was stopped. Commit
+8dc481a gives back the hold that a delay takes from the paths into its
+register, up to 32 ps, with ``HB1xp67_ASAP7_75t_R`` cells in front of the
+data pin, and one cell took that pin from 21.9 to 33.9 ps. In W6 the ECO made
+13 changes (12 clock buffers, 1 hold cell, 20 nets rerouted, 0 router
+violations), flat hold read +8.3 ps, and the port-register skew 15.7 ps.
 
 Revision B on W4's databases (run B1)
 -------------------------------------
