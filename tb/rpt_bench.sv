@@ -1126,6 +1126,7 @@ package rpt_bench;
 
     task run_errors();
       beat_t beats[$];
+      int port;
       note("errors: bad records one at a time");
       load_uniform_tables();
       clear_counters();
@@ -1205,9 +1206,12 @@ package rpt_bench;
         wait_responses("extra credit");
       end
 
-      // The saturated counter must still hold exactly the pool
+      // The saturated counter must still hold exactly the pool, on every port
       make_beats(beats, 64);
-      check_pool("errors", random_below(4), beats);
+      port = random_below(4);
+      check_pool("errors", port, beats);
+      for (int other = 1; other < 4; other++)
+        check_pool("errors", (port + other) % 4, beats);
     endtask
 
     task run_resets();
