@@ -637,11 +637,11 @@ package rpt_bench;
       wait_idle(what);
     endtask
 
-    // Load one port from half of the slots at its full rate of two pairs per cycle, while
-    // the other half send one pair to it every fourth beat and the rest elsewhere. A fair
+    // Load one port from four adjacent slots at its full rate of two pairs per cycle, while
+    // the other four send one pair to it every fourth beat and the rest elsewhere. A fair
     // port takes those few pairs within a few cycles. One that keeps favouring the busy
-    // half leaves them waiting until the load stops.
-    task contend_port(string what, int port, bit busy_high);
+    // slots leaves them waiting until the load stops.
+    task contend_slots(string what, int port, int first);
       int used [8][4];
       bit [1023:0] data;
       for (int b = 0; b < 64; b++) begin
@@ -659,9 +659,9 @@ package rpt_bench;
         for (int s = 0; s < 8; s++) begin
           int target;
           int bucket;
-          if ((s >= 4) == busy_high)
+          if ((s - first + 8) % 8 < 4)
             target = port;
-          else if (s % 4 == n % 16 / 4 && n % 4 == 0)
+          else if ((s - first + 8) % 8 == 4 + n % 16 / 4 && n % 4 == 0)
             target = port;
           else
             target = (port + 1 + (s + n) % 3) % 4;
@@ -674,10 +674,23 @@ package rpt_bench;
       wait_idle(what);
       wait_armed = 0;
       note($sformatf("%s: port %0d loaded from slots %0d to %0d, longest wait %0d cycles",
-                     what, port, busy_high ? 4 : 0, busy_high ? 7 : 3, longest_wait));
+                     what, port, first, (first + 3) % 8, longest_wait));
       if (longest_wait > WAIT_LIMIT)
         fail($sformatf("%s: a pair waited %0d cycles with port %0d loaded, limit %0d",
                        what, longest_wait, port, WAIT_LIMIT));
+    endtask
+
+    task contend_port(string what, int port, bit busy_high);
+      contend_slots(what, port, busy_high ? 4 : 0);
+    endtask
+
+    // Load every port from the other six groups of four adjacent slots, so that the busy
+    // group starts at every slot
+    task contend_groups(string what);
+      for (int port = 0; port < 4; port++)
+        for (int first = 1; first < 8; first++)
+          if (first != 4)
+            contend_slots(what, port, first);
     endtask
 
     // Contend for every port from either half of the slots, with every credit back in the next cycle
@@ -984,6 +997,7 @@ package rpt_bench;
 
       note("holds: every slot on one port");
       contend_ports("holds contention");
+      contend_groups("holds contention");
     endtask
 
     task run_back_to_back();
