@@ -637,11 +637,9 @@ package rpt_bench;
       wait_idle(what);
     endtask
 
-    // Load one port from four adjacent slots at its full rate of two pairs per cycle, while
-    // the other four send one pair to it every fourth beat and the rest elsewhere. A fair
-    // port takes those few pairs within a few cycles. One that keeps favouring the busy
-    // slots leaves them waiting until the load stops.
-    task contend_slots(string what, int port, int first);
+    // Send 48 full beats, one every second cycle, each pair to the port that targets gives
+    // for its beat and slot, and time every pair from the edge that accepts its beat
+    task contend(string what, string load, int targets [48][8]);
       int used [8][4];
       bit [1023:0] data;
       for (int b = 0; b < 64; b++) begin
@@ -659,12 +657,7 @@ package rpt_bench;
         for (int s = 0; s < 8; s++) begin
           int target;
           int bucket;
-          if ((s - first + 8) % 8 < 4)
-            target = port;
-          else if ((s - first + 8) % 8 == 4 + n % 16 / 4 && n % 4 == 0)
-            target = port;
-          else
-            target = (port + 1 + (s + n) % 3) % 4;
+          target = targets[n][s];
           bucket = 4 * (used[s][target] / 4) + target;
           used[s][target]++;
           data[128*s +: 128] = make_pair({8'(bucket), 56'(random64())});
@@ -673,11 +666,35 @@ package rpt_bench;
       end
       wait_idle(what);
       wait_armed = 0;
-      note($sformatf("%s: port %0d loaded from slots %0d to %0d, longest wait %0d cycles",
-                     what, port, first, (first + 3) % 8, longest_wait));
+      note($sformatf("%s: %s, longest wait %0d cycles", what, load, longest_wait));
       if (longest_wait > WAIT_LIMIT)
-        fail($sformatf("%s: a pair waited %0d cycles with port %0d loaded, limit %0d",
-                       what, longest_wait, port, WAIT_LIMIT));
+        fail($sformatf("%s: a pair waited %0d cycles with %s, limit %0d", what, longest_wait, load, WAIT_LIMIT));
+    endtask
+
+    // Load one port from four adjacent slots at its full rate of two pairs per cycle, while
+    // the other four send one pair to it every fourth beat and the rest elsewhere. A fair
+    // port takes those few pairs within a few cycles. One that keeps favouring the busy
+    // slots leaves them waiting until the load stops.
+    task contend_slots(string what, int port, int first);
+      int targets [48][8];
+      for (int n = 0; n < 48; n++)
+        for (int s = 0; s < 8; s++)
+          if ((s - first + 8) % 8 < 4)
+            targets[n][s] = port;
+          else if ((s - first + 8) % 8 == 4 + n % 16 / 4 && n % 4 == 0)
+            targets[n][s] = port;
+          else
+            targets[n][s] = (port + 1 + (s + n) % 3) % 4;
+      contend(what, $sformatf("port %0d loaded from slots %0d to %0d", port, first, (first + 3) % 8), targets);
+    endtask
+
+    // Repeat four beats whose ports are given as digits, slot 0 first
+    task contend_pattern(string what, string rows);
+      int targets [48][8];
+      for (int n = 0; n < 48; n++)
+        for (int s = 0; s < 8; s++)
+          targets[n][s] = rows[8 * (n % 4) + s] - "0";
+      contend(what, $sformatf("ports %s", rows), targets);
     endtask
 
     task contend_port(string what, int port, bit busy_high);
@@ -691,6 +708,13 @@ package rpt_bench;
         for (int first = 1; first < 8; first++)
           if (first != 4)
             contend_slots(what, port, first);
+    endtask
+
+    // Two irregular loads that offer port 3 the 17 pairs in every four beats that the load
+    // rule allows, spread over the slots unevenly, found by a search over such loads
+    task contend_patterns(string what);
+      contend_pattern(what, "33023331133313033331223332221231");
+      contend_pattern(what, "03333131333033003232033133121031");
     endtask
 
     // Contend for every port from either half of the slots, with every credit back in the next cycle
@@ -998,6 +1022,7 @@ package rpt_bench;
       note("holds: every slot on one port");
       contend_ports("holds contention");
       contend_groups("holds contention");
+      contend_patterns("holds contention");
     endtask
 
     task run_back_to_back();
