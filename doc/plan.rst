@@ -1601,13 +1601,13 @@ Runs
      - Unsigned, signed and double keys, each ascending and descending: 0, all ones, -0.0, +0.0, both infinities, NaNs and neighbours, with splitters on, just above and just below each key. Prefix 0xFF uses splitter counts 0 to 5 with base 255 minus the count and zero in the unused splitters.
      - Key transform, design review 12, all-ones key without overflow
    * - ``holds`` (2 seeds)
-     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes. Ends with a contention check on every port and both halves of the slots: 48 full beats, one every second cycle, with one half sending every pair to the port and the other half one pair every fourth beat. A pair that takes more than 32 cycles from its accepting edge to the write-port pins fails (22 on the RTL of 0e2eccd).
+     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes. Ends with a contention check on every port from each of the eight groups of four adjacent slots (slots 0 to 3, 1 to 4, and so on to 7 to 2): 48 full beats, one every second cycle, with the group sending every pair to the port and the other four slots one pair every fourth beat, in turn. Then two irregular loads of 48 beats that repeat every four beats and give port 3 the 17 pairs in four beats that the load rule allows. A pair that takes more than 32 cycles from its accepting edge to the write-port pins fails (on the RTL of e3b4021, 22 in every group load, 28 and 23 in the irregular loads).
      - Design review 1, the write ports' rotation (Interface, Write ports)
    * - ``back_to_back``
      - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat. A ``COUNTER_READ`` of slot 2 alone directly ahead of a ``STATUS_READ``, of a ``PREFIX_SUM`` and in the same beat as a ``STATUS_READ``, first with the response stream held and then with it random.
      - Design review 2, 4, 9 and 10
    * - ``errors``
-     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that the port still sends exactly 12 beats (11 in revision B) with its credits withheld. A ``STATUS_READ`` in position 0 with a bad record in each of positions 1 to 7 and a ``COUNTER_READ`` in another position, with and without clear, each between two status reads. The word must report ``BAD_RECORD``, and a clearing word must leave it clear. Prefix sums over counts written by ``COUNTER_WRITE``: 0x7FFF_FFFF in every third bucket of every slot, whose sums pass bit 31, and then a single count with bit 31 set in the engine's first read (slot 0, bucket 0), its last (slot 7, bucket 255) and a random slot and bucket. ``NEAR_WRAP`` must never read 1 in revision A. In revision B it must stay 0 for the counts below 0x8000_0000, read 1 after each count with bit 31 set, stay 1 across a second status read and in the clearing read that returns it, and read 0 after that read and after a reset.
+     - Unknown opcodes, global opcodes in positions 1 to 7 (a ``PREFIX_SUM`` there must not sum), ``SET_MODE`` with format 3, empty beats, ``NOP`` records, clear-on-read, and an extra credit on each port followed by a check that every port, one at a time, still sends exactly 12 beats (11 in revision B) with its credits withheld. A ``STATUS_READ`` in position 0 with a bad record in each of positions 1 to 7 and a ``COUNTER_READ`` in another position, with and without clear, each between two status reads. The word must report ``BAD_RECORD``, and a clearing word must leave it clear. Prefix sums over counts written by ``COUNTER_WRITE``: 0x7FFF_FFFF in every third bucket of every slot, whose sums pass bit 31, and then a single count with bit 31 set in the engine's first read (slot 0, bucket 0), its last (slot 7, bucket 255) and a random slot and bucket. ``NEAR_WRAP`` must never read 1 in revision A. In revision B it must stay 0 for the counts below 0x8000_0000, read 1 after each count with bit 31 set, stay 1 across a second status read and in the clearing read that returns it, and read 0 after that read and after a reset.
      - Bad records, design review 5, ``NEAR_WRAP`` in both revisions (design review 16)
    * - ``resets`` (2 seeds)
      - Power-up from a random state, then a reset with the block idle (tables must keep their contents), in a counting pass with reads held, in a scatter pass with credits out and stray credits during reset, in a prefix sum, and with table writes in flight. Each reset holds ``rst_n`` low for exactly 16 rising edges and offers a status read from the release on, once offered only in the first cycle with ``in_ready`` high. After the scatter-pass reset, a port must send exactly 12 beats (11 in revision B) with its credits withheld.
@@ -1657,8 +1657,43 @@ no test can remove:
   ``data_stage.valid``, which is reset, and the minimum reset of 16 edges rules
   that out (Revision B verification).
 
-The fairness bound of the write ports is shown for the ``holds`` load only,
-not proved for every load.
+The scatter partition draws its own mutants. Its check (``signoff run
+signoff/rpt_scatter.toml --only bench,mutants`` at e3b4021) catches 29 of 30
+mutants and 18 of 20 control mutants, against 27 and 14 before the tests
+below. The pool check of every port in ``errors`` catches mutant 13 (port 0's
+credit sum), the contention groups of ``holds`` catch mutants 92, 100 and 102
+(arbiter pointer updates), and its two irregular loads catch mutants 27 and
+105, which stretch a wait to 33 cycles.
+The three survivors change nothing that the Interface specification fixes:
+
+- Mutant 4 ties the test enable of one entry clock gate in slot 0's window to
+  0. It differs from the RTL only while ``test_mode`` is 1, which no
+  functional run drives, and the RTL holds no scan chains. The scan shift
+  simulation shows on the netlist that every gated register shifts.
+- Mutant 109 also loads an arriving entry into position 3 of slot 5's window.
+  Position 3 holds a live entry after the edge only when the entry arrives
+  there anyway, because the lane sends only on one of the window's four
+  credits. A miter of the window against the mutant, driven by a lane that
+  spends only the credits it holds, was proved by PDR in SymbiYosys outside
+  the repository. The same miter fails when the lane ignores its credits.
+- Mutant 103 keeps port 3's pointer on an even candidate, so a slot whose head
+  was granted last keeps first place for one more cycle. The pointer still
+  passes every requesting candidate before it comes back, so no slot is
+  starved. Its longest wait was 31 cycles over the loads of ``holds``, the 350
+  loads of four busy slots at port 3 and about 3,500 loads that repeat every
+  four beats within the load rule, most of them from a search for long waits
+  (a probe outside the repository).
+
+The fairness bound of the write ports is shown for the ``holds`` loads only,
+not proved for every load, and it is tight. The same probe found a 48-beat
+load within the rule on which the RTL waits exactly 32 cycles. The contention
+load of ``holds`` kept up for 300 beats instead of 48 gives 38 cycles, and 39
+with the four busy slots alone, which offer the port 16 pairs in every 8
+cycles. The port does not keep up with the 2 pairs a cycle that this load
+asks for (the last of its 1,200 pairs leaves 641 cycles after the first beat
+is accepted), so a backlog builds until the input hold caps it. A longer load
+therefore breaks the bound, and mutants 27 and 105 are caught by one cycle
+only.
 
 Seen to fail
 ~~~~~~~~~~~~
