@@ -333,8 +333,11 @@ A port takes the pairs that wait for it in rotation over the slots, so the
 pairs of a slot that offers a port few pairs are not held back by slots that
 keep it busy. With every credit returned in the cycle after its beat, beats
 accepted at most every second cycle and no port offered more than 17 pairs in
-any 8 cycles, every pair leaves within 32 cycles of the edge that accepts its
-beat.
+any 8 cycles, every pair of a load of up to 48 beats leaves within 32 cycles
+of the edge that accepts its beat. A port that four slots keep busy sends
+fewer than 2 pairs a cycle, so a longer load at that rate builds a backlog at
+the port, and the wait grows until the block stops accepting beats (39 cycles
+after 300 beats).
 
 Credits
 -------

@@ -1601,7 +1601,7 @@ Runs
      - Unsigned, signed and double keys, each ascending and descending: 0, all ones, -0.0, +0.0, both infinities, NaNs and neighbours, with splitters on, just above and just below each key. Prefix 0xFF uses splitter counts 0 to 5 with base 255 minus the count and zero in the unused splitters.
      - Key transform, design review 12, all-ones key without overflow
    * - ``holds`` (2 seeds)
-     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes. Ends with a contention check on every port from each of the eight groups of four adjacent slots (slots 0 to 3, 1 to 4, and so on to 7 to 2): 48 full beats, one every second cycle, with the group sending every pair to the port and the other four slots one pair every fourth beat, in turn. Then two irregular loads of 48 beats that repeat every four beats and give port 3 the 17 pairs in four beats that the load rule allows. A pair that takes more than 32 cycles from its accepting edge to the write-port pins fails (on the RTL of e3b4021, 22 in every group load, 28 and 23 in the irregular loads).
+     - Random per-slot tables, random keep bits and gaps, reads mixed in, credit delays up to 10 cycles, and stretches of up to 40 cycles of withheld credits and of ``rsp_ready`` low in both passes. Ends with a contention check on every port from each of the eight groups of four adjacent slots (slots 0 to 3, 1 to 4, and so on to 7 to 2): 48 full beats, one every second cycle, with the group sending every pair to the port and the other four slots one pair every fourth beat, in turn. Then two irregular loads of 48 beats that repeat every four beats and give port 3 the 17 pairs in four beats that the load rule allows. A pair that takes more than 32 cycles from its accepting edge to the write-port pins fails (on the RTL of f36eda4, 22 in every group load, 28 and 23 in the irregular loads).
      - Design review 1, the write ports' rotation (Interface, Write ports)
    * - ``back_to_back``
      - Counting in two formats, ``PREFIX_SUM``, reads and a counter write, and a scatter pass with ``SET_MODE`` every few beats, all without one idle beat. A counter read and a status read meet a held response stream. A status read directly behind the last scatter beat. A ``COUNTER_READ`` of slot 2 alone directly ahead of a ``STATUS_READ``, of a ``PREFIX_SUM`` and in the same beat as a ``STATUS_READ``, first with the response stream held and then with it random.
@@ -1639,7 +1639,7 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 The mutant check at the top catches 29 of 30 mutants and 18 of 20 control
-mutants (``make signoff`` at 775a3bc). The three survivors are weaknesses that
+mutants (``make signoff`` W2 at 775a3bc and W6 at 8dc481a). The three survivors are weaknesses that
 no test can remove:
 
 - Mutant 92 (``rpt_arbiter.sv``, ``first != '0`` stuck at 1 in port 2's pointer
@@ -1658,7 +1658,7 @@ no test can remove:
   that out (Revision B verification).
 
 The scatter partition draws its own mutants. Its check (``signoff run
-signoff/rpt_scatter.toml --only bench,mutants`` at e3b4021) catches 29 of 30
+signoff/rpt_scatter.toml --only bench,mutants`` with the tests of f36eda4) catches 29 of 30
 mutants and 18 of 20 control mutants, against 27 and 14 before the tests
 below. The pool check of every port in ``errors`` catches mutant 13 (port 0's
 credit sum), the contention groups of ``holds`` catch mutants 92, 100 and 102

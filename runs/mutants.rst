@@ -77,6 +77,36 @@ Partition draw
 The scatter partition's whole sign-off (R9 in Scatter partition route and sign-off) drew its own
 mutants and passed the item with eight survivors: 4 and 27 (all), and 92, 100,
 102, 103, 105 and 109 (control). Those numbers belong to the partition's own
-draw. They are arbiter pointer bits, a window's ``load_arriving`` term, an
-entry clock gate's ``test_mode`` and a candidate's port bits, and none of them
-has been explained or turned into a test.
+draw. The release run W6 (commit 8dc481a) drew the same mutants and left
+those eight and mutant 13 (all), catching 27 of 30 and 14 of 20.
+
+Commits 361981d, 8692de3 and f36eda4 add tests for them: the pool check of
+every port in ``errors`` (13), the contention loads of ``holds`` from every
+group of four adjacent slots (92, 100, 102), and two irregular loads under the
+same 32-cycle wait limit (27, 105). ``signoff run signoff/rpt_scatter.toml
+--only bench,mutants`` with the tests of f36eda4 then caught 29 of 30 and 18 of 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All
+     - Control
+     - Survivors
+   * - W6, commit 8dc481a
+     - 27 of 30
+     - 14 of 20
+     - 4, 13, 27, 92, 100, 102, 103, 105, 109
+   * - after 8692de3
+     - 28 of 30
+     - 17 of 20
+     - 4, 27, 103, 105, 109
+   * - after f36eda4
+     - 29 of 30
+     - 18 of 20
+     - 4, 103, 109
+
+Why mutants 4, 103 and 109 change nothing that the Interface specification
+fixes is given in the specification (Verification, Known weaknesses), with the
+finding of the same work that the write ports' 32-cycle wait bound holds only
+for loads of up to 48 beats.
