@@ -174,8 +174,8 @@ The flat timing figures come from ``make flat-timing`` in ``make signoff`` W6
 (the release run, commit 8dc481a), over 32,619 clock pins in the functional
 mode. The views' figures come from ``make handoff-reva`` on the databases of
 that run, read at a 20 ps transition. Flat timing has no typical corner.
-Revision B keeps revision A's clock tree, so its views give the same
-latencies to within the rounding of the tables.
+Revision B keeps revision A's clock tree, and its views give the same
+latencies except the latest at ``SS``, 512.2 ps.
 
 Assumptions
 -----------
@@ -208,7 +208,7 @@ SI pin. The trace fails when a chain does not reach a scan output, when a
 flop sits on two chains, or when a scan flop other than a spare is on no
 chain.
 
-.. list-table:: Chains of revision A (``make handoff-reva`` on the databases of f97dc95)
+.. list-table:: Chains of both revisions (``make handoff`` on the databases of the release run W6)
    :header-rows: 1
 
    * - Chains
@@ -331,32 +331,104 @@ flop that takes the name of a register counts as a spare used.
      - PASS, 0 spare gates
      - 4 s and 17 s
 
-Revision B's databases did not exist when these checks were run, so the
-runs above on copies show only that the checks run and pass on identical
-inputs. The XOR and the gate count of revision B itself are open.
+The runs above on copies show that the checks run and pass on identical
+inputs. On revision B itself, in the release run W6, the XOR found the
+scatter partition's 19 layers at or below M1 identical (73 s) and the merged
+top's 20 (440 s). The gate count found 6 spare gates in change 1 (the grant
+on two credits) and 2 in change 2 (the ``NEAR_WRAP`` set term), with no cell
+new, removed or given another master.
 
 Checksums
 ---------
 
 ``make handoff`` writes the table of the files' sha256 for both revisions
-into ``build/handoff/checksums.rst`` (``scripts/handoff_table.py``), and this
-section holds that table from the release run. No release run has been made
-yet, so there is no table here. The timing views repeat exactly from the same
-databases: both folders of a trial on one database had the same sha256 for
-every view.
+into ``build/handoff/checksums.rst`` (``scripts/handoff_table.py``). The table
+below is that file from the release run W6 (commit 8dc481a), built with
+``make handoff`` in the same clone after ``make signoff``. The timing views
+repeat exactly from the same databases, so a rebuild from the same databases
+gives the same sums, and any other build gives its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - revA (sha256)
+     - revB (sha256)
+   * - ``rpt.def``
+     - ``dc4926444dcade5a682ec613f9d9788bc176f5d24cec3098455d8fb7f75eaa9f``
+     - ``41f1e90e569f18b8f40c393553a56654b744b91ce3fb5a3a4bba2d6faa38f925``
+   * - ``rpt.gds``
+     - ``e7492672a79384ca80380bc286a2aa0313a3a6879c929f4bb3e38510c28e75cb``
+     - ``98a136e755948089f5ee278e44197bcdca8fdbfd654390c38e1f7fc00e2367b2``
+   * - ``rpt.lef``
+     - ``383ea03972c58895d9560dd4725c37d2459a9e60dd2e32e61d305462a52cba13``
+     - ``383ea03972c58895d9560dd4725c37d2459a9e60dd2e32e61d305462a52cba13``
+   * - ``rpt.spef``
+     - ``6165f0f405b2c18f3dbe46119ba2098a4c21aac26516962419f4bb403ff93c2d``
+     - ``18236fd3c06ec165de874c8537eb9914c73a825fb1db8452a825e01d3ad1a61e``
+   * - ``rpt.v``
+     - ``5cb1484c8800ffef8a86b0a7824127964b265fe0ccc2f4cc5db4b35472690fbf``
+     - ``0e295fc02caf72e3245ca206bda0e85b0b1c8409d6967e12e9df8c66285c1a3d``
+   * - ``rpt_FF.lib``
+     - ``cd386d58ada5d30c26e6d904c763bff83f93a64a92abe7a834a2a7f76616e6aa``
+     - ``f3be2481b0e64b12fd0866dd60656f279f34f1297def7889dfad9ce31590c03a``
+   * - ``rpt_SS.lib``
+     - ``1d07fef7fa408f13c1636eb2598651d0d1163d32d76be2c0b1f243d8acdab42f``
+     - ``e2efdfbf0a8f0eaa854f45db281240a15b7c45124bfa78db58509c4c188f59e4``
+   * - ``rpt_TT.lib``
+     - ``a63b1911d21055c58edd2751e61a935513c4bae49aecc6bb67be8cc9dbc72238``
+     - ``03c5f1f06de27e56e1f5db36d59292672fb67c260dbd053c2ebcf20f79889c93``
+   * - ``rpt_func.sdc``
+     - ``5f958a67e64e1855f6405bff2c98132dbd6a0bb4e7ef8cebb354f513d168bfb5``
+     - ``5f958a67e64e1855f6405bff2c98132dbd6a0bb4e7ef8cebb354f513d168bfb5``
+   * - ``rpt_lane.lef``
+     - ``42236c75e1a83e85df83680c0a6a45b18075d128cffbadaf1fc02c9dc883c1f7``
+     - ``42236c75e1a83e85df83680c0a6a45b18075d128cffbadaf1fc02c9dc883c1f7``
+   * - ``rpt_lane.spef``
+     - ``e04d57a55be69ae1c1867626bee2ab3dfec804022ae53998085b4c6132cee652``
+     - ``e04d57a55be69ae1c1867626bee2ab3dfec804022ae53998085b4c6132cee652``
+   * - ``rpt_lane.v``
+     - ``426bb58d0804906e09b96d7142578a7af2169a175de50b355201936b8609f83e``
+     - ``426bb58d0804906e09b96d7142578a7af2169a175de50b355201936b8609f83e``
+   * - ``rpt_lane_spares.csv``
+     - ``614a27ba14a51dc5ba99de002d920392362d97dfba6761e93544c72704943f0c``
+     - ``614a27ba14a51dc5ba99de002d920392362d97dfba6761e93544c72704943f0c``
+   * - ``rpt_power_sources.toml``
+     - ``f97bc8a7ea335cf550ffa63cdec94c560c3f356b07114ef8b1030c285cfcf776``
+     - ``f97bc8a7ea335cf550ffa63cdec94c560c3f356b07114ef8b1030c285cfcf776``
+   * - ``rpt_scan_chains.csv``
+     - ``8d69055cf479b683faa65d5813192368d5662bd647b5700ebda83e1d2c00d891``
+     - ``8d69055cf479b683faa65d5813192368d5662bd647b5700ebda83e1d2c00d891``
+   * - ``rpt_scan_order.csv``
+     - ``dc48c71ce3b9b0494d20683416621f287a744db9a358c4750639a1f995ed4015``
+     - ``dc48c71ce3b9b0494d20683416621f287a744db9a358c4750639a1f995ed4015``
+   * - ``rpt_scatter.lef``
+     - ``1d91765d20e63147dd8438242054a751514cf90cfb3db277e4868c89780ff54d``
+     - ``1d91765d20e63147dd8438242054a751514cf90cfb3db277e4868c89780ff54d``
+   * - ``rpt_scatter.spef``
+     - ``e003a08c5b0cff1e0347b141ecded1144f42a3ad3019caa8acdefb6cc7a8f58f``
+     - ``fe28c986e585a0f67bdb7488ce889155c1b0371aa32c9a8289319181e299835f``
+   * - ``rpt_scatter.v``
+     - ``a3df6a5595c87eacaecf0e61be0b6239143ffa77fbcfacbbea4224cf769cb4b4``
+     - ``cd3fc05b0a2710f840e4e6df2525659659fdbb07d52a5935a6d4066b20a391d9``
+   * - ``rpt_scatter_spares.csv``
+     - ``ed091c5cd991d3639de0e102dff44005bd3b8f0eb1eca04fff9f50a628a0479c``
+     - ``cd6873212dbc9dfe7d1f27bf4829689ed5e6276cbd1e15ba91e58fd8e9ef6ebf``
+   * - ``rpt_shift.sdc``
+     - ``8409537427c262c9a14651fcc74c32c7728fb5b33119cbe4b4e4fe0b3f742824``
+     - ``8409537427c262c9a14651fcc74c32c7728fb5b33119cbe4b4e4fe0b3f742824``
+   * - ``rpt_spares.csv``
+     - ``6a0b12da548051c9119b3ba0576b4c2f4cb7d7a03f00a0f0fbb06ba573bb37c4``
+     - ``0042b253f1be97620186001513c8095b7acb056347e30dec982d800f0dc4940b``
 
 Open items
 ----------
 
-- No release run has been made, so this guide has no checksums, and every
-  figure above comes from the layout of f97dc95, not from the databases that
-  will be handed off.
-- The top is not signed off. Its static IR drop is over the top's share of
-  the limit (``signoff/pending``), and mending its power grid will change its
-  GDS, DEF, SPEF, views and spare map.
-- Revision B's databases do not exist yet. ``make handoff-revb``, the XOR
-  through M1 at both levels and for the merged top, and the gate count of
-  both changes have run only on copies of revision A.
+- Revision B is not signed off. Both of its sign-offs are open on one item,
+  ``frozen``, which counts each new VIA12 as a change of M1 although its M1
+  shape lies inside the cell pin's own M1, and the top's ``levels`` item is
+  open with the scatter partition's. The layer XOR through M1 stands in for
+  that item.
 - The views describe the functional mode only, and the typical corner has no
   flat timing figure.
 - The SRAM macros have typical timing only and no layout, so every figure

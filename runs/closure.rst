@@ -210,3 +210,62 @@ mode (+791.9 ps and +10.0 ps in shift), with insertion at most 506.8 ps and
 skew 65.4 ps. The sign-off command's frozen check counts each new VIA12 as a
 change of M1, although its M1 shape lies inside the pin's own M1 and the
 flattened XOR finds M1 unchanged, so that item is listed as a tool row.
+
+Release 1.0 (run W6)
+--------------------
+
+W6 ran at commit 8dc481a in a fresh clone beside the locked limits with an
+empty build folder, from 11:41 to 14:34 UTC. Both partitions were built side
+by side first (``make handoff-rpt_lane`` and ``make handoff-rpt_scatter``),
+and ``make signoff SIGNOFF_FLAGS=--record`` then built the top, ran every
+sign-off and own check of revision A, cut revision B from the finished
+databases and ran its sign-offs and checks. It ended with exit 0. In the same
+clone ``signoff run --release`` ran at the three revision A levels, and
+``make handoff`` built the views of both revisions (Hand-off views guide,
+Checksums).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Under --release
+   * - ``rpt_lane``
+     - SIGNOFF PASS, 28 checks
+     - +25.7 ps, +8.5 ps
+     - SIGNOFF PASS, 29 checks
+   * - ``rpt_scatter``
+     - SIGNOFF PASS, 27 checks
+     - +27.4 ps, +11.9 ps
+     - SIGNOFF PASS, 28 checks
+   * - ``rpt``
+     - SIGNOFF PASS, 29 checks
+     - +15.6 ps, +20.4 ps
+     - SIGNOFF PASS, 30 checks
+   * - ``rpt_scatter_revb``
+     - SIGNOFF OPEN, 27 checks pass, frozen open (tool row)
+     - +27.4 ps, +11.9 ps
+     - not run
+   * - ``rpt_revb``
+     - SIGNOFF OPEN, 28 checks pass, frozen (tool row) and levels open
+     - +15.8 ps, +20.2 ps
+     - not run
+
+The frozen item of both revision B runs still counts each new VIA12 as a
+change of M1:
+
+.. code-block:: text
+
+   OPEN  frozen       6 of 7 items passed, 259 s
+           fail layer/M1: 3 changes: near_wrap (VIA12 new at 241.785 343.089), spare_51_low (VIA12 new at 241.335 343.557), u_response.near_wrap_next (VIA12 new at 241.245 383.283)
+
+The project's checks of revision B passed: ``XOR PASS: 19 layers at or below
+M1 identical`` (scatter partition) and 20 for the merged top, 6 and 2 spare
+gates with no cell new, removed or swapped, scan shift through all 32 chains,
+and flat timing at +19.3 ps of setup and +9.1 ps of hold in the functional
+mode (+791.9 ps and +10.0 ps in shift). Change 1 reads +18.9 ps of setup in
+the flow's timing of the revision B scatter partition, where the sign-off
+read +27.4 ps for the partition as a whole. The top's global route ended at
+8 tracks over on 7 gcell edges, 4 of them short of real tracks, with 0 router
+violations and the routing check passing.

@@ -2,19 +2,19 @@ name,figure,value
 rpt,bench_count_pairs_per_cycle,8
 rpt,bench_idle_latency_cycles,11
 rpt,bench_scatter_pairs_per_cycle,6.533
-rpt,cell_area_um2,1979.42
+rpt,cell_area_um2,2103.65
 rpt,core_area_um2,119812
 rpt,die_area_um2,119812
 rpt,excepted_endpoints,4
 rpt,exceptions,12
-rpt,hold_slack_ns,0.015418
+rpt,hold_slack_ns,0.020441
 rpt,max_delays_ns,0.943
 rpt,period_ns,0.943
-rpt,power_mw,211.546
-rpt,setup_slack_ns,0.032702
+rpt,power_mw,211.544
+rpt,setup_slack_ns,0.015595
 rpt,synth_cells,5186
 rpt,timed_endpoints,18136
-rpt,wire_length_um,517567
+rpt,wire_length_um,501720
 rpt_lane,bench_count_pairs_per_cycle,8
 rpt_lane,bench_idle_latency_cycles,11
 rpt_lane,bench_scatter_pairs_per_cycle,6.533
@@ -30,37 +30,37 @@ rpt_lane,setup_slack_ns,0.025749
 rpt_lane,synth_cells,15553
 rpt_lane,timed_endpoints,26634
 rpt_lane,wire_length_um,254303
-rpt_scatter,bench_count_pairs_per_cycle,8
-rpt_scatter,bench_idle_latency_cycles,11
-rpt_scatter,bench_scatter_pairs_per_cycle,6.533
-rpt_scatter,cell_area_um2,5841.84
-rpt_scatter,core_area_um2,10659.7
-rpt_scatter,die_area_um2,10702.9
-rpt_scatter,excepted_endpoints,0
-rpt_scatter,exceptions,4
-rpt_scatter,hold_slack_ns,0.012706
-rpt_scatter,period_ns,0.943
-rpt_scatter,power_mw,5.95942
-rpt_scatter,setup_slack_ns,0.031707
-rpt_scatter,synth_cells,28333
-rpt_scatter,timed_endpoints,28624
-rpt_scatter,wire_length_um,435560
 rpt_revb,bench_count_pairs_per_cycle,8
 rpt_revb,bench_idle_latency_cycles,11
 rpt_revb,bench_scatter_pairs_per_cycle,6.533
-rpt_revb,cell_area_um2,2102.71
+rpt_revb,cell_area_um2,2103.65
 rpt_revb,core_area_um2,119812
 rpt_revb,die_area_um2,119812
 rpt_revb,excepted_endpoints,4
 rpt_revb,exceptions,12
-rpt_revb,hold_slack_ns,0.020259
+rpt_revb,hold_slack_ns,0.020243
 rpt_revb,max_delays_ns,0.943
 rpt_revb,period_ns,0.943
-rpt_revb,power_mw,211.527
-rpt_revb,setup_slack_ns,0.015712
+rpt_revb,power_mw,211.544
+rpt_revb,setup_slack_ns,0.015761
 rpt_revb,synth_cells,5169
 rpt_revb,timed_endpoints,18136
-rpt_revb,wire_length_um,501885
+rpt_revb,wire_length_um,501893
+rpt_scatter,bench_count_pairs_per_cycle,8
+rpt_scatter,bench_idle_latency_cycles,11
+rpt_scatter,bench_scatter_pairs_per_cycle,6.533
+rpt_scatter,cell_area_um2,5822.06
+rpt_scatter,core_area_um2,10659.7
+rpt_scatter,die_area_um2,10702.9
+rpt_scatter,excepted_endpoints,0
+rpt_scatter,exceptions,4
+rpt_scatter,hold_slack_ns,0.011899
+rpt_scatter,period_ns,0.943
+rpt_scatter,power_mw,5.92316
+rpt_scatter,setup_slack_ns,0.027408
+rpt_scatter,synth_cells,28333
+rpt_scatter,timed_endpoints,28624
+rpt_scatter,wire_length_um,435112
 rpt_scatter_revb,bench_count_pairs_per_cycle,8
 rpt_scatter_revb,bench_idle_latency_cycles,11
 rpt_scatter_revb,bench_scatter_pairs_per_cycle,6.533

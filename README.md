@@ -14,85 +14,120 @@ engine and the response stream. The design is built in ASAP7 for 1.06 GHz
 
 ![Top level as routed: four lanes in the west column, the scatter partition against the east edge, the lanes' buses over the rows north and south of it](doc/layout/rpt_route.png)
 
-Revision A is signed off: `make signoff` at commit 775a3bc (run W2), from a
-clean checkout beside the locked limits with an empty build folder, gave
-SIGNOFF PASS for the lane, the scatter partition and the top, and every check
-of the project's own passed. Later commits change no revision A layout script.
-Revision B, a metal-only change of revision A, is not signed off (Status).
+Release 1.0 is the run W6 of `make signoff` at commit 8dc481a, from a clean
+checkout beside the locked limits with an empty build folder (Release 1.0
+below). Revision A is signed off: SIGNOFF PASS for the lane, the scatter
+partition and the top, and again under `signoff run --release` at all three
+levels. Revision B, a metal-only change of revision A, is not signed off: both
+of its sign-offs are open on one item of the frozen check, which is a tool row
+in `signoff/pending`, and the top's levels item is open with the scatter
+partition's.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. W2 is `make signoff` at
-775a3bc (Runs, Closure of revision A). Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV derates and 10% on the SRAMs, hold at the fast corner.
-Figures that rest on the SRAMs' typical-only views are estimates. The run
-records are in `runs/`.
+Figures come from the release run W6 (Runs, Closure of revision A) unless the
+last column names another. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV derates and 10% on the SRAMs, hold at the fast corner. Figures
+that rest on the SRAMs' typical-only views are estimates. The run records are
+in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W2, bench check at every level |
+| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W6, bench check at every level and in both revisions |
 | Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same |
 | Latency of a lone pair | at most 17 cycles | 11 | same |
-| Line and branch coverage | 90% | 100% and 100% | W2, top |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (survivors 12, 92 and 104, see the specification's Known weaknesses) | W2, top |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +25.7 ps, hold +8.5 ps, 50.8 mW | W2 (`runs/signoff/rpt_lane.txt`) |
-| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +31.7 ps, hold +12.7 ps, 6.0 mW | W2 (`runs/signoff/rpt_scatter.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +32.7 ps, hold +15.4 ps, 211.6 mW for the design | W2 (`runs/signoff/rpt.txt`) |
-| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,810 um2 (goals check passing) | W2 |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | partitions within their 1.0%; top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W2, ir checks |
-| Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +20.9 ps and +13.8 ps, top +29.4 ps and +16.1 ps; 0 router violations; the ECO stage found nothing to repair at any level (0 changes) | W2 |
-| Top global route | 0 router violations, overflow no worse than run T30 | 5 tracks over the derated capacity on 4 gcell edges (T30 14 on 13), 2 edges short of real tracks (T30 2) | W2 |
-| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +21.8 ps (func, slow), hold +10.0 ps (func, fast), +804.8 ps and +10.0 ps in shift | W2, `make flat-timing` |
-| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 499.6 ps at most, skew 55.4 ps (func, slow); 304.4 ps, skew 36.1 ps (fast); shift 469.2 ps, skew 55.4 ps | same |
-| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.4 ps, skew 22.9 ps; scatter 201.7 to 227.9 ps, skew 26.3 ps | W2, `make clock-tree-LEVEL` |
-| Lane utilization | 54% | 54.4% | W2, `make check-rpt_lane` |
-| Scatter utilization | 50% | 50.4% | W2, `make check-rpt_scatter` |
-| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W2, `make check-rpt` |
-| SLVT share | at most 28% of cells | 0% at every level | W2, layout checks |
-| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter), 27.3 um (top); maps in `eco/spares/` | W2, layout checks and spare maps |
-| Cells | about 111,000 placed | 115,272 placed, taps aside (17,468 a lane, 34,828 scatter, 10,572 top) | W2, layout checks |
-| Revision B changes | at most 30 spare gates each | 6 (grant on two credits) and 2 (NEAR_WRAP set term), no cell added, moved or resized | run B1, `make gate-count-revb-LEVEL` |
-| Revision B layers through M1 | identical to revision A | flattened XOR empty on 19 layers (scatter partition) and 20 (merged top) | run B1, `make xor-revb-LEVEL` |
-| Revision B bench | the same goals as revision A | 8.000, 6.533 and 11; 100 % coverage; 29 of 30 mutants (survivors 12, 92, 104) | `make signoff-ci-revb` |
+| Line and branch coverage | 90% | 100% and 100% at every level | W6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (survivors 12, 92, 104); lane 30 and 20; scatter 27 of 30 and 14 of 20 in W6, 29 and 18 with the tests of f36eda4 (survivors 4, 103, 109); see the specification's Known weaknesses | W6; scatter after W6 in `runs/mutants.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 under --release), setup +25.7 ps, hold +8.5 ps, 50.8 mW | W6 (`runs/signoff/rpt_lane.txt`) |
+| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 under --release), setup +27.4 ps, hold +11.9 ps, 5.9 mW | W6 (`runs/signoff/rpt_scatter.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 under --release), setup +15.6 ps, hold +20.4 ps, port-register skew 15.7 ps, 211.5 mW for the design | W6 (`runs/signoff/rpt.txt`) |
+| Revision B sign-off | SIGNOFF PASS | `rpt_scatter_revb` SIGNOFF OPEN (27 checks pass, frozen open), `rpt_revb` SIGNOFF OPEN (28 pass, frozen and levels open); setup +27.4 ps and +15.8 ps, hold +11.9 ps and +20.2 ps | W6 (`runs/signoff/rpt_scatter_revb.txt`, `rpt_revb.txt`) |
+| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,810 um2 (goals check passing) | W6 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane 0.36 % and 0.42 %, scatter 0.23 % and 0.22 %, top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W6, ir checks |
+| Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +18.9 ps and +12.2 ps, top +12.9 ps and +22.0 ps; 0 router violations; the ECO stage made 0 changes in the partitions and 13 at the top (12 clock buffers, 1 hold cell) | W6 |
+| Top global route | 0 router violations, overflow no worse than run T30 | 8 tracks over the derated capacity on 7 gcell edges (T30 14 on 13), 4 edges short of real tracks (T30 2) | W6 |
+| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +19.3 ps (func, slow), hold +8.3 ps (func, fast), +791.9 ps and +10.0 ps in shift; revision B +19.3 ps and +9.1 ps | W6, `make flat-timing`, `make flat-timing-revb` |
+| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 506.8 ps at most, skew 65.4 ps (func, slow); 316.8 ps, skew 50.7 ps (fast); shift 476.4 ps, skew 65.4 ps | same |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.4 ps, skew 22.9 ps; scatter 200.7 to 222.7 ps, skew 22.0 ps | W6, `make clock-tree-LEVEL` |
+| Lane utilization | 54% | 54.4% | W6, `make check-rpt_lane` |
+| Scatter utilization | 50% | 50.4% | W6, `make check-rpt_scatter` |
+| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W6, `make check-rpt` |
+| SLVT share | at most 28% of cells | 0% at every level | W6, layout checks |
+| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter), 27.3 um (top); maps in `eco/spares/` | W6, layout checks and spare maps |
+| Cells | about 111,000 placed | 115,297 placed, taps aside (17,468 a lane, 34,852 scatter, 10,573 top) | W6, layout checks |
+| Revision B changes | at most 30 spare gates each | 6 (grant on two credits) and 2 (NEAR_WRAP set term), no cell added, moved or resized | W6, `make gate-count-revb-LEVEL` |
+| Revision B layers through M1 | identical to revision A | flattened XOR empty on 19 layers (scatter partition) and 20 (merged top) | W6, `make xor-revb-LEVEL` |
+| Revision B proofs | equivalent to the revision B RTL | equiv and rtl pass at both levels | W6, sign-off of both revision B configurations |
+| Revision B bench | the same goals as revision A | 8.000, 6.533 and 11; 100 % coverage; top 29 of 30 and 18 of 20 mutants (survivors 12, 92, 104) | W6 |
 
 ## Status
 
-Revision A is routed to GDS at every level, the top's GDS is merged with the
-partitions', and `make signoff` rebuilds all three levels from a clean checkout
-and runs the sign-off command and the project's own checks on them (run W2).
-The top's power grid was derived again for the measured 211 mW, with each
-lane fed on the line where the check loads it and each bump fed over its pad
-(Specification, Power grid and bumps, and run record Top IR drop). An ECO stage
-after routing repairs in place what misses on the extracted wires, and found
-nothing at any level. The RTL is frozen at commit fbeac75 (Specification, RTL
-freeze), and CI runs coverage and mutants of both revisions on every change.
+Every level of revision A is routed to GDS, the top's GDS is merged with the
+partitions', and `make signoff` rebuilds all three levels from a clean
+checkout and runs the sign-off command and the project's own checks on them.
+The scatter partition holds a spare group beside each write port's credit
+registers, so that revision B's grant change meets setup. The top's ECO stage
+holds the top's own registers within 30 ps of the mean clock arrival, which
+mends the skew of the lone port registers beside the lanes (Specification,
+Clock tree, and design review row 22). The RTL is frozen at commit fbeac75
+(Specification, RTL freeze), and CI runs coverage and mutants of both
+revisions on every change.
 
 Revision B's RTL, model and testbench are patches in `eco/revb/`, and its
 bench passes at both levels. Its two changes are scripts on revision A's
-finished databases (`make revb`). The NEAR_WRAP set term takes 2 spares at the
-top, proved equal to the revision B RTL, with revision A's slack kept. The
-grant on two credits closes only with spares beside the write ports. On W2's
-layout the nearest spares lie 13 to 37 um from the grant gates and the change
-misses setup by 133.6 ps. With a spare group beside each write port's credit
-registers (run W4) it takes 6 spares, routes with 0 violations, leaves the
-layers through M1 identical, is proved equal and meets setup at +18.9 ps. In W4
-the top then failed one sign-off item, the skew of its port registers
-(54.0 ps against 47.15 ps at 2 of 98 registers), so revision A stays at W2's
-layout. Revision B cut from W4's databases (run B1, Runs, Closure of revision
-A) gives SIGNOFF OPEN for `rpt_scatter_revb`, where only the frozen item is
-open under a tool row, and SIGNOFF FAIL for `rpt_revb` on the same
-port-register skew (54.2 ps).
+finished databases (`make revb`). Change 1, the grant on two credits, takes 6
+spares in the scatter partition and change 2, the NEAR_WRAP set term, takes 2
+at the top. No cell is added, moved or resized, the layers through M1 are
+identical, both proofs pass and revision A's margins are kept.
 
-Open:
+## Release 1.0
 
-- Revision A must be closed again with the spare groups by the write ports
-  (commit 498500a, taken out again in c96ce09) and the top's port registers
-  balanced within 47.15 ps, before revision B is cut from it.
-- The sign-off command's frozen check counts a new VIA12 whose M1 shape lies
-  inside the cell pin's M1 as a change of M1. The project's flattened XOR
-  through M1 stands in (`signoff/pending`, rows marked tool).
-- The hand-off views of the release (`make handoff`, Hand-off views guide)
-  and release 1.0 wait for revision B.
+Release 1.0 is commit 8dc481a. The release run W6 started at 11:41 UTC on
+2026-12-26 in a fresh clone beside the locked limits with an empty build
+folder. It built both partitions side by side (`make handoff-rpt_lane` and
+`make handoff-rpt_scatter`), then ran `make signoff SIGNOFF_FLAGS=--record`,
+which covers revision A and then revision B, and ended with exit 0 at 14:34.
+`signoff run --release` then ran in the same clone at every level where
+nothing is open, and `make handoff` built the hand-off views of both
+revisions, whose sha256 are in the Hand-off views guide (Checksums).
+
+| Configuration | make signoff | signoff run --release |
+|---|---|---|
+| `rpt_lane` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `rpt_scatter` | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| `rpt` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `rpt_scatter_revb` | SIGNOFF OPEN, 27 checks pass, frozen open | not run, because frozen is open |
+| `rpt_revb` | SIGNOFF OPEN, 28 checks pass, frozen and levels open | not run, because frozen and levels are open |
+
+Every project check of the run passed: four-state reset, scan shift through
+all 32 chains in both revisions, flat timing and flat clock in both modes at
+both corners in both revisions, the placed and routed layout checks, the
+clock trees, the spare maps, the layer XOR and the gate counts.
+
+Revision A is signed off in release 1.0. Revision B is delivered with the
+following open items:
+
+- frozen, at both levels: the sign-off command counts each new VIA12 as a
+  change of M1 (6 in change 1, 3 in change 2), although every new VIA12's M1
+  shape lies inside the cell pin's own M1 and the flattened XOR finds the
+  layers through M1 identical. It is listed in `signoff/pending` as a tool
+  row, and `make xor-revb-LEVEL` stands in. Spare outputs brought up to M2 by
+  their own VIA12 in revision A would remove the new vias, at the cost of
+  closing revision A again.
+- levels, at the top: the top's run reads the revision B scatter partition's
+  report, which is open on frozen.
+
+Commits after 8dc481a add testbench loads that catch six more of the scatter
+partition's mutants, restate the write ports' wait bound (Interface, Write
+ports), and record the run. They change no RTL, constraint or layout script.
+
+Other open items:
+
+- The write ports' 32-cycle wait holds for loads of up to 48 beats. A longer
+  load that offers one port 2 pairs a cycle waits up to 39 cycles (design
+  review row 23).
+- Mutants 4, 103 and 109 of the scatter partition's draw survive, and
+  mutants 12, 92 and 104 of the top's (Specification, Known weaknesses).
 
 ## Building
 
