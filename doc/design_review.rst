@@ -100,7 +100,7 @@ Specification review
      - A spare tie or a net routed on M1 makes revision B change M1, which breaks the rule that layers through M1 stay identical.
      - high
      - M2 is the lowest signal routing layer at every level, so spare ties and revision B's nets carry no routed M1 (Specification, Routing layers).
-     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every level to M2 as the lowest signal layer. On a routed level ``make check-routed-LEVEL`` fails on any signal wire or patch under M2. It fails on a copy with one M2 segment moved to M1, and passes on every routed level in ``make signoff`` (commit f97dc95): the lane, the scatter partition and the top (21,255, 41,153 and 19,140 routed signal nets). The layer XOR of revision B against revision A through M1 is empty at both levels and for the merged top in run B1 (row 18).
+     - Every level's flow settings route signals on M2 and up (M2 to M5 in the lane, M2 to M6 in the scatter partition, M2 to M7 at the top), and the layout check holds every level to M2 as the lowest signal layer. On a routed level ``make check-routed-LEVEL`` fails on any signal wire or patch under M2. It fails on a copy with one M2 segment moved to M1, and passes on every routed level in ``make signoff`` (commit f97dc95): the lane, the scatter partition and the top (21,255, 41,153 and 19,140 routed signal nets). The layer XOR of revision B against revision A through M1 is empty at both levels and for the merged top in run B1 and in the release run W6 (row 18).
 
 Layout review
 -------------
