@@ -128,6 +128,24 @@ prove-$(1): $$($(1)_PLACE)/place.odb
 	$$(call prove,$(1),$$($(1)_PLACE)/place.v,$$($(1)_SYNTH)/stages,$$($(1)_PLACE)/equivalence,$$(RTL_FILES),$$($(1)_BOXES),$$(filter rpt,$(1)))
 endef
 
+# The spare pins item of the layout checks seen to fail on a copy of the
+# finished lane with the via taken off one spare output pin, and to pass on
+# the lane itself
+SPARE_PINS_SELFTEST = $(BUILD)/checks/spare_pins_selftest
+.PHONY: spare-pins-selftest
+spare-pins-selftest: $(BUILD)/rpt_lane/final/final.def
+	@mkdir -p $(SPARE_PINS_SELFTEST)
+	@python3 scripts/spare_pins_bad_copy.py --source $< --out $(SPARE_PINS_SELFTEST)/no_via.def
+	@CHECK_ROUTED=1 CHECK_LEVEL=rpt_lane CHECK_DEF=$(SPARE_PINS_SELFTEST)/no_via.def CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(rpt_lane_ABSTRACT_LEFS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_layout.tcl 2>&1 | grep "^check_layout" > $(SPARE_PINS_SELFTEST)/no_via.log || true
+	@grep "spare" $(SPARE_PINS_SELFTEST)/no_via.log
+	$(call check_layout,rpt_lane,$<,$(rpt_lane_ABSTRACT_LEFS),$(SPARE_PINS_SELFTEST)/same.log,CHECK_ROUTED=1)
+	@grep -q "^check_layout: FAIL spare-pins: 1 of " $(SPARE_PINS_SELFTEST)/no_via.log \
+	  || { echo "spare-pins-selftest: FAIL, the copy without a via did not fail the spare pins item"; exit 1; }
+	@grep -q "^check_layout: PASS spare-pins: 0 of " $(SPARE_PINS_SELFTEST)/same.log \
+	  || { echo "spare-pins-selftest: FAIL, the finished lane did not pass the spare pins item"; exit 1; }
+	@echo "spare-pins-selftest: PASS, the item failed on the copy without a via and passed on the finished lane"
+
 # check_layout LEVEL DEF EXTRA_LEFS LOG VARIABLES
 define check_layout
 	@$(5) CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS) $(3)" PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -638,6 +638,36 @@ if {!$legalized} {
     [format "%d groups, farthest row point %.1f um from a group (limit %.0f um)" [llength $groups] $farthest $reach]
 }
 
+# Check the spare pins of a routed layout: every input and output pin of
+# every spare cell stands on a via from M1 to M2 of its own, with M2 of at
+# least the layer's least area on it, and an output that is still on a net
+# of its own keeps that M2 inside its group, so that a metal-only change
+# adds and removes wiring on M2 and above only
+source [file dirname [info script]]/../flow/lib/spare_pins.tcl
+if {!$routed_check} {
+  puts "check_layout: note: the spare pins' vias are judged on a routed layout only"
+} else {
+  set pins [spare_pins $block]
+  set missing {}
+  set cell_vias 0
+  foreach entry $pins {
+    if {[dict get $entry fault] ne ""} {
+      lappend missing "[dict get $entry inst]/[dict get $entry pin] [dict get $entry fault]"
+    } elseif {[dict get $entry kind] eq "cell"} {
+      incr cell_vias
+    }
+  }
+  foreach fault [lrange $missing 0 9] {
+    puts "check_layout: spare pin $fault"
+  }
+  if {[llength $pins] == 0} {
+    verdict 0 spare-pins "no spare pins found"
+  } else {
+    verdict [expr {[llength $missing] == 0}] spare-pins [format "%d of %d spare pins without a via onto M2 of their own, joined to their net or with a stub of the least area (%d on the cell's own via and M2)" \
+      [llength $missing] [llength $pins] $cell_vias]
+  }
+}
+
 # Count the SLVT cells against the specification's limit of 28% of the
 # standard cells (taps excluded)
 set counted 0

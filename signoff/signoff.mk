@@ -57,7 +57,7 @@ signoff-rpt: signoff-power-sources
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
-  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS))
+  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS)) spare-pins-selftest
 SIGNOFF_CORES_rpt_lane ?= 3
 SIGNOFF_CORES_rpt_scatter ?= 6
 SIGNOFF_CORES_rpt ?= 8

@@ -1,5 +1,7 @@
 # Spare cell groups
 
+source [file dirname [info script]]/spare_pins.tcl
+
 set spare_masters {
   inverter INVx1_ASAP7_75t_R
   nand NAND2x1_ASAP7_75t_R
@@ -180,4 +182,214 @@ proc fix_spares {} {
       $inst setPlacementStatus FIRM
     }
   }
+}
+
+# Output nets of the spare cells. A metal-only change must not touch M1,
+# so every output pin of every spare gate and of the spare flop gets a net
+# of its own with a via from M1 to M2 on the pin and an M2 stub of at
+# least M2's least area, drawn here as special wiring that the router keeps
+# and routes around. The input pins take their vias from the router, which
+# routes the tie nets from M2 up.
+
+# M2 shapes and V1 cuts of cells and supply rails within a box, each as
+# {x1 y1 x2 y2}, keyed by layer
+proc spare_obstacles {block box} {
+  lassign $box bx1 by1 bx2 by2
+  set found {M2 {} V1 {}}
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    if {[$ibox xMax] < $bx1 || [$ibox xMin] > $bx2 || [$ibox yMax] < $by1 || [$ibox yMin] > $by2} {
+      continue
+    }
+    set master [$inst getMaster]
+    set geometry {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend geometry {*}[$mpin getGeometry]
+      }
+    }
+    lappend geometry {*}[$master getObstructions]
+    foreach shape $geometry {
+      set layer [$shape getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni {M2 V1}} {
+        continue
+      }
+      dict lappend found [$layer getName] [spare_place_box $inst [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        if {[[$sbox getTechLayer] getName] ne "M2"} {
+          continue
+        }
+        if {[$sbox xMax] < $bx1 || [$sbox xMin] > $bx2 || [$sbox yMax] < $by1 || [$sbox yMin] > $by2} {
+          continue
+        }
+        dict lappend found M2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+# Whether an M2 box keeps its distance from others: 36 nm end to end on one
+# track, 18 nm side to side and 20 nm corner to corner
+proc spare_m2_clear {box others} {
+  lassign $box ax1 ay1 ax2 ay2
+  foreach other $others {
+    lassign $other bx1 by1 bx2 by2
+    set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    if {$gap_x < 0 && $gap_y < 0} {
+      return 0
+    }
+    if {$gap_y < 0 && $gap_x < 36} {
+      return 0
+    }
+    if {$gap_x < 0 && $gap_y < 18} {
+      return 0
+    }
+    if {$gap_x >= 0 && $gap_y >= 0 && $gap_x < 20 && $gap_y < 20} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc draw_spare_outputs {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m2 [$tech findLayer M2]
+  set via [$tech findVia VIA12]
+  if {$via eq "NULL"} {
+    error "spares: the technology has no VIA12"
+  }
+  set via_m1 {}
+  set via_m2 {}
+  foreach box [$via getBoxes] {
+    set name [[$box getTechLayer] getName]
+    if {$name in {M1 M2}} {
+      set via_[string tolower $name] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set tracks [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
+  set least [expr {round([$m2 getArea] < 1.0 ? [$m2 getArea] * 1e6 : [$m2 getArea])}]
+  set width [$m2 getWidth]
+  # a stub long enough for the least area, on whole 9 nm steps
+  set half [expr {max([lindex $via_m2 2], int(ceil($least / double($width) / 2.0 / 9.0)) * 9 + 9)}]
+
+  # the groups and their footprints
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_([a-z_]+)$} [$inst getName] -> group role]} {
+      dict lappend groups $group $inst
+    }
+  }
+  set drawn 0
+  dict for {group members} $groups {
+    set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    set footprint [list [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]]
+    set obstacles [spare_obstacles $block [list [expr {int($x1) - 200}] [expr {int($y1) - 200}] [expr {int($x2) + 200}] [expr {int($y2) + 200}]]]
+    set m2_taken [dict get $obstacles M2]
+    set cuts [dict get $obstacles V1]
+    foreach inst $members {
+      if {[string match *_tie [$inst getName]]} {
+        continue
+      }
+      set ibox [$inst getBBox]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[$iterm getNet] ne "NULL"} {
+          error "spares: [$inst getName]/[[$iterm getMTerm] getName] is on a net already"
+        }
+        set name "[$inst getName]_[[$iterm getMTerm] getName]"
+
+        # every point on an M2 track inside a vertical bar of the pin where
+        # the via's M1 fits, with a stub that keeps clear of other M2 and
+        # inside the cell, else inside the group
+        set choice ""
+        foreach inside [list [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] $footprint] {
+          foreach pin [spare_pin_boxes $iterm M1] {
+            lassign $pin px1 py1 px2 py2
+            if {$px2 - $px1 < [lindex $via_m1 2] - [lindex $via_m1 0]} {
+              continue
+            }
+            set x [expr {($px1 + $px2) / 2}]
+            foreach y $tracks {
+              if {$y + [lindex $via_m1 1] < $py1 || $y + [lindex $via_m1 3] > $py2} {
+                continue
+              }
+              set cut_ok 1
+              foreach cut $cuts {
+                lassign $cut cx1 cy1 cx2 cy2
+                if {hypot(($cx1 + $cx2) / 2.0 - $x, ($cy1 + $cy2) / 2.0 - $y) < 54} {
+                  set cut_ok 0
+                }
+              }
+              if {!$cut_ok} {
+                continue
+              }
+              # the stub runs to whichever side keeps clear, centred first
+              foreach shift [list 0 [expr {-$half + [lindex $via_m2 2]}] [expr {$half - [lindex $via_m2 2]}]] {
+                set stub [list [expr {$x + $shift - $half}] [expr {$y - $width / 2}] [expr {$x + $shift + $half}] [expr {$y + $width / 2}]]
+                lassign $inside ix1 iy1 ix2 iy2
+                if {[lindex $stub 0] < $ix1 || [lindex $stub 2] > $ix2} {
+                  continue
+                }
+                if {[spare_m2_clear $stub $m2_taken]} {
+                  set choice [list $x $y $stub]
+                  break
+                }
+              }
+              if {$choice ne ""} {
+                break
+              }
+            }
+            if {$choice ne ""} {
+              break
+            }
+          }
+          if {$choice ne ""} {
+            break
+          }
+        }
+        if {$choice eq ""} {
+          error "spares: no place for a via and M2 stub on $name"
+        }
+        lassign $choice x y stub
+        set net [odb::dbNet_create $block $name]
+        $net setSigType SIGNAL
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $m2 {*}$stub NONE
+        $net setSpecial
+        $net setDoNotTouch 1
+        lappend m2_taken $stub
+        lappend cuts [list [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
+        incr drawn
+      }
+    }
+  }
+  stage_log "spares: $drawn output pins on nets of their own, each with a via onto M2 and an M2 stub"
+  return $drawn
 }
