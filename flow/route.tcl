@@ -70,6 +70,48 @@ stage_log "router violations: $violations"
 if {$violations != 0} {
   detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+  set violations [router_violations $out/route.drc.rpt]
+}
+
+# Where the router keeps laying the same faulty access, as beside an SRAM
+# pin whose patch it puts onto the SRAM's supply pin, take up the wires of
+# the signal nets named in the violations and route them anew from their
+# global routes, at most twice
+proc reroute_violating_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach source [regexp -all -inline {net:\S+} $line] {
+      set net [$block findNet [string range $source 4 end]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set names [$net getName] $net
+      }
+    }
+  }
+  close $file
+  if {[dict size $names] == 0} {
+    return 0
+  }
+  global_route -start_incremental
+  dict for {name net} $names {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  stage_log "rerouting [dict size $names] nets named in the violations: [join [dict keys $names] {, }]"
+  return [dict size $names]
+}
+for {set round 0} {$violations != 0 && $round < 2} {incr round} {
+  if {[reroute_violating_nets $out/route.drc.rpt] == 0} {
+    break
+  }
+  detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  set violations [router_violations $out/route.drc.rpt]
+  stage_log "router violations after rerouting: $violations"
 }
 # Repair on the extracted wires. The global routes price the clock trunks
 # slower than extraction does and the router takes some clock nets round,
@@ -80,6 +122,17 @@ file delete -force $out/route.check.rpt
 detailed_route -check_only -output_drc $out/route.check.rpt
 set violations [router_violations $out/route.check.rpt]
 stage_log "router violations: $violations"
+for {set round 0} {$violations != 0 && $round < 2} {incr round} {
+  if {[reroute_violating_nets $out/route.check.rpt] == 0} {
+    break
+  }
+  detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 1
+  file delete -force $out/route.check.rpt
+  detailed_route -check_only -output_drc $out/route.check.rpt
+  set violations [router_violations $out/route.check.rpt]
+  stage_log "router violations after rerouting: $violations"
+}
 save_stage route
 if {$violations != 0} {
   stage_log "routing left $violations violations, see $out/route.check.rpt"
