@@ -1,5 +1,7 @@
 # Metal-only change procedures
 
+source [file dirname [info script]]/../flow/lib/spare_pins.tcl
+
 proc eco_log {text} {
   puts "eco: $text"
   flush stdout
@@ -668,18 +670,77 @@ proc eco_spare_groups {} {
 }
 
 # A spare is free when every input sits on its group's tie net and its
-# output is open
+# output is open or alone on the net of its own that revision A drew for
+# it, with only its via and M2 stub
 proc eco_spare_free {inst tie_net} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne $tie_net} {
       return 0
     }
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![eco_spare_own_net $iterm]} {
       return 0
     }
   }
   return 1
+}
+
+# Whether a spare output pin is alone on its own net: the net that the
+# spares step named after the pin, with no other pin and no port
+proc eco_spare_own_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  return [expr {[$net getName] eq "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+}
+
+# Turn the special wiring of a spare output's own net, its via onto M2 and
+# M2 stub, into routed wire, the via on the pin and the stub as a patch
+# about it, so that the via moves with the pin as a kept pin via does
+proc eco_unspecial {net} {
+  if {![$net isSpecial]} {
+    return
+  }
+  set tech [[ord::get_db] getTech]
+  set via ""
+  set stubs {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        if {$via ne ""} {
+          eco_stop "net [$net getName] has more than one via in its special wiring"
+        }
+        set via [list [$box getTechVia] {*}[$box getViaXY]]
+      } else {
+        lappend stubs [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {$via eq "" || [lindex $via 0] eq "NULL"} {
+    eco_stop "net [$net getName] has no technology via in its special wiring"
+  }
+  lassign $via tech_via x y
+  $net setDoNotTouch 0
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  $encoder newPath [$tech_via getBottomLayer] ROUTED
+  $encoder addPoint $x $y
+  $encoder addTechVia $tech_via
+  foreach stub $stubs {
+    lassign $stub layer x1 y1 x2 y2
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$x1 - $x}] [expr {$y1 - $y}] [expr {$x2 - $x}] [expr {$y2 - $y}]
+  }
+  $encoder end
+  eco_log "  [$net getName]: its via at ([eco_um $x], [eco_um $y]) and [llength $stubs] M2 stub taken as routed wire"
 }
 
 proc eco_centre {inst} {
@@ -829,6 +890,9 @@ proc eco_search_spares {groups candidates chosen cost} {
     if {[dict exists $::eco_group_use $group]} {
       set crowding [expr {$crowding + $::eco_group_cost * [dict get $::eco_group_use $group]}]
     }
+    if {[dict exists $::eco_reserved $group] && [dict get $::eco_reserved $group] ne $::eco_owner} {
+      set crowding [expr {$crowding + $::eco_reserve_cost}]
+    }
     if {[eco_bonds_hold $groups $trial $group]} {
       eco_search_spares $groups $candidates $trial [expr {$cost + $distance + $crowding}]
     }
@@ -918,6 +982,13 @@ set eco_used {}
 set eco_group_use {}
 set eco_group_cost 8.0
 
+# Groups kept for one part of a change, such as the group placed beside
+# one write port for that port's grant, each as group -> owner, and the
+# price in um of taking a cell from a group kept for another owner
+set eco_reserved {}
+set eco_owner ""
+set eco_reserve_cost 20.0
+
 # Netlist edits, each pin with the net it leaves, so that its vias can
 # go with it
 set eco_moves {}
@@ -926,6 +997,9 @@ proc eco_connect {iterm net} {
   set old [$iterm getNet]
   if {$old eq $net} {
     return
+  }
+  if {$old ne "NULL" && [$iterm isOutputSignal] && [eco_spare_own_net $iterm]} {
+    eco_unspecial $old
   }
   lappend ::eco_moves [list $iterm $old $net]
 
@@ -1166,7 +1240,14 @@ proc eco_cut_wires {file} {
   # stands at them. Only the branches to pins that left are cut, back to
   # their last branch point.
   set trunks {}
+  set emptied {}
   dict for {name net} $touched {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      # a spare output's own net that its pin has left
+      lappend emptied $name
+      dict set trunks $name {}
+      continue
+    }
     if {[llength [$net getBTerms]] > 0} {
       eco_stop "net $name reaches a port, which this change does not reroute"
     }
@@ -1204,6 +1285,20 @@ proc eco_cut_wires {file} {
 
   # Write each net's trunk and the vias of the pins that joined it
   set out [open $file w]
+  foreach name $emptied {
+    set net [dict get $touched $name]
+    if {[llength [dict get $stubs $name]] > 0} {
+      eco_stop "net $name is left with no pin but [llength [dict get $stubs $name]] vias"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    eco_log "net $name: left with no pin, removed"
+  }
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -1809,7 +1904,88 @@ proc eco_prepare_routing {file} {
     }
   }
   close $input
+
+  # A pin that stays on a touched net without a kept via of its own: where
+  # the cell draws the pin's via and M2 itself, as the scan flop does on
+  # D, SI and SE, the pin's M1 is barred to vias outside the reach of the
+  # cell's own cut, so that the router joins the pin on that M2 and never
+  # puts a via onto its M1. Any other such pin would take a new via and is
+  # named.
+  set input [open $file]
+  set nets {}
+  while {[gets $input line] >= 0} {
+    if {[lindex $line 0] eq "net"} {
+      lappend nets [lindex $line 1]
+    }
+  }
+  close $input
+  set v1 [$tech findLayer V1]
+  set bare 0
+  set barred 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[spare_cell_via $iterm] eq ""} {
+        eco_log "[eco_pin_name $iterm] on $name has no via of its own, so the router will put one onto its M1"
+        incr bare
+        continue
+      }
+      set windows {}
+      foreach cut [spare_pin_boxes $iterm V1] {
+        lassign $cut x1 y1 x2 y2
+        lappend windows [list [expr {$x1 - 54}] [expr {$y1 - 54}] [expr {$x2 + 54}] [expr {$y2 + 54}]]
+      }
+      foreach box [spare_pin_boxes $iterm M1] {
+        foreach piece [eco_box_outside $box $windows] {
+          odb::dbObstruction_create $block $v1 {*}$piece
+          incr barred
+        }
+      }
+      eco_log "[eco_pin_name $iterm] on $name is joined on the M2 that its cell draws"
+    }
+  }
+  eco_log "$barred pieces of M1 of such pins barred to vias"
+  eco_log "$bare pins of the touched nets without a via of their own"
   return $index
+}
+
+# The parts of a box that lie outside every window, cut along the box's
+# long side
+proc eco_box_outside {box windows} {
+  lassign $box x1 y1 x2 y2
+  set vertical [expr {$y2 - $y1 >= $x2 - $x1}]
+  set low [expr {$vertical ? $y1 : $x1}]
+  set high [expr {$vertical ? $y2 : $x2}]
+  set spans [list [list $low $high]]
+  foreach window $windows {
+    lassign $window wx1 wy1 wx2 wy2
+    if {$wx1 >= $x2 || $wx2 <= $x1 || $wy1 >= $y2 || $wy2 <= $y1} {
+      continue
+    }
+    set cut_low [expr {$vertical ? $wy1 : $wx1}]
+    set cut_high [expr {$vertical ? $wy2 : $wx2}]
+    set left {}
+    foreach span $spans {
+      lassign $span a b
+      if {$cut_high <= $a || $cut_low >= $b} {
+        lappend left $span
+        continue
+      }
+      if {$cut_low > $a} {
+        lappend left [list $a $cut_low]
+      }
+      if {$cut_high < $b} {
+        lappend left [list $cut_high $b]
+      }
+    }
+    set spans $left
+  }
+  set pieces {}
+  foreach span $spans {
+    lassign $span a b
+    lappend pieces [expr {$vertical ? [list $x1 $a $x2 $b] : [list $a $y1 $b $y2]}]
+  }
+  return $pieces
 }
 
 # Connected pieces of a net's wire, each as a dict of routing layer ->
@@ -2058,7 +2234,7 @@ proc eco_join_vias {file wires} {
     if {[lindex $line 0] ne "via"} {
       continue
     }
-    lassign $line kind name x y via_name pin
+    lassign $line kind name x y via_name pin patches
     if {[llength [dict get $wires $name]] == 0} {
       continue
     }
@@ -2066,7 +2242,17 @@ proc eco_join_vias {file wires} {
     if {[lsearch -exact $points [list $x $y]] >= 0} {
       continue
     }
+
+    # the via's M2 and the patches on its track, such as the M2 stub that
+    # revision A draws on a spare output's via
     lassign [eco_via_box [$tech findVia $via_name] M2 $x $y] x1 y1 x2 y2
+    foreach patch $patches {
+      lassign $patch px1 py1 px2 py2
+      if {$py1 <= $y && $py2 >= $y && $px1 <= $x2 && $px2 >= $x1} {
+        set x1 [expr {min($x1, $px1)}]
+        set x2 [expr {max($x2, $px2)}]
+      }
+    }
     set best ""
     foreach point $points {
       lassign $point px py

@@ -53,8 +53,8 @@ detailed_route -output_drc $out/route.drc.rpt -bottom_routing_layer $bottom_laye
   -top_routing_layer $top_layer -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
 
 # Count every violation but Apart, which the router gives where a kept
-# wire, a pin here, spans several layers, and an Overlap or Tie of one net
-# that lies on its own kept wire. The router can lay a copy of a kept wire
+# wire, a pin here, spans several layers, and an Overlap, Tie or Cut Short
+# of one net that lies on its own kept wire. The router can lay a copy of a kept wire
 # over it, which the finishing step cuts back before it checks the joined
 # wiring in full.
 set violations [router_violations $out/route.drc.rpt]
@@ -65,7 +65,8 @@ set file [open $out/route.drc.rpt]
 set type ""
 set sources {}
 while {[gets $file line] >= 0} {
-  if {[regexp {violation type: (\S+)} $line -> type]} {
+  if {[regexp {violation type: (.+)$} $line -> type]} {
+    set type [string trim $type]
     set sources {}
     if {$type eq "Apart"} {
       incr apart
@@ -74,7 +75,7 @@ while {[gets $file line] >= 0} {
     set sources [regexp -all -inline {net:\S+} $text]
   } elseif {$type ne "Apart" && [regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} \
       $line -> x1 y1 x2 y2 layer]} {
-    if {$type ni {Overlap Tie} || [llength $sources] != 1} {
+    if {$type ni {Overlap Tie {Cut Short}} || [llength $sources] != 1} {
       continue
     }
     set net [$block findNet [string range [lindex $sources 0] 4 end]]

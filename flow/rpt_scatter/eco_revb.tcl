@@ -10,6 +10,37 @@ stage_log "reading $start"
 read_db $start
 eco_check_spare_map $::env(ECO_SPARE_MAP) $start
 
+# Keep the spare group that stands beside each port's credit registers for
+# that port's change, so that an earlier port does not take the spares
+# that a later one needs close by
+set groups [eco_spare_groups]
+foreach port {0 1 2 3} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "g_port*${port}*.u_write_port.credit_*" [$inst getName]]} {
+      lassign [eco_centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    eco_stop "no credit registers of port $port"
+  }
+  set best ""
+  dict for {group roles} $groups {
+    lassign [eco_centre [dict get $roles tie]] x y
+    set distance [expr {hypot($x - $sum_x / $count, $y - $sum_y / $count)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $group $distance]
+    }
+  }
+  dict set eco_reserved [lindex $best 0] $port
+  eco_log "spare group [lindex $best 0] is kept for port $port, [eco_um [lindex $best 1]] um from its credit registers"
+}
+
 # Revision A grants while c3 | c2 | c1 | c0 | q, revision B while
 # c3 | c2 | c1 | (c0 & q), where c is the credit count and q the credit
 # returned in the cycle. Where the gates that compute a port's grant_open
@@ -21,6 +52,7 @@ eco_check_spare_map $::env(ECO_SPARE_MAP) $start
 # drives every input of the grant net's driver, which then passes it on.
 foreach port {0 1 2 3} {
   set unit "g_port\[$port\].u_write_port"
+  set eco_owner $port
   set unit_pattern [string map {[ \\[ ] \\]} $unit]
   eco_log "port $port"
 
