@@ -8,6 +8,7 @@ include tools/tools.mk
 -include signoff/signoff.mk
 -include tests/tests.mk
 -include tests/scan.mk
+-include tests/cases.mk
 
 BUILD := build
 PARTITIONS := rpt_lane rpt_scatter
