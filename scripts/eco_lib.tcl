@@ -1907,8 +1907,8 @@ proc eco_prepare_routing {file} {
 
   # A pin that stays on a touched net without a kept via of its own: where
   # the cell draws the pin's via and M2 itself, as the scan flop does on
-  # D, SI and SE, the pin's M1 is barred to vias outside the reach of the
-  # cell's own cut, so that the router joins the pin on that M2 and never
+  # D, SI and SE, the pin's M1 is barred to vias beside the cell's own
+  # cut, so that the router joins the pin on that M2 and never
   # puts a via onto its M1. Any other such pin would take a new via and is
   # named.
   set input [open $file]
@@ -1933,7 +1933,7 @@ proc eco_prepare_routing {file} {
       set windows {}
       foreach cut [spare_pin_boxes $iterm V1] {
         lassign $cut x1 y1 x2 y2
-        lappend windows [list [expr {$x1 - 54}] [expr {$y1 - 54}] [expr {$x2 + 54}] [expr {$y2 + 54}]]
+        lappend windows [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]]
       }
       foreach box [spare_pin_boxes $iterm M1] {
         foreach piece [eco_box_outside $box $windows] {
@@ -2219,6 +2219,8 @@ proc eco_kept_pads {file} {
 
 # Join each kept pin via to the new wire by an M2 segment along its track,
 # from the via to the nearest point where the new wire ends on the via's M2.
+# A via on a pin that stays on its net is joined where the new wire ends
+# on it, and is otherwise reached through the wire that the net keeps.
 # The segment lies within the via's M2 and the new wire's own, so it adds no
 # metal, but the wire then meets the via at a point instead of overlapping
 # it, as the router's own joints do. Returns the number of vias that no new
@@ -2231,7 +2233,7 @@ proc eco_join_vias {file wires} {
   set missing 0
   set joined 0
   while {[gets $input line] >= 0} {
-    if {[lindex $line 0] ne "via"} {
+    if {[lindex $line 0] ni {via trunk}} {
       continue
     }
     lassign $line kind name x y via_name pin patches
@@ -2261,6 +2263,25 @@ proc eco_join_vias {file wires} {
       }
       if {$best eq "" || abs($px - $x) < abs([lindex $best 0] - $x)} {
         set best [list $px $py]
+      }
+    }
+    if {$best eq "" && $kind eq "trunk"} {
+      # the new wire joins the kept wire elsewhere
+      continue
+    }
+    if {$kind eq "trunk"} {
+      # a wire of the net already runs from the via to that point
+      set low [expr {min($x, [lindex $best 0])}]
+      set high [expr {max($x, [lindex $best 0])}]
+      set covered 0
+      foreach shape [eco_wire_m2_shapes [$block findNet $name]] {
+        lassign $shape sx1 sy1 sx2 sy2 patch
+        if {!$patch && $sy1 <= $y && $sy2 >= $y && $sx1 <= $low && $sx2 >= $high} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
       }
     }
     if {$best eq ""} {
