@@ -151,7 +151,7 @@ Closure and revision B review
      - Rerouting a touched net removes the VIA12 on each rewired pin. Its M1 shape (0.018 x 0.022 um) stands outside a pin arm 0.018 um tall, so M1 changes and the XOR through M1 is not empty.
      - high
      - The scripts keep every existing VIA12 on a touched pin as a fixed pin shape for the router and cut and rejoin the net above it, and place a new VIA12 only on a spare's output pin, inside the pin's own M1.
-     - The flattened layer XOR through M1 of run B1: 19 layers of the scatter partition and 20 of the merged top identical. It was also run after a single rewired pin during development. The sign-off command's frozen check still counts each new VIA12 as an M1 change (pending, marked tool).
+     - The flattened layer XOR through M1 of run B1: 19 layers of the scatter partition and 20 of the merged top identical. It was also run after a single rewired pin during development. The frozen check of W6 failed on the new VIA12s on spare outputs, since a frozen layer covers the vias on it; row 24 mends that in revision A.
    * - 19
      - The committed spare maps come from databases that closure replaces (the top laid out again for its grid, an ECO stage that legalizes cells), so spares move or go, and scripts written from the maps point at cells that are no longer there.
      - medium
@@ -177,3 +177,13 @@ Closure and revision B review
      - medium
      - The Interface gives the bound for loads of up to 48 beats and states the backlog of longer loads. The RTL is frozen and unchanged.
      - ``holds``: 48-beat loads from every group of four adjacent slots and two irregular loads, within 32 cycles (22, 28 and 23 on the RTL). The longer loads were run as a probe outside the repository (Specification, Known weaknesses).
+   * - 24
+     - A frozen layer covers the wires, vias and fill on it, so a VIA12 that revision B puts at a new position changes M1 even where its M1 lies inside a cell pin. Revision A's spare outputs had no net and no via, and the tie net's router used a spare flop's own M2 on some inputs, so both changes of W6 needed new VIA12s (6 and 3) and the frozen check failed at both revision B levels.
+     - high
+     - Revision A gives every spare output a net of its own with a VIA12 on the pin and a 72 nm M2 stub inside the cell, drawn in the spares step as special wiring that the router keeps. Inputs take their VIA12 from the tie nets, which route from M2 up, or use the scan flop's own via and M2. The routed layout checks fail on any spare pin without a via of its own. The revision B scripts carry each moved pin's via and stub, remove the emptied net, bar the M1 of pins that have the cell's own via so that the router joins them on M2, and report any touched pin without a via (none in either change).
+     - The spare pins item of the layout checks on every finished level, seen to fail on a copy of the lane with one via taken off (``make spare-pins-selftest``). ``signoff run --only frozen`` passed at both revision B levels on the development layouts of this change, and the release run (README, Release 1.1) gives the full verdicts.
+   * - 25
+     - The lane's SRAM pins stand 24 nm from the ends of the SRAMs' M4 supply straps. A via from M5 that lands on or just behind a pin puts its M4 within spacing of a strap end, and the router then patches into the strap. After the spare stubs moved the global routes, two pins of slot 0's splitter table were reached that way and six violations stayed through two router calls and rerouting of the net.
+     - medium
+     - A V4 blockage along the 100 nm inside each macro's pin edge, so that the pins are reached on M4 from the channel, as the other pins already were.
+     - The lane of the release run routes with 0 router violations (README, Release 1.1).
