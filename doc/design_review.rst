@@ -180,10 +180,10 @@ Closure and revision B review
    * - 24
      - A frozen layer covers the wires, vias and fill on it, so a VIA12 that revision B puts at a new position changes M1 even where its M1 lies inside a cell pin. Revision A's spare outputs had no net and no via, and the tie net's router used a spare flop's own M2 on some inputs, so both changes of W6 needed new VIA12s (6 and 3) and the frozen check failed at both revision B levels.
      - high
-     - Revision A gives every spare output a net of its own with a VIA12 on the pin and a 72 nm M2 stub inside the cell, drawn in the spares step as special wiring that the router keeps. Inputs take their VIA12 from the tie nets, which route from M2 up, or use the scan flop's own via and M2. The routed layout checks fail on any spare pin without a via of its own. The revision B scripts carry each moved pin's via and stub, remove the emptied net, bar the M1 of pins that have the cell's own via so that the router joins them on M2, and report any touched pin without a via (none in either change).
-     - The spare pins item of the layout checks on every finished level, seen to fail on a copy of the lane with one via taken off (``make spare-pins-selftest``). ``signoff run --only frozen`` passed at both revision B levels on the development layouts of this change, and the release run (README, Release 1.1) gives the full verdicts.
+     - Revision A gives every spare output a net of its own with a VIA12 on the pin and a 40 nm M2 stub inside its group. During routing each such net holds a pin of the block on M2 the size of the stub, so that the router lays the via and keeps every rule to the stub, and the finishing stage turns the pin into wire of the net. A stub drawn as special wiring before routing was not enough, because the router keeps no rule to the wiring of a net with one pin, and the sign-off routing check then found 22 line-end and corner faults beside such stubs at the lane. Inputs take their VIA12 from the tie nets, which route from M2 up, or use the scan flop's own via and M2. The routed layout checks fail on any spare pin without a via of its own. The revision B scripts carry each moved pin's via, remove the emptied net, bar the M1 of pins that have the cell's own via so that the router joins them on M2, and report any touched pin without a via (none in either change).
+     - The spare pins item of the layout checks on every finished level, seen to fail on a copy of the lane with one via taken off (``make spare-pins-selftest``), and the frozen check of both revision B configurations in the release run (README, Release 1.1).
    * - 25
-     - The lane's SRAM pins stand 24 nm from the ends of the SRAMs' M4 supply straps. A via from M5 that lands on or just behind a pin puts its M4 within spacing of a strap end, and the router then patches into the strap. After the spare stubs moved the global routes, two pins of slot 0's splitter table were reached that way and six violations stayed through two router calls and rerouting of the net.
+     - The lane's SRAM pins stand 24 nm from the ends of the SRAMs' M4 supply straps. A via from an M5 track 13 nm behind the pin edge puts its M4 within spacing of a strap end, and the router then patches into the strap. Once the spare stubs moved the global routes, two nets of slot 0's splitter table were reached that way, and their faults stayed through two router calls, rerouting of the nets and a V4 blockage along the pin edge.
      - medium
-     - A V4 blockage along the 100 nm inside each macro's pin edge, so that the pins are reached on M4 from the channel, as the other pins already were.
+     - The route stage keeps M5 off the 100 nm inside each SRAM's pin edge, so that global and detailed routing reach the pins on M4 from the channel, as the other pins already were.
      - The lane of the release run routes with 0 router violations (README, Release 1.1).

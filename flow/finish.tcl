@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/lib/flow.tcl
 source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/../scripts/corners.tcl
 source $flow_dir/../scripts/clock_tree.tcl
 set level $::env(LEVEL)
@@ -22,6 +23,9 @@ hook post_read
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
+
+# Turn the spare outputs' stub pins into wire
+finish_spare_stubs
 
 # Check the wiring and the antennas on the filled design
 file delete -force $out/final.drc.rpt

@@ -87,7 +87,6 @@ insert_spares $spare_pitch $spare_reach [expr {[info exists spare_anchors] ? $sp
 global_connect
 detailed_placement
 fix_spares
-draw_spare_outputs
 check_placement -verbose
 
 estimate_parasitics -placement

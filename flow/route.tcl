@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/lib/flow.tcl
 source $flow_dir/lib/floorplan.tcl
+source $flow_dir/lib/spares.tcl
 source $flow_dir/../scripts/corners.tcl
 set level $::env(LEVEL)
 set out $::env(STAGE_OUT)
@@ -22,6 +23,44 @@ lassign [split $signal_layers -] bottom_layer top_layer
 set_global_routing_layer_adjustment $signal_layers 0.25
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M5 0.05
+
+# Keep M5 off the 100 nm inside each SRAM's pin edge. The SRAMs' M4 supply
+# straps end 24 nm behind the pins, so a via from an M5 track there puts its
+# M4 within spacing of a strap end, and the router patches into the strap.
+# The pins are then reached on M4 from the channel.
+set barred 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lappend pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    break
+  }
+  if {[llength $pin_x] == 0} {
+    continue
+  }
+  set depth [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[lindex $pin_x 0] > ([$box xMin] + [$box xMax]) / 2} {
+    lassign [list [expr {[$box xMax] - $depth}] [$box xMax]] x1 x2
+  } else {
+    lassign [list [$box xMin] [expr {[$box xMin] + $depth}]] x1 x2
+  }
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
+  incr barred
+}
+stage_log "M5 kept off the pin edge of $barred SRAMs"
+
+# Hold each spare output to an M2 stub of its own, which the router reaches
+# with a via on the cell pin
+place_spare_stubs
 
 # Route globally and keep the congestion map, which detailed routing must not
 # be started without

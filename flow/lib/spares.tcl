@@ -186,13 +186,17 @@ proc fix_spares {} {
 
 # Output nets of the spare cells. A metal-only change must not touch M1,
 # so every output pin of every spare gate and of the spare flop gets a net
-# of its own with a via from M1 to M2 on the pin and an M2 stub of at
-# least M2's least area, drawn here as special wiring that the router keeps
-# and routes around. The input pins take their vias from the router, which
-# routes the tie nets from M2 up.
+# of its own with a via from M1 to M2 on the pin and an M2 stub of at least
+# M2's least area. Before routing, each such net gets a block pin on M2
+# above its cell pin, the size of the stub, so that the router lays the via
+# itself and keeps every rule between the stub and the other nets. The
+# router holds no rule to the wiring of a net with one pin, which is why a
+# stub drawn as wiring alone is not enough. The finishing stage turns each
+# block pin into wire of its net and removes the pin. The input pins take
+# their vias from the tie nets, which route from M2 up.
 
-# M2 shapes and V1 cuts of cells and supply rails within a box, each as
-# {x1 y1 x2 y2}, keyed by layer
+# M2 shapes and V1 cuts of the cells and special wiring near a box, as
+# {x1 y1 x2 y2 owner}, keyed by layer
 proc spare_obstacles {block box} {
   lassign $box bx1 by1 bx2 by2
   set found {M2 {} V1 {}}
@@ -205,16 +209,21 @@ proc spare_obstacles {block box} {
     set geometry {}
     foreach mterm [$master getMTerms] {
       foreach mpin [$mterm getMPins] {
-        lappend geometry {*}[$mpin getGeometry]
+        foreach shape [$mpin getGeometry] {
+          lappend geometry [list $shape "[$inst getName]/[$mterm getName]"]
+        }
       }
     }
-    lappend geometry {*}[$master getObstructions]
-    foreach shape $geometry {
+    foreach shape [$master getObstructions] {
+      lappend geometry [list $shape "[$inst getName]/obstruction"]
+    }
+    foreach entry $geometry {
+      lassign $entry shape owner
       set layer [$shape getTechLayer]
       if {$layer eq "NULL" || [$layer getName] ni {M2 V1}} {
         continue
       }
-      dict lappend found [$layer getName] [spare_place_box $inst [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      dict lappend found [$layer getName] [concat [spare_place_box $inst [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]] [list $owner]]
     }
   }
   foreach net [$block getNets] {
@@ -223,47 +232,50 @@ proc spare_obstacles {block box} {
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia]} {
-          continue
-        }
-        if {[[$sbox getTechLayer] getName] ne "M2"} {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M2"} {
           continue
         }
         if {[$sbox xMax] < $bx1 || [$sbox xMin] > $bx2 || [$sbox yMax] < $by1 || [$sbox yMin] > $by2} {
           continue
         }
-        dict lappend found M2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        dict lappend found M2 [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$net getName]]
       }
     }
   }
   return $found
 }
 
-# Whether an M2 box keeps its distance from others: 36 nm end to end on one
-# track, 18 nm side to side and 20 nm corner to corner
+# Whether an M2 box keeps clear of the M2 of others: 32 nm from any shape
+# on its own track, past the rules' 31 nm from end to end, and on the
+# neighbouring tracks, 18 nm away, either side by side or 20 nm or more
+# apart along the track, as the corner rule asks
 proc spare_m2_clear {box others} {
   lassign $box ax1 ay1 ax2 ay2
   foreach other $others {
     lassign $other bx1 by1 bx2 by2
     set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
     set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
-    if {$gap_x < 0 && $gap_y < 0} {
-      return 0
-    }
-    if {$gap_y < 0 && $gap_x < 36} {
-      return 0
-    }
-    if {$gap_x < 0 && $gap_y < 18} {
-      return 0
-    }
-    if {$gap_x >= 0 && $gap_y >= 0 && $gap_x < 20 && $gap_y < 20} {
+    if {$gap_y < 0} {
+      if {$gap_x < 32} {
+        return 0
+      }
+    } elseif {$gap_y < 18} {
+      if {$gap_x < 20} {
+        return 0
+      }
+    } elseif {$gap_y < 20 && $gap_x >= 0 && $gap_x < 20} {
       return 0
     }
   }
   return 1
 }
 
-proc draw_spare_outputs {} {
+# Name of the block pin that holds a spare output's stub during routing
+proc spare_stub_pin {net_name} {
+  return "${net_name}_stub"
+}
+
+proc place_spare_stubs {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set m2 [$tech findLayer M2]
@@ -271,46 +283,38 @@ proc draw_spare_outputs {} {
   if {$via eq "NULL"} {
     error "spares: the technology has no VIA12"
   }
-  set via_m1 {}
-  set via_m2 {}
-  foreach box [$via getBoxes] {
-    set name [[$box getTechLayer] getName]
-    if {$name in {M1 M2}} {
-      set via_[string tolower $name] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
+  set via_m1 [lindex [dict get [spare_via_boxes $via 0 0] M1] 0]
   set tracks [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
-  set least [expr {round([$m2 getArea] < 1.0 ? [$m2 getArea] * 1e6 : [$m2 getArea])}]
   set width [$m2 getWidth]
-  # a stub long enough for the least area, on whole 9 nm steps
-  set half [expr {max([lindex $via_m2 2], int(ceil($least / double($width) / 2.0 / 9.0)) * 9 + 9)}]
 
-  # the groups and their footprints
+  # a stub of the least area or more, on whole 2 nm steps
+  set half [expr {int(ceil([spare_least_area $block] / double($width) / 4.0)) * 2}]
+
   set groups {}
   foreach inst [$block getInsts] {
     if {[regexp {^spare_([0-9]+)_([a-z_]+)$} [$inst getName] -> group role]} {
       dict lappend groups $group $inst
     }
   }
-  set drawn 0
+  set placed 0
   dict for {group members} $groups {
-    set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+    set x1 {}
     foreach inst $members {
       set box [$inst getBBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
       set x1 [expr {min($x1, [$box xMin])}]
       set y1 [expr {min($y1, [$box yMin])}]
       set x2 [expr {max($x2, [$box xMax])}]
       set y2 [expr {max($y2, [$box yMax])}]
     }
-    set footprint [list [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]]
-    set obstacles [spare_obstacles $block [list [expr {int($x1) - 200}] [expr {int($y1) - 200}] [expr {int($x2) + 200}] [expr {int($y2) + 200}]]]
-    set m2_taken [dict get $obstacles M2]
-    set cuts [dict get $obstacles V1]
+    set footprint [list $x1 $y1 $x2 $y2]
+    set taken [dict get [spare_obstacles $block [list [expr {$x1 - 200}] [expr {$y1 - 200}] [expr {$x2 + 200}] [expr {$y2 + 200}]]] M2]
     foreach inst $members {
       if {[string match *_tie [$inst getName]]} {
         continue
       }
-      set ibox [$inst getBBox]
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
           continue
@@ -320,48 +324,26 @@ proc draw_spare_outputs {} {
         }
         set name "[$inst getName]_[[$iterm getMTerm] getName]"
 
-        # every point on an M2 track inside a vertical bar of the pin where
-        # the via's M1 fits, with a stub that keeps clear of other M2 and
-        # inside the cell, else inside the group
+        # above a vertical bar of the pin, on a track where the via's M1
+        # fits, clear of the cells' M2, the rails and the other stubs
         set choice ""
-        foreach inside [list [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]] $footprint] {
-          foreach pin [spare_pin_boxes $iterm M1] {
-            lassign $pin px1 py1 px2 py2
-            if {$px2 - $px1 < [lindex $via_m1 2] - [lindex $via_m1 0]} {
+        foreach pin [spare_pin_boxes $iterm M1] {
+          lassign $pin px1 py1 px2 py2
+          if {$px2 - $px1 < [lindex $via_m1 2] - [lindex $via_m1 0]} {
+            continue
+          }
+          set x [expr {($px1 + $px2) / 2}]
+          foreach y $tracks {
+            if {$y + [lindex $via_m1 1] < $py1 || $y + [lindex $via_m1 3] > $py2} {
               continue
             }
-            set x [expr {($px1 + $px2) / 2}]
-            foreach y $tracks {
-              if {$y + [lindex $via_m1 1] < $py1 || $y + [lindex $via_m1 3] > $py2} {
-                continue
-              }
-              set cut_ok 1
-              foreach cut $cuts {
-                lassign $cut cx1 cy1 cx2 cy2
-                if {hypot(($cx1 + $cx2) / 2.0 - $x, ($cy1 + $cy2) / 2.0 - $y) < 54} {
-                  set cut_ok 0
-                }
-              }
-              if {!$cut_ok} {
-                continue
-              }
-              # the stub runs to whichever side keeps clear, centred first
-              foreach shift [list 0 [expr {-$half + [lindex $via_m2 2]}] [expr {$half - [lindex $via_m2 2]}]] {
-                set stub [list [expr {$x + $shift - $half}] [expr {$y - $width / 2}] [expr {$x + $shift + $half}] [expr {$y + $width / 2}]]
-                lassign $inside ix1 iy1 ix2 iy2
-                if {[lindex $stub 0] < $ix1 || [lindex $stub 2] > $ix2} {
-                  continue
-                }
-                if {[spare_m2_clear $stub $m2_taken]} {
-                  set choice [list $x $y $stub]
-                  break
-                }
-              }
-              if {$choice ne ""} {
-                break
-              }
+            set stub [list [expr {$x - $half}] [expr {$y - $width / 2}] [expr {$x + $half}] [expr {$y + $width / 2}]]
+            lassign $footprint fx1 fy1 fx2 fy2
+            if {[lindex $stub 0] < $fx1 || [lindex $stub 2] > $fx2} {
+              continue
             }
-            if {$choice ne ""} {
+            if {[spare_m2_clear $stub $taken]} {
+              set choice $stub
               break
             }
           }
@@ -370,26 +352,106 @@ proc draw_spare_outputs {} {
           }
         }
         if {$choice eq ""} {
-          error "spares: no place for a via and M2 stub on $name"
+          error "spares: no place for an M2 stub above [$inst getName]/[[$iterm getMTerm] getName]"
         }
-        lassign $choice x y stub
         set net [odb::dbNet_create $block $name]
         $net setSigType SIGNAL
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         $iterm connect $net
         $inst setDoNotTouch $held
-        set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $via $x $y NONE
-        odb::dbSBox_create $swire $m2 {*}$stub NONE
-        $net setSpecial
+        set bterm [odb::dbBTerm_create $net [spare_stub_pin $name]]
+        $bterm setSigType SIGNAL
+        $bterm setIoType OUTPUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m2 {*}$choice
+        $bpin setPlacementStatus FIRM
         $net setDoNotTouch 1
-        lappend m2_taken $stub
-        lappend cuts [list [expr {$x - 9}] [expr {$y - 9}] [expr {$x + 9}] [expr {$y + 9}]]
-        incr drawn
+        lappend taken [concat $choice [list $name]]
+        incr placed
       }
     }
   }
-  stage_log "spares: $drawn output pins on nets of their own, each with a via onto M2 and an M2 stub"
-  return $drawn
+  stage_log "spares: $placed output pins on nets of their own, each held to an M2 stub by a pin of the block for routing"
+  return $placed
+}
+
+# Turn each stub pin into wire of its net: the router's via onto the cell
+# pin and M2 along the via's track over the whole stub. The router's own
+# wire lies within them. Then remove the pin.
+proc finish_spare_stubs {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m1 [$tech findLayer M1]
+  set m2 [$tech findLayer M2]
+  set half_width [expr {[$m2 getWidth] / 2}]
+  set finished 0
+  foreach bterm [$block getBTerms] {
+    if {![string match spare_*_stub [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes] != 1 || [llength [$net getITerms]] != 1} {
+      error "spares: [$bterm getName] is not one stub on a net of one cell pin"
+    }
+    lassign [lindex $boxes 0] sx1 sy1 sx2 sy2
+    set iterm [lindex [$net getITerms] 0]
+    lassign [spare_net_wiring $net] vias shapes
+    set own {}
+    foreach via $vias {
+      lassign $via x y via_boxes
+      lassign [lindex [dict get $via_boxes V1] 0] cx1 cy1 cx2 cy2
+      foreach pin_box [spare_pin_boxes $iterm M1] {
+        lassign $pin_box px1 py1 px2 py2
+        if {$cx1 >= $px1 && $cx2 <= $px2 && $cy1 >= $py1 && $cy2 <= $py2} {
+          lappend own $via
+          break
+        }
+      }
+    }
+    if {[llength $own] != 1} {
+      error "spares: the router left [llength $own] vias on the pin of [$net getName]"
+    }
+    lassign [lindex $own 0] x y
+    set y_stub [expr {($sy1 + $sy2) / 2}]
+    if {$y != $y_stub} {
+      error "spares: the via of [$net getName] stands off its stub's track ($y against $y_stub)"
+    }
+    foreach shape $shapes {
+      lassign $shape x1 y1 x2 y2
+      if {$y1 != $sy1 || $y2 != $sy2 || $x1 < min($sx1, $x - 14) || $x2 > max($sx2, $x + 14)} {
+        error "spares: the router's M2 of [$net getName] leaves its stub"
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia VIA12]
+    foreach end [list [expr {min($sx1, $x - 14) + $half_width}] [expr {max($sx2, $x + 14) - $half_width}]] {
+      if {$end != $x} {
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint $x $y
+        $encoder addPoint $end $y
+      }
+    }
+    $encoder end
+    $net setDoNotTouch 0
+    odb::dbBTerm_destroy $bterm
+    $net setDoNotTouch 1
+    incr finished
+  }
+  stage_log "spares: $finished stub pins turned into wire of their nets"
+  return $finished
 }

@@ -211,28 +211,6 @@ foreach pair $macro_row {
 }
 carve_rows $keepouts $min_row_width
 
-# Bar M4-to-M5 vias from the 100 nm inside each macro's pin edge. The
-# macros' M4 supply straps end 48 nm behind the pins, so a via landing
-# there, even on a pin, puts its M4 within spacing of a strap end, and
-# the router then patches into the strap. Pins are reached on M4 from the
-# channel instead.
-set via_layer [[ord::get_db_tech] findLayer V4]
-foreach pair $macro_row {
-  lassign $pair left_inst left_x left_orient right_inst right_x right_orient mouth
-  foreach {inst orient} [list $left_inst $left_orient $right_inst $right_orient] {
-    set box [$inst getBBox]
-    if {$orient eq "MY"} {
-      set x1 [expr {[$box xMax] - [um 0.1]}]
-      set x2 [$box xMax]
-    } else {
-      set x1 [$box xMin]
-      set x2 [expr {[$box xMin] + [um 0.1]}]
-    }
-    odb::dbObstruction_create [ord::get_db_block] $via_layer $x1 [$box yMin] $x2 [$box yMax]
-  }
-}
-stage_log "M4-to-M5 vias barred along the pin edge of [expr {2 * [llength $macro_row]}] macros"
-
 # Insert tap and end cells on the carved rows
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
