@@ -24,8 +24,12 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 
-# Turn the spare outputs' stub pins into wire
-finish_spare_stubs
+# Turn the spare outputs' stub pins into wire, or draw the stubs
+if {$spare_stub_pins} {
+  finish_spare_stubs
+} else {
+  draw_spare_outputs
+}
 
 # Check the wiring and the antennas on the filled design
 file delete -force $out/final.drc.rpt

@@ -59,8 +59,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 stage_log "M5 kept off the pin edge of $barred SRAMs"
 
 # Hold each spare output to an M2 stub of its own, which the router reaches
-# with a via on the cell pin
-place_spare_stubs
+# with a via on the cell pin, or draw the stubs after routing where the
+# level says so
+if {$spare_stub_pins} {
+  place_spare_stubs
+}
 
 # Route globally and keep the congestion map, which detailed routing must not
 # be started without

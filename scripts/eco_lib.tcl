@@ -1266,19 +1266,45 @@ proc eco_cut_wires {file} {
     }
     dict set trunks $name [eco_trunk_steps $net $staying $anchors]
   }
-  dict for {name net} $touched {
-    foreach stub [dict get $stubs $name] {
-      lassign $stub x y via pin stub_patches source
-      if {$source eq $name} {
-        continue
-      }
-      set pad [eco_merge_rows [concat [list [eco_via_box $via M2 $x $y]] $stub_patches]]
-      foreach shape [eco_steps_m2 [dict get $trunks $source]] {
-        foreach box $pad {
-          if {[eco_overlap $box $shape] || [eco_bonded $box $shape]} {
-            eco_stop "the via of $pin leaves $source too close to the wire that $source keeps"
+  # Where a via that leaves a net stands too close to the wire that the net
+  # keeps, the net keeps only the vias of its staying pins and is routed
+  # anew above them. Only a via that stays too close to another via stops
+  # the change.
+  set rerouted {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    dict for {name net} $touched {
+      foreach stub [dict get $stubs $name] {
+        lassign $stub x y via pin stub_patches source
+        if {$source eq $name} {
+          continue
+        }
+        set pad [eco_merge_rows [concat [list [eco_via_box $via M2 $x $y]] $stub_patches]]
+        set close 0
+        foreach shape [eco_steps_m2 [dict get $trunks $source]] {
+          foreach box $pad {
+            if {[eco_overlap $box $shape] || [eco_bonded $box $shape]} {
+              set close 1
+            }
           }
         }
+        if {!$close} {
+          continue
+        }
+        if {$pass == 1 || [lsearch -exact $rerouted $source] >= 0} {
+          eco_stop "the via of $pin leaves $source too close to a via that $source keeps"
+        }
+        lappend rerouted $source
+        set steps {}
+        set id 0
+        foreach kept [dict get $stubs $source] {
+          lassign $kept kx ky kvia kpin kpatches ksource
+          if {$ksource ne $source} {
+            continue
+          }
+          lappend steps [list path M1 ROUTED] [list point $kx $ky [incr id]] [list tech_via [$kvia getName] [incr id]]
+        }
+        dict set trunks $source $steps
+        eco_log "net $source: the via of $pin would stand too close to its kept wire, so $source keeps only its pin vias"
       }
     }
   }

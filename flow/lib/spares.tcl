@@ -455,3 +455,283 @@ proc finish_spare_stubs {} {
   stage_log "spares: $finished stub pins turned into wire of their nets"
   return $finished
 }
+
+# At a level whose routing leaves M2 sparse, as at the top, the stubs are
+# drawn on the finished wiring instead, as special wiring of each new net,
+# where the wiring leaves M2 and V1 clear by the layers' rules. Holding 427
+# stub pins through the top's routing moved its clock routes and took the
+# clock skew from 70 to 105 ps.
+
+# M2 shapes of wires, special wires and cell pins or obstructions, and V1
+# cuts, within each window of a dict of windows, each as {x1 y1 x2 y2 owner},
+# keyed by window and then by layer
+proc spare_neighbours {block windows} {
+  set found {}
+  set tech [[ord::get_db] getTech]
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    set near [spare_windows_touching $windows [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]]
+    if {[llength $near] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+      set owner "[$inst getName]/[$mterm getName]"
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          spare_add_shape found $near $windows $owner [$shape getTechLayer] \
+            [spare_place_box $inst [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+        }
+      }
+    }
+    foreach shape [$master getObstructions] {
+      spare_add_shape found $near $windows "[$inst getName]/obstruction" [$shape getTechLayer] \
+        [spare_place_box $inst [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        spare_add_shape found [spare_windows_touching $windows $box] $windows [$net getName] [$sbox getTechLayer] $box
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set wbox [$wire getBBox]
+    if {$wbox eq "NULL"} {
+      continue
+    }
+    set near [spare_windows_touching $windows [list [$wbox xMin] [$wbox yMin] [$wbox xMax] [$wbox yMax]]]
+    if {[llength $near] == 0} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          dict for {layer boxes} [spare_via_boxes $via $x $y] {
+            foreach box $boxes {
+              spare_add_shape found $near $windows [$net getName] [$tech findLayer $layer] $box
+            }
+          }
+        } else {
+          spare_add_shape found $near $windows [$net getName] [$shape getTechLayer] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc spare_windows_touching {windows box} {
+  set near {}
+  dict for {key window} $windows {
+    if {[spare_touch $window $box]} {
+      lappend near $key
+    }
+  }
+  return $near
+}
+
+proc spare_add_shape {name near windows owner layer box} {
+  upvar 1 $name found
+  if {$layer eq "NULL" || [$layer getName] ni {M2 V1}} {
+    return
+  }
+  foreach key $near {
+    if {[spare_touch [dict get $windows $key] $box]} {
+      dict lappend found "$key [$layer getName]" [concat $box [list $owner]]
+    }
+  }
+}
+
+# Whether a V1 cut keeps 18 nm from every other cut
+proc spare_cut_clear {box others} {
+  lassign $box ax1 ay1 ax2 ay2
+  foreach other $others {
+    lassign $other bx1 by1 bx2 by2
+    set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    if {$gap_x < 18 && $gap_y < 18} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether a drawn stub keeps clear of the finished wiring: the clearance of
+# spare_m2_clear, and where strict, the neighbouring tracks free within
+# 36 nm of the stub's ends as well
+proc spare_stub_clear {box others strict} {
+  if {![spare_m2_clear $box $others]} {
+    return 0
+  }
+  if {!$strict} {
+    return 1
+  }
+  lassign $box ax1 ay1 ax2 ay2
+  foreach other $others {
+    lassign $other bx1 by1 bx2 by2
+    set gap_x [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+    set gap_y [expr {max($by1 - $ay2, $ay1 - $by2)}]
+    if {$gap_y >= 0 && $gap_y < 20 && $gap_x < 36} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc draw_spare_outputs {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m2 [$tech findLayer M2]
+  set via [$tech findVia VIA12]
+  if {$via eq "NULL"} {
+    error "spares: the technology has no VIA12"
+  }
+  set boxes [spare_via_boxes $via 0 0]
+  set via_m1 [lindex [dict get $boxes M1] 0]
+  set via_m2 [lindex [dict get $boxes M2] 0]
+  set via_cut [lindex [dict get $boxes V1] 0]
+  set tracks [lsort -integer -unique [[$block findTrackGrid $m2] getGridY]]
+  set width [$m2 getWidth]
+  set half [expr {int(ceil([spare_least_area $block] / double($width) / 4.0)) * 2}]
+
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_([0-9]+)_([a-z_]+)$} [$inst getName] -> group role]} {
+      dict lappend groups $group $inst
+    }
+  }
+  set footprints {}
+  set windows {}
+  dict for {group members} $groups {
+    set x1 {}
+    foreach inst $members {
+      set box [$inst getBBox]
+      if {$x1 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set y1 [expr {min($y1, [$box yMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+      set y2 [expr {max($y2, [$box yMax])}]
+    }
+    dict set footprints $group [list $x1 $y1 $x2 $y2]
+    dict set windows $group [list [expr {$x1 - 200}] [expr {$y1 - 200}] [expr {$x2 + 200}] [expr {$y2 + 200}]]
+  }
+  set neighbours [spare_neighbours $block $windows]
+
+  set drawn 0
+  set relaxed 0
+  dict for {group members} $groups {
+    set taken_m2 [expr {[dict exists $neighbours "$group M2"] ? [dict get $neighbours "$group M2"] : {}}]
+    set taken_cuts [expr {[dict exists $neighbours "$group V1"] ? [dict get $neighbours "$group V1"] : {}}]
+    lassign [dict get $footprints $group] fx1 fy1 fx2 fy2
+    foreach inst $members {
+      if {[string match *_tie [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} {
+          continue
+        }
+        set name "[$inst getName]_[[$iterm getMTerm] getName]"
+        set owner "[$inst getName]/[[$iterm getMTerm] getName]"
+        set others {}
+        foreach shape $taken_m2 {
+          if {[lindex $shape 4] ne $owner} {
+            lappend others $shape
+          }
+        }
+        set cuts {}
+        foreach shape $taken_cuts {
+          if {[lindex $shape 4] ne $owner} {
+            lappend cuts $shape
+          }
+        }
+
+        # every point on an M2 track inside a vertical bar of the pin where
+        # the via's M1 fits, the strict clearance first
+        set choice ""
+        foreach strict {1 0} {
+          foreach pin [spare_pin_boxes $iterm M1] {
+            lassign $pin px1 py1 px2 py2
+            if {$px2 - $px1 < [lindex $via_m1 2] - [lindex $via_m1 0]} {
+              continue
+            }
+            set x [expr {($px1 + $px2) / 2}]
+            foreach y $tracks {
+              if {$y + [lindex $via_m1 1] < $py1 || $y + [lindex $via_m1 3] > $py2} {
+                continue
+              }
+              set cut [list [expr {$x + [lindex $via_cut 0]}] [expr {$y + [lindex $via_cut 1]}] \
+                [expr {$x + [lindex $via_cut 2]}] [expr {$y + [lindex $via_cut 3]}]]
+              if {![spare_cut_clear $cut $cuts]} {
+                continue
+              }
+              foreach shift [list 0 [expr {[lindex $via_m2 0] + $half}] [expr {[lindex $via_m2 2] - $half}]] {
+                set stub [list [expr {$x + $shift - $half}] [expr {$y - $width / 2}] [expr {$x + $shift + $half}] [expr {$y + $width / 2}]]
+                if {[lindex $stub 0] < $fx1 || [lindex $stub 2] > $fx2} {
+                  continue
+                }
+                if {[spare_stub_clear $stub $others $strict]} {
+                  set choice [list $x $y $stub $cut]
+                  break
+                }
+              }
+              if {$choice ne ""} {
+                break
+              }
+            }
+            if {$choice ne ""} {
+              break
+            }
+          }
+          if {$choice ne ""} {
+            if {!$strict} {
+              incr relaxed
+            }
+            break
+          }
+        }
+        if {$choice eq ""} {
+          error "spares: no clear place for a via and M2 stub on $owner"
+        }
+        lassign $choice x y stub cut
+        set net [odb::dbNet_create $block $name]
+        $net setSigType SIGNAL
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect $net
+        $inst setDoNotTouch $held
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $m2 {*}$stub NONE
+        $net setSpecial
+        $net setDoNotTouch 1
+        lappend taken_m2 [concat $stub [list $name]]
+        lappend taken_cuts [concat $cut [list $name]]
+        incr drawn
+      }
+    }
+  }
+  stage_log "spares: $drawn output pins given a net of their own with a via and M2 stub drawn on the finished wiring, $relaxed of them beside wiring on a neighbouring track"
+  return $drawn
+}

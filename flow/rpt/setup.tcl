@@ -38,3 +38,6 @@ set spare_reach 30.0
 # their 10,600 buffers on the nets into and over the partitions filled the
 # channel beside lane 1, where global routing then stopped.
 set noise_cures 0
+
+# Spare output stubs are drawn on the finished wiring, which is sparse here
+set spare_stub_pins 0

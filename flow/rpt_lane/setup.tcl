@@ -24,3 +24,6 @@ set place_density 0.62
 set scan_band 10.0
 set spare_pitch 42.0
 set spare_reach 30.0
+
+# Spare outputs reach their M2 stubs as pins of the block during routing
+set spare_stub_pins 1

@@ -25,3 +25,6 @@ set spare_anchors {}
 foreach port {0 1 2 3} {
   lappend spare_anchors "g_port*$port*.u_write_port.credit_*"
 }
+
+# Spare outputs reach their M2 stubs as pins of the block during routing
+set spare_stub_pins 1
