@@ -20,7 +20,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.loa
   || echo rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 # The partitions' views that the top reads: views_place from their placed
-# databases, or views, the hand-off views of their routed databases
+# databases, or views, the hand-off views of their routed databases. The
+# top's placement reads views_place in either case, so that routing a
+# partition again, as for its spare stubs, does not move the top's cells.
+# The routed views come in at the clock tree.
 PARTITION_VIEWS ?= views_place
 
 # Top units that keep their names through synthesis, for placement regions
@@ -67,6 +70,9 @@ $(1)_ABSTRACT_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)
 $(1)_ABSTRACT_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(PARTITION_VIEWS)/$(p).lef))
 $(1)_VIEWS_VARIABLES = LEVEL=$(1) STAGE_IN=$$($(1)_PLACE)/place.odb STAGE_OUT=$$($(1)_VIEWS) VIEW_SDC=constraints/$(1)_views.sdc
 $(1)_VARIABLES = LEVEL=$(1) KEPT_NETS="$$(KEPT_NETS_$(1))" LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_ABSTRACT_LIBS)" LEVEL_LEFS="$$($(1)_ABSTRACT_LEFS)"
+$(1)_PLACE_LIBS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views_place/$(p)_SS.lib))
+$(1)_PLACE_LEFS := $(if $(filter rpt,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views_place/$(p).lef))
+$(1)_PLACE_VARIABLES = LEVEL=$(1) KEPT_NETS="$$(KEPT_NETS_$(1))" LEVEL_SDC=$$(SDC_$(1)) LEVEL_LIBS="$$($(1)_PLACE_LIBS)" LEVEL_LEFS="$$($(1)_PLACE_LEFS)"
 
 $$($(1)_SYNTH)/inputs.sha256: FORCE
 	$$(call hash_inputs,$$@,$$(RTL_FILES) $$(SDC_$(1)) tools/synth.tcl tools/tools.mk,$$(VTS) $$(DONT_USE) $$(KEPT_UNITS_$(1)) $$(KEPT_NETS_$(1)))
@@ -84,12 +90,12 @@ $$($(1)_FLOORPLAN)/floorplan.odb: $$($(1)_FLOORPLAN)/inputs.sha256
 	$$(call layout,flow/floorplan.tcl,$$($(1)_FLOORPLAN)/floorplan.log,$$($(1)_VARIABLES) \
 	  STAGE_IN=$$($(1)_SYNTH)/netlist.v STAGE_OUT=$$($(1)_FLOORPLAN))
 
-$$($(1)_PLACE)/inputs.sha256: $$($(1)_FLOORPLAN)/floorplan.odb FORCE
-	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/place.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl $$($(1)_ABSTRACT_LEFS) $$($(1)_ABSTRACT_LIBS),$$(VTS))
+$$($(1)_PLACE)/inputs.sha256: $$($(1)_FLOORPLAN)/floorplan.odb $$($(1)_PLACE_LEFS) $$($(1)_PLACE_LIBS) FORCE
+	$$(call hash_inputs,$$@,$$< $$(SDC_$(1)) flow/place.tcl $$(FLOW_FILES) flow/$(1)/setup.tcl $$($(1)_PLACE_LEFS) $$($(1)_PLACE_LIBS),$$(VTS))
 
 $$($(1)_PLACE)/place.odb: $$($(1)_PLACE)/inputs.sha256
 	@echo "placement of $(1)"
-	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_VARIABLES) \
+	$$(call layout,flow/place.tcl,$$($(1)_PLACE)/place.log,$$($(1)_PLACE_VARIABLES) \
 	  STAGE_IN=$$($(1)_FLOORPLAN)/floorplan.odb STAGE_OUT=$$($(1)_PLACE))
 
 # Views of a placed partition, a session per corner, which let the top be
