@@ -5,6 +5,9 @@ import argparse
 import re
 import sys
 
+# A spare output's own net, in SPECIALNETS or NETS, up to its closing ';'
+NET = re.compile(r"\n(\s*- (spare_\d+_[a-z_]+_(?:Y|QN)) (?:\( \S+ \S+ \) )?\+ USE SIGNAL)(.*?);", re.S)
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -14,16 +17,22 @@ def main():
     with open(args.source) as file:
         text = file.read()
 
-    # The first spare output net in SPECIALNETS: its wiring starts with the
-    # via on the pin, followed by the M2 stub. Keep the stub, drop the via.
-    pattern = re.compile(r"(\n\s*- (spare_\d+_[a-z_]+_(?:Y|QN)) \+ USE SIGNAL\n\s*\+ ROUTED )M1 0 \( -?\d+ -?\d+ \) VIA12\n\s*NEW (M2 )")
-    match = pattern.search(text)
-    if not match:
-        sys.exit(f"spare_pins_bad_copy: no spare output net with a via in {args.source}")
-    text = text[:match.start()] + match.group(1) + match.group(3) + text[match.end():]
-    with open(args.out, "w") as file:
-        file.write(text)
-    print(f"spare_pins_bad_copy: {args.out}, {args.source} without the via of {match.group(2)}")
+    # Split the first such net's wiring into its paths and drop the path
+    # that holds the VIA12, keeping the M2 stub
+    for match in NET.finditer(text):
+        head, name, wiring = match.group(1), match.group(2), match.group(3)
+        parts = re.split(r"(\+ ROUTED |NEW )", wiring)
+        paths = [parts[i + 1] for i in range(1, len(parts) - 1, 2)]
+        kept = [path for path in paths if "VIA12" not in path]
+        if not paths or len(kept) == len(paths) or not kept:
+            continue
+        body = parts[0] + "+ ROUTED " + "NEW ".join(kept)
+        text = text[:match.start()] + "\n" + head + body.rstrip() + " ;" + text[match.end():]
+        with open(args.out, "w") as file:
+            file.write(text)
+        print(f"spare_pins_bad_copy: {args.out}, {args.source} without the via of {name}")
+        return
+    sys.exit(f"spare_pins_bad_copy: no spare output net with a via and a stub in {args.source}")
 
 
 if __name__ == "__main__":
