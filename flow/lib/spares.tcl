@@ -457,8 +457,10 @@ proc finish_spare_stubs {} {
 }
 
 # At a level whose routing leaves M2 sparse, as at the top, the stubs are
-# drawn on the finished wiring instead, as special wiring of each new net,
-# where the wiring leaves M2 and V1 clear by the layers' rules. Holding 427
+# drawn on the finished wiring instead, as routed wire of each new net,
+# where the wiring leaves M2 and V1 clear by the layers' rules. Special
+# wiring would not serve: its DEF path is read back with ends half a width
+# longer than drawn, which broke the corner rule beside three stubs. Holding 427
 # stub pins through the top's routing moved its clock routes and took the
 # clock skew from 70 to 105 ps.
 
@@ -721,10 +723,23 @@ proc draw_spare_outputs {} {
         $inst setDoNotTouch 0
         $iterm connect $net
         $inst setDoNotTouch $held
-        set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire $via $x $y NONE
-        odb::dbSBox_create $swire $m2 {*}$stub NONE
-        $net setSpecial
+
+        # routed wire, so that every reader extends the segment ends alike:
+        # the via, then M2 from the via to each end of the stub
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        $encoder newPath [$tech findLayer M1] ROUTED
+        $encoder addPoint $x $y
+        $encoder addTechVia $via
+        foreach end [list [expr {[lindex $stub 0] + $width / 2}] [expr {[lindex $stub 2] - $width / 2}]] {
+          if {$end != $x} {
+            $encoder newPath $m2 ROUTED
+            $encoder addPoint $x $y
+            $encoder addPoint $end $y
+          }
+        }
+        $encoder end
         $net setDoNotTouch 1
         lappend taken_m2 [concat $stub [list $name]]
         lappend taken_cuts [concat $cut [list $name]]
