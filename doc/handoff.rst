@@ -244,6 +244,19 @@ map covers its own rows, and the partitions' maps cover each partition once
 B's databases, so the spares that its changes use show their new
 connections there.
 
+Beside each map, ``LEVEL_pins.csv`` lists every signal pin of every spare
+cell, tie cells aside: its group, cell, pin and direction, its net, and the
+place of the VIA12 that a metal-only change starts from (``via_x_um``,
+``via_y_um``). The ``via`` column says where that via comes from: ``wire``
+for a via in the net's wiring (the tie net's, or the via that revision A
+draws on each spare output) and ``cell`` for the scan flop's own via and M2
+on D, SI and SE. Each spare output in revision A is alone on a net named
+after its pin (``spare_3_nand_Y``), with the via and a 40 nm M2 stub inside
+its group, so a change connects it on M2 and above and takes the net's via
+along. The ``fault`` column is empty on every row of the release run's maps,
+and the routed layout checks fail on any spare pin without such a via
+(design review row 24).
+
 Differences between the revisions
 ---------------------------------
 

@@ -1646,7 +1646,7 @@ no test can remove:
   update) is equivalent to the RTL. When ``first`` is 0, ``last`` is 0 too and
   the loop assigns nothing, so the pointer keeps its value either way. A miter
   of the arbiter against the mutant is proved by k-induction
-  (``make miter-arbiter-92``), and a control mutant fails it.
+  (``make miter-arbiter-92``, run M1), and a control mutant fails it.
 - Mutant 12 (``rpt_lane.sv``, lane 1 slot 0's ``response_valid`` left out of
   ``slot_busy``) changes no word, no order and no count. Its only effect is
   that ``in_ready`` rises one cycle earlier after a ``STATUS_READ`` or
@@ -1676,7 +1676,7 @@ The three survivors change nothing that the Interface specification fixes:
   there anyway, because the lane sends only on one of the window's four
   credits. A miter of the window against the mutant, driven by a lane that
   spends only the credits it holds, is proved by PDR in SymbiYosys
-  (``make miter-window-109``). The same miter fails when the lane ignores its
+  (``make miter-window-109``, run M1). The same miter fails when the lane ignores its
   credits. The miters and what they leave out are described beside them in
   ``tests/cases``.
 - Mutant 103 keeps port 3's pointer on an even candidate, so a slot whose head

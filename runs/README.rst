@@ -733,7 +733,9 @@ Records
    * - Top IR drop
      - IR-1 to IR-4, T32 and T33
    * - Closure of revision A
-     - W2 to W6, B1
+     - W2 to W6, B1, W7
+   * - Spare pins on M2
+     - V1 to V5
 
 The sign-off command's own report of each signed-off level is kept in
 ``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last

@@ -110,3 +110,22 @@ Why mutants 4, 103 and 109 change nothing that the Interface specification
 fixes is given in the specification (Verification, Known weaknesses), with the
 finding of the same work that the write ports' 32-cycle wait bound holds only
 for loads of up to 48 beats.
+
+Miters
+------
+
+Run M1 ran ``make miters`` at commit 0a4600d (tests of ``tests/cases``, the
+RTL frozen at fbeac75) on 2026-12-26, in 3 min 33 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make miter-arbiter-92``
+     - PASS: mutant 92 equal to the arbiter by k-induction (smtbmc, z3), the
+       control mutant refuted
+   * - ``make miter-window-109``
+     - PASS: mutant 109 equal to the window by PDR (abc) while the lane spends
+       only its credits (160 s), refuted with the lane ignoring them (49 s),
+       and the mutated load reached by the cover task

@@ -66,7 +66,13 @@ Every level of revision A is routed to GDS, the top's GDS is merged with the
 partitions', and `make signoff` rebuilds all three levels from a clean
 checkout and runs the sign-off command and the project's own checks on them.
 The scatter partition holds a spare group beside each write port's credit
-registers, so that revision B's grant change meets setup. The top's ECO stage
+registers, so that revision B's grant change meets setup. Every pin of every
+spare cell stands on a VIA12 of its own with M2 on it, so that a metal-only
+change adds and removes wiring on M2 and above only (design review row 24):
+each spare output is alone on a net of its own with a via and an M2 stub,
+and the routed layout checks fail on any spare pin without one. The top is
+placed on the partitions' placed views, so that routing a partition again
+does not move the top's cells (design review row 26). The top's ECO stage
 holds the top's own registers within 30 ps of the mean clock arrival, which
 mends the skew of the lone port registers beside the lanes (Specification,
 Clock tree, and design review row 22). The RTL is frozen at commit fbeac75
@@ -75,10 +81,11 @@ revisions on every change.
 
 Revision B's RTL, model and testbench are patches in `eco/revb/`, and its
 bench passes at both levels. Its two changes are scripts on revision A's
-finished databases (`make revb`). Change 1, the grant on two credits, takes 6
-spares in the scatter partition and change 2, the NEAR_WRAP set term, takes 2
-at the top. No cell is added, moved or resized, the layers through M1 are
-identical, both proofs pass and revision A's margins are kept.
+finished databases (`make revb`). Change 1, the grant on two credits, takes
+spares in the scatter partition and change 2, the NEAR_WRAP set term, takes
+spares at the top. No cell is added, moved or resized, no VIA12 is placed at
+a new position, the layers through M1 are identical, both proofs pass and
+revision A's margins are kept.
 
 ## Release 1.0
 
