@@ -38,6 +38,21 @@ proc eco_misses {name} {
       lappend misses "$count max $limit violations"
     }
   }
+
+  # Both modes hold the test pins by case analysis, which leaves the scan
+  # enable's tree without slews, so its limits are checked once more with
+  # the pins free, as sign-off checks them
+  set ::rpt_free_test_pins 1
+  read_mode_constraints func
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_OUT)/$name.test_limits.rpt
+  foreach limit {slew capacitance fanout} {
+    set count [sta::max_${limit}_violation_count]
+    if {$count > 0} {
+      lappend misses "$count max $limit violations with the test pins free"
+    }
+  }
+  set ::rpt_free_test_pins 0
+  read_mode_constraints func
   foreach miss $misses {
     stage_log "$name: $miss"
   }
@@ -296,7 +311,11 @@ while {[llength $misses] > 0 && $round < $eco_rounds} {
     stage_log "clock: [delay_early_registers $early] buffers inserted ahead of [dict size $early] registers"
   }
   if {$limits} {
+    set ::rpt_free_test_pins 1
+    read_mode_constraints func
     repair_design
+    set ::rpt_free_test_pins 0
+    read_mode_constraints func
   }
   if {$hold} {
     read_mode_constraints shift
