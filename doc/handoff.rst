@@ -357,7 +357,11 @@ Checksums
 ``make handoff`` writes the table of the files' sha256 for both revisions
 into ``build/handoff/checksums.rst`` (``scripts/handoff_table.py``). The table
 below is that file from the release run W6 (commit 8dc481a), built with
-``make handoff`` in the same clone after ``make signoff``. The timing views
+``make handoff`` in the same clone after ``make signoff``. It is release
+1.0's. Release 1.1 brings every spare pin up to M2 in revision A (Spare
+maps above), so its revision A differs from release 1.0's in every layer and
+replaces it, and revision B of release 1.1 is cut from it. Release 1.1's
+table comes from its own release run, which has not yet signed off. The timing views
 repeat exactly from the same databases, so a rebuild from the same databases
 gives the same sums, and any other build gives its own.
 

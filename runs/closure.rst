@@ -45,6 +45,12 @@ sign-offs side by side with the project's own checks, and then the top's.
      - +15.6 ps, +20.4 ps, 0.98 % (VDD) and 1.15 % (VSS)
      - +8.3 ps
      - the release run of revision A and B
+   * - W7
+     - 0f9be21
+     - SIGNOFF PASS for the lane (28) and the scatter partition (27); the top FAIL on one item of electrical (28 checks pass)
+     - +12.3 ps, +20.6 ps, 0.98 % (VDD) and 1.16 % (VSS)
+     - +8.3 ps
+     - the scan enable's tree at the top over its slew limit (Release 1.1 run W7 below)
 
 W6 is the release run (Release 1.0 below). W2 started at 06:18 UTC and ended
 at 08:14, and it signed off revision A before the spare groups by the write
@@ -269,3 +275,61 @@ the flow's timing of the revision B scatter partition, where the sign-off
 read +27.4 ps for the partition as a whole. The top's global route ended at
 8 tracks over on 7 gcell edges, 4 of them short of real tracks, with 0 router
 violations and the routing check passing.
+
+Release 1.1 run W7
+------------------
+
+W7 ran ``make signoff SIGNOFF_FLAGS=--record`` at commit 0f9be21 in a fresh
+clone beside the locked limits with an empty build folder, from 21:16 UTC,
+after the spare pin work (Runs, Spare pins on M2), and ``signoff run
+--release`` in the same clone for each configuration once ``make signoff``
+had judged it. It is not a release: the top failed the electrical check.
+
+The verdicts as they stood at 23:10 UTC, written by
+``scripts/release_table.py --verdicts-only`` from the run's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - make signoff
+     - signoff run --release
+   * - ``rpt_lane``
+     - SIGNOFF PASS, 28 checks pass
+     - SIGNOFF PASS, 29 checks pass
+   * - ``rpt_scatter``
+     - SIGNOFF PASS, 27 checks pass
+     - not run
+   * - ``rpt``
+     - SIGNOFF FAIL, 28 checks pass, failed: electrical
+     - not run
+   * - ``rpt_scatter_revb``
+     - not judged in the run
+     - not run
+   * - ``rpt_revb``
+     - not judged in the run
+     - not run
+
+
+The top's electrical check found 9 pins over their slew limit in both modes
+at SS, the worst ``g_lane[1].u_lane/scan_en`` at 384.5 ps against 281.8 ps
+and ``load_slew2509/A`` at 404.2 ps against 320 ps. They lie on the scan
+enable's buffer tree, which the flow never timed: both modes hold
+``scan_en`` and ``test_mode`` by case analysis, so the ECO stage saw no slew
+on that net, while the sign-off check judges it. The top placed on the
+placed views (row 26 of the design review) laid that tree out longer than
+W6's. Commit 89468ed makes the ECO stage read the limits once more with the
+test pins free and repair them so. On a copy of W7's databases (run V6 of
+Runs, Spare pins on M2) it found the same 9 misses, added 1 buffer and
+resized 1 cell, and the electrical check then passed.
+
+Revision B was cut from W7's finished databases with the scripts of that
+commit. Change 1 took 5 spare gates in the scatter partition (a MUX2 for
+port 0, an AOI22 and an inverter for port 1, a NAND2 each for ports 2 and
+3), and the net ``_00005_`` kept only its pin vias, because the via of
+``_26020_/C`` would have stood too close to its kept wire. Change 2 took 2
+at the top (an AOI22 and a MUX2). Both routed with 0 violations, every kept
+via stood, no new VIA12 was placed on any pin (0 pins without a via of
+their own), and both finished with every slack 0 or more (+22.8 ps at the
+scatter partition, +3.0 ps at the top). The routed pictures in
+``doc/layout`` and the spare maps in ``eco/spares`` come from W7.

@@ -101,6 +101,14 @@ Runs
        gcell edges, 2 short of real tracks (W6 8 on 7, 4 short); spare pins
        0 of 1,525 without a via; revision B of the top: 2 spare gates,
        0 new VIA12s, 0 violations, +3.0 ps, frozen 7 of 7
+   * - V6
+     - 89468ed
+     - the ECO stage checks slew, load and fanout with the test pins free;
+       run on a copy of W7's finished databases
+     - the top's ECO stage found the 9 slew misses of W7's scan enable tree
+       and mended them with 1 buffer and 1 resized cell (setup +2.9 ps,
+       hold +22.0 ps in the flow); the sign-off electrical check passed
+       (13 of 13 items) where W7's had failed
 
 The development build's revision B trials on V2 also fixed three faults of
 the scripts: block pins on the scan flop's own M2 shorted the cell pins that

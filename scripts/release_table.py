@@ -61,6 +61,9 @@ def verdict(data):
     text = f"SIGNOFF {data['verdict']}, {checks_passed(data)} checks pass"
     if opened(data):
         text += f", open: {', '.join(opened(data))}"
+    failed = [name for name, check in data["checks"].items() if check.get("status") == "fail"]
+    if failed:
+        text += f", failed: {', '.join(failed)}"
     return text
 
 
@@ -144,8 +147,19 @@ def main():
     parser.add_argument("--release", required=True, help="folder of the signoff run --release reports")
     parser.add_argument("--build", required=True, help="build folder of the run")
     parser.add_argument("--run", required=True, help="name of the run, such as W7")
+    parser.add_argument("--verdicts-only", action="store_true",
+                        help="print the verdict table alone, with a run that has not judged a configuration marked so")
     args = parser.parse_args()
     run = args.run
+
+    if args.verdicts_only:
+        print("| Configuration | make signoff | signoff run --release |")
+        print("|---|---|---|")
+        for config in LEVELS + REVB:
+            first = report(args.signoff, config, required=False)
+            second = report(args.release, config, required=False)
+            print(f"| `{config}` | {verdict(first) if first else 'no report'} | {verdict(second) if second else 'no report'} |")
+        return
 
     main_reports = {config: report(args.signoff, config) for config in LEVELS + REVB}
     release_reports = {config: report(args.release, config, required=False) for config in LEVELS + REVB}

@@ -18,15 +18,17 @@ Release 1.0 is the run W6 of `make signoff` at commit 8dc481a, from a clean
 checkout beside the locked limits with an empty build folder (Release 1.0
 below). Revision A is signed off: SIGNOFF PASS for the lane, the scatter
 partition and the top, and again under `signoff run --release` at all three
-levels. Revision B, a metal-only change of revision A, is not signed off: both
-of its sign-offs are open on one item of the frozen check, which is a tool row
-in `signoff/pending`, and the top's levels item is open with the scatter
-partition's.
+levels. Revision B, a metal-only change of revision A, is not signed off in
+release 1.0: its frozen check failed, because its changes placed new VIA12s
+on spare pins. Release 1.1 brings every spare pin up to M2 in revision A so
+that revision B places none. It is not signed off yet: its run W7 passed the
+lane and the scatter partition, and the top failed one electrical item,
+which commit 89468ed mends (Release 1.1 below).
 
 ## Targets and results
 
-Figures come from the release run W6 (Runs, Closure of revision A) unless the
-last column names another. Slack is at the slow corner (SS, 0.63 V, 100 C)
+This table is release 1.0's. Figures come from the release run W6 (Runs,
+Closure of revision A) unless the last column names another. Slack is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV derates and 10% on the SRAMs, hold at the fast corner. Figures
 that rest on the SRAMs' typical-only views are estimates. The run records are
 in `runs/`.
@@ -42,7 +44,7 @@ in `runs/`.
 | Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 under --release), setup +27.4 ps, hold +11.9 ps, 5.9 mW | W6 (`runs/signoff/rpt_scatter.txt`) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 under --release), setup +15.6 ps, hold +20.4 ps, port-register skew 15.7 ps, 211.5 mW for the design | W6 (`runs/signoff/rpt.txt`) |
 | Revision B sign-off | SIGNOFF PASS | `rpt_scatter_revb` SIGNOFF OPEN (27 checks pass, frozen open), `rpt_revb` SIGNOFF OPEN (28 pass, frozen and levels open); setup +27.4 ps and +15.8 ps, hold +11.9 ps and +20.2 ps | W6 (`runs/signoff/rpt_scatter_revb.txt`, `rpt_revb.txt`) |
-| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,810 um2 (goals check passing) | W6 |
+| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,812 um2 (goals check passing) | W6 (`runs/signoff.csv`) |
 | Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane 0.36 % and 0.42 %, scatter 0.23 % and 0.22 %, top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W6, ir checks |
 | Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +18.9 ps and +12.2 ps, top +12.9 ps and +22.0 ps; 0 router violations; the ECO stage made 0 changes in the partitions and 13 at the top (12 clock buffers, 1 hold cell) | W6 |
 | Top global route | 0 router violations, overflow no worse than run T30 | 8 tracks over the derated capacity on 7 gcell edges (T30 14 on 13), 4 edges short of real tracks (T30 2) | W6 |
@@ -87,6 +89,44 @@ spares at the top. No cell is added, moved or resized, no VIA12 is placed at
 a new position, the layers through M1 are identical, both proofs pass and
 revision A's margins are kept.
 
+## Release 1.1
+
+Release 1.1 is to replace release 1.0's revision A with one in which every
+pin of every spare cell stands on a VIA12 of its own with M2 on it, so that
+revision B adds and removes wiring on M2 and above only (design review row
+24). That took revision A through layout again: the partitions route around a
+stub pin on each spare output, the lane keeps M5 off its SRAMs' pin edges
+(row 25), the top draws its stubs on the finished wiring and is placed on the
+partitions' placed views (row 26). Its base layers therefore differ from
+release 1.0's, and revision B of release 1.1 is cut from revision A of
+release 1.1. Release 1.0 can still be rebuilt from commit 8dc481a. The work
+is recorded in `runs/spare_pins.rst` and `runs/closure.rst`.
+
+The run W7 of `make signoff SIGNOFF_FLAGS=--record` at commit 0f9be21 started
+at 21:16 UTC on 2026-12-26 in a fresh clone beside the locked limits with an
+empty build folder, and `signoff run --release` ran in the same clone for
+each configuration once `make signoff` had judged it. The table below is
+written by `scripts/release_table.py --verdicts-only` from the run's reports
+as they stood at 23:10 UTC, with the revision B runs still going:
+
+| Configuration | make signoff | signoff run --release |
+|---|---|---|
+| `rpt_lane` | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass |
+| `rpt_scatter` | SIGNOFF PASS, 27 checks pass | not run |
+| `rpt` | SIGNOFF FAIL, 28 checks pass, failed: electrical | not run |
+| `rpt_scatter_revb` | not judged in the run | not run |
+| `rpt_revb` | not judged in the run | not run |
+
+The top failed the electrical check alone: 9 pins of the scan enable's
+buffer tree over their slew limit (worst `g_lane[1].u_lane/scan_en`, 384.5 ps
+against 281.8 ps at SS). The flow never timed that tree, because both modes
+hold the test pins by case analysis. Commit 89468ed makes the ECO stage check
+the limits with the test pins free and repair them. On a copy of W7's
+databases it added 1 buffer and resized 1 cell, and the electrical check then
+passed (run V6). Release 1.1 needs a whole run of `make signoff` and
+`signoff run --release` at that commit or later. Its tables will be written
+by `scripts/release_table.py` from that run.
+
 ## Release 1.0
 
 Release 1.0 is commit 8dc481a. The release run W6 started at 11:41 UTC on
@@ -114,13 +154,13 @@ clock trees, the spare maps, the layer XOR and the gate counts.
 Revision A is signed off in release 1.0. Revision B is delivered with the
 following open items:
 
-- frozen, at both levels: the sign-off command counts each new VIA12 as a
-  change of M1 (6 in change 1, 3 in change 2), although every new VIA12's M1
-  shape lies inside the cell pin's own M1 and the flattened XOR finds the
-  layers through M1 identical. It is listed in `signoff/pending` as a tool
-  row, and `make xor-revb-LEVEL` stands in. Spare outputs brought up to M2 by
-  their own VIA12 in revision A would remove the new vias, at the cost of
-  closing revision A again.
+- frozen, at both levels: the check counts each new VIA12 as a change of M1
+  (6 in change 1, 3 in change 2), as its documentation says a frozen layer
+  covers the vias on it, although every new VIA12's M1 shape lies inside the
+  cell pin's own M1 and the flattened XOR finds the layers through M1
+  identical. Release 1.0 listed it in `signoff/pending` as a tool row. It was
+  a fault of the design (design review row 24), and release 1.1 mends it by
+  bringing every spare pin up to M2 in revision A.
 - levels, at the top: the top's run reads the revision B scatter partition's
   report, which is open on frozen.
 
