@@ -285,7 +285,7 @@ after the spare pin work (Runs, Spare pins on M2), and ``signoff run
 --release`` in the same clone for each configuration once ``make signoff``
 had judged it. It is not a release: the top failed the electrical check.
 
-The verdicts as they stood at 23:10 UTC, written by
+The verdicts as they stood at 23:58 UTC, written by
 ``scripts/release_table.py --verdicts-only`` from the run's reports:
 
 .. list-table::
@@ -299,19 +299,20 @@ The verdicts as they stood at 23:10 UTC, written by
      - SIGNOFF PASS, 29 checks pass
    * - ``rpt_scatter``
      - SIGNOFF PASS, 27 checks pass
-     - not run
+     - SIGNOFF PASS, 28 checks pass
    * - ``rpt``
      - SIGNOFF FAIL, 28 checks pass, failed: electrical
-     - not run
+     - no report
    * - ``rpt_scatter_revb``
-     - not judged in the run
-     - not run
+     - no report
+     - no report
    * - ``rpt_revb``
-     - not judged in the run
-     - not run
+     - no report
+     - no report
 
-
-The top's electrical check found 9 pins over their slew limit in both modes
+The top's ``signoff run --release`` was stopped as it started, since its
+``make signoff`` run had failed, and so is the revision B top's. The top's
+electrical check found 9 pins over their slew limit in both modes
 at SS, the worst ``g_lane[1].u_lane/scan_en`` at 384.5 ps against 281.8 ps
 and ``load_slew2509/A`` at 404.2 ps against 320 ps. They lie on the scan
 enable's buffer tree, which the flow never timed: both modes hold

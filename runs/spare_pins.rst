@@ -108,7 +108,13 @@ Runs
      - the top's ECO stage found the 9 slew misses of W7's scan enable tree
        and mended them with 1 buffer and 1 resized cell (setup +2.9 ps,
        hold +22.0 ps in the flow); the sign-off electrical check passed
-       (13 of 13 items) where W7's had failed
+       (13 of 13 items) where W7's had failed. A whole sign-off of that top
+       passed 28 checks (setup +12.3 ps, hold +20.6 ps, routing, DRC and LVS
+       among them) and failed two items alone: levels, which needs each
+       partition's own run and the copy held none, and record, which
+       compares with release 1.0's figures in ``runs/signoff.csv`` (cell
+       area 2,159.4 um2 against 2,103.7, and power 2.24 mW counted without
+       the partitions' runs)
 
 The development build's revision B trials on V2 also fixed three faults of
 the scripts: block pins on the scan flop's own M2 shorted the cell pins that

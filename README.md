@@ -107,17 +107,19 @@ at 21:16 UTC on 2026-12-26 in a fresh clone beside the locked limits with an
 empty build folder, and `signoff run --release` ran in the same clone for
 each configuration once `make signoff` had judged it. The table below is
 written by `scripts/release_table.py --verdicts-only` from the run's reports
-as they stood at 23:10 UTC, with the revision B runs still going:
+as they stood at 23:58 UTC, with the revision B runs still going:
 
 | Configuration | make signoff | signoff run --release |
 |---|---|---|
 | `rpt_lane` | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass |
-| `rpt_scatter` | SIGNOFF PASS, 27 checks pass | not run |
-| `rpt` | SIGNOFF FAIL, 28 checks pass, failed: electrical | not run |
-| `rpt_scatter_revb` | not judged in the run | not run |
-| `rpt_revb` | not judged in the run | not run |
+| `rpt_scatter` | SIGNOFF PASS, 27 checks pass | SIGNOFF PASS, 28 checks pass |
+| `rpt` | SIGNOFF FAIL, 28 checks pass, failed: electrical | no report |
+| `rpt_scatter_revb` | no report | no report |
+| `rpt_revb` | no report | no report |
 
-The top failed the electrical check alone: 9 pins of the scan enable's
+The top's `signoff run --release` was stopped as it started, since its
+`make signoff` run had failed, and so is the revision B top's. The top
+failed the electrical check alone: 9 pins of the scan enable's
 buffer tree over their slew limit (worst `g_lane[1].u_lane/scan_en`, 384.5 ps
 against 281.8 ps at SS). The flow never timed that tree, because both modes
 hold the test pins by case analysis. Commit 89468ed makes the ECO stage check
