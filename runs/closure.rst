@@ -310,7 +310,10 @@ The verdicts as they stood at 23:58 UTC, written by
      - no report
      - no report
 
-The top's ``signoff run --release`` was stopped as it started, since its
+The revision B scatter partition signed off with the frozen check passing
+(7 of 7 items). The revision B top's run and the revision B scatter
+partition's ``signoff run --release`` were still going when this was
+written. The top's ``signoff run --release`` was stopped as it started, since its
 ``make signoff`` run had failed, and so is the revision B top's. The top's
 electrical check found 9 pins over their slew limit in both modes
 at SS, the worst ``g_lane[1].u_lane/scan_en`` at 384.5 ps against 281.8 ps

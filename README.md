@@ -107,14 +107,14 @@ at 21:16 UTC on 2026-12-26 in a fresh clone beside the locked limits with an
 empty build folder, and `signoff run --release` ran in the same clone for
 each configuration once `make signoff` had judged it. The table below is
 written by `scripts/release_table.py --verdicts-only` from the run's reports
-as they stood at 23:58 UTC, with the revision B runs still going:
+as they stood at 00:10 UTC, with the revision B top's run and the revision B scatter partition's --release run still going:
 
 | Configuration | make signoff | signoff run --release |
 |---|---|---|
 | `rpt_lane` | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass |
 | `rpt_scatter` | SIGNOFF PASS, 27 checks pass | SIGNOFF PASS, 28 checks pass |
 | `rpt` | SIGNOFF FAIL, 28 checks pass, failed: electrical | no report |
-| `rpt_scatter_revb` | no report | no report |
+| `rpt_scatter_revb` | SIGNOFF PASS, 28 checks pass | no report |
 | `rpt_revb` | no report | no report |
 
 The top's `signoff run --release` was stopped as it started, since its
@@ -125,7 +125,9 @@ against 281.8 ps at SS). The flow never timed that tree, because both modes
 hold the test pins by case analysis. Commit 89468ed makes the ECO stage check
 the limits with the test pins free and repair them. On a copy of W7's
 databases it added 1 buffer and resized 1 cell, and the electrical check then
-passed (run V6). Release 1.1 needs a whole run of `make signoff` and
+passed (run V6). Revision B's scatter partition signed off in W7 with the
+frozen check passing (7 of 7 items): its change placed no VIA12 at a new
+position, and neither did the top's. Release 1.1 needs a whole run of `make signoff` and
 `signoff run --release` at that commit or later. Its tables will be written
 by `scripts/release_table.py` from that run.
 
