@@ -285,7 +285,7 @@ after the spare pin work (Runs, Spare pins on M2), and ``signoff run
 --release`` in the same clone for each configuration once ``make signoff``
 had judged it. It is not a release: the top failed the electrical check.
 
-The verdicts as they stood at 23:58 UTC, written by
+The verdicts as they stood at 00:10 UTC, written by
 ``scripts/release_table.py --verdicts-only`` from the run's reports:
 
 .. list-table::
@@ -304,7 +304,7 @@ The verdicts as they stood at 23:58 UTC, written by
      - SIGNOFF FAIL, 28 checks pass, failed: electrical
      - no report
    * - ``rpt_scatter_revb``
-     - no report
+     - SIGNOFF PASS, 28 checks pass
      - no report
    * - ``rpt_revb``
      - no report
