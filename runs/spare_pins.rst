@@ -137,24 +137,68 @@ edges short of real tracks.
    * - Level
      - W6
      - V5 (and V3 for the partitions)
-     - Router violations
+     - W8, the release run of release 1.1
+     - Router violations in W8
    * - lane
      - 348 tracks on 312 edges, none short
      - 380 tracks on 344 edges, none short
+     - 380 tracks on 344 edges, none short
      - 0
    * - scatter partition
+     - 1 track on 1 edge, none short
      - 1 track on 1 edge, none short
      - 1 track on 1 edge, none short
      - 0
    * - top
      - 8 tracks on 7 edges, 4 short
      - 12 tracks on 11 edges, 2 short
+     - 12 tracks on 11 edges, 2 short
      - 0
 
-The lane's and the top's overflow is higher than W6's, with fewer edges
-short of real tracks at the top and none at the lane, and every level
-routes with 0 violations. The lane's rise comes with the M5 blockage by the
-SRAM pin edges (V2, with the V4 blockage instead, ended at 230 tracks).
+The lane's and the top's overflow is higher than W6's, so the aim of no more
+overflow than W6 is not met at those two levels. Every level routes with 0
+violations, and there are fewer edges short of real tracks at the top and
+none at the lane.
+
+The lane's rise was taken apart on W8's clock tree database (the same
+database, checksum for checksum, rebuilt in a development build), with the
+route stage stopped after global route and either of the two additions left
+out (runs G1 to G4, the route stage patched by
+``runs/patches/global_route_diagnostic.patch``; ``GR_DIAG=1 make
+route-rpt_lane`` with ``GR_NO_M5=1``, ``GR_NO_STUBS=1`` or both, on 4
+threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M5 kept off the SRAM pin edges (row 25)
+     - Stub pins on the spare outputs (row 24)
+     - Global route overflow
+   * - G1
+     - yes
+     - yes
+     - 380 tracks on 344 edges, none short (as W8)
+   * - G2
+     - no
+     - yes
+     - 366 tracks on 337 edges, none short
+   * - G3
+     - yes
+     - no
+     - 377 tracks on 337 edges, none short
+   * - G4
+     - no
+     - no
+     - 348 tracks on 312 edges, none short (as W6)
+
+With neither addition the lane's global route is W6's to the track, so the
+rise comes from the two additions together, about half from each. Both are
+needed: the stub pins give every spare output its VIA12 in revision A, and
+without the M5 keep-out the router left 6 violations at an SRAM's strap
+ends (V1). The overflow lies on the horizontal layers just above the two
+splitter tables' pin edges (x 100 to 115 um and 30 to 40 um, y 40 to
+75 um, from W8's congestion report).
 
 The check's fail case
 ---------------------

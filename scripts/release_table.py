@@ -193,12 +193,17 @@ def main():
     row("Line and branch coverage", "90%", ", ".join(coverage), run)
     caught = []
     for config in LEVELS + REVB:
-        if "mutants" not in main_reports[config]["checks"] or main_reports[config]["checks"]["mutants"].get("status") != "pass":
+        data = main_reports[config]
+        if "mutants" not in data["checks"] or data["checks"]["mutants"].get("status") != "pass":
             continue
-        counts_of, survivors = mutants(args.signoff, config)
-        text = ", ".join(f"{value[0]} of {value[1]}" + ("" if draw == "all" else f" {draw}")
-                         for draw, value in sorted(counts_of.items()))
-        caught.append(f"`{config}` {text} (survivors {', '.join(str(number) for number in survivors) or 'none'})")
+        _, survivors = mutants(args.signoff, config)
+        texts = []
+        for draw in ("all", "control"):
+            match = re.search(r"(\d+) of (\d+) caught", item_text(data, "mutants", draw))
+            if not match:
+                fail(f"{config}: unparsed mutants/{draw} item")
+            texts.append(f"{match.group(1)} of {match.group(2)}" + (" in control" if draw == "control" else ""))
+        caught.append(f"`{config}` {', '.join(texts)} (survivors {', '.join(str(number) for number in survivors) or 'none'})")
     row("Mutants caught", "26 of 30, 14 of 20 in control", "; ".join(caught), f"{run}; Specification, Known weaknesses")
 
     for config in LEVELS:
@@ -225,7 +230,11 @@ def main():
         rails = []
         for rail in ("VDD", "VSS"):
             text = item_text(data, "ir", f"drop/{rail}")
-            rails.append(f"{rail} {text.split(' %')[0]} %")
+            try:
+                value = float(text.split(" %")[0])
+            except ValueError:
+                fail(f"{config}: unparsed ir/drop/{rail} item: {text}")
+            rails.append(f"{rail} {value:.2f} %")
         drops.append(f"{NAMES[config]} {' and '.join(rails)}")
     row("Static IR drop", "3% per rail (2.0% top, 1.0% each partition)", "; ".join(drops), f"{run}, ir checks")
 
@@ -234,13 +243,14 @@ def main():
         slow, fast = finish_slacks(args.build, config)
         routed.append(f"{NAMES[config]} {slow:+.1f} ps and {fast:+.1f} ps")
     with open(os.path.join(args.build, "rpt", "eco", "eco.log")) as file:
-        eco = find(file.read().splitlines(), r"\[flow\] eco: (\d+) changes \((\d+) cells added", "top ECO changes")
+        eco = find(file.read().splitlines(), r"\[flow\] eco: (\d+) changes", "top ECO changes")
     row("Routed in the flow's extraction", "slack of 0 or more",
         "; ".join(routed) + f" (setup at SS, hold at FF); the top's ECO stage made {eco.group(1)} changes", run)
     for config in LEVELS:
         tracks, edges, short = overflow(args.build, config)
         row(f"Global route, {NAMES[config]}", "0 router violations, overflow no worse than W6",
-            f"{tracks} tracks over the derated capacity on {edges} gcell edges, {short} short of real tracks; "
+            f"{tracks} {'track' if tracks == 1 else 'tracks'} over the derated capacity on {edges} gcell "
+            f"{'edge' if edges == 1 else 'edges'}, {short} short of real tracks; "
             f"{figure(main_reports[config], 'routing', 'router_violations')} router violations", run)
 
     flat = log.get("flat-timing", [])
@@ -260,6 +270,18 @@ def main():
                      f"flat clock {mode} {corner}")
         clocks.append(f"{mode} {corner} {match.group(1)} ps, skew {match.group(2)} ps")
     row("Clock insertion and skew across the levels", "590 ps and 100 ps at every flop and SRAM", "; ".join(clocks), "same")
+
+    partition_clocks = []
+    for config in ("rpt_lane", "rpt_scatter"):
+        lines = log.get(f"clock-tree-{config}", [])
+        texts = []
+        for corner in ("slow", "fast"):
+            match = find(lines, rf"\[flow\] clock clk at the {corner} corner: \d+ sinks, insertion ([\d.]+) to ([\d.]+) ps, skew ([\d.]+) ps",
+                         f"{config} clock tree at the {corner} corner")
+            texts.append(f"{match.group(1)} to {match.group(2)} ps, skew {match.group(3)} ps ({corner})")
+        partition_clocks.append(f"{NAMES[config]} {' and '.join(texts)}")
+    row("Partition clock insertion and skew", "300 ps and 50 ps (a share of 590 ps and 100 ps)", "; ".join(partition_clocks),
+        f"{run}, `make clock-tree-LEVEL`")
 
     checks = {}
     for config in LEVELS:
@@ -287,8 +309,16 @@ def main():
     selftest = find(log.get("spare-pins-selftest", []), r"spare-pins-selftest: PASS", "spare pins self-test")
     row("Spare pins with a VIA12 and M2 of their own", "every pin (design review row 24)",
         "pins without: " + ", ".join(pins) + "; the item fails on a copy with one via taken off", f"{run}, layout checks, `make spare-pins-selftest`")
-    cells = ", ".join(f"{NAMES[config]} {figure(main_reports[config], 'placement', 'placed_cells'):,}" for config in LEVELS)
-    row("Cells", "about 111,000 placed", cells + " placed cells (one lane, counted once)", f"{run}, placement checks")
+    placed = {config: int(find(checks[config + "/placed"], r"PASS slvt: [\d.]+% of (\d+) cells", f"{config} placed cells").group(1))
+              for config in LEVELS}
+    routed_cells = {config: int(find(checks[config], r"PASS slvt: [\d.]+% of (\d+) cells", f"{config} routed cells").group(1))
+                    for config in LEVELS}
+    total = 4 * placed["rpt_lane"] + placed["rpt_scatter"] + placed["rpt"]
+    total_routed = 4 * routed_cells["rpt_lane"] + routed_cells["rpt_scatter"] + routed_cells["rpt"]
+    row("Cells", "about 111,000 placed",
+        f"{total:,} placed, taps aside ({placed['rpt_lane']:,} a lane, {placed['rpt_scatter']:,} scatter, {placed['rpt']:,} top); "
+        f"{total_routed:,} routed ({routed_cells['rpt_lane']:,}, {routed_cells['rpt_scatter']:,} and {routed_cells['rpt']:,})",
+        f"{run}, layout checks")
 
     gates = []
     for config in ("rpt_scatter", "rpt"):
