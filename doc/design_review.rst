@@ -181,14 +181,14 @@ Closure and revision B review
      - A frozen layer covers the wires, vias and fill on it, so a VIA12 that revision B puts at a new position changes M1 even where its M1 lies inside a cell pin. Revision A's spare outputs had no net and no via, and the tie net's router used a spare flop's own M2 on some inputs, so both changes of W6 needed new VIA12s (6 and 3) and the frozen check failed at both revision B levels.
      - high
      - Revision A gives every spare output a net of its own with a VIA12 on the pin and a 40 nm M2 stub inside its group. In the partitions each such net holds a pin of the block on M2 the size of the stub during routing, so that the router lays the via and keeps every rule to the stub, and the finishing stage turns the pin into wire of the net. At the top, where M2 is sparse, the finishing stage draws the via and stub on the finished wiring where M2 and V1 are clear by the layers' rules. A stub drawn as special wiring before routing was not enough, because the router keeps no rule to the wiring of a net with one pin, and the sign-off routing check then found 22 line-end and corner faults beside such stubs at the lane. Inputs take their VIA12 from the tie nets, which route from M2 up, or use the scan flop's own via and M2. The routed layout checks fail on any spare pin without a via of its own. The revision B scripts carry each moved pin's via, remove the emptied net, bar the M1 of pins that have the cell's own via so that the router joins them on M2, and report any touched pin without a via (none in either change).
-     - The spare pins item of the layout checks on every finished level, seen to fail on a copy of the lane with one via taken off (``make spare-pins-selftest``), and the frozen check: 7 of 7 items at both revision B levels alone (runs V2 and V5) and in the whole sign-off of the revision B scatter partition in run W7 (README, Release 1.1).
+     - The spare pins item of the layout checks on every finished level, seen to fail on a copy of the lane with one via taken off (``make spare-pins-selftest``), and the frozen check: 7 of 7 items at both revision B levels alone (runs V2 and V5) and in the whole sign-offs of both revision B levels in the release run W8, which pass with ``signoff run --release`` too (README, Release 1.1).
    * - 25
      - The lane's SRAM pins stand 24 nm from the ends of the SRAMs' M4 supply straps. A via from an M5 track 13 nm behind the pin edge puts its M4 within spacing of a strap end, and the router then patches into the strap. Once the spare stubs moved the global routes, two nets of slot 0's splitter table were reached that way, and their faults stayed through two router calls, rerouting of the nets and a V4 blockage along the pin edge.
      - medium
      - The route stage keeps M5 off the 100 nm inside each SRAM's pin edge, so that global and detailed routing reach the pins on M4 from the channel, as the other pins already were.
-     - The lane of run W7 routes with 0 router violations, and its sign-off passes (README, Release 1.1).
+     - The lane of the release run W8 routes with 0 router violations, and its sign-off passes, under ``--release`` too (README, Release 1.1). The keep-out and the stub pins together raise the lane's global route overflow from W6's 348 tracks to 380, with 0 violations (Runs, Spare pins on M2, runs G1 to G4).
    * - 26
      - The top was placed on the partitions' routed views, so routing a partition again moved every top cell: with the spare stubs the partitions' interface timing moved by a few ps, the top placed differently from release 1.0, and its clock reached 596 to 619 ps with 105 to 127 ps of skew against 590 and 100, and sign-off slack read -6.5 ps.
      - high
      - The top's floorplan and placement read the partitions' placed views, which their routing does not change, and the clock tree and later stages read the routed views.
-     - Run V5 (Runs, Spare pins on M2): clock 513 to 576 ps, skew 63 ps, flat timing +22.5 ps and +8.3 ps, sign-off slack passing. Run W7 repeated those figures, and its top failed only the scan enable's slew, which the ECO stage now mends (run V6).
+     - Run V5 (Runs, Spare pins on M2): clock 513 to 576 ps, skew 63 ps, flat timing +22.5 ps and +8.3 ps, sign-off slack passing. Run W7 repeated those figures, and its top failed only the scan enable's slew, which the ECO stage now mends (run V6). The release run W8 repeated them again (flat clock 517.7 to 576.3 ps, skew 58.6 ps; flat timing +22.5 ps and +8.5 ps), and the top signed off (README, Release 1.1).

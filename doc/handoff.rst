@@ -161,21 +161,21 @@ derates, for a rising ``clk`` with a 20 ps transition at the pin.
      - Flat timing, all levels (ps)
      - Timing view (ps)
    * - ``SS``
-     - 441.4 to 506.8, skew 65.4
-     - 427.0 to 511.6
+     - 517.7 to 576.3, skew 58.6
+     - 503.5 to 585.4
    * - ``TT``
      - not measured
-     - 322.1 to 390.4
+     - 383.1 to 451.0
    * - ``FF``
-     - 266.1 to 316.8, skew 50.7
-     - 260.5 to 320.8
+     - 317.5 to 365.5, skew 47.9
+     - 312.1 to 373.1
 
-The flat timing figures come from ``make flat-timing`` in ``make signoff`` W6
-(the release run, commit 8dc481a), over 32,619 clock pins in the functional
+The flat timing figures come from ``make flat-timing`` in ``make signoff`` W8
+(the release run of release 1.1, commit 3af8101), over 32,619 clock pins in the functional
 mode. The views' figures come from ``make handoff-reva`` on the databases of
 that run, read at a 20 ps transition. Flat timing has no typical corner.
 Revision B keeps revision A's clock tree, and its views give the same
-latencies except the latest at ``SS``, 512.2 ps.
+latencies to within 0.02 ps.
 
 Assumptions
 -----------
@@ -208,7 +208,7 @@ SI pin. The trace fails when a chain does not reach a scan output, when a
 flop sits on two chains, or when a scan flop other than a spare is on no
 chain.
 
-.. list-table:: Chains of both revisions (``make handoff`` on the databases of the release run W6)
+.. list-table:: Chains of both revisions (``make handoff`` on the databases of the release run W8)
    :header-rows: 1
 
    * - Chains
@@ -345,25 +345,29 @@ flop that takes the name of a register counts as a spare used.
      - 4 s and 17 s
 
 The runs above on copies show that the checks run and pass on identical
-inputs. On revision B itself, in the release run W6, the XOR found the
-scatter partition's 19 layers at or below M1 identical (73 s) and the merged
-top's 20 (440 s). The gate count found 6 spare gates in change 1 (the grant
-on two credits) and 2 in change 2 (the ``NEAR_WRAP`` set term), with no cell
-new, removed or given another master.
+inputs. On revision B itself, in the release run W8 of release 1.1, the XOR
+found the scatter partition's 19 layers at or below M1 identical (84 s) and
+the merged top's 20 (577 s). The gate count found 5 spare gates in change 1
+(the grant on two credits) and 2 in change 2 (the ``NEAR_WRAP`` set term),
+with no cell new, removed or given another master.
 
 Checksums
 ---------
 
 ``make handoff`` writes the table of the files' sha256 for both revisions
 into ``build/handoff/checksums.rst`` (``scripts/handoff_table.py``). The table
-below is that file from the release run W6 (commit 8dc481a), built with
-``make handoff`` in the same clone after ``make signoff``. It is release
-1.0's. Release 1.1 brings every spare pin up to M2 in revision A (Spare
-maps above), so its revision A differs from release 1.0's in every layer and
-replaces it, and revision B of release 1.1 is cut from it. Release 1.1's
-table comes from its own release run, which has not yet signed off. The timing views
-repeat exactly from the same databases, so a rebuild from the same databases
-gives the same sums, and any other build gives its own.
+below is that file from the release run W8 of release 1.1 (commit 3af8101),
+built with ``make handoff`` in the same clone after ``make signoff``.
+Release 1.1 brings every spare pin up to M2 in revision A (Spare maps
+above), so its revision A differs from release 1.0's and replaces it before
+tape-out, and revision B of release 1.1 is cut from it. Of the sums below,
+those of the layout, netlists, parasitics, timing views, scan chain lists and
+spare maps differ from release 1.0's, and those of the abstracts, the
+constraints and the supply feed points are the same.
+Release 1.0's table, from its run W6 at commit 8dc481a, stands in this guide
+as of commit 3af8101. The timing views repeat exactly from the same
+databases, so a rebuild from the same databases gives the same sums, and
+any other build gives its own.
 
 .. list-table::
    :header-rows: 1
@@ -372,29 +376,29 @@ gives the same sums, and any other build gives its own.
      - revA (sha256)
      - revB (sha256)
    * - ``rpt.def``
-     - ``dc4926444dcade5a682ec613f9d9788bc176f5d24cec3098455d8fb7f75eaa9f``
-     - ``41f1e90e569f18b8f40c393553a56654b744b91ce3fb5a3a4bba2d6faa38f925``
+     - ``3bfdc2a19b4ee6285eb9dcd3037532d0527805c8d03590f7d3e6ad4be216f5ce``
+     - ``97749a1a653fd591825b0e24a1f2e3f945a521e9c94e7ea02c9a5ac6fb823bc2``
    * - ``rpt.gds``
-     - ``e7492672a79384ca80380bc286a2aa0313a3a6879c929f4bb3e38510c28e75cb``
-     - ``98a136e755948089f5ee278e44197bcdca8fdbfd654390c38e1f7fc00e2367b2``
+     - ``f73b4230a0a40a6842a92cb40e010790020c16a924b1091bfe1978b53962d566``
+     - ``e2e2cc9b1ad76533a9278a0cd94cac8b5cb0034151dee3b2885750458a3bd983``
    * - ``rpt.lef``
      - ``383ea03972c58895d9560dd4725c37d2459a9e60dd2e32e61d305462a52cba13``
      - ``383ea03972c58895d9560dd4725c37d2459a9e60dd2e32e61d305462a52cba13``
    * - ``rpt.spef``
-     - ``6165f0f405b2c18f3dbe46119ba2098a4c21aac26516962419f4bb403ff93c2d``
-     - ``18236fd3c06ec165de874c8537eb9914c73a825fb1db8452a825e01d3ad1a61e``
+     - ``8796deb0644428e466dd87c0e303be98dc2742f9d54e8ff15d7fdcd7a472c13b``
+     - ``94eea6b2d0ba96f3680715597a02effdf03c50064af6a9be51fcb07d70405f7f``
    * - ``rpt.v``
-     - ``5cb1484c8800ffef8a86b0a7824127964b265fe0ccc2f4cc5db4b35472690fbf``
-     - ``0e295fc02caf72e3245ca206bda0e85b0b1c8409d6967e12e9df8c66285c1a3d``
+     - ``85e70911df4e6875b1c099b06d6c35efbd0bf67e6b01f4824d138436b379e573``
+     - ``cd9490d8aa9fe9e6047ae02779b2bde545e331e1e68c57122d20a929a150000c``
    * - ``rpt_FF.lib``
-     - ``cd386d58ada5d30c26e6d904c763bff83f93a64a92abe7a834a2a7f76616e6aa``
-     - ``f3be2481b0e64b12fd0866dd60656f279f34f1297def7889dfad9ce31590c03a``
+     - ``286e3583809f2f44b589256e0081fd3eaaa3f28cdc179c02553cfc0200619ed6``
+     - ``4392f953e37289c91a4b2427ef47b30155606daaf97440370da702540a867392``
    * - ``rpt_SS.lib``
-     - ``1d07fef7fa408f13c1636eb2598651d0d1163d32d76be2c0b1f243d8acdab42f``
-     - ``e2efdfbf0a8f0eaa854f45db281240a15b7c45124bfa78db58509c4c188f59e4``
+     - ``002f03527cf3ca2567df4145773f9b746e379c9badef77a31c70d17bc7a0fecc``
+     - ``ec2863a75525169a48857b6a363bce65decc23e4a7e3a4a41bb2371ce52acbe1``
    * - ``rpt_TT.lib``
-     - ``a63b1911d21055c58edd2751e61a935513c4bae49aecc6bb67be8cc9dbc72238``
-     - ``03c5f1f06de27e56e1f5db36d59292672fb67c260dbd053c2ebcf20f79889c93``
+     - ``242d30cab666dfc080bedcdfe133d6c7d561ad4dbb82adc970641de3280e2fff``
+     - ``41b01b95c250dbca1201c379a1479d35354019637eab569505010d0e41d0b16c``
    * - ``rpt_func.sdc``
      - ``5f958a67e64e1855f6405bff2c98132dbd6a0bb4e7ef8cebb354f513d168bfb5``
      - ``5f958a67e64e1855f6405bff2c98132dbd6a0bb4e7ef8cebb354f513d168bfb5``
@@ -402,41 +406,41 @@ gives the same sums, and any other build gives its own.
      - ``42236c75e1a83e85df83680c0a6a45b18075d128cffbadaf1fc02c9dc883c1f7``
      - ``42236c75e1a83e85df83680c0a6a45b18075d128cffbadaf1fc02c9dc883c1f7``
    * - ``rpt_lane.spef``
-     - ``e04d57a55be69ae1c1867626bee2ab3dfec804022ae53998085b4c6132cee652``
-     - ``e04d57a55be69ae1c1867626bee2ab3dfec804022ae53998085b4c6132cee652``
+     - ``626b8d6f3a2b1e8f110b5e2303ccc006bfd506a22e9f015ff8920201b6c29c8e``
+     - ``626b8d6f3a2b1e8f110b5e2303ccc006bfd506a22e9f015ff8920201b6c29c8e``
    * - ``rpt_lane.v``
-     - ``426bb58d0804906e09b96d7142578a7af2169a175de50b355201936b8609f83e``
-     - ``426bb58d0804906e09b96d7142578a7af2169a175de50b355201936b8609f83e``
+     - ``d436ebc8effa3fdca8581d6b8e37ce786e519b3455bc2d3eef4cd40427d74f1c``
+     - ``d436ebc8effa3fdca8581d6b8e37ce786e519b3455bc2d3eef4cd40427d74f1c``
    * - ``rpt_lane_spares.csv``
-     - ``614a27ba14a51dc5ba99de002d920392362d97dfba6761e93544c72704943f0c``
-     - ``614a27ba14a51dc5ba99de002d920392362d97dfba6761e93544c72704943f0c``
+     - ``f6bc7177cbdd7babfd80396a03da75c031e0e7b030857478e5350226bdd81bd4``
+     - ``f6bc7177cbdd7babfd80396a03da75c031e0e7b030857478e5350226bdd81bd4``
    * - ``rpt_power_sources.toml``
      - ``f97bc8a7ea335cf550ffa63cdec94c560c3f356b07114ef8b1030c285cfcf776``
      - ``f97bc8a7ea335cf550ffa63cdec94c560c3f356b07114ef8b1030c285cfcf776``
    * - ``rpt_scan_chains.csv``
-     - ``8d69055cf479b683faa65d5813192368d5662bd647b5700ebda83e1d2c00d891``
-     - ``8d69055cf479b683faa65d5813192368d5662bd647b5700ebda83e1d2c00d891``
+     - ``49cc4daf15f4819bff6cb3948a52b3d770d8dedd1636f7dfb0f8383ff2fc88a7``
+     - ``49cc4daf15f4819bff6cb3948a52b3d770d8dedd1636f7dfb0f8383ff2fc88a7``
    * - ``rpt_scan_order.csv``
-     - ``dc48c71ce3b9b0494d20683416621f287a744db9a358c4750639a1f995ed4015``
-     - ``dc48c71ce3b9b0494d20683416621f287a744db9a358c4750639a1f995ed4015``
+     - ``9cf1a050c6c57fd48c81b1c212262bc608a4a9f0528e7c88210e1df77cf0126c``
+     - ``9cf1a050c6c57fd48c81b1c212262bc608a4a9f0528e7c88210e1df77cf0126c``
    * - ``rpt_scatter.lef``
      - ``1d91765d20e63147dd8438242054a751514cf90cfb3db277e4868c89780ff54d``
      - ``1d91765d20e63147dd8438242054a751514cf90cfb3db277e4868c89780ff54d``
    * - ``rpt_scatter.spef``
-     - ``e003a08c5b0cff1e0347b141ecded1144f42a3ad3019caa8acdefb6cc7a8f58f``
-     - ``fe28c986e585a0f67bdb7488ce889155c1b0371aa32c9a8289319181e299835f``
+     - ``c9b769c61fcddc9127b95b7ddbba6d631e0dad93ed60d4754ed26eb8b1fd479c``
+     - ``7e473d2f0b025aba701519cde63bae1672c1186afb3c9b84a7b898819a8e4f96``
    * - ``rpt_scatter.v``
-     - ``a3df6a5595c87eacaecf0e61be0b6239143ffa77fbcfacbbea4224cf769cb4b4``
-     - ``cd3fc05b0a2710f840e4e6df2525659659fdbb07d52a5935a6d4066b20a391d9``
+     - ``1ef90dded579a126e9d39cfdb10cba1a2db985905404abdf9fd454ddd31cee4d``
+     - ``7b269d9635fc0364e1d4e09d2b86f082746efd46ed40882c93ff92358614a09d``
    * - ``rpt_scatter_spares.csv``
-     - ``ed091c5cd991d3639de0e102dff44005bd3b8f0eb1eca04fff9f50a628a0479c``
-     - ``cd6873212dbc9dfe7d1f27bf4829689ed5e6276cbd1e15ba91e58fd8e9ef6ebf``
+     - ``e9979da443b9d952fb2cbfb89d4d65564d5d2519168d9dd980d2303a3804578a``
+     - ``a86154f3343846a64498d68711a6ebebf97ab153757da0fa77ee43fb6108b606``
    * - ``rpt_shift.sdc``
      - ``8409537427c262c9a14651fcc74c32c7728fb5b33119cbe4b4e4fe0b3f742824``
      - ``8409537427c262c9a14651fcc74c32c7728fb5b33119cbe4b4e4fe0b3f742824``
    * - ``rpt_spares.csv``
-     - ``6a0b12da548051c9119b3ba0576b4c2f4cb7d7a03f00a0f0fbb06ba573bb37c4``
-     - ``0042b253f1be97620186001513c8095b7acb056347e30dec982d800f0dc4940b``
+     - ``ecbd013b1ae8bc4da68a51b9b459b5b068f6d675cd6b4b204fdafba9062cb40f``
+     - ``e69d4848d65a402a28a4ab0f4fed107ee4d7396e3d78181dbb2279f8790a64f6``
 
 Open items
 ----------

@@ -10,7 +10,8 @@ Every figure comes from the run's own summary files
 (``build/LEVEL/STAGE/*.summary*``), its sign-off report or the commit message
 that landed its result. A cell reads "not recorded" where the run kept no such
 figure, and "not run" where the run stopped before that stage. Runs up to S2,
-P5 and T19 are from 2026-12-25 and later runs from 2026-12-26. Times are UTC.
+P5 and T19 are from 2026-12-25, W8 and G1 to G4 from 2026-12-27, and the
+others from 2026-12-26. Times are UTC.
 
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
 fast corner, both with the SDC's derates. At placement the clocks are ideal
@@ -733,11 +734,12 @@ Records
    * - Top IR drop
      - IR-1 to IR-4, T32 and T33
    * - Closure of revision A
-     - W2 to W6, B1, W7
+     - W2 to W6, B1, W7, W8
    * - Spare pins on M2
-     - V1 to V5
+     - V1 to V6, G1 to G4
 
 The sign-off command's own report of each signed-off level is kept in
 ``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last
 recorded sign-off run of each level, against which every later run is
-checked.
+checked. ``runs/patches/`` holds the change that a diagnostic run made to
+the flow and that the flow itself does not carry (runs G1 to G4).
