@@ -51,8 +51,14 @@ sign-offs side by side with the project's own checks, and then the top's.
      - +12.3 ps, +20.6 ps, 0.98 % (VDD) and 1.16 % (VSS)
      - +8.3 ps
      - the scan enable's tree at the top over its slew limit (Release 1.1 run W7 below)
+   * - W8
+     - 3af8101
+     - SIGNOFF PASS at all three levels (28, 27 and 29 checks), and for revision B (28 and 30 checks, frozen passing at both)
+     - +12.3 ps, +20.6 ps, 0.98 % (VDD) and 1.16 % (VSS)
+     - +8.5 ps
+     - the release run of release 1.1 (Release 1.1 run W8 below)
 
-W6 is the release run (Release 1.0 below). W2 started at 06:18 UTC and ended
+W6 is the release run of release 1.0 (Release 1.0 below), and W8 that of release 1.1. W2 started at 06:18 UTC and ended
 at 08:14, and it signed off revision A before the spare groups by the write
 ports. Every own part passed (four-state
 reset, scan shift through all 32 chains, flat timing and flat clock in both
@@ -336,4 +342,82 @@ at the top (an AOI22 and a MUX2). Both routed with 0 violations, every kept
 via stood, no new VIA12 was placed on any pin (0 pins without a via of
 their own), and both finished with every slack 0 or more (+22.8 ps at the
 scatter partition, +3.0 ps at the top). The routed pictures in
-``doc/layout`` and the spare maps in ``eco/spares`` come from W7.
+``doc/layout`` and the spare maps in ``eco/spares`` came from W7 until W8
+replaced them.
+
+Release 1.1 run W8
+------------------
+
+W8 is the release run of release 1.1. It ran at commit 3af8101 (the fix of
+89468ed included) in a fresh clone beside the locked limits with an empty
+build folder, from 00:34 UTC on 2026-12-27: ``make handoff-rpt_lane`` and
+``make handoff-rpt_scatter`` side by side (both done at 00:42), then ``make
+signoff SIGNOFF_FLAGS=--record``, which ended with exit 0 at 04:52.
+``signoff run --release`` ran in the same clone for each configuration once
+``make signoff`` had judged it: the lane on 3 cores (01:13 to 01:32), the
+scatter partition on 4 (01:46 to 02:54), the top on 6 (02:30 to 03:24), the
+revision B scatter partition on 4 (03:46 to 04:55) and the revision B top on 8
+(04:30 to 05:10). ``make handoff`` then built the hand-off views of both
+revisions in the same clone.
+
+The verdicts, written by ``scripts/release_table.py`` from the run's
+reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - make signoff
+     - signoff run --release
+   * - ``rpt_lane``
+     - SIGNOFF PASS, 28 checks pass
+     - SIGNOFF PASS, 29 checks pass
+   * - ``rpt_scatter``
+     - SIGNOFF PASS, 27 checks pass
+     - SIGNOFF PASS, 28 checks pass
+   * - ``rpt``
+     - SIGNOFF PASS, 29 checks pass
+     - SIGNOFF PASS, 30 checks pass
+   * - ``rpt_scatter_revb``
+     - SIGNOFF PASS, 28 checks pass
+     - SIGNOFF PASS, 29 checks pass
+   * - ``rpt_revb``
+     - SIGNOFF PASS, 30 checks pass
+     - SIGNOFF PASS, 31 checks pass
+
+Figures of revision A (sign-off reports): setup +18.5 ps, +31.6 ps and
++12.3 ps at the lane, the scatter partition and the top (func, SS), hold
++11.4 ps, +11.6 ps and +20.6 ps (func, FF); the top's port-register skew
+25.2 ps against 47.15 ps; drop 0.98 % (VDD) and 1.16 % (VSS) at the top;
+211.6 mW. The top's ECO stage made 2 changes (1 buffer added and 1 cell
+resized on the scan enable's tree, 89468ed), and the partitions' none. Flat
+timing read +22.5 ps of setup and +8.5 ps of hold in the functional mode
+(+794.5 ps and +10.1 ps in shift), and the flat clock 517.7 to 576.3 ps with
+58.6 ps of skew (func, slow) and 317.5 to 365.5 ps with 47.9 ps (func, fast).
+Every own part passed: four-state reset, scan shift through all 32 chains,
+flat timing and flat clock, the placed and routed layout checks (spare pins
+0 of 250, 275 and 1,525 without a via of their own), the clock trees, the
+spare maps and the spare pins self-test.
+
+Global route ended as in V3 and V5: lane 380 tracks on 344 gcell edges, none
+short; scatter partition 1 on 1; top 12 on 11, 2 short; 0 router violations
+at every level. The lane's and the top's counts are above W6's (348 on 312
+and 8 on 7); runs G1 to G4 of Runs, Spare pins on M2 trace the lane's rise
+to the stub pins and the M5 keep-out together.
+
+Revision B was cut from W8's finished databases. Change 1 took 5 spare gates
+in the scatter partition (a MUX2 for port 0, an AOI22 and an inverter for
+port 1, a NAND2 each for ports 2 and 3), and change 2 took 2 at the top (an
+AOI22 and a MUX2). In both, 0 pins of the touched nets were left without a
+via of their own, every kept via stood (123 of 123 and 68 of 68), no new
+VIA12 was placed inside a pin, the router left 0 violations, and both
+finished with every slack 0 or more (+22.8 ps and +3.0 ps in the flow).
+The XOR found the scatter partition's 19 layers at or below M1 identical
+(84 s) and the merged top's 20 (577 s), and the gate counts 5 and 2 spare
+gates with no cell new, removed or swapped. Both revision B levels signed
+off with the frozen check passing every item (placement, base layers, pins,
+pin order, outline, V0 and M1, each with 0 changes), the levels check of
+the revision B top reading the revision B scatter partition's passing
+report, and both proofs passing. Scan shift of revision B passed through
+all 32 chains, and its flat timing read +22.5 ps of setup and +8.5 ps of
+hold (func), as revision A's.

@@ -14,53 +14,57 @@ engine and the response stream. The design is built in ASAP7 for 1.06 GHz
 
 ![Top level as routed: four lanes in the west column, the scatter partition against the east edge, the lanes' buses over the rows north and south of it](doc/layout/rpt_route.png)
 
-Release 1.0 is the run W6 of `make signoff` at commit 8dc481a, from a clean
-checkout beside the locked limits with an empty build folder (Release 1.0
-below). Revision A is signed off: SIGNOFF PASS for the lane, the scatter
-partition and the top, and again under `signoff run --release` at all three
-levels. Revision B, a metal-only change of revision A, is not signed off in
-release 1.0: its frozen check failed, because its changes placed new VIA12s
-on spare pins. Release 1.1 brings every spare pin up to M2 in revision A so
-that revision B places none. It is not signed off yet: its run W7 passed the
-lane and the scatter partition, and the top failed one electrical item,
-which commit 89468ed mends (Release 1.1 below).
+Release 1.1 is the run W8 of `make signoff` at commit 3af8101, from a clean
+checkout beside the locked limits with an empty build folder (Release 1.1
+below). Both revisions are signed off in it: SIGNOFF PASS for the lane, the
+scatter partition and the top in revision A, and for the scatter partition
+and the top in revision B, a metal-only change of revision A, each again
+under `signoff run --release`. In release 1.1 every spare pin stands on a
+VIA12 of its own with M2 on it from revision A on, so that revision B places
+no VIA12 at a new position. Release 1.0 (run W6 at commit 8dc481a) signed
+off revision A alone, and is kept below as history.
 
 ## Targets and results
 
-This table is release 1.0's. Figures come from the release run W6 (Runs,
-Closure of revision A) unless the last column names another. Slack is at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV derates and 10% on the SRAMs, hold at the fast corner. Figures
-that rest on the SRAMs' typical-only views are estimates. The run records are
-in `runs/`.
+This table is release 1.1's. It is written by `scripts/release_table.py`
+from the reports and logs of the release run W8 (Runs, Closure of revision
+A), and every figure in it comes from that run. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV derates and 10% on the SRAMs, hold at the
+fast corner. Figures that rest on the SRAMs' typical-only views are
+estimates. The run records are in `runs/`, and release 1.0's table is in
+Release 1.0 below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W6, bench check at every level and in both revisions |
+| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W8, bench check of every configuration |
 | Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same |
 | Latency of a lone pair | at most 17 cycles | 11 | same |
-| Line and branch coverage | 90% | 100% and 100% at every level | W6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (survivors 12, 92, 104); lane 30 and 20; scatter 27 of 30 and 14 of 20 in W6, 29 and 18 with the tests of f36eda4 (survivors 4, 103, 109); see the specification's Known weaknesses | W6; scatter after W6 in `runs/mutants.rst` |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 under --release), setup +25.7 ps, hold +8.5 ps, 50.8 mW | W6 (`runs/signoff/rpt_lane.txt`) |
-| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 under --release), setup +27.4 ps, hold +11.9 ps, 5.9 mW | W6 (`runs/signoff/rpt_scatter.txt`) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 under --release), setup +15.6 ps, hold +20.4 ps, port-register skew 15.7 ps, 211.5 mW for the design | W6 (`runs/signoff/rpt.txt`) |
-| Revision B sign-off | SIGNOFF PASS | `rpt_scatter_revb` SIGNOFF OPEN (27 checks pass, frozen open), `rpt_revb` SIGNOFF OPEN (28 pass, frozen and levels open); setup +27.4 ps and +15.8 ps, hold +11.9 ps and +20.2 ps | W6 (`runs/signoff/rpt_scatter_revb.txt`, `rpt_revb.txt`) |
-| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,812 um2 (goals check passing) | W6 (`runs/signoff.csv`) |
-| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane 0.36 % and 0.42 %, scatter 0.23 % and 0.22 %, top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W6, ir checks |
-| Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +18.9 ps and +12.2 ps, top +12.9 ps and +22.0 ps; 0 router violations; the ECO stage made 0 changes in the partitions and 13 at the top (12 clock buffers, 1 hold cell) | W6 |
-| Top global route | 0 router violations, overflow no worse than run T30 | 8 tracks over the derated capacity on 7 gcell edges (T30 14 on 13), 4 edges short of real tracks (T30 2) | W6 |
-| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +19.3 ps (func, slow), hold +8.3 ps (func, fast), +791.9 ps and +10.0 ps in shift; revision B +19.3 ps and +9.1 ps | W6, `make flat-timing`, `make flat-timing-revb` |
-| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 506.8 ps at most, skew 65.4 ps (func, slow); 316.8 ps, skew 50.7 ps (fast); shift 476.4 ps, skew 65.4 ps | same |
-| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.4 ps, skew 22.9 ps; scatter 200.7 to 222.7 ps, skew 22.0 ps | W6, `make clock-tree-LEVEL` |
-| Lane utilization | 54% | 54.4% | W6, `make check-rpt_lane` |
-| Scatter utilization | 50% | 50.4% | W6, `make check-rpt_scatter` |
-| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W6, `make check-rpt` |
-| SLVT share | at most 28% of cells | 0% at every level | W6, layout checks |
-| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter), 27.3 um (top); maps in `eco/spares/` | W6, layout checks and spare maps |
-| Cells | about 111,000 placed | 115,297 placed, taps aside (17,468 a lane, 34,852 scatter, 10,573 top) | W6, layout checks |
-| Revision B changes | at most 30 spare gates each | 6 (grant on two credits) and 2 (NEAR_WRAP set term), no cell added, moved or resized | W6, `make gate-count-revb-LEVEL` |
-| Revision B layers through M1 | identical to revision A | flattened XOR empty on 19 layers (scatter partition) and 20 (merged top) | W6, `make xor-revb-LEVEL` |
-| Revision B proofs | equivalent to the revision B RTL | equiv and rtl pass at both levels | W6, sign-off of both revision B configurations |
-| Revision B bench | the same goals as revision A | 8.000, 6.533 and 11; 100 % coverage; top 29 of 30 and 18 of 20 mutants (survivors 12, 92, 104) | W6 |
+| Line and branch coverage | 90% | lane 100% and 100%, scatter partition 100% and 100%, top 100% and 100% | W8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | `rpt_lane` 30 of 30, 20 of 20 in control (survivors none); `rpt_scatter` 29 of 30, 18 of 20 in control (survivors 4, 103, 109); `rpt` 29 of 30, 18 of 20 in control (survivors 12, 92, 104); `rpt_scatter_revb` 29 of 30, 18 of 20 in control (survivors 4, 103, 109); `rpt_revb` 29 of 30, 18 of 20 in control (survivors 12, 92, 104) | W8; Specification, Known weaknesses |
+| Sign-off, lane | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (SIGNOFF PASS under --release), setup +18.5 ps, hold +11.4 ps, 50.9 mW | W8 (`runs/signoff/rpt_lane.txt`) |
+| Sign-off, scatter partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (SIGNOFF PASS under --release), setup +31.6 ps, hold +11.6 ps, 5.9 mW | W8 (`runs/signoff/rpt_scatter.txt`) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (SIGNOFF PASS under --release), setup +12.3 ps, hold +20.6 ps, 211.6 mW, port-register skew 25.2 ps | W8 (`runs/signoff/rpt.txt`) |
+| Sign-off, revision B `rpt_scatter_revb` | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (SIGNOFF PASS under --release), setup +31.6 ps, hold +11.8 ps, frozen: pass | W8 (`runs/signoff/rpt_scatter_revb.txt`) |
+| Sign-off, revision B `rpt_revb` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (SIGNOFF PASS under --release), setup +12.2 ps, hold +20.6 ps, frozen: pass | W8 (`runs/signoff/rpt_revb.txt`) |
+| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | lane 14,501 um2, scatter partition 10,703 um2, top 119,812 um2 (goals check passing) | W8 |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane VDD 0.36 % and VSS 0.42 %; scatter partition VDD 0.22 % and VSS 0.23 %; top VDD 0.98 % and VSS 1.16 % | W8, ir checks |
+| Routed in the flow's extraction | slack of 0 or more | lane +13.6 ps and +12.0 ps; scatter partition +22.8 ps and +12.3 ps; top +2.9 ps and +22.0 ps (setup at SS, hold at FF); the top's ECO stage made 2 changes | W8 |
+| Global route, lane | 0 router violations, overflow no worse than W6 | 380 tracks over the derated capacity on 344 gcell edges, 0 short of real tracks; 0 router violations | W8 |
+| Global route, scatter partition | 0 router violations, overflow no worse than W6 | 1 track over the derated capacity on 1 gcell edge, 0 short of real tracks; 0 router violations | W8 |
+| Global route, top | 0 router violations, overflow no worse than W6 | 12 tracks over the derated capacity on 11 gcell edges, 2 short of real tracks; 0 router violations | W8 |
+| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +22.5 ps (func, slow), hold +8.5 ps (func, fast), +794.5 ps and +10.1 ps in shift; revision B +22.5 ps and +8.5 ps | W8, `make flat-timing`, `make flat-timing-revb` |
+| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | func slow 576.3 ps, skew 58.6 ps; func fast 365.5 ps, skew 47.9 ps; shift slow 547.0 ps, skew 58.6 ps; shift fast 348.1 ps, skew 47.9 ps | same |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 213.7 to 242.4 ps, skew 28.7 ps (slow) and 123.8 to 141.4 ps, skew 17.6 ps (fast); scatter partition 200.6 to 224.4 ps, skew 23.8 ps (slow) and 107.6 to 125.7 ps, skew 18.1 ps (fast) | W8, `make clock-tree-LEVEL` |
+| Utilization | lane 54%, scatter 50% | lane 54.4% (target 54%), scatter partition 50.4% (target 50%) | W8, `make check-LEVEL` |
+| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W8, `make check-rpt` |
+| SLVT share | at most 28% of cells | 0.0% (lane), 0.0% (scatter partition), 0.0% (top) | W8, layout checks |
+| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter partition), 27.3 um (top); maps in `eco/spares/` | W8, layout checks and spare maps |
+| Spare pins with a VIA12 and M2 of their own | every pin (design review row 24) | pins without: lane 0 of 250, scatter partition 0 of 275, top 0 of 1525; the item fails on a copy with one via taken off | W8, layout checks, `make spare-pins-selftest` |
+| Cells | about 111,000 placed | 116,093 placed, taps aside (17,468 a lane, 34,852 scatter, 11,369 top); 140,103 routed (20,801, 39,755 and 17,144) | W8, layout checks |
+| Revision B changes | at most 30 spare gates each | 5 (credit reserve) and 2 (near-wrap flag), no cell added, moved or resized | W8, `make gate-count-revb-LEVEL` |
+| Revision B layers through M1 | identical to revision A | flattened XOR: 19 layers identical (scatter partition), 20 layers identical (top) | W8, `make xor-revb-LEVEL` |
+| Revision B VIA12s at new positions | none | `rpt_scatter_revb` layer/M1 pass (0 changes); `rpt_revb` layer/M1 pass (0 changes) | W8, frozen check |
+| Revision B proofs | equivalent to the revision B RTL | `rpt_scatter_revb` equiv pass, rtl pass, `rpt_revb` equiv pass, rtl pass | W8, sign-off of both revision B configurations |
 
 ## Status
 
@@ -91,45 +95,73 @@ revision A's margins are kept.
 
 ## Release 1.1
 
-Release 1.1 is to replace release 1.0's revision A with one in which every
-pin of every spare cell stands on a VIA12 of its own with M2 on it, so that
-revision B adds and removes wiring on M2 and above only (design review row
-24). That took revision A through layout again: the partitions route around a
-stub pin on each spare output, the lane keeps M5 off its SRAMs' pin edges
-(row 25), the top draws its stubs on the finished wiring and is placed on the
-partitions' placed views (row 26). Its base layers therefore differ from
-release 1.0's, and revision B of release 1.1 is cut from revision A of
-release 1.1. Release 1.0 can still be rebuilt from commit 8dc481a. The work
-is recorded in `runs/spare_pins.rst` and `runs/closure.rst`.
+Release 1.1 is commit 3af8101. It replaces release 1.0's revision A with one
+in which every pin of every spare cell stands on a VIA12 of its own with M2
+on it, so that revision B adds and removes wiring on M2 and above only
+(design review row 24). That took revision A through layout again: the
+partitions route around a stub pin on each spare output, the lane keeps M5
+off its SRAMs' pin edges (row 25), the top draws its stubs on the finished
+wiring and is placed on the partitions' placed views (row 26), and the top's
+ECO stage checks the scan enable's tree with the test pins free (commit
+89468ed). Its layout therefore differs from release 1.0's, and revision
+B of release 1.1 is cut from revision A of release 1.1. Release 1.0 can
+still be rebuilt from commit 8dc481a. The work is recorded in
+`runs/spare_pins.rst` and `runs/closure.rst`.
 
-The run W7 of `make signoff SIGNOFF_FLAGS=--record` at commit 0f9be21 started
-at 21:16 UTC on 2026-12-26 in a fresh clone beside the locked limits with an
-empty build folder, and `signoff run --release` ran in the same clone for
-each configuration once `make signoff` had judged it. The table below is
-written by `scripts/release_table.py --verdicts-only` from the run's reports
-as they stood at 00:10 UTC, with the revision B top's run and the revision B scatter partition's --release run still going:
+The release run W8 started at 00:34 UTC on 2026-12-27 in a fresh clone at
+commit 3af8101 beside the locked limits with an empty build folder. It built
+both partitions side by side (`make handoff-rpt_lane` and `make
+handoff-rpt_scatter`), then ran `make signoff SIGNOFF_FLAGS=--record`, which
+covers revision A and then revision B, and ended with exit 0 at
+04:52. `signoff run --release` ran in the same clone for each
+configuration once `make signoff` had judged it, and `make handoff` built
+the hand-off views of both revisions, whose sha256 are in the Hand-off views
+guide (Checksums). The table is written by `scripts/release_table.py` from
+the run's reports:
 
 | Configuration | make signoff | signoff run --release |
 |---|---|---|
 | `rpt_lane` | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass |
 | `rpt_scatter` | SIGNOFF PASS, 27 checks pass | SIGNOFF PASS, 28 checks pass |
-| `rpt` | SIGNOFF FAIL, 28 checks pass, failed: electrical | no report |
-| `rpt_scatter_revb` | SIGNOFF PASS, 28 checks pass | no report |
-| `rpt_revb` | no report | no report |
+| `rpt` | SIGNOFF PASS, 29 checks pass | SIGNOFF PASS, 30 checks pass |
+| `rpt_scatter_revb` | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 29 checks pass |
+| `rpt_revb` | SIGNOFF PASS, 30 checks pass | SIGNOFF PASS, 31 checks pass |
 
-The top's `signoff run --release` was stopped as it started, since its
-`make signoff` run had failed, and so is the revision B top's. The top
-failed the electrical check alone: 9 pins of the scan enable's
-buffer tree over their slew limit (worst `g_lane[1].u_lane/scan_en`, 384.5 ps
-against 281.8 ps at SS). The flow never timed that tree, because both modes
-hold the test pins by case analysis. Commit 89468ed makes the ECO stage check
-the limits with the test pins free and repair them. On a copy of W7's
-databases it added 1 buffer and resized 1 cell, and the electrical check then
-passed (run V6). Revision B's scatter partition signed off in W7 with the
-frozen check passing (7 of 7 items): its change placed no VIA12 at a new
-position, and neither did the top's. Release 1.1 needs a whole run of `make signoff` and
-`signoff run --release` at that commit or later. Its tables will be written
-by `scripts/release_table.py` from that run.
+Every project check of the run passed: four-state reset, scan shift through
+all 32 chains in both revisions, flat timing and flat clock in both modes at
+both corners in both revisions, the placed and routed layout checks with the
+spare pins item, the clock trees, the spare maps, the spare pins self-test,
+the layer XOR and the gate counts. The spare maps in `eco/spares`, the
+routed pictures in `doc/layout` and the excerpts in `runs/signoff` come from
+W8.
+
+Revision B's change 1 (the grant on two credits) took 5 spare gates in the
+scatter partition and change 2 (the `NEAR_WRAP` set term) took 2 at the top.
+Neither placed a VIA12 at a new position: every touched pin kept the via
+that revision A gave it, and the frozen check passes at both revision B
+levels with M1 and V0 frozen. The two rows of `signoff/pending` that release
+1.0 had for that check are gone, and the file is empty.
+
+Commits after 3af8101 record the run (README, `runs/`, `doc/`,
+`eco/spares`) and extend `scripts/release_table.py`, which writes the
+tables. They change no RTL, constraint or layout script.
+
+Open items:
+
+- Global route of the lane and the top ends above W6's overflow (lane 380
+  tracks on 344 gcell edges against 348 on 312, top 12 on 11 against 8 on
+  7), with 0 router violations at every level. At the lane the rise comes
+  from the stub pins and the M5 keep-out together, and with neither the
+  count is W6's (Runs, Spare pins on M2, runs G1 to G4).
+- The write ports' 32-cycle wait holds for loads of up to 48 beats. A longer
+  load that offers one port 2 pairs a cycle waits up to 39 cycles (design
+  review row 23).
+- Mutants 4, 103 and 109 of the scatter partition's draw survive, and
+  mutants 12, 92 and 104 of the top's (Specification, Known weaknesses).
+  Mutants 92 and 109 are proved equivalent by the miters in `tests/cases`
+  (`make miters`).
+- The SRAM figures rest on typical-only views, and flat timing has no
+  typical corner.
 
 ## Release 1.0
 
@@ -149,6 +181,37 @@ revisions, whose sha256 are in the Hand-off views guide (Checksums).
 | `rpt` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `rpt_scatter_revb` | SIGNOFF OPEN, 27 checks pass, frozen open | not run, because frozen is open |
 | `rpt_revb` | SIGNOFF OPEN, 28 checks pass, frozen and levels open | not run, because frozen and levels are open |
+
+Release 1.0's targets table, from W6 unless the last column names another:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Counting throughput | at least 8.0 pairs per cycle | 8.000 | W6, bench check at every level and in both revisions |
+| Scatter throughput | at least 5.0 pairs per cycle | 6.533 | same |
+| Latency of a lone pair | at most 17 cycles | 11 | same |
+| Line and branch coverage | 90% | 100% and 100% at every level | W6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (survivors 12, 92, 104); lane 30 and 20; scatter 27 of 30 and 14 of 20 in W6, 29 and 18 with the tests of f36eda4 (survivors 4, 103, 109); see the specification's Known weaknesses | W6; scatter after W6 in `runs/mutants.rst` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (29 under --release), setup +25.7 ps, hold +8.5 ps, 50.8 mW | W6 (`runs/signoff/rpt_lane.txt`) |
+| Scatter sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (28 under --release), setup +27.4 ps, hold +11.9 ps, 5.9 mW | W6 (`runs/signoff/rpt_scatter.txt`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (30 under --release), setup +15.6 ps, hold +20.4 ps, port-register skew 15.7 ps, 211.5 mW for the design | W6 (`runs/signoff/rpt.txt`) |
+| Revision B sign-off | SIGNOFF PASS | `rpt_scatter_revb` SIGNOFF OPEN (27 checks pass, frozen open), `rpt_revb` SIGNOFF OPEN (28 pass, frozen and levels open); setup +27.4 ps and +15.8 ps, hold +11.9 ps and +20.2 ps | W6 (`runs/signoff/rpt_scatter_revb.txt`, `rpt_revb.txt`) |
+| Outlines | lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most | 14,501, 10,703 and 119,812 um2 (goals check passing) | W6 (`runs/signoff.csv`) |
+| Static IR drop | 3% per rail (2.0% top, 1.0% each partition) | lane 0.36 % and 0.42 %, scatter 0.23 % and 0.22 %, top 0.98 % (VDD) and 1.15 % (VSS) at the lanes' terminals | W6, ir checks |
+| Routed in the flow's extraction | slack of 0 or more | lane +25.2 ps and +10.1 ps, scatter +18.9 ps and +12.2 ps, top +12.9 ps and +22.0 ps; 0 router violations; the ECO stage made 0 changes in the partitions and 13 at the top (12 clock buffers, 1 hold cell) | W6 |
+| Top global route | 0 router violations, overflow no worse than run T30 | 8 tracks over the derated capacity on 7 gcell edges (T30 14 on 13), 4 edges short of real tracks (T30 2) | W6 |
+| Flat timing across the levels | slack of 0 or more, hold at least 5 ps | setup +19.3 ps (func, slow), hold +8.3 ps (func, fast), +791.9 ps and +10.0 ps in shift; revision B +19.3 ps and +9.1 ps | W6, `make flat-timing`, `make flat-timing-revb` |
+| Clock insertion and skew across the levels | 590 ps and 100 ps at every flop and SRAM | 506.8 ps at most, skew 65.4 ps (func, slow); 316.8 ps, skew 50.7 ps (fast); shift 476.4 ps, skew 65.4 ps | same |
+| Partition clock insertion and skew | 300 ps and 50 ps (a share of 590 ps and 100 ps) | lane 214.4 to 237.4 ps, skew 22.9 ps; scatter 200.7 to 222.7 ps, skew 22.0 ps | W6, `make clock-tree-LEVEL` |
+| Lane utilization | 54% | 54.4% | W6, `make check-rpt_lane` |
+| Scatter utilization | 50% | 50.4% | W6, `make check-rpt_scatter` |
+| Channels and aspect | channels at most 12 um, about 1:1.3 | 11.96 um at most, 1:1.36 (296.62 x 403.92 um) | W6, `make check-rpt` |
+| SLVT share | at most 28% of cells | 0% at every level | W6, layout checks |
+| Spare groups | within 30 um of any point | 26.1 um (lane), 25.9 um (scatter), 27.3 um (top); maps in `eco/spares/` | W6, layout checks and spare maps |
+| Cells | about 111,000 placed | 115,297 placed, taps aside (17,468 a lane, 34,852 scatter, 10,573 top) | W6, layout checks |
+| Revision B changes | at most 30 spare gates each | 6 (grant on two credits) and 2 (NEAR_WRAP set term), no cell added, moved or resized | W6, `make gate-count-revb-LEVEL` |
+| Revision B layers through M1 | identical to revision A | flattened XOR empty on 19 layers (scatter partition) and 20 (merged top) | W6, `make xor-revb-LEVEL` |
+| Revision B proofs | equivalent to the revision B RTL | equiv and rtl pass at both levels | W6, sign-off of both revision B configurations |
+| Revision B bench | the same goals as revision A | 8.000, 6.533 and 11; 100 % coverage; top 29 of 30 and 18 of 20 mutants (survivors 12, 92, 104) | W6 |
 
 Every project check of the run passed: four-state reset, scan shift through
 all 32 chains in both revisions, flat timing and flat clock in both modes at
