@@ -93,6 +93,47 @@ kit that match their pins, so the project writes the models. Every figure in
 this document that rests on their timing or power is marked as an estimate.
 They are black boxes in DRC and LVS.
 
+Macro clocks
+~~~~~~~~~~~~
+
+A macro draws 1.345 pJ on every clock edge, rising or falling, whether or not
+its enable is high, so every macro clock pin has a clock gate of its own
+(``ICGx2_ASAP7_75t_R``) that passes only the edges at which the macro reads
+or writes for a beat. The counter table has separate read and write clock
+pins, and each has its own gate. Every enable is formed from registers and
+the registered ``hold``. With ``test_mode`` high every gate is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Gate
+     - The edge is passed when
+   * - prefix table ``clk``
+     - ``u_lookup.u_prefix_gate``
+     - ``hold`` is low and S2 holds a pair, a prefix read or a prefix write
+   * - splitter table ``clk``
+     - ``u_lookup.u_splitter_table_gate``
+     - ``hold`` is low and S4 holds a pair, a splitter read or the write of
+       splitter 3
+   * - counter table ``rclk``
+     - ``u_counter.u_read_gate``
+     - the engine's ``table_enable`` (registered in the lane) is high, or
+       ``hold`` is low and S7 holds a pair or a counter read, or ``hold`` is
+       high and the counter table was written at the edge before
+   * - counter table ``wclk``
+     - ``u_counter.u_write_gate``
+     - the counter table is written (the engine's write, or the stage
+       advancing with a pair or a counter write)
+
+While its clock is stopped a macro's read data holds the last word that it
+read, and its memory is unchanged. The project's macro models behave so, and
+the data of a beat held in a read stage therefore stays that beat's own
+without a second read. The one exception is the counter table's read after a
+write to the same word at the same edge: the bypass register covers that read
+for one cycle only, so when the hold is up in the next cycle the read port
+reads the held bucket once more.
+
 Pipeline and latency
 --------------------
 
@@ -175,10 +216,11 @@ One register still lies between ``full_soon`` and every lane's ``hold``. The
 lane FIFO pops into S10, and S10 sends to the window by credits, whether or
 not the hold is up.
 
-A held SRAM is still clocked and reads again on every held edge. While the hold
-is up, the address of each table read (prefix, splitter and counter read port)
-comes from a copy of the address of the beat in its read stage, so the repeated
-read returns the held beat's own entry. The counter table writes once, when its
+A held SRAM is not clocked, and its read data stays the held beat's own
+(Memories, Macro clocks). The counter table's read port is the exception: it
+reads again at a held edge that follows a write, and its address then comes
+from a copy of the address of the beat in its read stage, so the repeated read
+returns the held beat's own count. The counter table writes once, when its
 stage advances.
 
 The key transform is applied in S2, and the pairs carry the transformed key
@@ -636,9 +678,10 @@ Clock tree
 
 The root is the clock mux beside the clock pins at mid-height on the west
 edge. A trunk runs east along the middle channel to one tap per partition and
-to the top's own regions north and south of the scatter partition. The SRAM
-clock pins hang on the register tree of their lane, on the ungated clock,
-because a held SRAM must stay clocked. Clock gates serve register groups only.
+to the top's own regions north and south of the scatter partition. Each SRAM
+clock pin has a clock gate and a buffer of its own, and the gate hangs on the
+register tree of its lane at the level from which gate and buffer reach the
+macro at the registers' depth.
 
 The specification's limits are an insertion delay of at most 590 ps and a
 skew of at most 100 ps to every flop and SRAM clock pin, across all levels.

@@ -44,6 +44,9 @@ module rpt_counter
   logic [7:0]            bypass_bucket;
   logic [INDEX_BITS-1:0] bypass_count;
   logic                  payload_clk;
+  logic                  read_clock_enable;
+  logic                  read_clk;
+  logic                  write_clk;
 
   // While the hold is up the macro reads the held beat's own bucket again, so its data stays
   // valid for the cycle in which the stage advances. The engine's port is selected first, so
@@ -110,8 +113,29 @@ module rpt_counter
     table_read_count <= s8_count;
   end
 
+  // Clock the read port for a beat that enters the stage and for the engine's reads. Under the
+  // hold a stopped port keeps its data, except after a write at the edge before, whose bypass
+  // lasts one cycle: the port then reads the held bucket once more.
+  assign read_clock_enable = table_enable || (hold ? bypass_valid : (s7_kind.pair || s7_kind.counter_read));
+
+  rpt_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  // clock the write port for writes only
+  rpt_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
   rpt_regfile_128x64 u_table (
-    .clk           (clk),
+    .read_clk      (read_clk),
+    .write_clk     (write_clk),
     .read_enable   (1'b1),
     .read_address  (read_bucket[7:1]),
     .read_data     (read_word),

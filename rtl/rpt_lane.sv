@@ -246,6 +246,7 @@ module rpt_lane
     rpt_lane_fifo u_fifo (
       .clk        (clk),
       .rst        (rst),
+      .test_mode  (test_mode),
       .hold       (hold),
       .on_way     (on_way),
       .push       (push),

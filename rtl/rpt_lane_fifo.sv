@@ -5,6 +5,7 @@ module rpt_lane_fifo
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
   input  logic                  hold,
   input  logic [3:0]            on_way,
   input  logic                  push,
@@ -29,15 +30,25 @@ module rpt_lane_fifo
   logic                    pop;
   logic                    full_soon_next;
   logic [ENTRY_BITS-1:0]   head;
+  logic                    output_clk;
 
   // spend a window credit per entry sent
   assign credit_available = (credits != '0) || out_credit;
   assign pop = (count != '0) && credit_available;
 
-  // store pushed entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_entry;
+  // store pushed entries, each entry clocked only when it is written
+  for (genvar entry = 0; entry < LANE_FIFO_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    rpt_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (push && write_pointer == POINTER_BITS'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[entry] <= push_entry;
     end
   end
 
@@ -86,10 +97,15 @@ module rpt_lane_fifo
   // Load the head whenever the FIFO holds an entry, not only on a pop, so that the credit input
   // drives only the pointers and counters and not the enable of all 160 output bits. The
   // output entry has a meaning only while out_valid is 1.
-  always_ff @(posedge clk) begin
-    if (count != '0) begin
-      out_entry <= head;
-    end
+  rpt_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (count != '0),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_entry <= head;
   end
 
   // Select the head by comparing the read pointer with each entry number, because a depth that

@@ -38,16 +38,17 @@ module rpt_lookup
   logic [2:0]           s4_count;
   logic [7:0]           s5_base;
   logic [2:0]           s5_count;
-  logic [7:0]           fresh_prefix_address;
-  logic [7:0]           held_prefix_address;
   logic [7:0]           prefix_address;
   logic [63:0]          prefix_entry;
   logic                 prefix_write;
+  logic                 prefix_clock_enable;
+  logic                 prefix_clk;
   logic [5:0]           s4_splitter_group;
-  logic [5:0]           held_splitter_address;
   logic [5:0]           splitter_address;
   logic [255:0]         splitter_word;
   logic                 splitter_write;
+  logic                 splitter_clock_enable;
+  logic                 splitter_table_clk;
   logic [1:0]           s4_splitter_index;
   logic [1:0]           s5_splitter_index;
   logic [63:0]          staging [3];
@@ -76,20 +77,22 @@ module rpt_lookup
     .gated_clk (stage_clk)
   );
 
-  // Under the hold each table reads the address of the beat in its read stage, because a held
-  // macro is still clocked and its data must stay that beat's own. That address is the one the
-  // macro last read, so it is kept in a register and hold only selects it at the macro's pins.
-  assign fresh_prefix_address = s2_kind.pair ? s2_payload[KEY_BITS-8 +: 8] : s2_payload[HEADER_ADDRESS +: 8];
-  assign prefix_address = hold ? held_prefix_address : fresh_prefix_address;
-
-  always_ff @(posedge clk) begin
-    held_prefix_address <= prefix_address;
-  end
-
+  // Clock each table only at an edge that reads or writes it for a beat that advances. A
+  // stopped macro keeps its read data, so under the hold the beat in the read stage keeps its
+  // own entry without a second read.
+  assign prefix_address = s2_kind.pair ? s2_payload[KEY_BITS-8 +: 8] : s2_payload[HEADER_ADDRESS +: 8];
   assign prefix_write = s2_kind.prefix_write && !hold;
+  assign prefix_clock_enable = !hold && (s2_kind.pair || s2_kind.prefix_read || s2_kind.prefix_write);
+
+  rpt_clock_gate u_prefix_gate (
+    .clk       (clk),
+    .enable    (prefix_clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (prefix_clk)
+  );
 
   rpt_sram_256x64 u_prefix_table (
-    .clk        (clk),
+    .clk        (prefix_clk),
     .enable     (1'b1),
     .write      (prefix_write),
     .address    (prefix_address),
@@ -121,12 +124,10 @@ module rpt_lookup
   assign s4_splitter_group = s4_kind.pair ? s4_group : s4_payload[HEADER_ADDRESS + 2 +: 6];
   assign s4_splitter_index = s4_payload[HEADER_ADDRESS +: 2];
   assign s5_splitter_index = s5_payload[HEADER_ADDRESS +: 2];
-  assign splitter_address = hold ? held_splitter_address : s4_splitter_group;
-
-  always_ff @(posedge clk) begin
-    held_splitter_address <= splitter_address;
-  end
+  assign splitter_address = s4_splitter_group;
   assign splitter_write = s4_kind.splitter_write && s4_splitter_index == 2'd3 && !hold;
+  assign splitter_clock_enable = !hold && (s4_kind.pair || s4_kind.splitter_read
+                                           || (s4_kind.splitter_write && s4_splitter_index == 2'd3));
 
   // stage splitters 0 to 2 until splitter 3 writes the group
   for (genvar index = 0; index < 3; index++) begin : g_staging
@@ -150,8 +151,15 @@ module rpt_lookup
     assign staging[index] = splitter;
   end
 
+  rpt_clock_gate u_splitter_table_gate (
+    .clk       (clk),
+    .enable    (splitter_clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (splitter_table_clk)
+  );
+
   rpt_sram_64x256 u_splitter_table (
-    .clk        (clk),
+    .clk        (splitter_table_clk),
     .enable     (1'b1),
     .write      (splitter_write),
     .address    (splitter_address),

@@ -11,7 +11,8 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
 
-  // write replaces the word, read is registered
+  // Write replaces the word. Read data is registered, and holds the last word read while the
+  // clock is stopped or the macro writes.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;

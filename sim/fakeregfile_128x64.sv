@@ -26,6 +26,7 @@ module fakeregfile_128x64 (
   // read-during-write guarantee.
   assign collision = (ren_in && wen_in && raddr_in == waddr_in) ? wmask_in : 64'd0;
 
+  // read data holds the last word read while rclk is stopped
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= (memory[raddr_in] & ~collision) | ({64{1'bx}} & collision);

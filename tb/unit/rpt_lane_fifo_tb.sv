@@ -7,6 +7,7 @@ module rpt_lane_fifo_tb;
 
   logic                  clk = 1'b0;
   logic                  rst = 1'b1;
+  logic                  test_mode = 1'b0;
   logic                  hold = 1'b0;
   logic [3:0]            on_way;
   logic                  push;
