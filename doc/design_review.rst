@@ -26,8 +26,8 @@ Plan review
    * - 1
      - The hold rises while beat A's prefix read is in flight and beat B waits in the address stage. The held macro reads again from B's address on every held edge, so A leaves with B's group and base. The splitter and counter reads fail the same way, and up to 16 pairs per hold land in the wrong bucket.
      - high
-     - While the hold is up, each table's read address comes from a copy of the address of the beat in its read stage (Specification, Pipeline hold).
-     - ``holds`` and ``same_bucket``, with every pair's index checked, the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``) and the lane unit bench (``tb/unit/rpt_lane_run.sh``), which fail with the held address removed from a table
+     - While the hold is up, the prefix and splitter tables' clocks are stopped and their read data holds, and the counter table's read port reads again from a copy of the held beat's address once after a write (Specification, Pipeline hold and Macro clocks). Until release 1.1 every table read again from that copy on each held edge.
+     - ``holds`` and ``same_bucket``, with every pair's index checked, the counter stage's unit bench (``tb/unit/rpt_counter_tb.sv``) and the lane unit benches (``tb/unit/rpt_lane_run.sh``). The macro clock bench fails with a prefix gate left open under the hold and with the counter table's second read taken out (``tb/unit/rpt_macro_clock_faults.sh``)
    * - 2
      - A prefix-sum start right behind the last counting beat freezes up to 32 pairs short of the counter stage, so the engine sums incomplete counts. A mode change sends older beats down the wrong path, and a hold that also drives ``in_ready`` can't stop the input while the lanes drain.
      - high

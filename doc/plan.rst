@@ -129,10 +129,15 @@ the registered ``hold``. With ``test_mode`` high every gate is open.
 While its clock is stopped a macro's read data holds the last word that it
 read, and its memory is unchanged. The project's macro models behave so, and
 the data of a beat held in a read stage therefore stays that beat's own
-without a second read. The one exception is the counter table's read after a
-write to the same word at the same edge: the bypass register covers that read
-for one cycle only, so when the hold is up in the next cycle the read port
-reads the held bucket once more.
+without a second read. The gates are part of the function: a prefix or
+splitter table clocked under the hold would read the address of the beat
+behind the held one. The counter table's read port is the exception. A read
+at the edge of a write to the same word returns unknown bits, which the
+bypass register replaces for one cycle only, so in a held cycle that follows
+any write the read port reads the held bucket once more.
+
+The lane FIFO's entries are clocked only at an edge that pushes into them,
+and its output register only while the FIFO holds an entry.
 
 Pipeline and latency
 --------------------

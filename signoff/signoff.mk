@@ -158,7 +158,7 @@ signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 
 # CI parts, each run on its own so that one failure does not hide the others. The lane's early
 # check reads the database that ci-flow placed.
-CI_PARTS ?= signoff-ci-rpt_lane signoff-ci-rpt_scatter signoff-ci-rpt signoff-ci-revb ci-flow \
+CI_PARTS ?= signoff-ci-rpt_lane signoff-ci-rpt_scatter signoff-ci-rpt signoff-ci-revb ci-flow unit \
   signoff-early-rpt_lane signoff-early-rpt_scatter signoff-early-rpt
 CI_EARLY_LANE ?= build/rpt_lane/ci/global.def
 

@@ -10,3 +10,10 @@ fourstate:
 
 fourstate-run:
 	$(call simulate,$(FOURSTATE_LIST),$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_LOG))
+
+# Unit benches of the lane, its FIFO and its clock gates, and the gate bench's own faults
+.PHONY: unit
+unit:
+	BUILD=$(CURDIR)/$(BUILD)/unit tb/unit/rpt_lane_run.sh
+	BUILD=$(CURDIR)/$(BUILD)/unit tb/unit/rpt_lane_fifo_run.sh
+	BUILD=$(CURDIR)/$(BUILD)/unit tb/unit/rpt_macro_clock_faults.sh

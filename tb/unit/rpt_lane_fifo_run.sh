@@ -16,7 +16,8 @@ for depth in 2 3 4 5 6; do
   grep -q "LANE_FIFO_DEPTH = $depth;" "$work/rpt_pkg.sv"
   echo "building lane FIFO bench at depth $depth"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rpt_lane_fifo_tb \
-    --Mdir "$work/obj" "$work/rpt_pkg.sv" "$rtl/rpt_lane_fifo.sv" "$root/tb/unit/rpt_lane_fifo_tb.sv" \
+    --Mdir "$work/obj" "$work/rpt_pkg.sv" "$rtl/rpt_clock_gate.sv" "$root/sim/asap7_cells.sv" "$rtl/rpt_lane_fifo.sv" \
+    "$root/tb/unit/rpt_lane_fifo_tb.sv" \
     > "$work/build.log" 2>&1 || { cat "$work/build.log"; exit 1; }
 
   # run and keep the verdict

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Counter, lane and top unit benches
+# Counter, lane, macro clock and top unit benches
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD:-$root/build/rtl-timing/unit}
@@ -13,10 +13,12 @@ top_files="$rtl/rpt_window.sv $rtl/rpt_arbiter.sv $rtl/rpt_crossbar.sv $rtl/rpt_
   $rtl/rpt_clock_mux.sv $rtl/rpt_reset_sync.sv $rtl/rpt_command.sv $rtl/rpt_hold.sv $rtl/rpt_prefix.sv
   $rtl/rpt_response.sv $rtl/rpt.sv"
 
-for bench in rpt_counter_tb rpt_lane_tb rpt_top_tb; do
+benches=${BENCHES:-"rpt_counter_tb rpt_lane_tb rpt_macro_clock_tb rpt_top_tb"}
+
+for bench in $benches; do
   case $bench in
     rpt_counter_tb) files="$rtl/rpt_pkg.sv $rtl/rpt_clock_gate.sv $rtl/rpt_regfile_128x64.sv $rtl/rpt_counter.sv" ;;
-    rpt_lane_tb) files="$lane_files" ;;
+    rpt_lane_tb | rpt_macro_clock_tb) files="$lane_files" ;;
     rpt_top_tb) files="$lane_files $top_files" ;;
   esac
 
@@ -34,5 +36,5 @@ for bench in rpt_counter_tb rpt_lane_tb rpt_top_tb; do
   grep -q "bench: PASS" "$work/run.log" || status=1
 done
 
-[ $status -eq 0 ] && echo "counter, lane and top benches: PASS" || echo "counter, lane and top benches: FAIL"
+[ $status -eq 0 ] && echo "counter, lane, macro clock and top benches: PASS" || echo "counter, lane, macro clock and top benches: FAIL"
 exit $status
