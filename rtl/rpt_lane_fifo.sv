@@ -38,7 +38,8 @@ module rpt_lane_fifo
 
   // store pushed entries, each entry clocked only when it is written
   for (genvar entry = 0; entry < LANE_FIFO_DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [ENTRY_BITS-1:0] stored;
 
     rpt_clock_gate u_entry_gate (
       .clk       (clk),
@@ -48,8 +49,10 @@ module rpt_lane_fifo
     );
 
     always_ff @(posedge entry_clk) begin
-      entries[entry] <= push_entry;
+      stored <= push_entry;
     end
+
+    assign entries[entry] = stored;
   end
 
   always_ff @(posedge clk) begin
