@@ -23,7 +23,7 @@ if {![info exists clock_partitions]} {
   set clock_partitions {}
 }
 lassign [split_partition_clocks [macro_clock_pins] $clock_partitions] partition_clocks macro_clocks
-disconnect_macro_clocks $macro_clocks
+set macro_clocks [disconnect_macro_clocks $macro_clocks]
 
 # Build the tree, with its wires estimated on the layer where it is routed
 set_wire_rc -clock -layer $clock_wire_layer
@@ -33,14 +33,17 @@ if {![info exists clock_tree_options]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_slew $clock_max_slew -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster \
   {*}$clock_tree_options
-connect_macro_clocks $macro_clocks $clock_macro_buffer
+set macro_gates [connect_macro_clocks $macro_clocks $clock_macro_buffer]
 detailed_placement
 global_connect
 
-# Even out the tree with the SRAM clock pins on it
+# Feed each macro clock gate from the level that puts its macro at the
+# registers' depth, then even out the tree with the SRAM clock pins on it
 read_mode_constraints func
 estimate_parasitics -placement
+balance_macro_gates $macro_gates
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+log_macro_gate_feeds $macro_gates
 
 # Time the ports against the built tree
 estimate_parasitics -placement

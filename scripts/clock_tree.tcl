@@ -37,13 +37,45 @@ proc split_partition_clocks {pins partitions} {
   return [list $partition_pins $other_pins]
 }
 
-# Take the macro clock pins off their nets before the tree is built
+# Clock gate whose output drives a net, or an empty string
+proc net_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take the macro clock pins off their nets before the tree is built. A pin
+# behind a clock gate takes the gate's clock pin off too, since the tree
+# builder would balance that pin as a register's and the macro would then
+# arrive a gate and a buffer later than the registers. Each entry returned
+# is {instance pin root gate}, with the net that the tree reaches and the
+# gate, if any.
 proc disconnect_macro_clocks {pins} {
+  set block [ord::get_db_block]
+  set entries {}
+  set gates {}
   foreach entry $pins {
     lassign $entry inst pin net
+    set gate [net_clock_gate [$block findNet $net]]
+    set root $net
+    if {$gate ne ""} {
+      set clock_pin [$gate findITerm CLK]
+      set root [[$clock_pin getNet] getName]
+      if {[$gate getName] ni $gates} {
+        lappend gates [$gate getName]
+      }
+    }
     [$inst findITerm $pin] disconnect
+    lappend entries [list $inst $pin $root $gate]
   }
-  stage_log "clock: [llength $pins] macro clock pins taken off the clock nets"
+  foreach name $gates {
+    [[$block findInst $name] findITerm CLK] disconnect
+  }
+  stage_log "clock: [llength $pins] macro clock pins and [llength $gates] of their gates taken off the clock nets"
+  return $entries
 }
 
 # Leaf nets of the tree below a net: nets that reach register clock pins
@@ -80,22 +112,48 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# Names of the nets from a leaf buffer's input up towards the root, through
+# buffers only. Names are kept, not database handles, since the steps
+# before the gates are balanced may renew the nets.
+proc feed_chain {leaf_buffer} {
+  set chain {}
+  set net [[$leaf_buffer findITerm A] getNet]
+  while {$net ne "NULL" && [llength $chain] < 4} {
+    lappend chain [$net getName]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
 # Give each macro its own clock buffer, driven from the tree level above
 # the leaf whose buffer stands nearest to the macro's clock pin. The macro
 # then sits at the same depth as the registers around it, on a leaf of its
 # own, instead of on a separate, earlier tree or on a leaf that its large
-# clock pins would slow down.
-proc connect_macro_clocks {pins master_name} {
+# clock pins would slow down. A gated macro's buffer hangs on its gate, and
+# the gate takes the buffer's place on the tree. Returns, for each gate,
+# {gate macro_pin leaf_net feed_chain} for balance_macro_gates.
+proc connect_macro_clocks {entries master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  set by_inst {}
-  foreach entry $pins {
-    lassign $entry inst pin root
-    dict lappend by_inst $inst [list $pin $root]
+  set groups {}
+  foreach entry $entries {
+    lassign $entry inst pin root gate
+    set key [expr {$gate ne "" ? [$gate getName] : [$inst getName]}]
+    dict lappend groups $key $entry
   }
+  set gated {}
   set index 0
-  dict for {inst entries} $by_inst {
-    lassign [lindex $entries 0] pin root
+  dict for {key members} $groups {
+    lassign [lindex $members 0] inst pin root gate
     lassign [pin_center [$inst findITerm $pin]] px py
 
     # nearest leaf buffer, and the net that feeds it
@@ -108,29 +166,109 @@ proc connect_macro_clocks {pins master_name} {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [$driver getInst]]
+          set best [list $distance [$driver getInst] $net]
         }
       }
     }
     if {$best eq ""} {
       set feed [$block findNet $root]
+      set chain [list $root]
+      set leaf $root
     } else {
-      set feed [[[lindex $best 1] findITerm A] getNet]
+      set chain [feed_chain [lindex $best 1]]
+      set feed [$block findNet [lindex $chain 0]]
+      set leaf [[lindex $best 2] getName]
     }
 
     # the macro's own buffer, started beside its clock pin for legalization
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    if {$gate eq ""} {
+      [$buffer findITerm A] connect $feed
+    } else {
+      [$gate findITerm CLK] connect $feed
+      [$buffer findITerm A] connect [[$gate findITerm GCLK] getNet]
+      lappend gated [list [$gate getName] [[lindex $members 0 0] getName] [lindex $members 0 1] $leaf $chain]
+    }
     [$buffer findITerm Y] connect $net
-    foreach entry $entries {
-      [$inst findITerm [lindex $entry 0]] connect $net
+    foreach entry $members {
+      [[lindex $entry 0] findITerm [lindex $entry 1]] connect $net
     }
     $buffer setLocation [nearest_site_x $px] [nearest_row_y $py]
     $buffer setPlacementStatus PLACED
-    stage_log [format "clock: %s on clkbuf_macro_%d, fed from %s" [$inst getName] $index [$feed getName]]
+    set through [expr {$gate eq "" ? "" : " through [$gate getName]"}]
+    stage_log [format "clock: %s on clkbuf_macro_%d%s, fed from %s" [$inst getName] $index $through [$feed getName]]
     incr index
+  }
+  return $gated
+}
+
+# Mean arrival at the slow corner, in ps, of the register clock pins on a
+# leaf net, or of one pin
+proc mean_slow_arrival {pins} {
+  set head "([get_name [get_clocks clk]] ^) r "
+  set times {}
+  foreach pin $pins {
+    set text [arrival_text slow $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      lappend times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no clock arrival at [lindex $pins 0]"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Move each macro clock gate up the tree, one level at a time, to the feed
+# at which its macro arrives nearest to the registers of the leaf beside
+# it. A gate and a buffer are slower than a leaf buffer, so the gate is
+# often fed from the level above the one that an ungated macro takes.
+proc balance_macro_gates {gated} {
+  if {[llength $gated] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach entry $gated {
+    lassign $entry gate_name inst_name pin leaf_name chain
+    set gate [$block findInst $gate_name]
+    set registers {}
+    foreach iterm [[$block findNet $leaf_name] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+    set target [mean_slow_arrival $registers]
+    set macro_pin [get_pins $inst_name/$pin]
+    set clock_pin [$gate findITerm CLK]
+    set best ""
+    foreach feed $chain {
+      $clock_pin disconnect
+      $clock_pin connect [$block findNet $feed]
+      estimate_parasitics -placement
+      set error [expr {[mean_slow_arrival [list $macro_pin]] - $target}]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $feed]
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block findNet [lindex $best 1]]
+    stage_log [format "clock: %s fed from %s, macro %+.1f ps from its leaf's registers" \
+      $gate_name [lindex $best 1] [lindex $best 0]]
+  }
+  estimate_parasitics -placement
+}
+
+# Log the net that feeds each macro clock gate
+proc log_macro_gate_feeds {gated} {
+  set block [ord::get_db_block]
+  foreach entry $gated {
+    set gate_name [lindex $entry 0]
+    set net [[[$block findInst $gate_name] findITerm CLK] getNet]
+    stage_log "clock: $gate_name on [$net getName]"
   }
 }
 
