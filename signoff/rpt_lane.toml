@@ -83,3 +83,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after global placement"
+
+# Power on the workload run: an own draw of at most 25.0 mW against release
+# 1.1's 34.9 mW (50.9 mW less the limits' 16 mW of IR allowance)
+[[goal]]
+figure = "power_mw"
+max = 41.0
