@@ -1,16 +1,4 @@
 # Spare pins and their vias onto M2
-#
-# A metal-only change may add and remove wiring on M2 and above only, so
-# every pin of every spare cell must already stand on a via of its own from
-# M1 to M2. An input pin takes its via from its tie net's wiring, or from
-# the cell itself where the cell draws the pin's via and M2 (the scan
-# flop's D, SI and SE); that via's M2 must join the rest of the net. An
-# output pin alone on a net of its own, as the spares step draws it, must
-# have M2 of at least the layer's least area on its via, inside its group.
-# The router's patches are left out of the M2 that is measured, because the
-# open layout tool does not list them, so the least area is judged on the
-# drawn stubs alone and the design rule check judges the rest. Sourced by
-# the layout checks and by the spare map.
 
 # Boxes of a pin's shapes on one layer, in the block's coordinates
 proc spare_pin_boxes {iterm layer} {
@@ -71,7 +59,10 @@ proc spare_via_boxes {via x y} {
 }
 
 # The wiring of a net as {vias m2}: vias from M1 to M2 as {x y boxes} and
-# the net's M2 boxes, from its routed wire and from its special wiring
+# the net's M2 boxes, from its routed wire and from its special wiring. The
+# router's patches are left out, because the open layout tool does not list
+# them, so a stub's least area is judged on its drawn M2 alone and the
+# design rule check judges the rest.
 proc spare_net_wiring {net} {
   set vias {}
   set m2 {}
@@ -228,6 +219,13 @@ proc spare_groups {block} {
   return $groups
 }
 
+# A metal-only change adds and removes wiring on M2 and above only, so each
+# spare pin must already stand on a VIA12 of its own. An input takes it from
+# its tie net's wiring, or from the cell where the cell draws the via and M2
+# (the scan flop's D, SI and SE), and that M2 must join the rest of the net.
+# An output alone on its net must have M2 of the layer's least area on its
+# via, inside its group.
+#
 # Every signal pin of every spare cell but the tie cells, each as a dict:
 # inst, pin, direction, net, via ({x y} of its own via or empty), area
 # (M2 on that via, in square database units), inside (1 where that M2
