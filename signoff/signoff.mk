@@ -53,7 +53,11 @@ signoff-rpt: signoff-power-sources
 # top. The top comes last because its levels check needs each partition's GDS
 # judged by that partition's own run. Every part runs, and the target fails
 # at the end when any part failed. The top reads the partitions' hand-off
-# views. Revision B follows, on the finished revision A databases.
+# views. Revision B is cut from the finished revision A databases before any
+# sign-off run starts, since two makes side by side would race on the
+# stages' input hashes, and its scatter partition is then judged beside
+# revision A's partitions. Its top follows revision A's top, since the two
+# top runs together would not fit in memory.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
@@ -61,43 +65,41 @@ SIGNOFF_PARTS ?= fourstate scan flat-timing \
 SIGNOFF_CORES_rpt_lane ?= 3
 SIGNOFF_CORES_rpt_scatter ?= 6
 SIGNOFF_CORES_rpt ?= 8
+SIGNOFF_CORES_rpt_scatter_revb ?= 4
+SIGNOFF_CORES_rpt_revb ?= 8
 
-.PHONY: signoff signoff-early signoff-ci
+# signoff_part NAME COMMAND: one part of the whole sign-off, with its verdict line
+signoff_part = echo "signoff part: $(1)"; \
+  if $(2); then echo "signoff result: PASS $(1)"; else echo "signoff result: FAIL $(1)"; failed=1; fi
+
+# signoff_level LEVEL: the sign-off command on one configuration, into its own log
+signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1
+
+.PHONY: signoff signoff-early signoff-ci signoff-revb revb-build signoff-revb-scatter signoff-revb-top revb-checks
 signoff:
 	@failed=0; \
 	for part in $(SIGNOFF_BUILD); do \
-	  echo "signoff part: $$part"; \
-	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
-	    echo "signoff result: PASS $$part"; \
-	  else \
-	    echo "signoff result: FAIL $$part"; \
-	    failed=1; \
-	  fi; \
+	  $(call signoff_part,$$part,$(MAKE) --no-print-directory $$part PARTITION_VIEWS=views); \
 	done; \
+	$(call signoff_part,revb,$(MAKE) --no-print-directory revb-src synth-revb-rpt_scatter synth-revb-rpt revb PARTITION_VIEWS=views); \
 	mkdir -p $(SIGNOFF_OUT); \
 	runs=""; \
-	$(foreach level,$(PARTITIONS),echo "signoff part: signoff-$(level), $(SIGNOFF_CORES_$(level)) cores, log $(SIGNOFF_OUT)/$(level).log"; \
-	  $(MAKE) --no-print-directory signoff-$(level) PARTITION_VIEWS=views SIGNOFF_CORES=$(SIGNOFF_CORES_$(level)) \
-	    > $(SIGNOFF_OUT)/$(level).log 2>&1 & runs="$$runs $$!:$(level)";) \
+	$(foreach level,$(PARTITIONS) rpt_scatter_revb,echo "signoff part: signoff-$(level), $(SIGNOFF_CORES_$(level)) cores, log $(SIGNOFF_OUT)/$(level).log"; \
+	  $(call signoff_level,$(level)) & runs="$$runs $$!:signoff-$(level)";) \
 	for part in $(SIGNOFF_PARTS); do \
-	  echo "signoff part: $$part"; \
-	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
-	    echo "signoff result: PASS $$part"; \
-	  else \
-	    echo "signoff result: FAIL $$part"; \
-	    failed=1; \
-	  fi; \
+	  $(call signoff_part,$$part,$(MAKE) --no-print-directory $$part PARTITION_VIEWS=views); \
 	done; \
 	for run in $$runs; do \
-	  level=$${run#*:}; \
+	  name=$${run#*:}; \
 	  if wait $${run%%:*}; then \
-	    echo "signoff result: PASS signoff-$$level"; \
+	    echo "signoff result: PASS $$name"; \
 	  else \
-	    echo "signoff result: FAIL signoff-$$level"; \
+	    echo "signoff result: FAIL $$name"; \
 	    failed=1; \
 	  fi; \
-	  grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/$$level.log || true; \
 	done; \
+	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt_lane.log $(SIGNOFF_OUT)/rpt_scatter.log $(SIGNOFF_OUT)/rpt_scatter_revb.log || true; \
 	echo "signoff part: signoff-rpt, $(SIGNOFF_CORES_rpt) cores, log $(SIGNOFF_OUT)/rpt.log"; \
 	if $(MAKE) --no-print-directory signoff-rpt PARTITION_VIEWS=views SIGNOFF_CORES=$(SIGNOFF_CORES_rpt) > $(SIGNOFF_OUT)/rpt.log 2>&1; then \
 	  echo "signoff result: PASS signoff-rpt"; \
@@ -106,50 +108,51 @@ signoff:
 	  failed=1; \
 	fi; \
 	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt.log || true; \
-	echo "signoff part: revision B"; \
-	$(MAKE) --no-print-directory signoff-revb || failed=1; \
+	$(MAKE) --no-print-directory signoff-revb-top || failed=1; \
+	$(MAKE) --no-print-directory revb-checks || failed=1; \
 	exit $$failed
 
 # Revision B after revision A: its metal-only changes on revision A's
 # finished databases, the scatter partition's whole sign-off and then the
 # top's, which reads the revision B scatter partition's run, and the
 # project's own checks of revision B (layer XOR, gate counts, scan shift,
-# flat timing, spare maps). Every part runs, and the target fails at the end
-# when any part failed.
+# flat timing, spare maps). Every part runs, and each target fails at the end
+# when any of its parts failed.
 SIGNOFF_REVB_PARTS ?= xor-revb-rpt_scatter xor-revb-rpt gate-count-revb-rpt_scatter gate-count-revb-rpt \
   scan-revb flat-timing-revb spare-map-revb-rpt_scatter spare-map-revb-rpt
 
-.PHONY: signoff-revb
 signoff-revb:
 	@failed=0; \
-	echo "signoff part: revb"; \
-	if $(MAKE) --no-print-directory revb-src synth-revb-rpt_scatter synth-revb-rpt revb PARTITION_VIEWS=views; then \
-	  echo "signoff result: PASS revb"; \
-	else \
-	  echo "signoff result: FAIL revb"; \
-	  failed=1; \
-	fi; \
-	mkdir -p $(SIGNOFF_OUT); \
-	for level in rpt_scatter_revb rpt_revb; do \
-	  cores=$$( [ $$level = rpt_revb ] && echo $(SIGNOFF_CORES_rpt) || echo $(SIGNOFF_CORES_rpt_scatter) ); \
-	  echo "signoff part: signoff-$$level, $$cores cores, log $(SIGNOFF_OUT)/$$level.log"; \
-	  if signoff run signoff/$$level.toml -j $$cores $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level \
-	      > $(SIGNOFF_OUT)/$$level.log 2>&1; then \
-	    echo "signoff result: PASS signoff-$$level"; \
-	  else \
-	    echo "signoff result: FAIL signoff-$$level"; \
-	    failed=1; \
-	  fi; \
-	  grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/$$level.log || true; \
-	done; \
+	$(MAKE) --no-print-directory signoff-revb-scatter || failed=1; \
+	$(MAKE) --no-print-directory signoff-revb-top || failed=1; \
+	$(MAKE) --no-print-directory revb-checks || failed=1; \
+	exit $$failed
+
+revb-build:
+	@failed=0; \
+	$(call signoff_part,revb,$(MAKE) --no-print-directory revb-src synth-revb-rpt_scatter synth-revb-rpt revb PARTITION_VIEWS=views); \
+	exit $$failed
+
+signoff-revb-scatter: revb-build
+	@mkdir -p $(SIGNOFF_OUT); \
+	failed=0; \
+	echo "log $(SIGNOFF_OUT)/rpt_scatter_revb.log, $(SIGNOFF_CORES_rpt_scatter_revb) cores"; \
+	$(call signoff_part,signoff-rpt_scatter_revb,$(call signoff_level,rpt_scatter_revb)); \
+	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt_scatter_revb.log || true; \
+	exit $$failed
+
+signoff-revb-top:
+	@mkdir -p $(SIGNOFF_OUT); \
+	failed=0; \
+	echo "log $(SIGNOFF_OUT)/rpt_revb.log, $(SIGNOFF_CORES_rpt_revb) cores"; \
+	$(call signoff_part,signoff-rpt_revb,$(call signoff_level,rpt_revb)); \
+	grep -h "^SIGNOFF \|^FAIL " $(SIGNOFF_OUT)/rpt_revb.log || true; \
+	exit $$failed
+
+revb-checks:
+	@failed=0; \
 	for part in $(SIGNOFF_REVB_PARTS); do \
-	  echo "signoff part: $$part"; \
-	  if $(MAKE) --no-print-directory $$part PARTITION_VIEWS=views; then \
-	    echo "signoff result: PASS $$part"; \
-	  else \
-	    echo "signoff result: FAIL $$part"; \
-	    failed=1; \
-	  fi; \
+	  $(call signoff_part,$$part,$(MAKE) --no-print-directory $$part PARTITION_VIEWS=views); \
 	done; \
 	exit $$failed
 
