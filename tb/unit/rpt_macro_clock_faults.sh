@@ -63,5 +63,13 @@ run_case counter_read_no_reread rpt_counter.sv \
 run_case fifo_entry_every_push rpt_lane_fifo.sv \
   "s/\.enable    (push \&\& write_pointer == POINTER_BITS'(entry))/.enable    (push)/" FAIL
 
+# surviving mutants of the sign-off run: the counter read port clocked at every edge
+run_case counter_read_always rpt_counter.sv \
+  "s/assign read_clock_enable = .*;/assign read_clock_enable = 1'b1;/" FAIL
+
+# surviving mutants of the sign-off run: the splitter table clocked for every splitter write
+run_case splitter_write_any_index rpt_lookup.sv \
+  "s/|| (s4_kind.splitter_write \&\& s4_splitter_index == 2'd3));/|| (s4_kind.splitter_write \&\& 1'b1));/" FAIL
+
 [ $status -eq 0 ] && echo "macro clock faults: PASS, every fault seen to fail" || echo "macro clock faults: FAIL"
 exit $status
