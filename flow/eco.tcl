@@ -262,7 +262,7 @@ read_db $::env(STAGE_IN)
 read_mode_constraints func
 hook post_read
 hook pre_repair
-stage_log "eco margins: setup $eco_setup_margin ps, hold $eco_hold_margin ps (repaired to [expr {$eco_hold_margin + $eco_hold_allowance}] ps)"
+stage_log "eco margins: setup $eco_setup_margin ps (repaired to [expr {$eco_setup_margin + $eco_setup_allowance}] ps), hold $eco_hold_margin ps (repaired to [expr {$eco_hold_margin + $eco_hold_allowance}] ps)"
 
 # Time the routed design as it stands
 extract_routed eco_in
@@ -325,7 +325,7 @@ while {[llength $misses] > 0 && $round < $eco_rounds} {
     hold_delay_cells bar
   }
   if {$setup || $hold} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_setup_allowance}]
   }
   if {$hold} {
     hold_delay_cells use

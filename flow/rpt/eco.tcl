@@ -7,6 +7,11 @@
 set eco_hold_margin [expr {$hold_margin - 4}]
 set eco_setup_margin 0
 
+# Repair setup 2 ps past the margin too. With the lanes of the gated clocks,
+# the write ports' outputs were repaired to 0 ps and read -0.1 ps once the
+# new buffers were routed and extracted, in both rounds.
+set eco_setup_allowance 2
+
 # Repair hold 2 ps past the margin and allow a second round. The new hold
 # buffers' nets are priced before they are routed, and on extraction a
 # repair to the margin alone left ends up to 1.1 ps short of it.

@@ -39,5 +39,8 @@ set spare_reach 30.0
 # channel beside lane 1, where global routing then stopped.
 set noise_cures 0
 
-# Spare output stubs are drawn on the finished wiring, which is sparse here
-set spare_stub_pins 0
+# Hold each spare output to a stub pin during routing, as the partitions do.
+# Drawn on the finished wiring, the stub of spare_38_flop/QN found every M2
+# track over its pin taken once the lanes of the gated clocks moved the
+# spare grid.
+set spare_stub_pins 1

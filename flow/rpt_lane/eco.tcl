@@ -4,6 +4,7 @@
 # inside the lane about 5 ps worse than the lane alone
 set eco_hold_margin $hold_margin
 set eco_setup_margin 0
+set eco_setup_allowance 0
 
 # Repair hold 2 ps past the margin and allow a second round. The new hold
 # buffers' nets are priced before they are routed, and on extraction a

@@ -2,7 +2,10 @@
 
 # floorplan
 set target_utilization 0.54
-set repair_allowance 1.07
+# The repairs after the tree grow the cells by 12% now that the macros and
+# the FIFO entries are on gated clocks (2,918 um2 placed, 3,273 um2 routed),
+# and the lane sized for 7% routed with 1,169 tracks of global overflow.
+set repair_allowance 1.12
 set macro_halo 1.0
 set min_row_width 14.0
 set channel_track_use 0.7
