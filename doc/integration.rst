@@ -4,8 +4,7 @@ Integration notes
 Cameron-RPT is delivered as one hard block (``rpt``) with its four lanes and
 its scatter partition already placed inside it. You place it with its long
 edges west and east, next to the read fabric on the west side. The write
-fabric is across the die to the east. The block is 297.11 x 403.92 um as
-last placed (run T14). It routes signals on M2 to M7 and carries its supply
+fabric is across the die to the east. The block is 296.62 x 394.20 um (release 1.2). It routes signals on M2 to M7 and carries its supply
 straps on M8 and M9 over the whole die. What the ports do is given in the Interface specification, and the sizes
 and budgets behind them in the Specification.
 
@@ -90,8 +89,8 @@ Power
 The block has one supply, VDD at 0.7 V nominal, with VSS. It is fed from a
 square bump array of 40 um pitch on M9, VDD and VSS alternating as a
 checkerboard and centred on the die, at least 15 um inside its edge. On the
-die of 297.11 x 403.92 um that is 70 bumps (35 VDD, 35 VSS) from
-(28.48, 21.92) um, and ``build/rpt/floorplan/power_sources.toml`` lists their
+die of 296.62 x 394.20 um that is 70 bumps (35 VDD, 35 VSS) from
+(28.24, 17.04) um, and ``build/rpt/floorplan/power_sources.toml`` lists their
 feed points. The grid is sized for 150 mW at the typical corner (estimate), so
 each bump carries at most about 6 mA. The static IR drop inside the block is at most 3 % of the supply
 from the bumps to every cell.

@@ -906,7 +906,7 @@ inputs that is about 100 um2, or 4 % of the lane's cells.
 Lane
 ~~~~
 
-The lane is 172.69 x 83.97 um. Its six macros form one row along the south
+The lane is 172.69 x 81.54 um. Its six macros form one row along the south
 edge over the whole width, and the cell rows lie above that row. The lane has
 no horizontal layer above M4 and the macros block M1 to M4, so every net that
 crosses the lane runs on M2 or M4 in the rows above the macros. The height of
@@ -964,9 +964,12 @@ cross (run L1). At 70 % of 43.1 tracks per um they need 29.8 um of rows above
 the macro row, whose keep-outs end at 48.06 um, so the lane must be at least
 77.9 um tall. The macro row with its halos sets the width of 172.69 um, and
 there is no strip of rows east of it. The height is the least number of rows
-that gives the scan netlist's area plus 7 % at 54 %, 6,099 um2 of rows, which
-is 83.97 um. The rows above the macros are then 35.9 um tall, and the
-crossing nets take 58 % of their tracks.
+that gives the scan netlist's area plus an allowance for repair at 54 %. The
+allowance was 7 % until release 1.1 (6,099 um2 of rows, 83.97 um). With the
+gated clocks the scan netlist is smaller and the repairs after the tree add
+12 % (run E2), so the allowance is 12 %, which gives 5,680 um2 of rows and
+81.54 um (run E3). The rows above the macros are then 33.5 um tall, and the
+crossing nets take 62 % of their tracks.
 
 The input slice (``in_*``) enters on the west edge above the macro keep-outs
 (from 48.06 um up) on M4, ``in_data`` in bit order. Every other pin, the
@@ -1028,10 +1031,10 @@ beside their pins, and every port buffer starts on its pin. With a 5 um inset
 no row fitted there, the buffers went to the channels and ``in_data[515]``
 reached lane 2 at -249 ps (run top-place-5).
 
-With the lane of 172.69 x 83.97 um the lane column is
-4 x 83.97 + 3 x 12 = 371.88 um, so the column sets the height. The die is
-297.11 x 403.92 um (run T9), 1:1.36, which the layout check accepts against
-the specification's 1:1.3.
+With the lane of 172.69 x 81.54 um the lane column is
+4 x 81.54 + 3 x 12 = 362.16 um, so the column sets the height. The die is
+296.62 x 394.20 um (run E6), 1:1.33, against the specification's 1:1.3. With
+the lanes of release 1.1 (83.97 um) it was 296.62 x 403.92 um, 1:1.36.
 
 The lanes are stacked in the west column, ``g_lane[0].u_lane`` at the north,
 and every second lane is mirrored (MX), so that lanes 1 and 2 turn their cell
@@ -1207,37 +1210,92 @@ Power estimate
 The grid was first sized from cell counts, at 150 mW for the design (an
 estimate of 121.9 mW from the first synthesis, with 23 % added for the clock
 tree, the hold buffers and the error of the estimate). The sign-off power
-check then measured far more in the lanes, so the grid is now sized from the
-measured figures. They come from the sign-off power check on the testbench's
-activity at the typical corner (``make signoff`` at f97dc95):
+check then measured far more in the lanes, so the grid is sized from the
+measured figures of release 1.1 (run W8), which stay the larger. They come
+from the sign-off power check on the testbench's whole workload run (3,787
+cycles) at the typical corner, and include the limits' allowance for IR
+analysis of 3.0, 3.0 and 2.0 mW on each prefix, splitter and counter table.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Estimate (mW)
-     - Measured (mW)
+     - Release 1.1, W8 (mW)
      - Current per rail at 0.7 V (mA)
    * - lane (each)
      - 26.1
-     - 50.8
+     - 50.9
      - 72.6
    * - scatter
      - 12.6
-     - 5.8
+     - 5.9
      - 8.3
    * - top (own cells)
      - 4.9
-     - 1.6
+     - 2.3
      - 2.3
    * - design
      - 121.9
-     - 211.4
+     - 211.6
      - 302
 
-The lanes draw 96 % of the current, all of it in the west column of 172.69 x
-371.88 um, which gives 4.5 uA per um2 there against 2.5 uA per um2 over the
-whole die. The grid is therefore sized for the lane column.
+The lanes draw 96 % of the current, all of it in the west column, which gives
+4.5 uA per um2 there against 2.5 uA per um2 over the whole die. The grid is
+therefore sized for the lane column.
+
+A lane's power breaks down as below (``scripts/power_table.py`` on the
+instance table of each lane sign-off run, both slots added up). The SRAMs
+draw 1.345 pJ on every clock edge, rising or falling, whether or not they are
+enabled, so in release 1.1 they drew 22.9 mW on their clock pins alone. The
+macro clock gates (Memories, Macro clocks) and the FIFO entries' gates took
+the lane's own draw from 34.9 mW to 17.3 mW (run E3, at 3b46bb1 with the
+lane sized for 12 % repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of a lane
+     - Release 1.1, W8 (mW)
+     - Gated clocks, E3 (mW)
+   * - SRAMs, clock pins and internal
+     - 22.81
+     - 9.08
+   * - SRAMs, leakage
+     - 0.77
+     - 0.77
+   * - SRAMs, switching on their outputs
+     - 0.07
+     - 0.05
+   * - flip-flops
+     - 6.86 (2.95 in the two FIFOs, 2.01 in the lookup stages)
+     - 4.23 (0.36 in the two FIFOs, 1.96 in the lookup stages)
+   * - clock buffers
+     - 2.99 (2.42 at the leaves)
+     - 1.96 (1.49 at the leaves)
+   * - clock gates
+     - 0.03 (20)
+     - 0.05 (42)
+   * - hold and delay buffers
+     - 0.23
+     - 0.17
+   * - other logic
+     - 1.10
+     - 1.00
+   * - own draw
+     - 34.86
+     - 17.31
+   * - IR allowance of the limits
+     - 16.00
+     - 16.00
+   * - power_mw
+     - 50.86
+     - 33.31
+
+The lane's standard cells therefore draw 11.2 mW in release 1.1 and 7.4 mW
+with the gated clocks, not 50.8 mW less the macros' 16 mW. The 16 mW is the
+limits' allowance for IR analysis, which comes on top of the macros' own
+Liberty power.
 
 Where the check loads a lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1401,10 +1459,10 @@ Partition grids
 
 A partition is fed at all pins on its top layer, so the drop inside it is the
 rail drop between straps. With a strap of each net every 5.4 um, no cell is
-more than 2.7 um from one along its rails. The lane's cells draw about
-8.2 uA per um2 of its 6,036 um2 of rows (run L4b) at the measured 50.8 mW less
-its macros' 16 mW, so a rail pair (M1 and M2 in parallel, about 28 ohm per um)
-carries about 2.2 uA per um and drops about 0.2 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
+more than 2.7 um from one along its rails. The lane's cells drew 11.2 mW in
+release 1.1 (Power estimate), about 2.6 uA per um2 of its 6,036 um2 of rows,
+so a rail pair (M1 and M2 in parallel, about 28 ohm per um) carries about
+0.7 uA per um and drops under 0.1 mV over 2.7 um (estimate). The partitions' 1.0 % is therefore met by a grid
 whose top-layer straps cover the whole partition. The macros draw their power through their own
 supply pins, so the M5 straps must cross every macro and connect to its pins.
 
@@ -1537,7 +1595,7 @@ nearest group, and a level passes only at 30 um or less.
      - Farthest row point
    * - lane
      - L4
-     - 172.69 x 83.97
+     - 172.69 x 83.97 (81.54 since run E3)
      - 5 x 2
      - 10 per lane
      - 26.1 um
@@ -1549,7 +1607,7 @@ nearest group, and a level passes only at 30 um or less.
      - within 30 um (placed layout check passing)
    * - top
      - T9
-     - 297.11 x 403.92, own rows only
+     - 297.11 x 403.92, own rows only (296.62 x 394.20 since run E6)
      - 8 x 10
      - 62
      - 27.7 um
@@ -1734,6 +1792,25 @@ The three survivors change nothing that the Interface specification fixes:
   loads of four busy slots at port 3 and about 3,500 loads that repeat every
   four beats within the load rule, most of them from a search for long waits
   (a probe outside the repository).
+
+The lane draws its own mutants, and with the gated clocks three of them
+survive its check (run E3, ``signoff run signoff/rpt_lane.toml``, 28 of 30
+and 18 of 20 caught). Each changes only when a macro is clocked or what it
+sees while its clock is stopped:
+
+- Mutant 15 clocks slot 0's counter table read port at every edge. Under the
+  hold the port then reads the held bucket again, as release 1.1 did, so no
+  output changes and only power rises. The macro clock bench
+  (``tb/unit/rpt_macro_clock_tb.sv``) fails on it as a power fault, as its
+  fault script shows (``make unit``).
+- Mutant 106 clocks slot 1's splitter table for every splitter write instead
+  of the write of splitter 3. The extra edges read the table while the beat
+  in the read stage is a splitter write, whose read data nothing uses. The
+  macro clock bench fails on it in the same way.
+- Mutant 101 drops ``!hold`` from slot 1's prefix table write enable. The
+  write enable then rises under the hold, but the table's clock gate passes
+  no edge while ``hold`` is 1, so the macro never sees it and the mutant is
+  equivalent to the RTL. No miter has been written for it.
 
 The fairness bound of the write ports is shown for the ``holds`` loads only,
 not proved for every load, and it is tight. The same probe found a 48-beat

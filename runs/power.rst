@@ -1,0 +1,184 @@
+Power recovery
+==============
+
+Release 1.1 (run W8) drew 211.6 mW at the top and 50.86 mW in each lane on
+the testbench's whole workload run (3,787 cycles), with the limits' 16 mW of
+IR allowance in each lane. The lane's instance table showed where the rest
+went: 22.81 mW on the SRAMs' clock pins, which the macros draw at every edge
+whether or not they are enabled, 2.95 mW in the two lane FIFOs, whose 960
+entry flops were clocked at every edge, and 2.42 mW in the leaf clock
+buffers. These runs gated the macro clocks and the FIFO entries and closed
+the layout again. They ran in a development build on 2026-12-27 (times UTC),
+each on the commit named in its row. Every power figure below covers the
+whole workload run, as the sign-off power check reads it.
+
+Gating
+------
+
+Each macro clock pin got a clock gate enabled from the stage registers and
+the registered hold (Specification, Memories, Macro clocks), and each FIFO
+entry a gate enabled by a push into it. On the workload run the four-state
+simulator counted, for slot 0 of lane 0, how many of the 3,788 edges each
+gate passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Edges passed
+     - Share
+   * - prefix table
+     - 1,281
+     - 34 %
+   * - splitter table
+     - 1,089
+     - 29 %
+   * - counter table, read port
+     - 2,119
+     - 56 %
+   * - counter table, write port
+     - 1,538
+     - 41 %
+
+The read port runs through the whole prefix sum, because the engine's
+``table_enable`` reaches every lane while it reads any of them.
+
+Clock tree
+----------
+
+The first clock tree with the gates (run E1) fed every macro gate from the
+net that fed the nearest register leaf's buffer, then moved each gate up the
+tree to the level at which its macro arrives nearest to that leaf's
+registers (``balance_macro_gates``). The gates came within -9.0 to +15.7 ps
+of their leaves' registers. The tree's own names do not follow the levels:
+``clknet_leaf_7_clk`` drove other buffers, and every gate but one took it.
+
+The standalone clock measure then failed with UTL-0102 and no message. A
+procedure named ``slow_arrival`` was the cause: the measure calls each scene
+by its name in a ``catch`` (``$scene name``), the Tcl interpreter expanded
+the unknown command ``slow`` to that procedure, and the procedure failed
+inside a redirect, which hid every later message. It is now
+``mean_slow_arrival``.
+
+.. list-table:: Lane clock tree on the final layout, ``make clock-tree-rpt_lane`` (func and shift alike)
+   :header-rows: 1
+
+   * - Run
+     - Slow corner (ps)
+     - Skew (ps)
+     - Fast corner (ps)
+     - Skew (ps)
+     - Hold buffers, ahead of SRAM inputs, at the tree
+     - After routing
+   * - W8
+     - 213.7 to 242.4
+     - 28.7
+     - 123.8 to 141.4
+     - 17.6
+     - 1,237, 610
+     - 3,046, 834
+   * - E1 (e8defbf)
+     - 240.5 to 274.0
+     - 33.5
+     - 137.0 to 161.5
+     - 24.5
+     - 2,049, 174
+     - 3,781, 301
+   * - E3 (6815a8b)
+     - 223.2 to 248.0
+     - 24.8
+     - 122.7 to 143.3
+     - 20.6
+     - 1,999, 129
+     - 4,271, 139
+
+The hold buffers come from ``scripts/sram_hold_buffers.tcl`` (``HOLD_DB=...
+laypnr -exit scripts/sram_hold_buffers.tcl``), which fails on a database
+with none. The macros now reach their pins at the registers' depth, so the
+hold buffers ahead of the SRAM inputs fell by four fifths. The rest rose,
+mostly in the FIFO, whose gated entries come early and whose gated output
+register comes late on the tree (E1's earliest sinks were entries of slot
+1's FIFO at 244.3 ps, its latest the output register of slot 0's at 274.2 ps).
+
+Lane layout
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, change
+     - Outline (um)
+     - Overflow (tracks, edges)
+     - Routed setup, hold (ps)
+     - ECO
+     - Sign-off
+   * - W8
+     - 3af8101
+     - 172.69 x 83.97
+     - 380, 344
+     - +18.5, +11.4 (sign-off)
+     - 0 changes
+     - PASS, 50.858 mW
+   * - E1
+     - e8defbf, the gates
+     - 172.69 x 79.92
+     - 754, 681, 1 short
+     - +6.5, +10.5
+     - 2 changes
+     - rtl ERROR, 33.155 mW
+   * - E2
+     - 3b46bb1, FIFO entries as registers
+     - 172.69 x 79.92
+     - 1,169, 843
+     - +12.8, +10.5
+     - 5 resized, detailed route did not settle (9 to 119 violations), stopped
+     - not run
+   * - E3
+     - 6815a8b, sized for 12 % repair
+     - 172.69 x 81.54
+     - 194, 184
+     - +6.1, +13.7
+     - 0 changes
+     - 28 of 29 pass (record open), 33.305 mW
+
+The lane is sized at 54 % from the scan netlist's area and an allowance for
+repair. The gated FIFO entries need no load multiplexer, so the netlist
+shrank and the lane with it, while the repairs after the tree added 12 %
+(2,918 um2 placed, 3,273 um2 routed in E1) against the 7 % allowed. E1's
+sign-off could not read the RTL: the entries, written from one gated process
+each, formed a memory with twelve write ports (``$mem_v2``), which is why E2
+made each entry a register of its own. Sized for 12 % the lane is 81.54 um
+tall, and E3's overflow is below release 1.1's and release 1.0's. Its sign-off
+(``signoff run signoff/rpt_lane.toml`` at 6815a8b's lane) passed every check
+but the record of figures, which the release run writes again: setup
++33.6 ps, hold +12.9 ps, power 33.305 mW, 28 of 30 mutants and 18 of 20 in
+control.
+
+Top layout
+----------
+
+The top reads the lanes' views, so it was placed and routed again on E3's
+lanes (die 296.62 x 394.20 um).
+
+- Run E4 (6815a8b without the top's changes): global route overflowed by 2
+  tracks on 1 edge; the ECO moved 78 port-register clocks and ended at
+  -0.1 ps on ``wr_data[59]`` after both rounds, because it repaired to 0 ps on
+  estimated wires and the routed, extracted wires read 0.1 ps less.
+- Run E5: with setup repaired 2 ps past the margin the ECO met timing
+  (+9.7 ps, 1,308 changes), but the finishing stage could not draw the spare
+  output stub of ``spare_38_flop/QN``: every M2 track over the pin was taken.
+  Drawn right after detailed routing instead, before the ECO, the stub found
+  no room either.
+- Run E6: the top holds its spare outputs' stubs as pins during routing, as
+  the partitions have done since release 1.1. Global route overflow 11 tracks
+  on 10 edges (1 short), 0 router and antenna violations, an ECO of 88
+  changes, setup +2.0 ps and hold +22.0 ps in the flow.
+
+Not done
+--------
+
+The lookup stages' registers (1.96 mW in a lane) load at every edge that the
+hold leaves free, bubbles included, and were not given enables. The counter
+table's read port runs through the whole prefix sum in every lane, because
+``table_enable`` is one signal for all lanes.
