@@ -172,6 +172,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Hold buffers of the lane at the clock tree and after routing, and those
+# ahead of the SRAM inputs
+.PHONY: sram-hold-buffers
+sram-hold-buffers: $(BUILD)/rpt_lane/final/final.odb
+	$(call layout,scripts/sram_hold_buffers.tcl,$(BUILD)/rpt_lane/cts/sram_hold.log,HOLD_DB=$(BUILD)/rpt_lane/cts/cts.odb)
+	@grep -h "^sram_hold_buffers" $(BUILD)/rpt_lane/cts/sram_hold.log
+	$(call layout,scripts/sram_hold_buffers.tcl,$(BUILD)/rpt_lane/final/sram_hold.log,HOLD_DB=$(BUILD)/rpt_lane/final/final.odb)
+	@grep -h "^sram_hold_buffers" $(BUILD)/rpt_lane/final/sram_hold.log
+
 # The top's supply straps of M6 to M9 over the partitions
 .PHONY: picture-grid-rpt
 picture-grid-rpt: $(BUILD)/rpt/final/final.def

@@ -92,9 +92,9 @@ inside a redirect, which hid every later message. It is now
      - 1,999, 129
      - 4,271, 139
 
-The hold buffers come from ``scripts/sram_hold_buffers.tcl`` (``HOLD_DB=...
-laypnr -exit scripts/sram_hold_buffers.tcl``), which fails on a database
-with none. The macros now reach their pins at the registers' depth, so the
+The hold buffers come from ``scripts/sram_hold_buffers.tcl`` (``make
+sram-hold-buffers`` for the lane of the build folder, with W8's databases
+read the same way), which fails on a database with none. The macros now reach their pins at the registers' depth, so the
 hold buffers ahead of the SRAM inputs fell by four fifths. The rest rose,
 mostly in the FIFO, whose gated entries come early and whose gated output
 register comes late on the tree (E1's earliest sinks were entries of slot
