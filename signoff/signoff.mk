@@ -53,15 +53,17 @@ signoff-rpt: signoff-power-sources
 # top. The top comes last because its levels check needs each partition's GDS
 # judged by that partition's own run. Every part runs, and the target fails
 # at the end when any part failed. The top reads the partitions' hand-off
-# views. Revision B is cut from the finished revision A databases before any
-# sign-off run starts, since two makes side by side would race on the
-# stages' input hashes, and its scatter partition is then judged beside
-# revision A's partitions. Its top follows revision A's top, since the two
+# views. The spare maps are written from the finished revision A databases,
+# and revision B is cut from those databases and maps before any sign-off run
+# starts, since two makes side by side would race on the stages' input
+# hashes. Its scatter partition is then judged beside revision A's
+# partitions. Its top follows revision A's top, since the two
 # top runs together would not fit in memory.
 SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
+SIGNOFF_MAPS ?= $(addprefix spare-map-,$(SIGNOFF_LEVELS))
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
-  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) $(addprefix spare-map-,$(SIGNOFF_LEVELS)) spare-pins-selftest
+  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) spare-pins-selftest
 SIGNOFF_CORES_rpt_lane ?= 3
 SIGNOFF_CORES_rpt_scatter ?= 6
 SIGNOFF_CORES_rpt ?= 8
@@ -79,7 +81,7 @@ signoff_level = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES_$(1)) $(SIGNOFF
 .PHONY: signoff signoff-early signoff-ci signoff-revb revb-build signoff-revb-scatter signoff-revb-top revb-checks
 signoff:
 	@failed=0; \
-	for part in $(SIGNOFF_BUILD); do \
+	for part in $(SIGNOFF_BUILD) $(SIGNOFF_MAPS); do \
 	  $(call signoff_part,$$part,$(MAKE) --no-print-directory $$part PARTITION_VIEWS=views); \
 	done; \
 	$(call signoff_part,revb,$(MAKE) --no-print-directory revb-src synth-revb-rpt_scatter synth-revb-rpt revb PARTITION_VIEWS=views); \
