@@ -12,6 +12,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 LEVELS = ["rpt_lane", "rpt_scatter", "rpt"]
 REVB = ["rpt_scatter_revb", "rpt_revb"]
@@ -65,6 +66,32 @@ def verdict(data):
     if failed:
         text += f", failed: {', '.join(failed)}"
     return text
+
+
+# Release 1.1's power on the workload run (run W8), and the goals of release 1.2
+RELEASE_11_MW = {"rpt_lane": 50.858, "rpt": 211.585}
+POWER_GOALS_MW = {"rpt_lane": 41.0, "rpt": 174.6, "rpt_revb": 174.6}
+
+
+def ir_allowance(folder, config, limits):
+    """The limits' IR allowance inside one level's power: macro_mw for each macro
+    instance in its instance table, and a lane's whole allowance for each lane."""
+    with open(limits, "rb") as file:
+        macro_mw = tomllib.load(file).get("power", {}).get("macro_mw", {})
+    if not macro_mw:
+        fail(f"{limits}: no power.macro_mw")
+    path = os.path.join(folder, config, "power", "instances.tsv")
+    if not os.path.exists(path):
+        fail(f"no instance table {path}")
+    total = 0.0
+    lanes = 0
+    with open(path) as file:
+        for entry in csv.DictReader(file, delimiter="\t"):
+            if entry["cell"] in macro_mw:
+                total += macro_mw[entry["cell"]]
+            elif entry["cell"] == "rpt_lane":
+                lanes += 1
+    return total, lanes
 
 
 def parts(log):
@@ -222,6 +249,25 @@ def main():
                 f"hold {1000 * figure(data, 'slack', 'hold_slack_func_FF_ns'):+.1f} ps, "
                 f"frozen: {data['checks']['frozen']['status']}")
         row(f"Sign-off, revision B `{config}`", "SIGNOFF PASS", text, f"{run} (`runs/signoff/{config}.txt`)")
+    lane_allowance, _ = ir_allowance(args.signoff, "rpt_lane", "signoff/rpt_lane.limits.toml")
+    if lane_allowance <= 0:
+        fail("rpt_lane: no macro in its power instance table")
+    for config in ("rpt_lane", "rpt", "rpt_revb"):
+        data = main_reports[config]
+        power = figure(data, "power", "power_mw")
+        own_allowance, lanes = ir_allowance(args.signoff, config, "signoff/rpt_lane.limits.toml")
+        allowance = own_allowance + lanes * lane_allowance
+        base = RELEASE_11_MW["rpt" if config == "rpt_revb" else config]
+        base_own = base - allowance
+        own = power - allowance
+        goal = POWER_GOALS_MW[config]
+        goal_text = "goals check " + data["checks"].get("goals", {}).get("status", "missing")
+        name = NAMES.get(config, f"revision B `{config}`")
+        row(f"Power, {name}", f"at most {goal:.1f} mW on the workload run, own draw {100 * (1 - (goal - allowance) / base_own):.1f}% "
+            f"below release 1.1's {base_own:.1f} mW",
+            f"{power:.1f} mW ({goal_text}), own draw {own:.1f} mW, {100 * (1 - own / base_own):.1f}% below release 1.1, "
+            f"with {allowance:.0f} mW of the limits' IR allowance",
+            f"{run}, power check (`runs/signoff/{config}.txt`)")
     areas = ", ".join(f"{NAMES[config]} {figure(main_reports[config], 'placement', 'die_area_um2'):,.0f} um2" for config in LEVELS)
     row("Outlines", "lane 14,550 um2, scatter 10,900 um2, top 120,500 um2 at most", areas + " (goals check passing)", run)
     drops = []
