@@ -1862,6 +1862,12 @@ T25), so no layout run called for another RTL change. A later change to
 ``rtl/`` must name in its commit the report, review finding or failing test
 that calls for it. Revision B's RTL changes stand apart as patches in ``eco/``.
 
+Release 1.2 changes the lane's RTL once, for power, on the evidence of
+release 1.1's power instance table (run W8): the SRAM clock gates and the
+lane FIFO's entry and output gates (commits e8defbf and 3b46bb1, Memories,
+Macro clocks). No other unit changed, and the interface, the pipeline and
+every cycle count stay as they were.
+
 Revision B
 ----------
 

@@ -155,6 +155,73 @@ but the record of figures, which the release run writes again: setup
 +33.6 ps, hold +12.9 ps, power 33.305 mW, 28 of 30 mutants and 18 of 20 in
 control.
 
+Power in use
+------------
+
+The sign-off figure covers the whole workload run, in which the lanes stream
+pairs for about 1,150 of 3,787 cycles and wait, load tables or sum counts in
+the rest. ``scripts/power_estimate.sh`` runs the same workload with lane 0 as
+the netlist of a stage and reads the activity of a window of it in
+OpenROAD. The streaming windows are the count pass (1,469.8 to 1,954.1 ns,
+513 cycles) and the scatter pass (2,940.6 to 3,542.8 ns, 638 cycles, from
+lane 0's first scatter beat). On W8's lane over the whole run the script
+read 34.95 mW of own draw against the sign-off check's 34.86 mW.
+
+.. list-table:: A lane's own draw (mW, without the 16 mW of IR allowance)
+   :header-rows: 1
+
+   * - Part
+     - W8, whole run
+     - W8, count pass
+     - W8, scatter pass
+     - E3, whole run
+     - E3, count pass
+     - E3, scatter pass
+   * - SRAMs
+     - 23.61
+     - 23.59
+     - 23.60
+     - 9.86
+     - 23.26
+     - 19.64
+   * - flip-flops
+     - 6.86
+     - 9.21
+     - 8.58
+     - 4.23
+     - 6.63
+     - 6.80
+   * - clock buffers and gates
+     - 3.11
+     - 3.43
+     - 3.16
+     - 2.06
+     - 2.42
+     - 2.56
+   * - hold buffers and other logic
+     - 1.37
+     - 2.96
+     - 4.44
+     - 1.20
+     - 2.84
+     - 3.56
+   * - own draw
+     - 34.95
+     - 39.19
+     - 39.78
+     - 17.35
+     - 35.15
+     - 32.56
+
+In use the saving is smaller: 10.3 % in the count pass, where every macro
+is clocked for nearly every beat, and 18.2 % in the scatter pass, where the
+FIFO entries load only for the pairs pushed and the counter table writes
+nothing. Over both windows together (weighted by their length) the own
+draw fell from 39.52 to 33.71 mW, by 14.7 %. The rest of the saving comes
+from the cycles in which no pair streams. E3's lane is the same layout as
+that of the release run W10 (same database), and these figures are the
+script's, not the sign-off check's.
+
 Top layout
 ----------
 
