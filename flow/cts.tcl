@@ -45,6 +45,12 @@ balance_macro_gates $macro_gates
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
 log_macro_gate_feeds $macro_gates
 
+# Put each hardened partition's registers at the top's own registers' depth
+if {[llength $partition_clocks] > 0} {
+  balance_partition_pins $partition_clocks $partition_clock_reach
+  detailed_placement
+}
+
 # Time the ports against the built tree
 estimate_parasitics -placement
 report_corner_timing tree

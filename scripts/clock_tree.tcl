@@ -262,6 +262,109 @@ proc balance_macro_gates {gated} {
   estimate_parasitics -placement
 }
 
+# Hang each hardened partition's clock pin on the tree net at which the
+# partition's registers, by the latency of its own tree in its view, arrive
+# nearest to the mean of the top's own registers. The tree builder lands a
+# partition's pin early by that latency, but on the top of the gated lanes
+# it put every partition's pin two buffer levels higher than on release
+# 1.1's, and their registers came 60 to 100 ps before the top's. Nets are
+# tried by their drivers' arrival, the nearest five within reach, each by
+# connecting the pin and measuring it.
+proc balance_partition_pins {entries reach} {
+  if {[llength $entries] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set registers {}
+  foreach pin [all_registers -clock_pins -rise_clock [get_clocks clk] -edge_triggered] {
+    if {![regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set target [mean_slow_arrival $registers]
+  stage_log [format "clock: the top's %d registers arrive at %.1f ps on average" [llength $registers] $target]
+
+  # clock nets driven by a clock buffer, with the driver's place and arrival
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+        lassign [$driver getLocation] x y
+        set arrival [mean_slow_arrival [list [get_pins [$driver getName]/Y]]]
+        lappend nets [list [$net getName] $x $y $arrival]
+      }
+    }
+  }
+
+  foreach entry $entries {
+    lassign $entry inst pin
+    set master [[$inst getMaster] getName]
+    set iterm [$inst findITerm $pin]
+    set pin_object [get_pins [$inst getName]/$pin]
+    lassign [partition_latency $master $pin slow [get_property $pin_object slew_max]] fastest slowest
+    set want [expr {$target - ($fastest + $slowest) / 2}]
+    lassign [pin_center $iterm] px py
+    set candidates {}
+    foreach net $nets {
+      lassign $net name x y arrival
+      if {abs($x - $px) + abs($y - $py) <= $reach} {
+        lappend candidates [list [expr {abs($arrival - $want)}] $name]
+      }
+    }
+    set original [[$iterm getNet] getName]
+    set best ""
+    foreach candidate [concat [list [list 0 $original]] [lrange [lsort -real -index 0 $candidates] 0 4]] {
+      set name [lindex $candidate 1]
+      $iterm disconnect
+      $iterm connect [$block findNet $name]
+      estimate_parasitics -placement
+      set error [expr {[mean_slow_arrival [list $pin_object]] - $want}]
+      if {$best eq "" || abs($error) < abs([lindex $best 0])} {
+        set best [list $error $name]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet [lindex $best 1]]
+    stage_log [format "clock: %s/%s on %s (was %s), its registers %+.1f ps from the top's mean" \
+      [$inst getName] $pin [lindex $best 1] $original [lindex $best 0]]
+
+    # delay a pin that is still early by clock buffers beside it, one at a
+    # time, while each brings its registers nearer to the mean
+    set error [lindex $best 0]
+    set master_cell [[ord::get_db] findMaster $::partition_clock_buffer]
+    for {set count 0} {$error < -$::partition_clock_tolerance && $count < 4} {incr count} {
+      set name [string map {[ _ ] _ . _} [$inst getName]]_$count
+      set buffer [odb::dbInst_create $block $master_cell clkbuf_partition_$name]
+      set net [odb::dbNet_create $block clknet_partition_$name]
+      $net setSigType CLOCK
+      set feed [$iterm getNet]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      $buffer setLocation [nearest_site_x $px] [nearest_row_y $py]
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set delayed [expr {[mean_slow_arrival [list $pin_object]] - $want}]
+      if {abs($delayed) >= abs($error)} {
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        break
+      }
+      set error $delayed
+      stage_log [format "clock: %s/%s delayed by clkbuf_partition_%s, its registers %+.1f ps from the top's mean" \
+        [$inst getName] $pin $name $error]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 # Log the net that feeds each macro clock gate
 proc log_macro_gate_feeds {gated} {
   set block [ord::get_db_block]

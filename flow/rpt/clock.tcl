@@ -22,6 +22,14 @@ set clock_tree_options {-no_timing}
 # its own tree (200 to 260 ps), so that its registers meet the top's.
 set clock_partitions {rpt_lane rpt_scatter}
 
+# Reach, in database units, within which a partition's clock pin may take a
+# clock net of another depth to put its registers at the top's (40 um)
+set partition_clock_reach 40000
+
+# Delay a partition's pin still more than 10 ps early by up to four of these
+set partition_clock_buffer BUFx2_ASAP7_75t_L
+set partition_clock_tolerance 10
+
 # limits held at the end of the stage, across all levels, a partition's
 # registers by its pin and its view's latency
 set clock_insertion_limit 590
