@@ -747,7 +747,13 @@ gave a slew of 123.7 ps and a setup miss of 96.7 ps (run R3). At the top, each
 partition's clock pin is a sink of the top's tree, and the tree builder
 balances it by the clock tree path of the partition's timing view, so the
 pin is reached ahead of the top's registers by the latency of the partition's
-own tree. The tree is built for balance alone, because the builder's timing
+own tree. The builder does not always land the pins at the right depth: on
+the top of the gated lanes it hung every partition's pin two buffer levels
+higher than before, 60 to 100 ps early (run W10). So after the tree each
+partition's pin takes the clock net within 40 um at which its registers, by
+its view's latency, arrive nearest to the mean of the top's registers, and
+up to four BUFx2 beside the pin delay it further while each brings it nearer
+(run E7: within -6.8 to +4.4 ps). The tree is built for balance alone, because the builder's timing
 mode added 80 ps of insertion (628.2 against 546.7 ps at the latest register
 in run T24). The clock multiplexer stands fixed beside ``clk``. An earlier
 tree with each partition's pin on a buffer of its own, fed straight from the

@@ -240,7 +240,29 @@ lanes (die 296.62 x 394.20 um).
 - Run E6: the top holds its spare outputs' stubs as pins during routing, as
   the partitions have done since release 1.1. Global route overflow 11 tracks
   on 10 edges (1 short), 0 router and antenna violations, an ECO of 88
-  changes, setup +2.0 ps and hold +22.0 ps in the flow.
+  changes, setup +2.0 ps and hold +22.0 ps in the flow. The release run W9
+  built the same databases and stopped at revision B's top, whose script
+  found the committed spare map written from release 1.1's top: the whole
+  sign-off had been reordered to cut revision B before the spare maps were
+  written, and now writes them first. The release run W10 then stopped at
+  revision B's top on its clock check. The flow's clock report of revision
+  A's top read 430.1 to 551.4 ps, skew 121.3 ps, at the slow corner, against
+  release 1.1's 513.3 to 576.2 ps, skew 62.9 ps. Every partition's registers
+  came 60 to 100 ps before the top's, because the tree builder had hung each
+  partition's clock pin two buffer levels higher than on release 1.1's top
+  (5 and 6 buffers from the clock multiplexer, against 7 and 8), the
+  scatter partition, whose view had not changed, as well as the lanes.
+- Run E7 (0c2a793): after the tree, each partition's clock pin takes the
+  clock net within 40 um at which its registers, by the latency of its view,
+  arrive nearest to the mean of the top's registers (547.6 ps), and is
+  delayed by up to four BUFx2 beside it while each brings it nearer. No
+  nearer net was late enough, so the lanes took one or two buffers and the
+  scatter partition three, and they came within -6.8 to +4.4 ps of the mean.
+  Clock tree 509.6 to 579.1 ps, skew 69.5 ps (slow); finished 486.9 to
+  554.9 ps, skew 68.0 ps (slow), and 302.0 to 341.1 ps, skew 39.1 ps
+  (fast). Global route overflow 25 tracks on 25 edges (none short), 0 router
+  violations, an ECO of 90 changes, setup +1.6 ps and hold +22.0 ps in the
+  flow.
 
 Not done
 --------
