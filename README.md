@@ -252,14 +252,18 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks of both revisions, the lane through global placement with its layout checks and equivalence proof, and the early sign-off of every level |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks of both revisions, the lane through global placement with its layout checks and equivalence proof, the unit benches (`make unit`) and the early sign-off of every level |
 | `make place-LEVEL` | synthesis, floorplan and placement of `rpt_lane`, `rpt_scatter` or `rpt` |
 | `make final-LEVEL` | clock tree, routing, the ECO stage (`make eco-LEVEL`: repairs in place what misses on the extracted wires, and passes the routed database on unchanged where nothing misses), finishing and GDS |
 | `make handoff-LEVEL` | a partition's LEF, Liberty per corner, GDS, netlist and SPEF for the top |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command at every level (both partitions side by side, then the top), and the project's own checks (scan shift, four-state reset, flat timing, layout checks, clock trees, spare maps), then revision B (`make signoff-revb`: its changes, its two sign-offs, layer XOR, gate counts, scan shift, flat timing and spare maps) |
+| `make signoff` | every level from a clean checkout to GDS, the spare maps, revision B's changes, the sign-off command on both partitions and on revision B's scatter partition side by side while the project's own checks run (scan shift, four-state reset, flat timing, layout checks, clock trees), then on the top and on revision B's top, and revision B's own checks (layer XOR, gate counts, scan shift, flat timing and spare maps). `make signoff-revb` runs revision B's part alone |
 | `make fourstate`, `make scan` | the four-state reset simulation and the scan shift simulation through every chain |
+| `make unit` | the counter, lane, lane FIFO and macro clock unit benches, and the macro clock bench's fault script |
 | `make flat-timing` | setup and hold across the routed hierarchy, and the clock insertion and skew at every flop and SRAM of every level, in both modes at the slow and fast corners |
 | `make clock-tree-LEVEL`, `make check-routed-LEVEL` | a finished level's clock tree measure and layout checks |
+| `make sram-hold-buffers` | the lane's hold buffers at the clock tree and after routing, and those ahead of its SRAM inputs |
+| `scripts/power_estimate.sh NETLIST` | the lane's power on the workload run, or a window of it (`--from-ns`, `--to-ns`), with lane 0 as the netlist of a stage, from simulated activity |
+| `scripts/power_table.py TABLE` | a power instance table of the sign-off command or of `power_estimate.sh`, broken down by kind and unit |
 | `make spare-map-LEVEL` | `eco/spares/LEVEL.csv`, the spare cells of a finished level |
 | `make revb-src` | revision B's RTL, model and testbench: revision A's files with the patches in `eco/revb/`, in `build/revb/src` |
 | `make revb` | revision B's metal-only changes, each a script on the finished revision A database of its level, into `build/revb/` |
