@@ -213,6 +213,12 @@ read 34.95 mW of own draw against the sign-off check's 34.86 mW.
      - 35.15
      - 32.56
 
+The same script judged E3's lane before routing, on the placement's
+estimated wires: 15.20 mW of own draw at placement (no clock tree, ideal
+clock) and 17.18 mW after the clock tree, against 17.35 mW on the routed
+and extracted lane and the sign-off check's 17.31 mW. Every pin had its
+activity from the dump at each stage.
+
 In use the saving is smaller: 10.3 % in the count pass, where every macro
 is clocked for nearly every beat, and 18.2 % in the scatter pass, where the
 FIFO entries load only for the pairs pushed and the counter table writes
