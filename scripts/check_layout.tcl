@@ -101,8 +101,13 @@ set measured [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
 # and hold buffers, only reports its figure
 set goal [dict get $target utilization]
 set routed_check [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+set global_check [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL)}]
 if {$routed_check} {
   puts [format "check_layout: note: utilization %.1f%% after routing (%.0f of %.0f um2), judged at placement" $measured $cell_area $row_area]
+} elseif {$global_check && $goal ne ""} {
+  # A globally placed layout has neither the repairs nor the spare cells
+  # that the rows are sized for, so it only reports its figure
+  puts [format "check_layout: note: utilization %.1f%% at global placement, before repair and the spare cells (%.0f of %.0f um2), judged at placement" $measured $cell_area $row_area]
 } elseif {$goal eq ""} {
   verdict [expr {$measured > 0 && $measured < 80}] utilization [format "%.1f%% (%.0f of %.0f um2)" $measured $cell_area $row_area]
 } else {

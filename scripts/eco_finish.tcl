@@ -24,6 +24,7 @@ set pads [eco_kept_pads $eco/touched.txt]
 set file [open $eco/wires.tcl]
 set wires {}
 set trims 0
+set joins 0
 while {[gets $file line] >= 0} {
   lassign $line name steps
   if {[dict exists $pads $name]} {
@@ -33,11 +34,13 @@ while {[gets $file line] >= 0} {
   set steps [eco_split_steps $steps [eco_wire_steps $net]]
   lassign [eco_trim_steps $steps [eco_wire_steps $net]] steps trimmed
   incr trims $trimmed
+  lassign [eco_merge_patches $steps] steps joined
+  incr joins $joined
   eco_append_wire $net $steps
   dict set wires $name $steps
 }
 close $file
-eco_log "new wires of [dict size $wires] nets added, $trims segments cut back to the kept wire"
+eco_log "new wires of [dict size $wires] nets added, $trims segments cut back to the kept wire, $joins abutting patches merged"
 set faults [eco_join_vias $eco/touched.txt $wires]
 
 # Check the pin vias, the wiring and the antennas

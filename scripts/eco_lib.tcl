@@ -1794,6 +1794,60 @@ proc eco_append_wire {net steps} {
   $encoder end
 }
 
+# Merge the router's patches that hang from one point on one layer and abut
+# along a line into one patch. The router can lay a run of such patches up a
+# track, and the wiring check takes a patch that touches its point only
+# through another patch for a loose one.
+proc eco_merge_patches {steps} {
+  set groups {}
+  foreach step $steps {
+    if {[lindex $step 0] in {path junction}} {
+      lappend groups [list $step]
+    } else {
+      lset groups end [concat [lindex $groups end] [list $step]]
+    }
+  }
+  set merged {}
+  set runs {}
+  foreach group $groups {
+    if {[llength $group] == 3 && [lindex $group 0 0] eq "path" && [lindex $group 1 0] eq "point"
+        && [lindex $group 2 0] eq "rect"} {
+      set key [list [lindex $group 0] [lrange [lindex $group 1] 1 2]]
+      dict lappend runs $key [list [lindex $group 1] [lrange [lindex $group 2] 1 4]]
+      continue
+    }
+    set merged [concat $merged $group]
+  }
+  set count 0
+  dict for {key patches} $runs {
+    lassign $key path point
+    set boxes [lmap patch $patches {lindex $patch 1}]
+    set joined 1
+    while {$joined} {
+      set joined 0
+      for {set i 0} {$i < [llength $boxes] && !$joined} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $boxes] && !$joined} {incr j} {
+          lassign [lindex $boxes $i] a1 b1 a2 b2
+          lassign [lindex $boxes $j] c1 d1 c2 d2
+          set vertical [expr {$a1 == $c1 && $a2 == $c2 && ($b2 == $d1 || $d2 == $b1)}]
+          set horizontal [expr {$b1 == $d1 && $b2 == $d2 && ($a2 == $c1 || $c2 == $a1)}]
+          if {$vertical || $horizontal} {
+            set box [list [expr {min($a1, $c1)}] [expr {min($b1, $d1)}] [expr {max($a2, $c2)}] [expr {max($b2, $d2)}]]
+            set boxes [lreplace [lreplace $boxes $j $j] $i $i $box]
+            set joined 1
+            incr count
+          }
+        }
+      }
+    }
+    set first [lindex $patches 0 0]
+    foreach box $boxes {
+      lappend merged $path $first [concat rect $box]
+    }
+  }
+  return [list $merged $count]
+}
+
 # Hold a net's wire as special wiring, which the router keeps and routes
 # around
 proc eco_hold_net {net} {
