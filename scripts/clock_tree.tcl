@@ -333,11 +333,14 @@ proc balance_partition_pins {entries reach} {
       [$inst getName] $pin [lindex $best 1] $original [lindex $best 0]]
 
     # delay a pin that is still early by clock buffers beside it, one at a
-    # time, while each brings its registers nearer to the mean
+    # time, while each brings its registers nearer to the mean. Their names
+    # keep only letters, digits and underscores, since a backslash from the
+    # instance's name breaks the SPEF that the flow writes.
     set error [lindex $best 0]
     set master_cell [[ord::get_db] findMaster $::partition_clock_buffer]
     for {set count 0} {$error < -$::partition_clock_tolerance && $count < 4} {incr count} {
-      set name [string map {[ _ ] _ . _} [$inst getName]]_$count
+      regsub -all {[^A-Za-z0-9_]} [$inst getName] _ name
+      append name _$count
       set buffer [odb::dbInst_create $block $master_cell clkbuf_partition_$name]
       set net [odb::dbNet_create $block clknet_partition_$name]
       $net setSigType CLOCK
