@@ -10,7 +10,7 @@ Every figure comes from the run's own summary files
 (``build/LEVEL/STAGE/*.summary*``), its sign-off report or the commit message
 that landed its result. A cell reads "not recorded" where the run kept no such
 figure, and "not run" where the run stopped before that stage. Runs up to S2,
-P5 and T19 are from 2026-12-25, W8 to W10, G1 to G4 and E1 to E7 from 2026-12-27, and the
+P5 and T19 are from 2026-12-25, W8 to W12, G1 to G4 and E1 to E8 from 2026-12-27, and the
 others from 2026-12-26. Times are UTC.
 
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
@@ -738,7 +738,7 @@ Records
    * - Spare pins on M2
      - V1 to V6, G1 to G4
    * - Power recovery
-     - E1 to E7, W9, W10
+     - E1 to E8, W9 to W12
 
 The sign-off command's own report of each signed-off level is kept in
 ``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last

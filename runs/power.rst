@@ -270,6 +270,49 @@ lanes (die 296.62 x 394.20 um).
   violations, an ECO of 90 changes, setup +1.6 ps and hold +22.0 ps in the
   flow.
 
+Release runs
+------------
+
+Each ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the
+locked limits with an empty build folder, after ``make handoff-rpt_lane`` and
+``make handoff-rpt_scatter`` side by side, and ``signoff run --release`` for
+each configuration once ``make signoff`` had judged it. Each stopped on a
+fault that the next commit mends, and none is a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, start (UTC)
+     - Where it stopped
+     - Mended by
+   * - W9
+     - 63c9567, 08:52
+     - revision B's top: the committed spare map was release 1.1's top's, since the reordered sign-off cut revision B before writing the maps
+     - d444802 (maps first)
+   * - W10
+     - 7f31bab, 09:03
+     - revision B's top: clock check, skew 121.3 ps on revision A's top (partition pins two levels high)
+     - 0c2a793 (partition pins balanced, run E7)
+   * - W11
+     - 0c2a793, 09:37
+     - revision B's top: a loose patch on net4582 at the wiring check
+     - 8f9bf17 (abutting patches merged)
+   * - W12
+     - 8f9bf17, 09:59
+     - flat timing: the top's SPEF did not read (a backslash in the partitions' delay buffer net names)
+     - 751827d (run E8)
+
+W12 got furthest. Its lane signed off (SIGNOFF PASS, 28 checks, 33.305 mW,
+setup +33.6 ps, hold +12.9 ps), revision B was cut with 0 faults at both
+levels, and every own check but flat timing and the top's clock tree measure
+passed (four-state reset, scan shift, the placed and routed layout checks of
+every level, the lane's and the scatter partition's clock trees, the spare
+maps and the spare pins self-test). On E8's databases, which are W12's with
+the buffer nets renamed, ``make flat-timing`` read +19.2 ps of setup and
++12.3 ps of hold in the functional mode, and the flat clock 547.9 ps with
+61.1 ps of skew (slow) and 334.2 ps with 32.9 ps (fast).
+
 Not done
 --------
 

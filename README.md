@@ -24,6 +24,62 @@ VIA12 of its own with M2 on it from revision A on, so that revision B places
 no VIA12 at a new position. Release 1.0 (run W6 at commit 8dc481a) signed
 off revision A alone, and is kept below as history.
 
+The main branch now carries the power recovery of release 1.2 (Power
+recovery below): a clock gate on every SRAM clock pin and on the lane FIFO's
+entries, which halves a lane's own draw. Its lane signs off at 33.3 mW
+against release 1.1's 50.9 mW. Release 1.2 itself has not been cut: its
+release runs W9 to W12 each stopped on a fault that a later commit mends,
+and the next release run, from the main branch, is the one that can sign
+off both revisions.
+
+## Power recovery
+
+A lane's six SRAM macros draw 1.345 pJ on every clock edge, rising or
+falling, whether or not they are enabled. In release 1.1 their clock pins
+ran at every edge and drew 22.8 mW of the lane's 34.9 mW of own draw (the
+sign-off figure less the limits' 16 mW of IR allowance), although the
+workload streams pairs for about 1,150 of its 3,787 cycles. Each macro clock
+pin now has a clock gate that passes only the edges at which the macro reads
+or writes for a beat (Specification, Memories, Macro clocks), and each lane
+FIFO entry is clocked only when written. The gates hang on the clock tree at
+the level that puts the macros at the registers' depth, and the hold buffers
+ahead of the SRAM inputs fell from 610 to 129 at the clock tree (`make
+sram-hold-buffers`).
+
+A lane's power on the workload run, from the sign-off check's instance
+tables (`scripts/power_table.py`), release 1.1's run W8 against the lane of
+run W12 at commit 8f9bf17:
+
+| Part of a lane | W8 (mW) | W12 (mW) |
+|---|---|---|
+| SRAMs, clock pins and internal | 22.81 | 9.08 |
+| SRAMs, leakage and output switching | 0.84 | 0.82 |
+| flip-flops | 6.86 (2.95 in the FIFOs) | 4.23 (0.36 in the FIFOs) |
+| clock buffers and gates | 3.02 | 2.02 |
+| hold buffers and other logic | 1.32 | 1.16 |
+| own draw | 34.86 | 17.31 |
+| with the limits' 16 mW of IR allowance (`power_mw`) | 50.86 | 33.31 (goal: at most 41.0) |
+
+The lane's sign-off in W12 passed every check (28, SIGNOFF PASS), the power
+goal with it, with setup +33.6 ps and hold +12.9 ps, 100 % line and branch
+coverage, 29 of 30 mutants and 18 of 20 in control. Its three survivors
+change only when a macro is clocked: the macro clock bench catches two of
+them and the third is equivalent (Specification, Known weaknesses).
+
+The saving in use is smaller than over the whole run, because every macro
+is clocked for nearly every streamed beat. On lane 0 of the same layout, the
+project's own estimate (`scripts/power_estimate.sh`, which read 34.95 mW on
+W8's lane over the whole run against the sign-off check's 34.86 mW) gives
+an own draw of 35.15 mW in the count pass against 39.19 mW (-10.3 %), and
+32.56 mW in the scatter pass against 39.78 mW (-18.2 %); 14.7 % over both
+(Runs, Power recovery).
+
+The top is four lanes, the scatter partition (5.9 mW) and its own cells
+(2.3 mW in release 1.1), so at the lanes' 33.3 mW it is expected at about
+141.4 mW against the goal of 174.6 mW, an own draw of 77.4 mW against release
+1.1's 147.6 mW. That is an estimate from the partitions' runs: no sign-off
+run of the top has measured it yet.
+
 ## Targets and results
 
 This table is release 1.1's. It is written by `scripts/release_table.py`
