@@ -127,6 +127,10 @@ Release 1.0 below.
 Every level of revision A is routed to GDS, the top's GDS is merged with the
 partitions', and `make signoff` rebuilds all three levels from a clean
 checkout and runs the sign-off command and the project's own checks on them.
+On the main branch the lanes have gated SRAM clocks, the lane is 81.54 um
+tall and the die 296.62 x 394.20 um, and after its clock tree the top puts
+each partition's registers at its own registers' depth (Specification,
+Clock tree).
 The scatter partition holds a spare group beside each write port's credit
 registers, so that revision B's grant change meets setup. Every pin of every
 spare cell stands on a VIA12 of its own with M2 on it, so that a metal-only
@@ -137,9 +141,10 @@ placed on the partitions' placed views, so that routing a partition again
 does not move the top's cells (design review row 26). The top's ECO stage
 holds the top's own registers within 30 ps of the mean clock arrival, which
 mends the skew of the lone port registers beside the lanes (Specification,
-Clock tree, and design review row 22). The RTL is frozen at commit fbeac75
-(Specification, RTL freeze), and CI runs coverage and mutants of both
-revisions on every change.
+Clock tree, and design review row 22). The RTL was frozen at commit fbeac75
+and changed once since, in the lane, for the clock gates of the power
+recovery (Specification, RTL freeze). CI runs coverage and mutants of both
+revisions and the unit benches on every change.
 
 Revision B's RTL, model and testbench are patches in `eco/revb/`, and its
 bench passes at both levels. Its two changes are scripts on revision A's
