@@ -389,7 +389,7 @@ Figures of revision A (sign-off reports): setup +18.5 ps, +31.6 ps and
 +12.3 ps at the lane, the scatter partition and the top (func, SS), hold
 +11.4 ps, +11.6 ps and +20.6 ps (func, FF); the top's port-register skew
 25.2 ps against 47.15 ps; drop 0.98 % (VDD) and 1.16 % (VSS) at the top;
-211.6 mW. The top's ECO stage made 2 changes (1 buffer added and 1 cell
+211.6 mW on the whole workload run. The top's ECO stage made 2 changes (1 buffer added and 1 cell
 resized on the scan enable's tree, 89468ed), and the partitions' none. Flat
 timing read +22.5 ps of setup and +8.5 ps of hold in the functional mode
 (+794.5 ps and +10.1 ps in shift), and the flat clock 517.7 to 576.3 ps with

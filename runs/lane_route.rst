@@ -84,7 +84,7 @@ row for the lane yet:
    SIGNOFF FAIL rpt_lane (not signed off): 27 passed; failed: record
 
 Sign-off gives setup +28.5 ps and hold +8.8 ps, with 26,634 timed endpoints
-and a power of 50.9 mW from the testbench's activity. A second run with
+and a power of 50.9 mW from the testbench's activity over the whole workload run. A second run with
 ``--record`` writes the lane's row into ``runs/signoff.csv``, which the record
 check compares every later run with.
 

@@ -9,7 +9,7 @@ apart from the levels check that ran too early:
    fail drop/VDD: 4.5347 % (at most 2), 31.7 mV at g_lane[3].u_lane (104.438, 38.782)
    fail drop/VSS: 4.318 % (at most 2), 30.2 mV at g_lane[3].u_lane (104.444, 38.807)
 
-The design draws 211.4 mW at the typical corner, 50.8 mW in each lane, against
+The design draws 211.4 mW at the typical corner over the whole workload run, 50.8 mW in each lane, against
 the 150 mW that sized the top's grid (205.6 mW in that run, which counted the
 scatter partition at 0 mW because its own run had not ended). The top's own cells see at most 9.1 mV
 (1.3 %) on VDD and 9.6 mV (1.4 %) on VSS, so the drop is in the way into the
