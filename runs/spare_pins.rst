@@ -113,7 +113,7 @@ Runs
        among them) and failed two items alone: levels, which needs each
        partition's own run and the copy held none, and record, which
        compares with release 1.0's figures in ``runs/signoff.csv`` (cell
-       area 2,159.4 um2 against 2,103.7, and power 2.24 mW (whole workload run) counted without
+       area 2,159.4 um2 against 2,103.7, and power 2.24 mW over the whole workload run, counted without
        the partitions' runs)
 
 The development build's revision B trials on V2 also fixed three faults of
