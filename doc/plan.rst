@@ -1799,6 +1799,17 @@ The three survivors change nothing that the Interface specification fixes:
   four beats within the load rule, most of them from a search for long waits
   (a probe outside the repository).
 
+With the gated lanes the top's draw moved (the top's sign-off on run E8's
+databases in the clone of W12, ``signoff run signoff/rpt.toml``: 29 of 30
+mutants and 17 of 20 in control). Its survivors are 12 and 92 as above, 106
+(``rpt_prefix.sv``, the condition ``if (rst)`` of the engine's stage held at
+0), which is the reset of ``count_stage`` left out, described above as 104,
+and a new 104: ``s2_kind.prefix_read`` held at 1 in lane 1 slot 0's prefix
+clock enable. That mutant clocks the prefix table for every beat in S2 that
+the hold lets advance, which changes only power, because the beat in S3
+takes its entry at the same edge. The macro clock bench fails on it
+(``tb/unit/rpt_macro_clock_faults.sh``).
+
 The lane draws its own mutants, and with the gated clocks three of them
 survive its check (run E3, ``signoff run signoff/rpt_lane.toml``, 28 of 30
 and 18 of 20 caught). Each changes only when a macro is clocked or what it

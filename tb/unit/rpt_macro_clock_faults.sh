@@ -71,5 +71,9 @@ run_case counter_read_always rpt_counter.sv \
 run_case splitter_write_any_index rpt_lookup.sv \
   "s/|| (s4_kind.splitter_write \&\& s4_splitter_index == 2'd3));/|| (s4_kind.splitter_write \&\& 1'b1));/" FAIL
 
+# surviving mutant of the top's sign-off run: the prefix table clocked for every beat in S2
+run_case prefix_read_term_stuck rpt_lookup.sv \
+  "s/(s2_kind.pair || s2_kind.prefix_read || s2_kind.prefix_write)/(s2_kind.pair || 1'b1 || s2_kind.prefix_write)/" FAIL
+
 [ $status -eq 0 ] && echo "macro clock faults: PASS, every fault seen to fail" || echo "macro clock faults: FAIL"
 exit $status
