@@ -313,6 +313,19 @@ the buffer nets renamed, ``make flat-timing`` read +19.2 ps of setup and
 +12.3 ps of hold in the functional mode, and the flat clock 547.9 ps with
 61.1 ps of skew (slow) and 334.2 ps with 32.9 ps (fast).
 
+After W12 the top of E8 was built in W12's clone, with W12's partitions
+kept, and judged by ``signoff run signoff/rpt.toml`` against W12's lane and
+scatter partition runs (both SIGNOFF PASS, 28 and 27 checks). It passed 29
+checks and failed only the record of figures, which compares with release
+1.1's: power 141.45 mW (goal at most 174.6 mW), an own draw of 77.45 mW
+against 147.59 mW (-47.5 %), setup +26.7 ps (func, SS), hold +21.0 ps (func,
+FF), port-register skew 27.2 ps, IR drop 0.69 % (VDD) and 0.80 % (VSS). By
+``scripts/power_table.py`` with the partitions' own tables, the design's own
+draw is 39.60 mW in the SRAMs, 20.31 mW in flip-flops, 9.96 mW in clock
+buffers, 0.23 mW in clock gates and 7.35 mW in the rest. Revision B was cut
+on these databases in the same clone (``make revb``): 5 and 2 spare gates, no
+fault, every slack 0 or more.
+
 Not done
 --------
 

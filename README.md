@@ -27,7 +27,8 @@ off revision A alone, and is kept below as history.
 The main branch now carries the power recovery of release 1.2 (Power
 recovery below): a clock gate on every SRAM clock pin and on the lane FIFO's
 entries, which halves a lane's own draw. Its lane signs off at 33.3 mW
-against release 1.1's 50.9 mW. Release 1.2 itself has not been cut: its
+against release 1.1's 50.9 mW, and its top, judged outside a release run,
+at 141.5 mW against 211.6 mW. Release 1.2 itself has not been cut: its
 release runs W9 to W12 each stopped on a fault that a later commit mends,
 and the next release run, from the main branch, is the one that can sign
 off both revisions.
@@ -74,11 +75,16 @@ an own draw of 35.15 mW in the count pass against 39.19 mW (-10.3 %), and
 32.56 mW in the scatter pass against 39.78 mW (-18.2 %); 14.7 % over both
 (Runs, Power recovery).
 
-The top is four lanes, the scatter partition (5.9 mW) and its own cells
-(2.3 mW in release 1.1), so at the lanes' 33.3 mW it is expected at about
-141.4 mW against the goal of 174.6 mW, an own draw of 77.4 mW against release
-1.1's 147.6 mW. That is an estimate from the partitions' runs: no sign-off
-run of the top has measured it yet.
+The top's sign-off run on run E8's databases (W12's with the top's clock
+buffer nets renamed, in the clone of W12 beside W12's lane and scatter
+partition runs) measured 141.45 mW against the goal of 174.6 mW: an own draw
+of 77.45 mW against release 1.1's 147.59 mW, 47.5 % less. It passed every
+check but the record of figures, which still holds release 1.1's (setup
++26.7 ps, hold +21.0 ps, port-register skew 27.2 ps, drop 0.69 % and 0.80 %,
+29 of 30 mutants and 17 of 20 in control). That run is not a release run,
+and revision B has not been judged on these databases by the sign-off
+command, though its changes were cut on them without a fault (5 and 2 spare
+gates).
 
 ## Targets and results
 
