@@ -304,8 +304,10 @@ fault that the next commit mends, and none is a release.
      - 751827d (run E8)
 
 W12 got furthest. Its lane signed off (SIGNOFF PASS, 28 checks, 33.305 mW,
-setup +33.6 ps, hold +12.9 ps), revision B was cut with 0 faults at both
-levels, and every own check but flat timing and the top's clock tree measure
+setup +33.6 ps, hold +12.9 ps; 29 checks under ``--release``), as did its
+scatter partition (27 checks) and revision B's scatter partition (28
+checks, the frozen check passing all 7 items with V0 and M1, both proofs
+passing), revision B was cut with 0 faults at both levels, and every own check but flat timing and the top's clock tree measure
 passed (four-state reset, scan shift, the placed and routed layout checks of
 every level, the lane's and the scatter partition's clock trees, the spare
 maps and the spare pins self-test). On E8's databases, which are W12's with
