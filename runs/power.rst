@@ -326,7 +326,13 @@ FF), port-register skew 27.2 ps, IR drop 0.69 % (VDD) and 0.80 % (VSS). By
 draw is 39.60 mW in the SRAMs, 20.31 mW in flip-flops, 9.96 mW in clock
 buffers, 0.23 mW in clock gates and 7.35 mW in the rest. Revision B was cut
 on these databases in the same clone (``make revb``): 5 and 2 spare gates, no
-fault, every slack 0 or more.
+fault, every slack 0 or more. ``signoff run signoff/rpt_revb.toml`` then
+passed 29 checks, the frozen check with all 7 items (V0 and M1 unchanged)
+and both proofs among them, with 135.54 mW (goal 174.6 mW), setup +26.7 ps
+and hold +21.0 ps. It failed the record of figures, as the top's run did,
+and the levels check, because ``make revb`` had written revision B's scatter
+partition's GDS again after W12's run of that partition judged it, so no run
+had judged the file that it read.
 
 Not done
 --------

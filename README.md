@@ -81,10 +81,12 @@ partition runs) measured 141.45 mW against the goal of 174.6 mW: an own draw
 of 77.45 mW against release 1.1's 147.59 mW, 47.5 % less. It passed every
 check but the record of figures, which still holds release 1.1's (setup
 +26.7 ps, hold +21.0 ps, port-register skew 27.2 ps, drop 0.69 % and 0.80 %,
-29 of 30 mutants and 17 of 20 in control). That run is not a release run,
-and revision B has not been judged on these databases by the sign-off
-command, though its changes were cut on them without a fault (5 and 2 spare
-gates).
+29 of 30 mutants and 17 of 20 in control). That run is not a release run. Revision B, cut on the same databases
+without a fault (5 and 2 spare gates), passed 28 checks at its scatter
+partition in W12 and 29 at its top (135.5 mW, the frozen check and both
+proofs passing), where the record of figures and the levels check, which
+found revision B's scatter partition's GDS written again after its own run,
+stay open (Runs, Power recovery).
 
 ## Targets and results
 
