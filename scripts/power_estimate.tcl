@@ -48,7 +48,7 @@ if {[llength $unlinked] > 0} {
 
 # clocks and port conditions from the mode's constraints
 # Only these commands are taken, because the rest of the file sets budgets and exceptions that power
-# does not use and sources the sign-off helpers.
+# does not use and sources the sign-off command's own SDC procedures.
 set handle [open $::env(POWER_SDC)]
 set command ""
 foreach line [split [read $handle] "\n"] {
