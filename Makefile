@@ -214,3 +214,32 @@ ci-flow: $(rpt_lane_FLOORPLAN)/floorplan.odb
 	@echo "ci-flow: equivalence of the placed netlist with the RTL"
 	$(call prove,rpt_lane,$(CI_OUT)/global.v,$(rpt_lane_SYNTH)/stages,$(CI_OUT)/equivalence,$(RTL_FILES),)
 	@echo "ci-flow: passed"
+
+# The utilization item of the layout check at global placement seen to fail
+# on a lane that a copy of the flow sizes for 45% instead of the plan's 54%,
+# and to pass on the lane that ci-flow placed
+UTILIZATION_SELFTEST = $(BUILD)/checks/utilization_selftest
+
+.PHONY: utilization-selftest
+utilization-selftest: $(rpt_lane_SYNTH)/netlist.v
+	@rm -rf $(UTILIZATION_SELFTEST)
+	@mkdir -p $(UTILIZATION_SELFTEST)
+	@cp -r flow $(UTILIZATION_SELFTEST)/flow
+	@sed -i 's/^set target_utilization 0\.54$$/set target_utilization 0.45/' $(UTILIZATION_SELFTEST)/flow/rpt_lane/setup.tcl
+	@grep -q "^set target_utilization 0.45$$" $(UTILIZATION_SELFTEST)/flow/rpt_lane/setup.tcl \
+	  || { echo "utilization-selftest: FAIL, the copy of the flow could not be set to 45%"; exit 1; }
+	@echo "utilization-selftest: floorplan and global placement of rpt_lane sized for 45%"
+	$(call layout,$(UTILIZATION_SELFTEST)/flow/floorplan.tcl,$(UTILIZATION_SELFTEST)/floorplan.log,$(rpt_lane_VARIABLES) \
+	  STAGE_IN=$(rpt_lane_SYNTH)/netlist.v STAGE_OUT=$(UTILIZATION_SELFTEST))
+	$(call layout,$(UTILIZATION_SELFTEST)/flow/place.tcl,$(UTILIZATION_SELFTEST)/place.log,$(rpt_lane_VARIABLES) \
+	  STAGE_IN=$(UTILIZATION_SELFTEST)/floorplan.odb STAGE_OUT=$(UTILIZATION_SELFTEST) PLACE_STOP=global)
+	@CHECK_GLOBAL=1 CHECK_LEVEL=rpt_lane CHECK_DEF=$(UTILIZATION_SELFTEST)/global.def CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit scripts/check_layout.tcl 2>&1 | grep "^check_layout" > $(UTILIZATION_SELFTEST)/check.log || true
+	@grep "utilization" $(UTILIZATION_SELFTEST)/check.log || true
+	@grep -q "^check_layout: FAIL utilization: " $(UTILIZATION_SELFTEST)/check.log \
+	  || { echo "utilization-selftest: FAIL, the lane sized for 45% did not fail the utilization item"; exit 1; }
+	@test -f $(CI_OUT)/check.log || { echo "utilization-selftest: FAIL, no layout check of ci-flow in $(CI_OUT)"; exit 1; }
+	@grep "utilization" $(CI_OUT)/check.log
+	@grep -q "^check_layout: PASS utilization: " $(CI_OUT)/check.log \
+	  || { echo "utilization-selftest: FAIL, the lane that ci-flow placed did not pass the utilization item"; exit 1; }
+	@echo "utilization-selftest: PASS, the item failed on the lane sized for 45% and passed on the lane that ci-flow placed"

@@ -768,7 +768,10 @@ only at its pin. It reads the arrival from the clock's source port at every
 flop and SRAM clock pin of every level, clock gates aside, as the mean of the
 early and late arrival, in func (``clk``) and shift (``test_clk``) at the slow
 and fast corners, and holds every pin to 590 ps and their spread to 100 ps at
-both corners.
+both corners. It also fails when the worst hold slack across the levels is
+under 5 ps at the fast corner in either mode, and ``make flat-hold-selftest``
+sees that bar fail on the hierarchy timed with its hold uncertainty raised
+until about 2.5 ps of hold is left.
 
 Sign-off holds every register on a port path within 5 % of the period
 (47.15 ps) of their mean clock arrival. The top's registers that stand alone

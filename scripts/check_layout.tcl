@@ -105,9 +105,16 @@ set global_check [expr {[info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL
 if {$routed_check} {
   puts [format "check_layout: note: utilization %.1f%% after routing (%.0f of %.0f um2), judged at placement" $measured $cell_area $row_area]
 } elseif {$global_check && $goal ne ""} {
-  # A globally placed layout has neither the repairs nor the spare cells
-  # that the rows are sized for, so it only reports its figure
-  puts [format "check_layout: note: utilization %.1f%% at global placement, before repair and the spare cells (%.0f of %.0f um2), judged at placement" $measured $cell_area $row_area]
+  # A globally placed layout has none of the repairs that the rows are
+  # sized for, so it is held to the target over the flow's repair allowance
+  if {![info exists repair_allowance] || ![string is double -strict $repair_allowance] || $repair_allowance < 1.0} {
+    verdict 0 utilization [format "%.1f%% at global placement, but the flow's settings give no repair allowance of 1 or more" $measured]
+  } else {
+    set predicted [expr {$goal / $repair_allowance}]
+    verdict [expr {abs($measured - $predicted) <= $utilization_tolerance}] utilization \
+      [format "%.1f%% at global placement against %.1f%% (%s%% over a repair allowance of %.2f) within %.0f points (%.0f of %.0f um2)" \
+        $measured $predicted $goal $repair_allowance $utilization_tolerance $cell_area $row_area]
+  }
 } elseif {$goal eq ""} {
   verdict [expr {$measured > 0 && $measured < 80}] utilization [format "%.1f%% (%.0f of %.0f um2)" $measured $cell_area $row_area]
 } else {

@@ -36,6 +36,9 @@ foreach {name variable} {FLAT_INSERTION_LIMIT insertion_limit FLAT_SKEW_LIMIT sk
     }
   }
 }
+# The plan's bar for hold across the levels, in ps: the worst hold slack of
+# the flat hierarchy at the fast corner must reach it in every mode
+set hold_bar 5.0
 if {[llength $limit_faults] > 0} {
   puts "FLAT TIMING FAIL: [join $limit_faults {; }]"
   exit 1
@@ -399,6 +402,8 @@ progress "$mode mode at the $corner corner done"
 set faults {}
 if {$worst < 0} {
   lappend faults [format "negative %s slack %.1f ps" $kind $worst]
+} elseif {$check eq "min" && $worst < $hold_bar} {
+  lappend faults [format "hold slack %.1f ps under the bar of %.1f ps" $worst $hold_bar]
 }
 if {[llength $left_out] > 0} {
   lappend faults "left out: [join $left_out {, }]"
@@ -416,5 +421,6 @@ if {[llength $faults] > 0} {
   puts [format "FLAT TIMING FAIL: %s %.1f ps in %s at the %s corner; %s" $kind $worst $mode $corner [join $faults {; }]]
   exit 1
 }
-puts [format "FLAT TIMING PASS: %s %.1f ps in %s at the %s corner" $kind $worst $mode $corner]
+puts [format "FLAT TIMING PASS: %s %.1f ps in %s at the %s corner%s" $kind $worst $mode $corner \
+  [expr {$check eq "min" ? [format " (bar %.1f ps)" $hold_bar] : ""}]]
 exit [expr {[llength $clock_faults] > 0}]

@@ -63,7 +63,7 @@ SIGNOFF_BUILD ?= handoff-rpt_lane handoff-rpt_scatter final-rpt
 SIGNOFF_MAPS ?= $(addprefix spare-map-,$(SIGNOFF_LEVELS))
 SIGNOFF_PARTS ?= fourstate scan flat-timing \
   $(addprefix check-,$(SIGNOFF_LEVELS)) $(addprefix check-routed-,$(SIGNOFF_LEVELS)) \
-  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) spare-pins-selftest
+  $(addprefix clock-tree-,$(SIGNOFF_LEVELS)) spare-pins-selftest flat-hold-selftest
 SIGNOFF_CORES_rpt_lane ?= 3
 SIGNOFF_CORES_rpt_scatter ?= 6
 SIGNOFF_CORES_rpt ?= 8
@@ -163,7 +163,7 @@ signoff-ci: $(addprefix signoff-ci-,$(SIGNOFF_LEVELS))
 
 # CI parts, each run on its own so that one failure does not hide the others. The lane's early
 # check reads the database that ci-flow placed.
-CI_PARTS ?= signoff-ci-rpt_lane signoff-ci-rpt_scatter signoff-ci-rpt signoff-ci-revb ci-flow unit \
+CI_PARTS ?= signoff-ci-rpt_lane signoff-ci-rpt_scatter signoff-ci-rpt signoff-ci-revb ci-flow utilization-selftest unit \
   signoff-early-rpt_lane signoff-early-rpt_scatter signoff-early-rpt
 CI_EARLY_LANE ?= build/rpt_lane/ci/global.def
 

@@ -40,6 +40,31 @@ flat-timing:
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
 
+# The hold bar of flat timing seen to fail on the routed hierarchy timed with
+# its hold uncertainty raised until about 2.5 ps of hold is left, above 0 and
+# under the bar, and to pass on the hierarchy as flat-timing timed it
+FLAT_HOLD_SELFTEST = $(BUILD)/checks/flat_hold_selftest
+
+.PHONY: flat-hold-selftest
+flat-hold-selftest:
+	@rm -rf $(FLAT_HOLD_SELFTEST)
+	@mkdir -p $(FLAT_HOLD_SELFTEST)
+	@hold=$$(sed -n 's/^FLAT TIMING PASS: hold \([0-9.]*\) ps in func at the fast corner.*/\1/p' $(FLAT_OUT)/func.fast.log 2>/dev/null); \
+	uncertainty=$$(sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) \[get_clocks clk\]$$/\1/p' constraints/rpt_func.sdc); \
+	if [ -z "$$hold" ]; then echo "flat-hold-selftest: FAIL, no passing flat hold in $(FLAT_OUT)/func.fast.log"; exit 1; fi; \
+	if [ -z "$$uncertainty" ]; then echo "flat-hold-selftest: FAIL, no hold uncertainty of clk in constraints/rpt_func.sdc"; exit 1; fi; \
+	raised=$$(awk -v h=$$hold -v u=$$uncertainty 'BEGIN { printf "%.1f", u + h - 2.5 }'); \
+	echo "flat-hold-selftest: flat hold $$hold ps at $$uncertainty ps of hold uncertainty, timed again at $$raised ps"; \
+	cp constraints/rpt_func.sdc $(FLAT_HOLD_SELFTEST)/rpt_func.sdc; \
+	echo "set_clock_uncertainty -hold $$raised [get_clocks clk]" >> $(FLAT_HOLD_SELFTEST)/rpt_func.sdc; \
+	FLAT_SDC=$(FLAT_HOLD_SELFTEST)/rpt_func.sdc FLAT_MODE=func FLAT_CORNER=fast FLAT_OUT=$(FLAT_HOLD_SELFTEST) \
+	  FLAT_LIBS="$(call corner_libs,FF) $(MACRO_LIBS)" \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_HOLD_SELFTEST)/func.fast.log 2>&1 || true
+	@grep -h "^FLAT TIMING" $(FLAT_HOLD_SELFTEST)/func.fast.log || true
+	@grep -q "^FLAT TIMING FAIL: hold [0-9.]* ps in func at the fast corner; hold slack [0-9.]* ps under the bar of 5.0 ps$$" $(FLAT_HOLD_SELFTEST)/func.fast.log \
+	  || { echo "flat-hold-selftest: FAIL, the hierarchy with hold between 0 and 5 ps did not fail on the bar alone"; exit 1; }
+	@echo "flat-hold-selftest: PASS, the bar failed the hierarchy with hold under 5 ps and passed it as flat-timing timed it"
+
 # Spare map of a finished level for the metal-only changes, written into
 # eco/spares. SPARE_DB_LEVEL names another database, such as a placed one.
 SPARE_OUT ?= build/spares

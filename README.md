@@ -446,14 +446,15 @@ off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks of both revisions, the lane through global placement with its layout checks and equivalence proof, the unit benches (`make unit`) and the early sign-off of every level |
+| `make ci` | the test command: the sign-off command's lock, design, bench, coverage and mutants checks of both revisions, the lane through global placement with its layout checks and equivalence proof, the utilization item's self-test (`make utilization-selftest`), the unit benches (`make unit`) and the early sign-off of every level. At global placement the lane's utilization is held to the plan's 54% over the flow's repair allowance of 1.12 (48.2%), within 3 points |
 | `make place-LEVEL` | synthesis, floorplan and placement of `rpt_lane`, `rpt_scatter` or `rpt` |
 | `make final-LEVEL` | clock tree, routing, the ECO stage (`make eco-LEVEL`: repairs in place what misses on the extracted wires, and passes the routed database on unchanged where nothing misses), finishing and GDS |
 | `make handoff-LEVEL` | a partition's LEF, Liberty per corner, GDS, netlist and SPEF for the top |
 | `make signoff` | every level from a clean checkout to GDS, the spare maps, revision B's changes, the sign-off command on both partitions and on revision B's scatter partition side by side while the project's own checks run (scan shift, four-state reset, flat timing, layout checks, clock trees), then on the top and on revision B's top, and revision B's own checks (layer XOR, gate counts, scan shift, flat timing and spare maps). `make signoff-revb` runs revision B's part alone |
 | `make fourstate`, `make scan` | the four-state reset simulation and the scan shift simulation through every chain |
 | `make unit` | the counter, lane, lane FIFO and macro clock unit benches, and the macro clock bench's fault script |
-| `make flat-timing` | setup and hold across the routed hierarchy, and the clock insertion and skew at every flop and SRAM of every level, in both modes at the slow and fast corners |
+| `make flat-timing` | setup and hold across the routed hierarchy, and the clock insertion and skew at every flop and SRAM of every level, in both modes at the slow and fast corners. It fails on negative slack and on hold under 5 ps |
+| `make flat-hold-selftest`, `make spare-pins-selftest` | the 5 ps hold bar of flat timing seen to fail on the hierarchy timed with about 2.5 ps of hold left, and the spare pins item seen to fail on a lane with one via taken off; both part of `make signoff` |
 | `make clock-tree-LEVEL`, `make check-routed-LEVEL` | a finished level's clock tree measure and layout checks |
 | `make sram-hold-buffers` | the lane's hold buffers at the clock tree and after routing, and those ahead of its SRAM inputs |
 | `scripts/power_estimate.sh NETLIST` | the lane's power on the workload run, or a window of it (`--from-ns`, `--to-ns`), with lane 0 as the netlist of a stage, from simulated activity |
