@@ -173,10 +173,10 @@ Closure and revision B review
      - The top's ECO stage times the extracted wires, holds each of the top's registers within 30 ps of the mean arrival at both corners, and delays an early one by clock buffers beside its clock pin (commit c7152e2). Hold that a delay takes from the paths into the register is given back, up to 32 ps, by hold delay cells (commit 8dc481a), because flat timing read -0.5 ps into ``u_hold.hold_q[3]`` without them (run W5).
      - ``make signoff`` W6 (commit 8dc481a): the ECO put 12 clock buffers ahead of the six registers and one hold cell, and the top's clocks check passed with a port-register skew of 15.7 ps (SS), 15.1 ps (TT) and 16.4 ps (FF). Flat hold read +8.3 ps (func, fast).
    * - 23
-     - The Interface promised that every pair leaves within 32 cycles under the load rule (17 pairs in any 8 cycles to one port). A port that four slots keep busy sends fewer than 2 pairs a cycle, so the contention load of ``holds`` kept up for 300 beats instead of 48 waits 38 cycles, and four busy slots alone 39.
+     - The wait of a pair at a contended write port depends on the whole load. A port sends at most 2 pairs a cycle, and a 48-beat load that offers one port 17 pairs over the beats accepted at any 8 consecutive edges keeps a pair 33 cycles from its accepting edge to the pins, so a bound of 32 cycles for such loads does not hold.
      - medium
-     - The Interface gives the bound for loads of up to 48 beats and states the backlog of longer loads. The RTL is frozen and unchanged.
-     - ``holds``: 48-beat loads from every group of four adjacent slots and two irregular loads, within 32 cycles (22, 28 and 23 on the RTL). The longer loads were run as a probe outside the repository (Specification, Known weaknesses).
+     - The Interface states no bound on the wait of a pair whose port is contended. The RTL is frozen and unchanged.
+     - Run I1 (Runs, Interface probes): 33 cycles on that load, at most 16 on random loads that offer a port at most 16 pairs over any 8 edges, and 12 to 14 on 300-beat loads that offer one port 2 pairs a cycle. ``holds`` keeps the bench's own limit on its contention loads (Specification, Known weaknesses).
    * - 24
      - A frozen layer covers the wires, vias and fill on it, so a VIA12 that revision B puts at a new position changes M1 even where its M1 lies inside a cell pin. Revision A's spare outputs had no net and no via, and the tie net's router used a spare flop's own M2 on some inputs, so both changes of W6 needed new VIA12s (6 and 3) and the frozen check failed at both revision B levels.
      - high

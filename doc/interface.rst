@@ -112,7 +112,7 @@ A beat is accepted at a rising edge of ``clk`` where ``in_valid`` and
 ``in_ready`` are both 1. ``in_ready`` comes from a register and does not depend
 on ``in_valid`` in the same cycle. While ``in_valid`` is 1 and ``in_ready`` is
 0 the host must hold the beat unchanged. ``in_valid`` may fall only after the
-beat is accepted.
+beat is accepted, or while ``rst_n`` is low.
 
 A data beat (``in_cfg`` = 0) carries up to eight pairs. Position k holds a pair
 when ``in_keep[k]`` is 1, with the key in bits 63:0 and the row ID in bits
@@ -254,8 +254,9 @@ unsigned comparison of t values sorts the keys as the format asks:
    * - descending
      - the ascending t of the format, with all bits inverted
 
-In the double format, -0.0 sorts just below +0.0, and NaNs sort by their bit
-patterns, after +infinity when positive and before -infinity when negative.
+In the double format, -0.0 sorts just below +0.0. Positive NaNs sort after
++infinity in the order of their bit patterns, and negative NaNs before
+-infinity in the reverse order of theirs.
 
 Bits 63:56 of t address the slot's prefix table. The 64-bit prefix entry holds:
 
@@ -308,8 +309,8 @@ bucket b, so the scatter pass writes the N pairs to indices 0 to N-1, bucket by
 bucket, and within a bucket slot by slot in beat order. The counters are not
 reset, so the host writes them to zero with ``COUNTER_WRITE`` before a counting
 pass. ``in_ready`` stays 0 from the ``PREFIX_SUM`` beat until the engine has
-written its last base. Records in positions 1 to 7 of the ``PREFIX_SUM`` beat
-act before the engine starts.
+written its last base, that is 1,034 cycles when the block is idle. Records
+in positions 1 to 7 of the ``PREFIX_SUM`` beat act before the engine starts.
 
 Write ports
 -----------
@@ -329,15 +330,9 @@ data and index bits have no meaning.
 Pairs leave in no fixed order, across ports and within a port, because every
 pair carries its index. Every pair of the scatter pass leaves exactly once.
 
-A port takes the pairs that wait for it in rotation over the slots, so the
-pairs of a slot that offers a port few pairs are not held back by slots that
-keep it busy. With every credit returned in the cycle after its beat, beats
-accepted at most every second cycle and no port offered more than 17 pairs in
-any 8 cycles, every pair of a load of up to 48 beats leaves within 32 cycles
-of the edge that accepts its beat. A port that four slots keep busy sends
-fewer than 2 pairs a cycle, so a longer load at that rate builds a backlog at
-the port, and the wait grows until the block stops accepting beats (39 cycles
-after 300 beats).
+A port takes the pairs that wait for it in rotation over the slots and sends
+at most 2 pairs a cycle. The wait of a pair whose port is contended has no
+stated bound, because it depends on the whole load.
 
 Credits
 -------
@@ -429,7 +424,9 @@ Status word
 
 The word is formed when the ``STATUS_READ`` beat has passed the counters, after
 every earlier beat and after the records of its own beat, so it reports a bad
-record in positions 1 to 7 of that beat. At that time pairs of earlier scatter beats can still be
+record in positions 1 to 7 of that beat. ``CREDIT_ERROR`` and ``IDLE`` take in
+every ``wr_credit`` pulse sampled before the edge that accepts the
+``STATUS_READ`` beat. At that time pairs of earlier scatter beats can still be
 on their way to the write ports, so the end of a scatter pass is the first
 status word with ``IDLE`` set. Poll the status until it is set before you reset
 the block or use the output array. With ``argument[0]`` = 1, the sticky bits
@@ -459,13 +456,17 @@ still out when the block stops sending.
 From the fifth rising edge of ``clk`` after ``rst_n`` falls at the latest, and
 until its partitions have left reset, ``in_ready``, ``wr_valid`` and
 ``rsp_valid`` are 0, ``wr_credit`` and
-``rsp_ready`` are ignored, and no beat is accepted. ``in_ready`` rises within 8
-cycles after ``rst_n`` rises, and a beat offered in that cycle is accepted.
+``rsp_ready`` are ignored, and no beat is accepted after that edge.
+``in_ready`` rises within 8 cycles after ``rst_n`` rises, and a beat offered
+in that cycle is accepted.
 
 Reset returns the pass and key format to their defaults, empties every
 pipeline, FIFO, window and port register and the response queue, clears the
 sticky status bits and sets every credit counter to the pool. Pairs and reads
 still inside the block are lost. The tables and counters keep their contents.
+Each table keeps the writes and counts of the beats that had passed it before
+the reset, and of no later beat. A prefix sum that the reset cuts short leaves
+every counter at its count or its base.
 
 The fabric is not reset with the block. Beats that the block sent before
 reset still return their credits, and these are the credits that arrive while

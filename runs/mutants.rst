@@ -26,9 +26,9 @@ The same draw at 19:48 gave the same survivors.
 
 Mutant 96 holds port 3's rotating pointer in its upper half, so the port
 favours some slots. No rule of the interface then bounded how long a slot may
-wait, so no test could fail on it. Interface, Write ports now states the
+wait, so no test could fail on it. Interface, Write ports was given the
 rotation over the slots and a 32-cycle bound for a stated load, and the
-``holds`` run checks that bound on every port and both halves of the slots.
+``holds`` run checks a 32-cycle limit on every port and both halves of the slots.
 On the RTL the longest wait is 22 cycles. With mutant 96 it is 63, and with
 the pointer stuck at 0 (a copy of the arbiter outside the repository) 62.
 
@@ -107,9 +107,7 @@ same 32-cycle wait limit (27, 105). ``signoff run signoff/rpt_scatter.toml
      - 4, 103, 109
 
 Why mutants 4, 103 and 109 change nothing that the Interface specification
-fixes is given in the specification (Verification, Known weaknesses), with the
-finding of the same work that the write ports' 32-cycle wait bound holds only
-for loads of up to 48 beats.
+fixes is given in the specification (Verification, Known weaknesses).
 
 Miters
 ------

@@ -239,8 +239,8 @@ Open items:
 - The lookup stages' registers, which load at every edge that the hold
   leaves free, and the counter table's read port during the whole prefix
   sum are not gated (Runs, Power recovery, Not done).
-- The write ports' 32-cycle wait holds for loads of up to 48 beats. A longer
-  load that offers one port 2 pairs a cycle waits up to 39 cycles (design
+- The Interface specification states no bound on the wait of a pair at a
+  contended write port, because the wait depends on the whole load (design
   review row 23).
 - Mutants 15 and 106 of the lane's draw change only when a macro is clocked
   and survive the functional bench; the macro clock bench fails on both
@@ -347,9 +347,6 @@ Open items:
   7), with 0 router violations at every level. At the lane the rise comes
   from the stub pins and the M5 keep-out together, and with neither the
   count is W6's (Runs, Spare pins on M2, runs G1 to G4).
-- The write ports' 32-cycle wait holds for loads of up to 48 beats. A longer
-  load that offers one port 2 pairs a cycle waits up to 39 cycles (design
-  review row 23).
 - Mutants 4, 103 and 109 of the scatter partition's draw survive, and
   mutants 12, 92 and 104 of the top's (Specification, Known weaknesses).
   Mutants 92 and 109 are proved equivalent by the miters in `tests/cases`
@@ -431,9 +428,6 @@ ports), and record the run. They change no RTL, constraint or layout script.
 
 Other open items:
 
-- The write ports' 32-cycle wait holds for loads of up to 48 beats. A longer
-  load that offers one port 2 pairs a cycle waits up to 39 cycles (design
-  review row 23).
 - Mutants 4, 103 and 109 of the scatter partition's draw survive, and
   mutants 12, 92 and 104 of the top's (Specification, Known weaknesses).
 
