@@ -250,7 +250,8 @@ the engine, only once every earlier beat has left the counter stage. The
 prefix-sum engine reads and writes all eight counter tables through each
 lane's table port while the lanes are idle. It takes one lane, two slots, per
 step in bucket-major order, so a prefix sum takes 1,024 steps and a few cycles
-of pipeline, about 1 us, and ``in_ready`` stays 0 for that time.
+of pipeline, and ``in_ready`` stays 0 for that time (1,034 cycles from the
+``PREFIX_SUM`` beat of an idle block, Interface, Counters and indices).
 
 Every lane registers its table port (``table_enable``, ``table_read_bucket``,
 ``table_write``, ``table_write_bucket``, ``table_write_data``) at its input, to

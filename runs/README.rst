@@ -10,7 +10,7 @@ Every figure comes from the run's own summary files
 (``build/LEVEL/STAGE/*.summary*``), its sign-off report or the commit message
 that landed its result. A cell reads "not recorded" where the run kept no such
 figure, and "not run" where the run stopped before that stage. Runs up to S2,
-P5 and T19 are from 2026-12-25, W8 to W13, G1 to G4, E1 to E9, M2 and I1 from 2026-12-27, and the
+P5 and T19 are from 2026-12-25, W8 to W13, G1 to G4, E1 to E9, M2, I1, C1 and F1 from 2026-12-27, and the
 others from 2026-12-26. Times are UTC.
 
 Setup slack is at the slow corner (SS, 0.63 V, 100 C) and hold slack at the
@@ -741,6 +741,8 @@ Records
      - E1 to E9, W9 to W13
    * - Interface probes
      - I1
+   * - Checks of the targets
+     - C1, F1
 
 The sign-off command's own report of each signed-off level is kept in
 ``runs/signoff/``, and ``runs/signoff.csv`` holds the figures of the last

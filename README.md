@@ -224,7 +224,15 @@ bench and model.
 
 Commits after b8facc6 record the run (README, `runs/`, `doc/`,
 `eco/spares`) and add the lookup miter for mutant 101 (`tests/cases`, run
-M2). They change no RTL, constraint or layout script.
+M2). Commit a23ea17 makes CI's layout check judge the lane's utilization at
+global placement (54% over the repair allowance of 1.12, within 3 points) and
+flat timing fail on hold under 5 ps, each with a self-test that sees it fail
+(`make utilization-selftest`, `make flat-hold-selftest`). Commit ba53bc2
+corrects the Interface specification from probe run I1 (Runs, Interface
+probes). Run F1 at ba53bc2 rebuilt W13's databases bit for bit and repeated
+W13's flat timing figures in both revisions under the 5 ps bar (Runs, Checks
+of the targets). None of these commits changes the RTL, a constraint or a
+layout script.
 
 Open items:
 
