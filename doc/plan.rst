@@ -1843,10 +1843,7 @@ pair depends on the whole load around it, so no bound has been shown for
 every load. The ``holds`` loads keep the bench's own limit of 32 cycles in
 its count, which is one cycle more than the Interface's (run I1; 22, 28 and
 23 on the RTL), and mutants 27 and 105, which stretch a wait to 33 in that count, are
-caught by one cycle only. The testbench's comment above its two irregular
-loads still calls 17 pairs in every four beats what the load rule allows,
-although the Interface states no such rule. The testbench is the locked copy,
-so the comment stays as it is.
+caught by one cycle only.
 
 Seen to fail
 ~~~~~~~~~~~~

@@ -710,8 +710,8 @@ package rpt_bench;
             contend_slots(what, port, first);
     endtask
 
-    // Two irregular loads that offer port 3 the 17 pairs in every four beats that the load
-    // rule allows, spread over the slots unevenly, found by a search over such loads
+    // Two irregular loads that offer port 3 17 pairs in every four beats, spread over the
+    // slots unevenly, found by a search over such loads
     task contend_patterns(string what);
       contend_pattern(what, "33023331133313033331223332221231");
       contend_pattern(what, "03333131333033003232033133121031");
